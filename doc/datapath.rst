@@ -1,0 +1,199 @@
+..
+   ===========================================================================
+   datapath.rst   Lane ports and bit-exact datapath arithmetic
+   ===========================================================================
+
+=============================
+Hawksbill-DSM: Lane Datapath
+=============================
+
+The lane turns four carriers of 1.92 Msps complex samples into one 1-bit
+stream at 122.88 Mb/s. Each carrier is interpolated by 64 in three steps
+(two halfband stages and a CIC), moved to its place in a +/-3 MHz
+composite by its own oscillator, and the composite is moved to fs/4
+(30.72 MHz) and shaped by an eighth-order bandpass noise shaper. This
+document defines the arithmetic exactly. The reference model in model/
+follows it bit for bit.
+
+1. Notation
+===========
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift
+right, which rounds towards minus infinity. ``satN(x)`` clamps x to
+-2^(N-1) to 2^(N-1) - 1. ``wrapN(x)`` keeps the low N bits of x as a
+signed value. ``round(x, s)`` is ``(x + 2^(s-1)) >>> s``.
+
+2. Lane ports
+=============
+
+The lane partition (module ``dsm_lane``) has the ports below. All inputs
+are registered by the top on ``clk_dsm`` and every output leaves a lane
+register.
+
+====================  ===  ==================================================
+Port                  Dir  Function
+====================  ===  ==================================================
+``clk_dsm``           in   lane clock, from the lane's gate at the root
+``rst_n``             in   lane reset from the sequencer, active low,
+                           asynchronous assert
+``test_mode``         in   test mode
+``scan_en``           in   scan shift enable
+``scan_in[1:0]``      in   scan chain inputs
+``scan_out[1:0]``     out  scan chain outputs
+``tx_phase``          in   1 in the cycle that starts a ``clk_tx`` cycle
+``in_valid``          in   a sample is on ``in_data``; exactly every 16 cycles
+``in_first``          in   this sample starts playout; only with carrier 0
+``in_carrier[1:0]``   in   local carrier of the sample, 0 to 3 in turn
+``in_data[23:0]``     in   sample: I in [23:12], Q in [11:0]
+``cfg_wr``            in   register write strobe, one cycle
+``cfg_addr[7:0]``     in   register address
+``cfg_data[15:0]``    in   register value
+``tx_data[1:0]``      out  bit pair, earlier bit in [0]
+``tx_clk``            out  forwarded clock register
+====================  ===  ==================================================
+
+3. Sample schedule
+==================
+
+The top sends one sample every 16 cycles, local carriers 0, 1, 2, 3 in
+turn, so each carrier gets one sample every 64 cycles. The cycle with
+carrier 0 is the lane's sample boundary. ``in_first`` marks the first
+sample of a playout start. In that cycle the lane restarts its datapath:
+the halfband histories read as zero, the oscillator phases, CIC, upmix
+phase and noise-shaper states return to zero, and the sample with
+``in_first`` is sample 0 of every carrier's new sequence. While RUN is 0
+the datapath is held in the same cleared state and the samples are
+discarded.
+
+The index m counts the samples of one carrier from the playout start. A
+sample index before 0 reads as zero in every filter.
+
+4. First halfband (hb1)
+=======================
+
+hb1 interpolates each carrier by 2 with a 27-tap halfband filter of gain 2.
+Its delay line for carrier c is region c (words 64c to 64c + 63) of a
+256 x 32 single-port SRAM, with I in bits [23:12] and Q in [11:0]. For
+each input sample ``x[m]`` (I and Q alike) it gives two outputs:
+
+    ``y[2m] = sat12(round(sum_{i=0..13} H1[i] * x[m-i], 15))``
+
+    ``y[2m+1] = x[m-6]``
+
+H1 is symmetric (``H1[i] = H1[13-i]``) and is listed in section 10.
+
+5. Second halfband (hb2)
+========================
+
+hb2 interpolates each carrier by 2 again with an 11-tap halfband filter of
+gain 2, its delay lines in its own SRAM laid out as hb1's. For each input
+``u[k]``:
+
+    ``z[2k] = sat12(round(sum_{i=0..5} H2[i] * u[k-i], 15))``
+
+    ``z[2k+1] = u[k-2]``
+
+H2 is symmetric (``H2[i] = H2[5-i]``) and is listed in section 10.
+
+6. Oscillator and mixer (nco_mix)
+=================================
+
+Each carrier c has a 16-bit phase ``P[c]``, zero at the playout start,
+which advances by its frequency word ``F[c]`` (register NCO_FREQ) after
+each of its 7.68 Msps samples ``z[j]``:
+
+    ``P[c][j+1] = (P[c][j] + F[c]) mod 2^16``
+
+The frequency offset is ``F * 7.68 MHz / 2^16``, so +/-3 MHz is +/-25600.
+The table holds ``T[n] = floor(2047 * sin(2 pi n / 1024) + 0.5)`` for n =
+0 to 1023. With ``a = P[c][j] >> 6``:
+
+    ``s = T[a]``, ``co = T[(a + 256) mod 1024]``
+
+    ``mI = round(zI * co - zQ * s, 11)``, ``mQ = round(zI * s + zQ * co, 11)``
+
+The composite is the sum over the carriers enabled in CARRIER_EN (and
+below ``LANE_CARRIERS``):
+
+    ``X[j] = sum_c m[c][j]``
+
+Each ``m`` lies within +/-2,896, so X fits 16 bits without a clamp.
+
+7. CIC interpolator (cic)
+=========================
+
+A three-stage CIC with differential delay 1 interpolates I and Q by 16.
+Every value is ``wrap24``. The combs run at 7.68 Msps:
+
+    ``c1[j] = X[j] - X[j-1]``, ``c2[j] = c1[j] - c1[j-1]``, ``c3[j] = c2[j] - c2[j-1]``
+
+The integrators run at 122.88 MHz on the zero-stuffed comb output, with
+``e[n] = c3[j]`` for ``n = 16j`` and 0 otherwise:
+
+    ``i1[n] = i1[n-1] + e[n]``, ``i2[n] = i2[n-1] + i1[n]``, ``i3[n] = i3[n-1] + i2[n]``
+
+The CIC gain is 256, removed by ``w[n] = i3[n] >>> 8`` (16 bits).
+
+8. Upmix (upmix)
+================
+
+The composite moves to fs/4 as a real 17-bit signal:
+
+========  =================
+n mod 4   ``r[n]``
+========  =================
+0         ``wI[n]``
+1         ``-wQ[n]``
+2         ``-wI[n]``
+3         ``wQ[n]``
+========  =================
+
+9. Noise shaper (noise_shaper)
+==============================
+
+The noise shaper is an eighth-order bandpass loop: the fourth-order
+lowpass cascade of integrators with feedback (CIFB), with every delay
+z^-1 replaced by -z^-2. Each of the four resonators holds two 20-bit
+states ``s0`` and ``s1`` and gives ``y = s1``. The quantizer full scale
+is ``FS = 2^15``.
+
+9.1 Coefficient code
+--------------------
+
+Each coefficient K is a 12-bit code of two terms. Term t (t = 0 in bits
+[5:0], t = 1 in bits [11:6]) has an enable in bit 5, a sign in bit 4 and
+a shift in bits [3:0]:
+
+    ``K(x) = sum_t en_t * (sgn_t ? -(x >>> sh_t) : (x >>> sh_t))``
+
+9.2 Loop
+--------
+
+For each n, with ``v[n] = +1`` if ``y4[n] >= 0`` and -1 otherwise:
+
+    ``x1 = NS_B(r[n]) - NS_A1(v[n] * FS)``
+
+    ``xi = NS_C(i-1)(y(i-1)[n]) - NS_Ai(v[n] * FS)`` for i = 2 to 4
+
+    ``s0_i[n+1] = sat20(-s1_i[n] - xi)``, ``s1_i[n+1] = s0_i[n]``
+
+The output bit is ``b[n] = 1`` when ``v[n] = +1``. The decision of cycle n
+reaches every resonator in the same cycle.
+
+9.3 Overload
+------------
+
+A cycle in which any of the four ``sat20`` clamps acts is a saturation
+cycle. A counter O, zero at the playout start, becomes O + 1 after a
+saturation cycle and O - 1 (not below 0) after any other. When it reaches
+OVL_LIMIT (OVL_LIMIT not 0), every state and O are cleared instead of
+updated, and the loop starts again from zero.
+
+10. Coefficients
+================
+
+The filter and loop coefficients are derived by the reference model
+(model/design_coefficients.py), which also checks the loop's stability
+and state ranges. Its results are listed here.
+
+(filled in by the model's design run)

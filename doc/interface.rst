@@ -1,0 +1,365 @@
+..
+   ===========================================================================
+   interface.rst   Ports, framing, registers and reset behaviour
+   ===========================================================================
+
+=========================
+Hawksbill-DSM: Interfaces
+=========================
+
+Hawksbill-DSM takes 16 LTE carriers of 1.4 MHz from a host link and sends
+them on four fibers, four carriers to a fiber, as 1-bit bandpass
+delta-sigma streams centred at 30.72 MHz. This document gives what is
+visible at the chip's pins, at the lane partition's ports and in the
+registers, fully enough to verify the design from. The arithmetic of the
+lane datapath is given in the datapath specification, and the floorplan and
+clocking in the implementation plan.
+
+1. Clocks
+=========
+
+The design has the clocks below. Every SDC, script and limits file uses
+these names.
+
+=============  ===========================  ===========  ==============================
+Clock          Source                       Period (ns)  Relation
+=============  ===========================  ===========  ==============================
+``clk_dsm``    pin ``clk_dsm``              8.138        main clock, root of the trunk
+``clk_host``   pin ``clk_host``             16.276       asynchronous to ``clk_dsm``
+``clk_txN``    pin ``txN_clk`` (N = 0..3)   16.276       ``clk_dsm`` divided by 2
+=============  ===========================  ===========  ==============================
+
+No register uses the falling edge of any clock. The lane has no divided
+clock of its own: every lane register runs on ``clk_dsm``, and the lane is
+told the phase of ``clk_tx`` on ``tx_phase``.
+
+The chip has two modes. In ``func`` the clocks are as above. In ``shift``
+(``test_mode`` = 1) every domain is clocked from the ``clk_dsm`` pin at
+25 MHz, every clock gate passes the clock while ``scan_en`` is 1, and every
+reset is taken straight from its domain's reset pin.
+
+2. Chip pins
+============
+
+The chip pins are listed below. Every pin has a pad. Input timing is given
+at the pin against ``clk_host``, output timing at the pin against that
+lane's forwarded clock.
+
+====================  ===  =====  ==============================================
+Pin                   Dir  Side   Function
+====================  ===  =====  ==============================================
+``host_data[15:0]``   in   west   host word; ``host_data[7:0]`` are
+                                  ``scan_in[7:0]`` in test mode
+``host_sof``          in   west   first word of a frame
+``host_valid``        in   west   word valid
+``clk_host``          in   west   host clock, 61.44 MHz
+``rst_host_n``        in   west   host domain reset, active low
+``clk_dsm``           in   south  main clock, 122.88 MHz
+``rst_dsm_n``         in   south  ``clk_dsm`` domain and lane reset, active low
+``test_mode``         in   south  1 selects test mode; static in ``func``
+``scan_en``           in   south  scan shift enable; static in ``func``
+``txN_data[1:0]``     out  east   lane N bit pair; scan outputs in test mode
+``txN_clk``           out  east   lane N forwarded clock, 61.44 MHz
+====================  ===  =====  ==============================================
+
+The host pins are sampled on the rising edge of ``clk_host`` with 7.2 ns
+maximum and 1.5 ns minimum input delay. Each ``txN_data`` pin changes on
+the rising edge of ``txN_clk`` and holds for the whole ``clk_tx`` cycle.
+The receiver needs 6.5 ns of setup and 1.0 ns of hold at the pin, with
+8 pF of board load on every ``tx`` pin.
+
+3. Host link
+============
+
+3.1 Frames
+----------
+
+The host sends one frame every 32 ``clk_host`` cycles (1.92 MHz). A frame
+occupies 32 consecutive word slots. Slot 0 holds the header word, marked
+by ``host_sof`` = 1. Slots 1 to 24 hold the samples of all 16 carriers.
+Slots 25 to 31 are the gap, which may carry configuration packets.
+A word is taken only in a cycle with ``host_valid`` = 1. ``host_sof`` is
+read only when ``host_valid`` is 1.
+
+The header word is not interpreted. Each sample is complex, with a 12-bit
+two's complement I and Q. Three consecutive words carry carriers 2k and
+2k+1, for k = 0 to 7, as one 48-bit field taken most significant bit first
+across the three words.
+
+==========  ===========================================
+Slot        Contents (bits most significant first)
+==========  ===========================================
+3k + 1      ``I[2k][11:0]``, ``Q[2k][11:4]``
+3k + 2      ``Q[2k][3:0]``, ``I[2k+1][11:0]``
+3k + 3      ``Q[2k+1][11:0]``
+==========  ===========================================
+
+Carrier c belongs to lane c / 4 (integer division) as its local carrier
+c mod 4. With ``LANE_CARRIERS`` below 4 the carriers with a local index of
+``LANE_CARRIERS`` and above are carried in the frame and discarded.
+
+A frame is whole when its header has ``host_sof`` = 1 and ``host_valid`` =
+1 in slot 0, and ``host_valid`` is 1 in each of slots 1 to 24. The first
+frame is found by ``host_sof``. After that, ``host_sof`` is expected in
+exactly every 32nd cycle. A ``host_sof`` in any other cycle, or a cycle
+at the expected slot 0 without ``host_sof`` and ``host_valid``, is a
+framing error. A ``host_sof`` that arrives in any cycle starts a new frame
+at slot 0.
+
+3.2 Stream state
+----------------
+
+The host side keeps one stream-valid bit, which travels to each lane's
+read side with its write pointer. The bit is cleared by ``rst_host_n``
+and by any framing error or frame that is not whole. It is set again when
+a whole frame has been written.
+
+3.3 Sample path
+---------------
+
+Each sample of an enabled lane's carrier is multiplied by that carrier's
+complex gain (section 5.1) and written to the lane's channel buffer at
+address {local carrier, index}, where index is the lane's 6-bit write
+index. When all samples of a whole frame are written, the write pointer of
+every enabled lane advances by one. The samples of a frame that is not
+whole are not committed: the pointers do not move, and the next whole
+frame overwrites them. A disabled lane's buffer receives no writes, its
+gains are not applied and its write pointer holds.
+
+The gain is applied as
+
+    ``re = I * gr - Q * gi``, ``im = I * gi + Q * gr``
+
+    ``I' = sat12((re + 2^13) >>> 14)``, ``Q' = sat12((im + 2^13) >>> 14)``
+
+with ``gr`` and ``gi`` the 16-bit two's complement gain registers (1.0 is
+16384), ``>>>`` an arithmetic shift (rounding towards minus infinity) and
+sat12 a clamp to -2048 to 2047.
+
+4. Configuration packets
+========================
+
+4.1 Format
+----------
+
+Configuration packets travel in the gap, slots 25 to 31. A packet is three
+valid words: header, data and CRC. Words with ``host_valid`` = 0 between
+them are skipped. A packet that is not complete at the end of slot 31 is
+dropped. A valid gap word whose bits [15:12] are not ``0xA`` where a header
+is expected is skipped.
+
+============  ==========  ===================================================
+Word          Bits        Field
+============  ==========  ===================================================
+header        [15:12]     ``0xA``, packet marker
+header        [11:8]      target: 0 to 3 lane N, 4 host registers, 5 spine
+                          registers, others ignored
+header        [7:0]       register address
+data          [15:0]      register value
+CRC           [15:0]      CRC-16 over header and data
+============  ==========  ===================================================
+
+The CRC is CRC-16/CCITT-FALSE: polynomial 0x1021, initial value 0xFFFF,
+no reflection and no final inversion, computed over the header and data
+words, most significant bit first. For example the header 0xA500 and data
+0x0001 give a CRC of 0xC2D2. A packet whose CRC does not match is dropped
+whole, and no register changes.
+
+4.2 Delivery
+------------
+
+A checked packet to target 4 is written into the host registers at once.
+Packets to the other targets enter a write queue of four entries in the
+host domain and are carried one at a time into the ``clk_dsm`` domain. A
+write to target 5 is applied in the spine registers. A write to a lane is
+passed on that lane's register bus:
+
+- to an enabled lane, as soon as the sequencer reports the lane ready;
+- to a disabled lane, completed at once and discarded.
+
+Every write in the queue is applied in arrival order. The gap carries at
+most two packets per frame. Each queued write is applied within 16
+``clk_host`` cycles of reaching the head of the queue, including the wait
+for a lane that is still starting (section 7.2), so the queue is empty
+again before the next gap and never overflows. A packet that finds the
+queue full is dropped.
+
+5. Registers
+============
+
+Registers are write-only from the host. All fields not listed are
+ignored on write.
+
+5.1 Host registers (target 4)
+-----------------------------
+
+The host registers hold the complex gain of each of the 16 carriers. They
+are reset by ``rst_host_n`` only.
+
+=========  ========  ========  ========  ====================================
+Address    Name      Bits      Reset     Function
+=========  ========  ========  ========  ====================================
+2c         GAIN_RE   [15:0]    0x4000    real part of carrier c gain, c = 0..15
+2c + 1     GAIN_IM   [15:0]    0x0000    imaginary part of carrier c gain
+=========  ========  ========  ========  ====================================
+
+A gain written while frames arrive is used from the next sample of that
+carrier that reaches the multiplier.
+
+5.2 Spine registers (target 5)
+------------------------------
+
+The spine register is in the ``clk_dsm`` domain and is reset by either
+domain's reset.
+
+=========  ========  ========  ========  ====================================
+Address    Name      Bits      Reset     Function
+=========  ========  ========  ========  ====================================
+0x00       LANE_EN   [3:0]     0x0       bit N enables lane N
+=========  ========  ========  ========  ====================================
+
+5.3 Lane registers (targets 0 to 3)
+-----------------------------------
+
+Each lane has the registers below. They return to their reset values
+whenever the lane is disabled, so a lane is configured after it is
+enabled and before its RUN bit is set.
+
+=========  =============  ======  ========  ======================================
+Address    Name           Bits    Reset     Function
+=========  =============  ======  ========  ======================================
+0x00       CTRL           [0]     0         RUN: 1 runs the datapath
+0x01       CARRIER_EN     [3:0]   0xF       bit c adds local carrier c to the composite
+0x02       OVL_LIMIT      [7:0]   0x20      noise-shaper overload count; 0 disables
+0x08 + c   NCO_FREQ       [15:0]  0x0000    carrier c frequency word, two's complement
+0x10       NS_B           [11:0]  datapath  noise-shaper input coefficient
+0x11..14   NS_A1..NS_A4   [11:0]  datapath  noise-shaper feedback coefficients
+0x15..17   NS_C1..NS_C3   [11:0]  datapath  noise-shaper inter-stage coefficients
+=========  =============  ======  ========  ======================================
+
+Writes to addresses of carriers at or above ``LANE_CARRIERS`` are ignored.
+The coefficient code and its reset values are given in the datapath
+specification.
+
+Every lane register has a shadow copy, which the register bus writes, and
+an active copy, which the datapath reads. The shadow is copied to the
+active copy at each sample boundary, the cycle in which the lane receives
+the sample of local carrier 0. A write in the cycle of a boundary goes to
+the shadow and reaches the active copy at the next boundary, 64 cycles
+later. Two writes to one register before a boundary leave the later
+value. A carrier's frequency word therefore changes between its samples,
+never inside one.
+
+6. Output stream
+================
+
+While RUN is 1, lane N produces one bit per ``clk_dsm`` cycle. Each pair
+of bits, the earlier on ``txN_data[0]`` and the later on
+``txN_data[1]``, is sent in one ``clk_tx`` cycle. While RUN is 0 the lane
+sends 0 on both data pins. ``txN_clk`` runs whenever lane N is enabled,
+and is 0 while it is disabled. The data pins change only on the rising
+edge of ``txN_clk``.
+
+The bit stream of a lane starts afresh at every playout start (section
+7.1): the lane clears its datapath state, and the bits from that point are
+exactly the reference model's bits for the samples played from that
+point, after a fixed latency. The throughput is one bit per lane every
+``clk_dsm`` cycle and one sample per carrier every 64 cycles.
+
+7. Operation
+============
+
+7.1 Channel buffers and playout
+-------------------------------
+
+Each lane has a channel buffer of 64 samples per carrier. The write side
+(``clk_host``) owns a 7-bit write pointer, which counts committed frames,
+and the read side (``clk_dsm``) a 7-bit read pointer. The write pointer
+crosses to the read side in Gray code, together with the stream-valid
+bit. The distance is the synchronised write pointer minus the read
+pointer, modulo 128.
+
+The read side of an enabled lane reads one sample of each carrier every 64
+``clk_dsm`` cycles, and sends one to the lane every 16 cycles in carrier
+order. It has three states:
+
+========  ==========================================================  ===============
+State     Behaviour                                                   Sent to lane
+========  ==========================================================  ===============
+WAIT      waits for stream-valid                                      zero samples
+FILL      read pointer loaded once from the synchronised write        zero samples
+          pointer on entry; waits for a distance of exactly 32
+PLAY      reads at the read pointer, which advances every 64 cycles   buffer samples
+========  ==========================================================  ===============
+
+A lane's read side is in WAIT after either reset and while the lane is
+disabled. WAIT moves to FILL when stream-valid is seen. FILL moves to PLAY
+when the distance reaches 32, and the first sample sent in PLAY is marked
+as a playout start. A fall of stream-valid in FILL or PLAY moves to WAIT.
+A distance outside 8 to 56 in PLAY is a slip and moves to FILL, which
+loads the read pointer again. Every playout start therefore plays the
+samples written after it began to wait, at a distance of 32 frames
+(16.7 us), and never a sample from before a disable or a slip.
+
+7.2 Lane enable and disable
+---------------------------
+
+Setting a LANE_EN bit starts that lane: its clock gate opens, its reset is
+held for 8 ``clk_dsm`` cycles with the clock running, then released, and
+the lane is reported ready 4 cycles later. Clearing the bit takes ready
+away at once, asserts the lane's reset, and closes the gate 4 cycles
+later. Other lanes are not affected by either sequence. A write to the
+lane's registers issued between the enable and ready waits for ready. The
+host side sees the lane enables through a synchroniser and stops gain work
+and buffer writes for a disabled lane from the next frame.
+
+7.3 Requests on one resource
+----------------------------
+
+The outcomes where requests meet on one register or resource are these.
+
+==================================================  =============================================
+Case                                                Outcome
+==================================================  =============================================
+register write and the datapath's read of it        shadow written; datapath uses the active copy,
+                                                    updated at the next sample boundary
+write in the cycle of a sample boundary             applied at the following boundary
+two packets in one gap                              both applied, in order
+write to a lane that is enabled, not yet ready      held in the spine until ready, then applied
+write to a disabled lane                            completed and discarded
+LANE_EN write while other writes are queued         applied in queue order
+write in flight at ``rst_host_n`` or ``rst_dsm_n``  lost; no register changes; next write lands
+gain write and the same carrier's sample            the sample uses either the old or the new
+                                                    gain, whole; order free
+==================================================  =============================================
+
+8. Resets
+=========
+
+Both reset pins assert asynchronously and release synchronously to their
+own domain through a two-stage synchroniser. Each must be held low for at
+least 200 ns, which covers 12 ``clk_host`` and 24 ``clk_dsm`` cycles, the
+crossing of either reset into the other domain and the lane sequencer.
+No port accepts a transfer while the logic behind it is in reset.
+
+=================  ==============================================================
+Reset              Effect
+=================  ==============================================================
+``rst_host_n``     host domain: deframer, gain registers, write queue, write
+                   pointers and stream-valid. In the ``clk_dsm`` domain, as a
+                   synchronous clear through a synchroniser: the bridge's
+                   receiving half and every read pointer, which returns to WAIT.
+                   LANE_EN and the lane registers are kept, and running lanes
+                   send zero-input bits until playout starts again.
+``rst_dsm_n``      ``clk_dsm`` domain: LANE_EN, every lane (reset and gated),
+                   divider, read pointers and the bridge's receiving half. In
+                   the host domain, as a synchronous clear: the bridge's
+                   sending half, the write queue and every write pointer. The
+                   gain registers are kept.
+both               everything, as at power-up
+=================  ==============================================================
+
+A reset of one domain never drives the other domain's registers
+asynchronously. The bridge's held write data has no reset, and its
+request toggle is cleared one stage after the clear reaches the
+receiving side, so a reset never looks like a request.
