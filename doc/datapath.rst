@@ -178,22 +178,128 @@ For each n, with ``v[n] = +1`` if ``y4[n] >= 0`` and -1 otherwise:
     ``s0_i[n+1] = sat20(-s1_i[n] - xi)``, ``s1_i[n+1] = s0_i[n]``
 
 The output bit is ``b[n] = 1`` when ``v[n] = +1``. The decision of cycle n
-reaches every resonator in the same cycle.
+reaches every resonator in the same cycle. The terms and their sums are
+exact, and only the new state ``s0`` is clamped.
 
 9.3 Overload
 ------------
 
 A cycle in which any of the four ``sat20`` clamps acts is a saturation
-cycle. A counter O, zero at the playout start, becomes O + 1 after a
-saturation cycle and O - 1 (not below 0) after any other. When it reaches
-OVL_LIMIT (OVL_LIMIT not 0), every state and O are cleared instead of
-updated, and the loop starts again from zero.
+cycle. An 8-bit counter O, zero at the playout start, becomes O + 2 (not
+above 255) after a saturation cycle and O - 1 (not below 0) after any
+other. In a cycle whose new value of O is OVL_LIMIT or more (OVL_LIMIT not
+0), every state and O are cleared instead of updated, and the loop starts
+again from zero in the next cycle. The bit ``b[n]`` of that cycle is sent
+as decided. A loop that clamps in every second cycle, as an overloading
+tone at fs/4 does, therefore still reaches the limit.
 
 10. Coefficients
 ================
 
 The filter and loop coefficients are derived by the reference model
 (model/design_coefficients.py), which also checks the loop's stability
-and state ranges. Its results are listed here.
+and state ranges. Its results are listed here. The values and figures
+below are the output of ``make coefficients``, which runs that script and
+writes the lane's coefficient package and the model's copy of the values.
 
-(filled in by the model's design run)
+10.1 Halfband taps
+------------------
+
+Both halfbands are designed by iteratively reweighted least squares over
+the passband of +/-0.7 MHz around each carrier, with the sum of the taps
+held at 2^15, and rounded to 16 bits with that sum kept exact. The taps of
+the even phase are listed below. The remaining taps follow from the
+symmetry of sections 4 and 5.
+
+=====  ========  ========
+i      H1[i]     H2[i]
+=====  ========  ========
+0          85       566
+1        -288     -3674
+2         706     19492
+3       -1502
+4        2967
+5       -6168
+6       20584
+=====  ========  ========
+
+The rounded filters give the figures below. The image band is the
+passband reflected about half the output rate, and the rejection is the
+smallest attenuation in it.
+
+=====  ====  ===========  ==================  ========  ===============
+Stage  Taps  Output rate  Image band          Ripple    Image rejection
+=====  ====  ===========  ==================  ========  ===============
+hb1    27    3.84 Msps    1.22 to 2.62 MHz    0.005 dB  65.6 dB
+hb2    11    7.68 Msps    3.14 to 4.54 MHz    0.002 dB  71.4 dB
+=====  ====  ===========  ==================  ========  ===============
+
+10.2 Noise-shaper codes
+-----------------------
+
+The loop is designed on its lowpass prototype at an oversampling ratio of
+10.24 (fs/4 +/- 3 MHz). The noise transfer function has four zeros at
+z = 1 and the poles of a Butterworth highpass (bilinear transform), placed
+for a maximum gain of 1.5. The poles are 0.8534 +/- 0.2516j and
+0.7438 +/- 0.0908j. The loop has no local feedback around its resonators,
+so its zeros cannot be spread across the band.
+
+The states are scaled for peaks near 2^17 with four full-scale carriers,
+and NS_A4 is held at 1. Each code is the two-term code, among the three
+nearest to its scaled value, whose combination keeps the maximum gain and
+in-band power of the transfer function closest to the design. NS_B equals
+NS_A1, so the signal gain at fs/4 is exactly 1. The reset codes are
+listed below.
+
+========  =======  =====  =================  ==========
+Register  Address  Code   Terms              Value
+========  =======  =====  =================  ==========
+NS_B      0x10     0xD60  1 - 2^-5           0.968750
+NS_A1     0x11     0xD60  1 - 2^-5           0.968750
+NS_A2     0x12     0x860  1 + 2^-1           1.500000
+NS_A3     0x13     0x820  1 + 1              2.000000
+NS_A4     0x14     0x020  1                  1.000000
+NS_C1     0x15     0x9A3  2^-3 + 2^-6        0.140625
+NS_C2     0x16     0x962  2^-2 + 2^-5        0.281250
+NS_C3     0x17     0xD22  2^-2 - 2^-4        0.187500
+========  =======  =====  =================  ==========
+
+With these codes the transfer function has a maximum gain of 1.504 and an
+in-band noise power of -18.0 dB, against 1.500 and -18.1 dB for the design.
+
+10.3 Loop figures
+-----------------
+
+The integer loop of section 9 was run with the reset codes and
+OVL_LIMIT = 32 on the inputs below, each a complex tone or a sum of tones
+moved to fs/4 as in section 8. A peak is the largest ``|s0|`` of a
+resonator over the run (the clamp is at 524,288), and the SNR is taken
+over fs/4 +/- 3 MHz with a Hann window, the tones' bins excluded.
+
+=============================================  =================================  ==========  =======
+Input (65,536 cycles)                          Peak ``|s0|``, resonators 1 to 4   Saturation  SNR
+=============================================  =================================  ==========  =======
+4 tones of 2,896 at -2.5, -0.9, 0.8, 2.6 MHz   138,613 134,974 137,013 42,053    0           12.1 dB
+tone of 11,584 (-9.0 dBFS) at 1.0 MHz          167,624 159,879 155,299 44,606    0           18.7 dB
+tone of 2,896 (-21.1 dBFS) at 1.0 MHz          85,533 104,677 113,998 39,259     0           7.9 dB
+tone of 11,584 at -2.9 MHz                     107,406 127,366 128,712 40,825    0           13.3 dB
+tone of 11,584 at 2.9 MHz                      107,405 125,959 126,566 40,527    0           12.8 dB
+=============================================  =================================  ==========  =======
+
+The datapath keeps the noise-shaper input within 11,584 (0.35 FS), so the
+loop overloads only when its coefficients are changed. The loop stays
+stable up to a tone of 0.7 FS, as the runs below show.
+
+==========================  =================  ================
+Input (16,384 cycles)       Saturation cycles  Overload resets
+==========================  =================  ================
+tone of 0.5 FS at 1.0 MHz   0                  0
+tone of 0.7 FS at 1.0 MHz   0                  0
+tone of 0.8 FS at 1.0 MHz   71                 2
+tone of 0.9 FS at 1.0 MHz   2,027              60
+tone of 0.9 FS at 0 MHz     2,534              81
+==========================  =================  ================
+
+A tone at exactly fs/4 that overloads the loop clamps the states in
+alternate cycles. Because a saturation cycle counts two, the counter
+still climbs and the loop is reset.

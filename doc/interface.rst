@@ -89,9 +89,9 @@ across the three words.
 ==========  ===========================================
 Slot        Contents (bits most significant first)
 ==========  ===========================================
-3k + 1      ``I[2k][11:0]``, ``Q[2k][11:4]``
-3k + 2      ``Q[2k][3:0]``, ``I[2k+1][11:0]``
-3k + 3      ``Q[2k+1][11:0]``
+3k + 1      ``I[2k][11:0]``, ``Q[2k][11:8]``
+3k + 2      ``Q[2k][7:0]``, ``I[2k+1][11:4]``
+3k + 3      ``I[2k+1][3:0]``, ``Q[2k+1][11:0]``
 ==========  ===========================================
 
 Carrier c belongs to lane c / 4 (integer division) as its local carrier

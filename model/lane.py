@@ -1,0 +1,76 @@
+# =============================================================================
+# lane.py   Lane registers and the datapath from samples to bits
+# =============================================================================
+
+import cic
+import coefficients
+import halfband
+import nco_mix
+import noise_shaper
+import upmix
+
+LANE_CARRIERS = 4
+SAMPLE_CYCLES = 64
+
+# register addresses
+CTRL = 0x00
+CARRIER_EN = 0x01
+OVL_LIMIT = 0x02
+NCO_FREQ = 0x08
+NS_B = 0x10
+NS_A1 = 0x11
+NS_C1 = 0x15
+
+NOISE_SHAPER_ADDRESSES = {
+    "NS_B": NS_B,
+    "NS_A1": NS_A1, "NS_A2": NS_A1 + 1, "NS_A3": NS_A1 + 2, "NS_A4": NS_A1 + 3,
+    "NS_C1": NS_C1, "NS_C2": NS_C1 + 1, "NS_C3": NS_C1 + 2,
+}
+
+FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF}
+
+
+def reset_registers():
+    registers = {CTRL: 0, CARRIER_EN: 0xF, OVL_LIMIT: 0x20}
+    for c in range(LANE_CARRIERS):
+        registers[NCO_FREQ + c] = 0
+    for name, address in NOISE_SHAPER_ADDRESSES.items():
+        registers[address] = coefficients.NOISE_SHAPER_RESET[name]
+    return registers
+
+
+def write_register(registers, address, value):
+    if address in FIELD_MASKS:
+        registers[address] = value & FIELD_MASKS[address]
+    elif NCO_FREQ <= address < NCO_FREQ + LANE_CARRIERS:
+        registers[address] = value & 0xFFFF
+    elif address in NOISE_SHAPER_ADDRESSES.values():
+        registers[address] = value & 0xFFF
+
+
+def noise_shaper_codes(registers):
+    return {name: registers[address] for name, address in NOISE_SHAPER_ADDRESSES.items()}
+
+
+def carrier_composite(carrier_samples, registers, clamps=None):
+    # carrier_samples[c][m] is the (I, Q) sample m of local carrier c
+    mixed = []
+    for c in range(LANE_CARRIERS):
+        if not (registers[CARRIER_EN] >> c) & 1:
+            continue
+        y = halfband.hb1(carrier_samples[c], coefficients.H1, clamps)
+        z = halfband.hb2(y, coefficients.H2, clamps)
+        mixed.append(nco_mix.mix(z, registers[NCO_FREQ + c]))
+    if not mixed:
+        length = 4 * min(len(samples) for samples in carrier_samples)
+        return [(0, 0)] * length
+    return nco_mix.composite(mixed)
+
+
+def lane_bits(carrier_samples, registers, count, clamps=None, record=None):
+    # bits b[n] from the playout start, registers as active from it on
+    composite = carrier_composite(carrier_samples, registers, clamps)
+    w = cic.interpolate(composite, count)
+    r = upmix.upmix(w)
+    return noise_shaper.run(r, noise_shaper_codes(registers), registers[OVL_LIMIT], record)
+

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py   Self-checks of the reference model
+# =============================================================================
+
+import math
+import os
+import random
+import re
+import sys
+import traceback
+
+import numpy as np
+
+import carrier_gain
+import cic
+import coefficients
+import crc16
+import deframer
+import gen_cases
+import halfband
+import host_stream
+import lane
+import nco_mix
+import noise_shaper
+import shift_add
+import upmix
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+PACKAGE = os.path.join(os.path.dirname(HERE), "rtl", "lane", "lane_coef_pkg.sv")
+
+
+def test_crc_example():
+    assert crc16.crc16([0xA500, 0x0001]) == 0xC2D2
+
+
+def test_gain_rounding():
+    assert carrier_gain.apply_gain((1000, -7), 0x4000, 0) == (1000, -7)
+    assert carrier_gain.apply_gain((3, -3), 0x2000, 0) == (2, -1)
+    assert carrier_gain.apply_gain((100, 200), 0x4000, 0x4000) == (-100, 300)
+    assert carrier_gain.apply_gain((2047, -2048), 0x7FFF, 0) == (2047, -2048)
+    assert carrier_gain.apply_gain((5, 0), 0xC000, 0) == (-5, 0)
+
+
+def test_shift_add_code():
+    assert shift_add.apply(0xD60, 1 << 15) == (1 << 15) - (1 << 10)
+    assert shift_add.apply(0xD60, -(1 << 15)) == -(1 << 15) + (1 << 10)
+    assert shift_add.apply(0x023, -5) == -1
+    assert shift_add.apply(0x000, 12345) == 0
+
+
+def full_response(even_phase):
+    length = 2 * len(even_phase) - 1
+    response = [0] * length
+    response[0::2] = even_phase
+    response[length // 2] = 1 << 15
+    return response
+
+
+def check_impulse(function, taps):
+    amplitude = 2047
+    samples = [(amplitude, -amplitude)] + [(0, 0)] * (len(taps) + 2)
+    outputs = function(samples, taps)
+    for n, tap in enumerate(full_response(taps)):
+        value = (tap * amplitude + (1 << 14)) >> 15
+        assert outputs[n][0] == value, (n, outputs[n], value)
+    assert all(x == (0, 0) for x in outputs[len(full_response(taps)):])
+
+
+def test_halfband_impulse():
+    check_impulse(halfband.hb1, coefficients.H1)
+    check_impulse(halfband.hb2, coefficients.H2)
+
+
+def test_halfband_against_convolution():
+    generator = random.Random(5)
+    samples = [(generator.randint(-2048, 2047), generator.randint(-2048, 2047)) for _ in range(64)]
+    for function, taps in ((halfband.hb1, coefficients.H1), (halfband.hb2, coefficients.H2)):
+        stuffed = np.zeros(2 * len(samples), dtype=np.int64)
+        stuffed[0::2] = [x[0] for x in samples]
+        filtered = np.convolve(stuffed, np.array(full_response(taps), dtype=np.int64))
+        expected = [max(-2048, min(2047, (int(v) + (1 << 14)) >> 15)) for v in filtered[:len(stuffed)]]
+        assert [x[0] for x in function(samples, taps)] == expected
+
+
+def test_lane_frequency_plan():
+    # a constant carrier moved by +1 MHz lands at fs/4 + 1 MHz
+    registers = lane.reset_registers()
+    registers[lane.CARRIER_EN] = 0x1
+    registers[lane.NCO_FREQ] = round(1.0e6 / 7.68e6 * 65536)
+    silent = [(0, 0)] * 64
+    bits = lane.lane_bits([[(1500, 0)] * 64, silent, silent, silent], registers, 4096)
+    spectrum = np.abs(np.fft.fft(np.array(bits[1024:], dtype=float) * 2 - 1))
+    low = round((30.72e6 - 3.0e6) / 122.88e6 * len(spectrum))
+    high = round((30.72e6 + 3.0e6) / 122.88e6 * len(spectrum))
+    peak = low + int(np.argmax(spectrum[low:high]))
+    expected = (30.72e6 + 1.0e6) / 122.88e6 * len(spectrum)
+    assert abs(peak - expected) < 2, (peak, expected)
+
+
+def test_halfband_taps():
+    for taps in (coefficients.H1, coefficients.H2):
+        assert sum(taps) == 1 << 15
+        assert taps == taps[::-1]
+        assert all(-(1 << 15) <= tap < (1 << 15) for tap in taps)
+
+
+def test_halfband_dc():
+    samples = [(1000, -1000)] * 40
+    outputs = halfband.hb2(halfband.hb1(samples, coefficients.H1), coefficients.H2)
+    assert all(x == (1000, -1000) for x in outputs[60:])
+
+
+def test_sine_table():
+    assert nco_mix.SINE[0] == 0 and nco_mix.SINE[256] == 2047 and nco_mix.SINE[768] == -2047
+    mixed = nco_mix.mix([(1000, 0)] * 4, 0x4000)
+    assert mixed == [(1000, 0), (0, 1000), (-1000, 0), (0, -1000)]
+
+
+def test_cic_dc_gain():
+    for value in ((1000, -500), (-2896, 11584)):
+        outputs = cic.interpolate([value] * 8, 128)
+        assert all(x == value for x in outputs[48:])
+
+
+def test_upmix_sequence():
+    assert upmix.upmix([(1, 2)] * 8) == [1, -2, -1, 2, 1, -2, -1, 2]
+
+
+def test_deframer_round_trip():
+    samples = [((37 * c) % 4096 - 2048, (91 * c + 5) % 4096 - 2048) for c in range(16)]
+    packets = [(5, 0x00, 0x000F), (2, 0x08, 0x1234)]
+    words = host_stream.frame_words(7, samples, packets) + host_stream.frame_words(8, samples)
+    events = deframer.parse(words)
+    assert [frame[1] for frame in events.frames] == [samples, samples]
+    assert [packet[1:] for packet in events.packets] == packets
+    assert not events.framing_errors and not events.dropped_packets
+
+
+def test_deframer_bad_crc():
+    words = host_stream.frame_words(0, [(0, 0)] * 16, [(4, 0x02, 0x1000)])
+    sof, valid, check = words[27]
+    words[27] = (sof, valid, check ^ 0x0001)
+    events = deframer.parse(words)
+    assert events.packets == [] and len(events.dropped_packets) == 1
+
+
+def test_overload_reset():
+    # after a reset the loop continues exactly as a fresh start on the rest
+    step = 2 * math.pi / 120
+    tone = [(round(30000 * math.cos(step * n)), round(30000 * math.sin(step * n))) for n in range(2000)]
+    samples = upmix.upmix(tone)
+    codes = coefficients.NOISE_SHAPER_RESET
+    record = noise_shaper.LoopRecord()
+    bits = noise_shaper.run(samples, codes, 0x20, record)
+    assert record.overload_resets >= 2
+    first, second = record.reset_cycles[:2]
+    restart = noise_shaper.run(samples[first + 1:second + 1], codes, 0x20)
+    assert bits[first + 1:second + 1] == restart
+    assert noise_shaper.run(samples, codes, 0) != bits
+
+
+def test_noise_shaper_workload():
+    events = deframer.parse(gen_cases.host_words(gen_cases.CASES["workload"])[0])
+    _, _, figures = gen_cases.expected_streams(events, gen_cases.CASES["workload"])
+    for record in figures.values():
+        assert record.saturation_cycles == 0 and record.overload_resets == 0
+        assert max(record.peaks) < noise_shaper.STATE_MAX // 2
+
+
+def test_package_matches_model():
+    with open(PACKAGE) as handle:
+        text = handle.read()
+    taps = {}
+    for name in ("H1", "H2"):
+        block = re.search(name + r" \[\d+\] = '\{(.*?)\};", text, re.S).group(1)
+        taps[name] = [int(sign + value) for sign, value in re.findall(r"(-?)16'sd(\d+)", block)]
+    assert taps["H1"] == coefficients.H1 and taps["H2"] == coefficients.H2
+    codes = [int(value, 16) for value in re.findall(r"12'h([0-9A-F]{3})", text)]
+    names = ["NS_B", "NS_A1", "NS_A2", "NS_A3", "NS_A4", "NS_C1", "NS_C2", "NS_C3"]
+    assert codes == [coefficients.NOISE_SHAPER_RESET[name] for name in names]
+    assert lane.reset_registers()[lane.NS_B] == coefficients.NOISE_SHAPER_RESET["NS_B"]
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items()
+             if name.startswith("test_") and callable(function)]
+    passed = failed = 0
+    for name, function in tests:
+        try:
+            function()
+            passed += 1
+        except Exception:
+            failed += 1
+            print(f"FAIL {name}")
+            traceback.print_exc(file=sys.stdout)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
