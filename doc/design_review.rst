@@ -1,0 +1,140 @@
+..
+   ===========================================================================
+   design_review.rst   Findings against the plan and their fixes
+   ===========================================================================
+
+==============================
+Hawksbill-DSM: Design Review
+==============================
+
+The plan was reviewed against the requirements alone before design work
+began, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across the partition edge and the corners,
+the clock and power plans and the design's own hazards. A second reading
+of the plan and the requirements added three cases (R1 to R3). Every
+finding is listed below with its failing case, its severity, the fix now
+in the plan or the specification, and the test or run that covers it.
+
+1. Findings
+===========
+
+The findings are these. A cover entry names a testbench run (``+test=``),
+a script, or a sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An inverted-clock ``tx_clk`` register with "2 for setup, 1 for
+       hold" under SDC defaults checks 20.345 ns setup and +4.069 ns hold
+       against a true 12.207 ns and -4.069 ns. Hold repair then adds about
+       5 ns at the fast corner and the receiver's setup fails.
+     - high
+     - No falling edge. ``tx_clk`` rises on the ``clk_dsm`` edge that
+       updates the data. ``set_multicycle_path 2 -setup -start`` and
+       ``1 -hold -start`` from ``clk_dsm`` to each ``clk_tx``, with
+       relations of 16.276 ns and 0 ns.
+     - Testbench assertion on every ``tx`` pin (all runs); relations on
+       the eight data pins in the chip's flat timing.
+   * - D2
+     - The input pad falls 0.55 to 1.7 ns later than it rises. A register
+       on the inverted clock lands at 5.2 ns or later, beyond the 0.6 ns
+       lane skew and, at a slow pin transition, the 5.9 ns insertion limit.
+     - high
+     - Every register uses the rising edge. The SDC states the
+       ``clk_dsm`` pin transition.
+     - Insertion and skew script at every corner.
+   * - D3
+     - With the lanes disabled the sequencer holds their resets, and a 0
+       shifting through a synchroniser or sequencer register asserts a
+       reset in mid-shift.
+     - high
+     - In test mode every reset wrapper takes its reset from its domain's
+       reset pin.
+     - Scan shift simulation through every chain, lanes disabled and
+       enabled.
+   * - D4
+     - After an odd number of writes both toggles are 1. A reset of one
+       domain clears its toggle, and the other side applies the held
+       write again into a freshly reset domain.
+     - high
+     - Both halves of the bridge are cleared by either domain's reset,
+       each synchronised into the other domain. A write in flight at a
+       reset is lost.
+     - ``+test=reset_sweep`` and ``+test=reset_host``, ``+test=reset_dsm``.
+   * - D5
+     - A link loss of L frames leaves the playout distance at 32 - L. A
+       host reset alone moves the Gray pointer by several codes in one
+       step.
+     - medium
+     - A stream-valid bit travels with the Gray pointer. Its fall is a
+       slip and playout restarts at the playout point. Both pointers are
+       cleared by either domain's reset.
+     - ``+test=link_loss`` and ``+test=reset_host``.
+   * - D6
+     - A write to a disabled lane either blocks the queue behind it or is
+       lost silently.
+     - medium
+     - The sequencer reports ready for each lane. A write to an enabled
+       lane waits for ready, a write to a disabled lane completes and is
+       discarded, and lane registers reset at every enable.
+     - ``+test=lane_writes``.
+   * - D7
+     - ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow corner and gives
+       about 3.1 ns of transition into the 8 pF board load.
+     - medium
+     - All twelve ``tx`` pads are ``sg13g2_IOPadOut30mA``. Their pad pins
+       are held to the SDC's 8 pF.
+     - Electrical check of the chip's sign-off.
+   * - D8
+     - TopMetal1 is vertical, so a horizontal clock branch on it shorts
+       every spine strap.
+     - low
+     - The trunk runs up the channel on TopMetal1 and the branches on
+       Metal5 over the two-port SRAMs, on tracks kept free of straps.
+     - Trunk plan (planned against achieved latency) and chip routing.
+   * - D9
+     - With 1.5 ns minimum input delay, slow-corner hold allows at most
+       about 1.34 ns from the ``clk_host`` pad to the host input
+       registers, the test clock multiplexer included.
+     - low
+     - At most 1.2 ns from the ``clk_host`` pad to the host input
+       registers at the slow corner.
+     - Host input hold in the chip's sign-off at both corners; insertion
+       script.
+   * - R1
+     - A reset of one domain clears, asynchronously, registers that feed
+       running logic in the other domain. ``reg_bus`` can capture a bridge
+       strobe while the held data clears, and switch running lanes off.
+       Simulation and timing analysis both pass.
+     - high
+     - The other domain receives each reset through a synchroniser and
+       uses it as a synchronous clear. The bridge's held data has no
+       reset, and its request toggle clears one stage after the
+       receiving side does.
+     - ``+test=reset_sweep`` (resets swept over every cycle of a
+       handshake and of the pointer crossing); crossings check.
+   * - R2
+     - Two packets in one gap finish 3 ``clk_host`` cycles apart, while
+       the bridge still carries the first. The second is dropped or
+       overwrites the first's held data.
+     - medium
+     - A write queue of four entries in the host domain. Each write is
+       applied within 16 ``clk_host`` cycles at the head of the queue,
+       so the queue drains well before the next gap.
+     - ``+test=lane_writes`` (two packets per gap, one after an enable).
+   * - R3
+     - A re-enabled lane finds its old pointers 32 apart and replays
+       samples from before the disable. After a missed ``host_sof`` the
+       distance can settle at 33.
+     - medium
+     - On entering FILL the read pointer is loaded once from the
+       synchronised write pointer, and playout starts when exactly 32 new
+       samples have been written.
+     - ``+test=reenable`` and ``+test=link_loss``.

@@ -1,0 +1,44 @@
+# =============================================================================
+# chip.toml   Sign-off configuration of the chip
+# =============================================================================
+
+include = "signoff/chip.limits.toml"
+design  = "designs/chip.json"
+
+[files]
+synth = "build/chip/synth.v"
+def   = "build/chip/final.def"
+gds   = "build/chip/final.gds"
+
+# I/O cells by corner
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chip_shift.sdc"]
+
+[[macro]]
+name = "dsm_lane"
+lef  = "build/lane/views/dsm_lane.lef"
+gds  = "build/lane/final.gds"
+lib  = { slow = "build/lane/views/dsm_lane_slow.lib", typical = "build/lane/views/dsm_lane_typ.lib", fast = "build/lane/views/dsm_lane_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
