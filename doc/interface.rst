@@ -209,8 +209,8 @@ carrier that reaches the multiplier.
 5.2 Spine registers (target 5)
 ------------------------------
 
-The spine register is in the ``clk_dsm`` domain and is reset by either
-domain's reset.
+The spine register is in the ``clk_dsm`` domain and is reset by
+``rst_dsm_n`` only, so a host reset leaves the lanes running.
 
 =========  ========  ========  ========  ====================================
 Address    Name      Bits      Reset     Function
@@ -294,8 +294,9 @@ PLAY      reads at the read pointer, which advances every 64 cycles   buffer sam
 
 A lane's read side is in WAIT after either reset and while the lane is
 disabled. WAIT moves to FILL when stream-valid is seen. FILL moves to PLAY
-when the distance reaches 32, and the first sample sent in PLAY is marked
-as a playout start. A fall of stream-valid in FILL or PLAY moves to WAIT.
+at the first sample boundary where the distance is 32 or more, and the
+first sample sent in PLAY is marked as a playout start. Because the write
+pointer moves by one frame at a time, the distance is exactly 32 there. A fall of stream-valid in FILL or PLAY moves to WAIT.
 A distance outside 8 to 56 in PLAY is a slip and moves to FILL, which
 loads the read pointer again. Every playout start therefore plays the
 samples written after it began to wait, at a distance of 32 frames
