@@ -63,7 +63,13 @@ the halfband histories read as zero, the oscillator phases, CIC, upmix
 phase and noise-shaper states return to zero, and the sample with
 ``in_first`` is sample 0 of every carrier's new sequence. While RUN is 0
 the datapath is held in the same cleared state and the samples are
-discarded.
+discarded. When RUN becomes 1 at a sample boundary, that boundary's sample
+is sample 0, exactly as at a playout start.
+
+After a restart the lane sends 0 bits until the new sequence reaches the
+noise shaper, 107 cycles after the sample with ``in_first`` at the port
+with four carriers (16 cycles fewer for each carrier less). A restart that
+arrives while an earlier one is still in the pipeline replaces it.
 
 The index m counts the samples of one carrier from the playout start. A
 sample index before 0 reads as zero in every filter.
