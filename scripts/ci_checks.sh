@@ -41,6 +41,7 @@ step lane-floorplan   make --no-print-directory lane-check-floorplan
 
 # Early sign-off of both levels
 step signoff-lane-early  signoff run signoff/lane.toml --early build/lane/place.def --out build/ci/early-lane
+step chip-synth  make --no-print-directory chip-synth
 step signoff-chip-early  signoff run signoff/chip.toml --early build/chip/synth.v --out build/ci/early-chip
 
 echo

@@ -42,3 +42,27 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = []
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Shift-mode pin timing. The scan chains enter on host_data[7:0] and leave on
+# the tx data pins, timed against the 40 ns shift clock at the pin.
+[[timing.port]]
+name     = "host_*"
+modes    = ["shift"]
+input_ns = [1.5, 10.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [1.5, 10.0]
+
+[[timing.port]]
+name      = "tx*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# The board's 8 pF on every tx pin is above the output pad's own capacitance
+# limit at the slow corner but inside its tables, so the pad pins are held to
+# the SDC's load instead.
+[[timing.macro_pin]]
+name   = ["u_pad_tx*_data*/u_cell/pad", "u_pad_tx*_clk/u_cell/pad"]
+reason = "8 pF laser-driver load, above the pad's limit of 2.63 pF and inside its tables"

@@ -1,0 +1,325 @@
+..
+   ===========================================================================
+   chip_floorplan.rst   Chip die, pad ring, spine and power grid
+   ===========================================================================
+
+=============================
+Hawksbill-DSM: Chip Floorplan
+=============================
+
+The chip is a ring of 62 pads around a core that holds the four lanes as a
+2 by 2 block of hardened macros and a horizontal spine between the two
+rows of lanes. The spine runs the full core width and holds the top's own
+logic, the four two-port channel buffers and the root of the ``clk_dsm``
+trunk. Every size below is derived by the floorplan script from the views
+it reads (lane outline, SRAM, pad and corner cells), and printed in the
+floorplan stage's figures report.
+
+1. Die and core size
+====================
+
+The core must hold two lanes side by side with the 30 um channel between
+them, and two rows of lanes with the spine between them. The spine needs
+two channel buffers stacked across a 60 um register strip, with at least
+40 um beside each lane row for the lanes' pins and the clock branches.
+
+The pad rows start 320 um inside the die edge: 70 um of seal ring space,
+the 70 um bond pads outside the pad cells, and the 180 um corner cells.
+The core keeps a further 40 um inside the 180 um deep pads, for the pads'
+connections (10 um) and the core ring (5 um offset, two 10 um lines 5 um
+apart), which gives a core margin of 360 um.
+
+A side's pad need is its pads at 80 um and at least 5 um of filler before,
+between and after them. Where a side has an anchor pad in its middle, the
+longer arm of pads on either side of it counts twice. The die takes the
+larger of the core's need and the pad need in each direction.
+
+The derivation, with the lane outline of 1,122.72 by 748.44 um, is given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Quantity
+     - Value (um)
+     - Derivation
+   * - Core width needed
+     - 2,275.44
+     - 2 x 1,122.72 + 30
+   * - Spine height needed
+     - 413.94
+     - 2 x 136.97 + 60 + 2 x 40
+   * - Core height needed
+     - 1,910.82
+     - 2 x 748.44 + 413.94
+   * - Die width from the core
+     - 2,995.68
+     - 2 x 360 + core width on the site grid
+   * - Die height from the core
+     - 2,638.44
+     - 2 x 362.88 + core height on the row grid
+   * - Die height from the pads
+     - 2,770.00
+     - west side, 24 pads, arms of 12 and 11 around ``clk_host``
+   * - Die width from the pads
+     - 1,580.00
+     - south side, 10 pads, arms of 5 and 4 around ``clk_dsm``
+   * - Die
+     - 2,996 x 2,770
+     - width from the core, height from the west pads
+   * - Core
+     - 2,275.68 x 2,041.20
+     - from (360.00, 362.88), the die less the margins
+
+The height is set by the host pins, so the spine takes the 130 um that the
+pads add over the core's need. The estimate of about 2.8 by 2.4 mm in the
+implementation plan (section 7) left out the bond pads and seal ring, which
+add 280 um in each direction.
+
+2. Pad ring
+===========
+
+All pads are 80 by 180 um IHP I/O cells. Every pair of neighbouring pads
+has an I/O filler between them, since some supply pads break the kit's
+rules where they abut another pad. Bond pads of 70 um sit outside each pad
+cell. Each chip pin is placed on its pad's pad pin.
+
+The ring has eight ``VDD`` and eight ``VSS`` pads, two core supply pairs on
+each side, and five ``IOVDD`` and ``IOVSS`` pairs. Three of the I/O supply
+pairs are on the east side beside the twelve 30 mA drivers. The west side
+has none, since its input pads draw little from the I/O supply, whose ring
+is continuous through the pads, fillers and corners.
+
+The pads of each side are listed below. West and east run from south to
+north, south and north from west to east. A side with an anchor has it in
+its middle and the other pads at one pitch on both sides of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 74
+
+   * - Side
+     - Pads
+     - Pitch (um)
+     - Order
+   * - West
+     - 24
+     - 85
+     - ``rst_host_n``, ``host_data[0]`` to ``[3]``, VDD, VSS,
+       ``host_data[4]`` to ``[7]``, ``host_sof``, ``clk_host`` (anchor),
+       ``host_valid``, ``host_data[8]`` to ``[11]``, VDD, VSS,
+       ``host_data[12]`` to ``[15]``
+   * - East
+     - 22
+     - 97
+     - VDD, VSS, IOVDD, IOVSS, ``tx3_data[0]``, ``tx3_clk``,
+       ``tx3_data[1]``, ``tx2_data[0]``, ``tx2_clk``, ``tx2_data[1]``,
+       IOVDD, IOVSS, ``tx1_data[0]``, ``tx1_clk``, ``tx1_data[1]``,
+       ``tx0_data[0]``, ``tx0_clk``, ``tx0_data[1]``, IOVDD, IOVSS, VDD, VSS
+   * - South
+     - 10
+     - 226
+     - VDD, VSS, IOVDD, ``rst_dsm_n``, ``test_mode``, ``clk_dsm`` (anchor),
+       ``scan_en``, IOVSS, VSS, VDD
+   * - North
+     - 6
+     - 453
+     - VDD, VSS, IOVDD, IOVSS, VDD, VSS
+
+The ``clk_dsm`` pad is centred under the channel between lanes 2 and 3,
+where the trunk starts, and the ``clk_host`` pad lies level with the middle
+of the spine. Each lane's forwarded clock pad sits between its two data
+pads, with lane 0 northmost.
+
+3. Lanes
+========
+
+The lanes form a 2 by 2 block with a 30 um channel between the lanes of
+each row. Every lane has its pins on its north edge, so the lanes north of
+the spine are mirrored about the x axis to face it. The placements are
+listed below (origin at the lower left corner of the placed lane).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 22 22 24
+
+   * - Lane
+     - Quadrant
+     - x (um)
+     - y (um)
+     - Orientation
+   * - 0
+     - north-east
+     - 1,512.84
+     - 1,655.64
+     - MX
+   * - 1
+     - north-west
+     - 360.12
+     - 1,655.64
+     - MX
+   * - 2
+     - south-west
+     - 360.12
+     - 362.88
+     - R0
+   * - 3
+     - south-east
+     - 1,512.84
+     - 362.88
+     - R0
+
+The channels carry a soft placement blockage, which keeps logic out during
+global placement and lets repeaters be legalised there. Rows are cut 5 um
+around every macro.
+
+4. Spine
+========
+
+From west to east the spine holds the host region (210 um), the SRAM
+column of lanes 1 and 2, the clock root region (450 um, centred on the
+channels), the SRAM column of lanes 0 and 3, and the output region
+(210 um) in front of the east pads. Each SRAM column is centred under its
+two lanes, so the branches from the root to the lanes' clock ports are of
+equal length.
+
+Across the spine (544.32 um) each column holds, from south to north, a
+105 um gap, the buffer of the southern lane mirrored about the x axis, the
+60 um register strip, and the buffer of the northern lane in R0, followed
+by a second 105 um gap. Both buffers thus have their pins on the strip,
+where their write and read registers are placed.
+
+Two groups of cells are placed by plan:
+
+- the four lane gates and their four enable registers, in a 40 um square
+  at the centre of the spine, the root of the trunk;
+- the 18 host input registers, within 60 um of the west core edge across
+  the height of the spine, the nearest rows to the host pads.
+
+The clock structure keeps two kinds of band free of supply straps. The
+trunk band is 10 um wide on TopMetal1, on the channels' centre line from
+the bottom of the core to the northern branch band. The branch bands are
+10 um high on Metal5, one in each gap beside a lane row, from the west
+column to the east column. The rails' via landings cross the branch bands
+at every spine strap, so the floorplan stage measures the free Metal5
+height across each band and fails below 2 um. It also fails on any
+TopMetal1 supply shape in the trunk band.
+
+5. Power grid
+=============
+
+The supply enters at the core supply pads and reaches the core ring over
+the pads' own supply pins. The grid's layers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Layer
+     - Direction
+     - Use
+   * - TopMetal2
+     - horizontal
+     - straps 10 um wide, VDD and VSS 10 um apart, at a 100 um pitch over
+       the whole core, and the north and south sides of the core ring
+   * - TopMetal1
+     - vertical
+     - straps 2.2 um wide at a 60 um pitch in the spine and channels, each
+       VDD and VSS pair 16 um apart, and the east and west sides of the
+       core ring
+   * - Metal5
+     - horizontal
+     - straps 2 um wide at a 20 um pitch over the channel buffers, which
+       cross their ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4
+   * - Metal1
+     - horizontal
+     - rails along the cell rows
+
+The lanes' supply pins are on TopMetal1 and are joined to the TopMetal2
+straps above them by a macro grid. The core's TopMetal1 straps are cut over
+the lanes. They are placed so that the pair at the core's centre straddles
+the trunk band.
+
+TopMetal2 lines wider than 5 um keep 5 um from any parallel TopMetal2 line
+that runs beside them for over 50 um (TM2.bR). The rule holds for the
+straps, the ring and the pad connections. The floorplan stage measures
+every pair of TopMetal2 supply shapes that run side by side and fails on a
+pair that breaks it. It also checks that the ``VDD`` and ``VSS`` grids are
+each connected, and that every supply pin of every instance is on its net.
+
+6. Stage results
+================
+
+Each stage is run by its make target, and redone only when the content of
+its inputs changes. The stage's input stamp (build/chip/STAGE.sum, of which
+the first digits of its SHA-256 are given) names the run. The lane was
+taken from the lane flow's placed database of the time, timed by a model
+of it with ideal clocks, so figures through the lanes are estimates and
+the lanes' own paths are not in the chip's timing. Slack is at the slow
+corner, with placement parasitics and ideal clocks.
+
+The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 16 22
+
+   * - Stage
+     - Figure
+     - Value
+     - Run
+   * - synthesis
+     - top standard cells (without pads, SRAMs and lanes)
+     - 8,360
+     - ``chip-synth`` 670de06d6a10
+   * - synthesis
+     - top standard cell area
+     - 154,257 um2
+     - ``chip-synth`` 670de06d6a10
+   * - synthesis
+     - estimated setup slack at ``clk_dsm``
+     - 1.77 ns
+     - ``chip-synth`` 670de06d6a10
+   * - floorplan
+     - TopMetal2 pairs measured, TM2.bR faults
+     - 4,680, 0
+     - ``chip-floorplan`` 79c96af6e5aa
+   * - floorplan
+     - free Metal5 height in each branch band
+     - 3.16 um
+     - ``chip-floorplan`` 79c96af6e5aa
+   * - placement
+     - placed standard cells (with ties, scan and repair)
+     - 11,582
+     - ``chip-place`` 7f6750284a71
+   * - placement
+     - scan segments, top flops, lockup latches
+     - 8, 1,801, 8
+     - ``chip-place`` 7f6750284a71
+   * - placement
+     - worst setup slack, total negative slack
+     - 2.02 ns, 0
+     - ``chip-place`` 7f6750284a71
+   * - placement
+     - worst hold slack, before the clock tree
+     - -0.49 ns
+     - ``chip-place`` 7f6750284a71
+   * - placement
+     - unconstrained endpoints
+     - 0
+     - ``chip-place`` 7f6750284a71
+
+The ``tx`` data pins show the setup relation of 16.276 ns and the hold
+relation of 0 ns against their forwarded clocks. The hold misses are the
+channel buffers' hold times of 0.7 to 0.9 ns against the registers beside
+them, which hold repair after the clock tree is to mend.
+
+The placement stage fails on an unconstrained endpoint, on a constraint
+that matches nothing, on a macro outside the core, off the manufacturing
+grid, not fixed or overlapping another, and on a supply net that is not
+connected. The floorplan stage fails on a TM2.bR fault and on a supply
+shape in a clock band. Each of these was seen to fail once on a damaged
+copy (a 3 um gap between TopMetal2 straps, an SDC line naming a missing
+pin, a channel buffer moved onto a lane, and lane views without timing
+arcs, which left the ``tx`` pins unconstrained).

@@ -1,0 +1,124 @@
+# ===========================================================================
+# settings.tcl   Chip floorplan, pad ring, grid and placement settings
+# ===========================================================================
+
+set chip_top              hawksbill_chip
+set chip_build_dir        build/chip
+set chip_func_sdc         constraints/chip_func.sdc
+set chip_shift_sdc        constraints/chip_shift.sdc
+set chip_threads          4
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+set io_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set io_lef                $io_dir/lef/sg13g2_io.lef
+set io_slow_lib           $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set bondpad_lef           $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+set lane_master           dsm_lane
+set buffer_master         RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ---------------------------------------------------------------------------
+# Pad ring
+# ---------------------------------------------------------------------------
+
+# The bond pads and seal ring lie outside the pad cells, as on the
+# platform's own pad ring.
+set seal_ring_space       70.0
+set pad_gap_min            5.0
+set pad_clearance         10.0
+set bondpad_master        bondpad_70x70
+set corner_master         sg13g2_Corner
+set io_fillers            {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                           sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# West and east run from south to north, north and south from west to east.
+# VDD, VSS, IOVDD and IOVSS stand for the next supply pad of that kind on
+# that side, taken in name order.
+set pad_order [dict create \
+    west {
+        rst_host_n host_data[0] host_data[1] host_data[2] host_data[3]
+        VDD VSS host_data[4] host_data[5] host_data[6] host_data[7] host_sof
+        clk_host
+        host_valid host_data[8] host_data[9] host_data[10] host_data[11]
+        VDD VSS host_data[12] host_data[13] host_data[14] host_data[15]
+    } \
+    east {
+        VDD VSS IOVDD IOVSS
+        tx3_data[0] tx3_clk tx3_data[1] tx2_data[0] tx2_clk tx2_data[1]
+        IOVDD IOVSS
+        tx1_data[0] tx1_clk tx1_data[1] tx0_data[0] tx0_clk tx0_data[1]
+        IOVDD IOVSS VDD VSS
+    } \
+    south {
+        VDD VSS IOVDD rst_dsm_n test_mode
+        clk_dsm
+        scan_en IOVSS VSS VDD
+    } \
+    north {
+        VDD VSS IOVDD IOVSS VDD VSS
+    }]
+
+# The host clock sits in the middle of the host pins, the main clock in the
+# middle of the south side under the trunk's channel.
+set pad_anchor [dict create west clk_host south clk_dsm]
+
+# ---------------------------------------------------------------------------
+# Core
+# ---------------------------------------------------------------------------
+
+set channel_width         30.0
+set strip_height          60.0
+set lane_clearance        40.0
+set macro_halo             5.0
+
+# ---------------------------------------------------------------------------
+# Clock bands
+# ---------------------------------------------------------------------------
+
+set trunk_width           10.0
+set branch_height         10.0
+set branch_track           2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# Lines of TopMetal2 over 5 um wide keep 5 um from any parallel TopMetal2
+# line beside them for over 50 um (TM2.bR).
+set core_ring_width       10.0
+set core_ring_space        5.0
+set core_ring_offset       5.0
+set rail_width             0.44
+set spine_strap_width      2.2
+set spine_strap_gap       16.0
+set spine_strap_pitch     60.0
+set top_strap_width       10.0
+set top_strap_gap         10.0
+set top_strap_pitch      100.0
+set buffer_strap_width     2.0
+set buffer_strap_gap       4.0
+set buffer_strap_pitch    20.0
+set tm2_wide               5.0
+set tm2_run               50.0
+set tm2_space              5.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density          0.55
+set host_register_depth   60.0
+set root_cell_spread      40.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chain k enters on host_data[k], passes a top segment, then lane k/2 chain
+# k mod 2, and leaves on tx(k/2)_data[k mod 2].
+set scan_enable           scan_en
+set scan_chains           8
+set scan_column_width     40.0
+set scan_fanout           8
