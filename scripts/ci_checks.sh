@@ -36,7 +36,7 @@ step model-test  make --no-print-directory model-test
 
 # Lane flow through global placement, with its equivalence proof
 step lane-place       make --no-print-directory lane-place
-step lane-eqcheck     make --no-print-directory lane-eqcheck
+step lane-equiv       make --no-print-directory lane-equiv
 step lane-floorplan   make --no-print-directory lane-check-floorplan
 
 # Early sign-off of both levels

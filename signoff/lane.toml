@@ -25,3 +25,24 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Partition port budgets. The top drives every lane input from a register and
+# takes every output into a register or a pad, so each side gets half of the
+# clk_dsm period. The data pins are timed against the forwarded clock.
+[[timing.port]]
+name      = "tx_data*"
+modes     = ["func"]
+output_ns = [0.0, 10.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
+
+[[timing.port]]
+name   = "clk_dsm"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.069]
+output_ns = [0.0, 4.069]
+driver    = "sg13g2_buf_4"
+load_ff   = 50

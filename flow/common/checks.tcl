@@ -1,0 +1,71 @@
+# ===========================================================================
+# checks.tcl   Stage checks that stop the flow on a fault
+# ===========================================================================
+
+set stage_faults {}
+
+proc stage_fault {text} {
+    lappend ::stage_faults $text
+    puts "FAULT: $text"
+}
+
+proc end_stage {name} {
+    if {[llength $::stage_faults]} {
+        puts "$name: [llength $::stage_faults] fault(s)"
+        exit 1
+    }
+    puts "$name: clean"
+}
+
+# The timer only warns where a constraint names an object that is not there,
+# or where an exception is left with nothing to act on. Its messages are
+# captured while the constraints are read, and each such warning stops the
+# stage.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $file} message]
+    set text [utl::teeStringEnd]
+    if {$failed} { stage_fault "constraints $file: $message" }
+    foreach line [split $text "\n"] {
+        if {[regexp {^\[WARNING STA-\d+\] .*(not found|does nothing)} $line]} {
+            stage_fault "constraint matches nothing: [string trim $line]"
+        }
+    }
+}
+
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set file [open $report]
+    set text [string trim [read $file]]
+    close $file
+    if {$text ne ""} { stage_fault "check_setup is not clean, see $report" }
+}
+
+proc check_supplies {nets report_dir} {
+    foreach net $nets {
+        set report $report_dir/grid_$net.rpt
+        file delete $report
+        if {[catch {check_power_grid -net $net -error_file $report} message]} {
+            stage_fault "supply $net is not connected: $message"
+        }
+    }
+
+    # Supply pins on no net
+    set open_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open_pins]} {
+        stage_fault "[llength $open_pins] supply pins on no net, such as [lrange $open_pins 0 2]"
+    }
+}
+
+proc check_legal_placement {report} {
+    if {[catch {check_placement -verbose -report_file_name $report} message]} {
+        stage_fault "illegal placement: $message"
+    }
+}

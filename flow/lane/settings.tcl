@@ -1,0 +1,71 @@
+# ===========================================================================
+# settings.tcl   Lane floorplan, grid and scan settings
+# ===========================================================================
+
+set lane_top              dsm_lane
+set lane_build_dir        build/lane
+set lane_func_sdc         constraints/lane_func.sdc
+set lane_shift_sdc        constraints/lane_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set lane_utilisation      0.52
+set lane_aspect           1.5
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set lane_macro_master     RM_IHPSG13_1P_256x32_c2_bm_bist
+set lane_macro_order      {hb1 hb2}
+set lane_macro_orient     MX
+set lane_macro_halo       10.0
+set lane_macro_gap        20.0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set lane_pin_layer        Metal4
+set lane_pin_size         {0.20 1.00}
+set lane_clock_port       clk_dsm
+set lane_clock_gap        20.0
+set lane_pin_pitch        8.64
+set lane_corner_margin    20.0
+set lane_west_ports       {rst_n test_mode scan_en tx_phase cfg_wr cfg_addr cfg_data in_valid in_first in_carrier in_data scan_in}
+set lane_east_ports       {scan_out tx_data tx_clk}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set lane_signal_bottom    Metal1
+set lane_signal_top       Metal5
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set lane_rail_width       0.44
+set lane_top_width        2.20
+set lane_top_pitch        75.60
+set lane_top_offset       13.60
+set lane_sram_strap_width 2.00
+set lane_sram_strap_pitch 12.00
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set lane_scan_chains      2
+set lane_scan_enable      scan_en
+set lane_scan_heads       {scan_in[0] scan_in[1]}
+set lane_scan_tails       {scan_out[0] scan_out[1]}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set lane_place_density    0.60
