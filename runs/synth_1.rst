@@ -15,8 +15,8 @@ lane package changed between the runs, on a copy of the package.
 ==============  ===========  ==========  ============
 LANE_CARRIERS   cells        registers   area (um2)
 ==============  ===========  ==========  ============
-2               19,012       2,553             384,506
-3               19,141       2,603             388,145
+2               19,012       2,553       384,506
+3               19,141       2,603       388,145
 4               19,265       2,653       391,470
 ==============  ===========  ==========  ============
 
