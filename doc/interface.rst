@@ -339,8 +339,11 @@ gain write and the same carrier's sample            the sample uses either the o
 
 Both reset pins assert asynchronously and release synchronously to their
 own domain through a two-stage synchroniser. Each must be held low for at
-least 200 ns, which covers 12 ``clk_host`` and 24 ``clk_dsm`` cycles, the
-crossing of either reset into the other domain and the lane sequencer.
+least 200 ns, which covers 12 ``clk_host`` and 24 ``clk_dsm`` cycles. The
+longest chain that must complete while a reset is held is the bridge's
+round trip after a host reset (130.2 ns, derived in the plan's section on
+resets). The lane sequencer is cleared at once and runs its enable
+sequence after the release.
 No port accepts a transfer while the logic behind it is in reset.
 
 =================  ==============================================================

@@ -1,0 +1,856 @@
+..
+   ===========================================================================
+   plan.rst   Implementation plan, clocking and derived margins
+   ===========================================================================
+
+==================================
+Hawksbill-DSM: Implementation Plan
+==================================
+
+Hawksbill-DSM is a four-lane delta-sigma transmitter for optical
+fronthaul, built as a full chip in a pad ring in IHP SG13G2. The host sends
+16 LTE carriers of 1.4 MHz as complex 12-bit samples at 1.92 Msps each, on
+a 16-bit link clocked at 61.44 MHz. Each lane takes four of them,
+interpolates each by 64, places it within a +/-3 MHz composite with an
+oscillator per carrier, moves the composite to fs/4 (30.72 MHz) and shapes it into a
+1-bit stream at 122.88 Mb/s. The stream leaves as bit pairs on two pins
+beside a forwarded 61.44 MHz clock.
+
+The lane is hardened once and placed four times. The chip holds the pad
+ring, the spine logic between the two rows of lanes, the four channel
+buffers that carry each lane's samples from the host clock to the main
+clock, and the root of the main clock. The pins, framing, registers and
+reset behaviour are given in the Interfaces document, and the bit-exact
+arithmetic in the Lane Datapath document. The physical detail is in the
+Lane Implementation and Chip Floorplan documents. Figures marked as
+estimates rest on library data or on a layout stage that has not yet been
+run, and are replaced by measured figures when the stage runs.
+
+1. Spine data flow
+==================
+
+1.1 Frames
+----------
+
+A frame carries one sample of every carrier, so it lasts one period of
+1.92 MHz (520.8 ns). That is 61.44 / 1.92 = 32 ``clk_host`` cycles and
+122.88 / 1.92 = 64 ``clk_dsm`` cycles. The 32 word slots of a frame are
+used as follows.
+
+=========  =====  ========================================================
+Slots      Words  Use
+=========  =====  ========================================================
+0          1      header, marked by ``host_sof``
+1 to 24    24     16 carriers x 2 x 12 bits = 384 bits = 24 words of 16
+25 to 31   7      gap, at most two configuration packets of three words
+=========  =====  ========================================================
+
+1.2 Units
+---------
+
+The spine units, their instances and their schedules are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Unit
+     - Instance
+     - Clock
+     - Schedule
+   * - ``host_rx``
+     - ``u_host_rx``
+     - ``clk_host``
+     - one word per cycle, input registers beside the pads, deframer
+   * - ``carrier_gain``
+     - ``u_carrier_gain``
+     - ``clk_host``
+     - one multiplier pair, two cycles per complex sample, so the 16
+       carriers take the whole 32-cycle frame at full load. A queue of
+       eight samples holds the 16 samples that arrive in 24 cycles until
+       the multiplier takes them.
+   * - ``cfg_rx``
+     - ``u_cfg_rx``
+     - ``clk_host``
+     - CRC-16 one word per cycle, gain registers, write queue of four
+   * - ``cfg_bridge``
+     - ``u_cfg_bridge``
+     - both
+     - one register write at a time, toggle handshake with held data
+   * - ``reg_bus``
+     - ``u_reg_bus``
+     - ``clk_dsm``
+     - ``LANE_EN``, one lane write at a time, held until the lane is ready
+   * - ``chan_buf``
+     - ``u_chan_buf0`` to ``u_chan_buf3``
+     - both
+     - one frame written per 32 ``clk_host`` cycles, one sample sent to
+       the lane every 16 ``clk_dsm`` cycles in carrier order
+   * - ``clock_ctrl``
+     - ``u_clock_ctrl``
+     - ``clk_dsm``
+     - divider (``tx_phase``), lane gates and sequencer, reset
+       synchronisers, test clock multiplexer
+
+1.3 Channel buffers and playout
+-------------------------------
+
+Each lane's buffer holds 64 samples of each of its four carriers at
+address {carrier, index}, which is 4 x 64 = 256 words. A word holds one
+complex sample of 24 bits, so the buffer fills one 256x32 two-port macro
+with the top 8 bits written as 0. The write pointer advances once per
+whole frame (32 ``clk_host`` cycles) and the read pointer once per 64
+``clk_dsm`` cycles. Both steps take 520.8 ns, and both clocks are locked to
+the fronthaul line, so the distance set at the playout point holds while
+the link runs.
+
+The frame being written sits at index (write pointer mod 64). A read at a
+distance of 0 would take a frame that is not yet committed, and a read at
+64 would take the frame being written. The slip window is set 24 frames on
+either side of the playout point, which keeps 8 frames from both faults.
+The pointers are 7 bits wide, so the distance modulo 128 tells a buffer
+that runs 64 ahead from one that runs empty. The pointer crossing delays
+the synchronised pointer by at most four ``clk_dsm`` cycles, far less than
+a frame. The figures are listed below.
+
+===========================  ==================================  ==========
+Quantity                     Derivation                          Value
+===========================  ==================================  ==========
+buffer words                 4 carriers x 64 samples             256
+frame period                 32 x 16.276 ns = 64 x 8.138 ns      520.8 ns
+playout distance             32 frames x 520.8 ns                16.7 us
+slip window                  32 - 24 to 32 + 24 frames           8 to 56
+margin to either fault       8 frames x 520.8 ns                 4.2 us
+===========================  ==================================  ==========
+
+1.4 Configuration writes
+------------------------
+
+The gap's seven slots hold at most two packets of three words, so at most
+two writes enter the write queue per frame, three cycles apart. Each write
+is applied within 16 ``clk_host`` cycles of reaching the head of the
+queue. The worst case is a lane write queued behind the ``LANE_EN`` write
+that starts the lane, since it must wait for the lane to be ready. Its
+steps are counted below without any overlap, which overstates the time.
+
+=================================================  ==========================  =========
+Step                                               Cycles                      Time (ns)
+=================================================  ==========================  =========
+request toggle set when the write is at the head   1 ``clk_host``              16.3
+request through the two-stage synchroniser         3 ``clk_dsm``               24.4
+write accepted by ``reg_bus``                      1 ``clk_dsm``               8.1
+lane start after ``LANE_EN``                       1 + 8 + 4 ``clk_dsm``       105.8
+``cfg_wr`` to the lane's shadow register           1 ``clk_dsm``               8.1
+total                                                                          162.8
+=================================================  ==========================  =========
+
+The total is 10 ``clk_host`` cycles, 6 inside the bound. Without a lane
+start the acknowledge returns through its synchroniser in at most 3
+``clk_host`` cycles, and the next write leaves the head 4 ``clk_host`` + 4
+``clk_dsm`` cycles (97.7 ns, 6 ``clk_host`` cycles) after the one ahead of
+it.
+
+The queue cannot overflow. The two writes of one gap leave the queue
+within 2 x 16 = 32 ``clk_host`` cycles of the first one entering, which is
+no later than the first write of the next gap can enter. The queue
+therefore holds at most two writes, against four entries.
+
+2. Lane data flow
+=================
+
+2.1 Units and rates
+-------------------
+
+The lane runs on ``clk_dsm`` alone. Four carriers at 1.92 Msps give one
+input sample every 122.88 / (4 x 1.92) = 16 cycles, taken in carrier
+order. The units, in data-flow order, run at the rates below (per carrier
+unless stated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 14 38
+
+   * - Unit
+     - Instance
+     - In
+     - Out
+     - Schedule
+   * - ``lane_regs``
+     - ``u_lane_regs``
+     -
+     -
+     - writes in any cycle, shadow copied at each sample boundary
+   * - ``hb1``
+     - ``u_hb1``
+     - 1.92 Msps
+     - 3.84 Msps
+     - 16 cycles per input, SRAM busy 15 of them
+   * - ``hb2``
+     - ``u_hb2``
+     - 3.84 Msps
+     - 7.68 Msps
+     - 8 cycles per input, SRAM busy 7 of them
+   * - ``nco_mix``
+     - ``u_nco_mix``
+     - 7.68 Msps
+     - 7.68 Msps
+     - one carrier sample every 4 cycles, composite every 16
+   * - ``cic``
+     - ``u_cic``
+     - 7.68 Msps
+     - 122.88 Msps
+     - combs every 16 cycles, integrators every cycle
+   * - ``upmix``
+     - ``u_upmix``
+     - 122.88 Msps
+     - 122.88 Msps
+     - every cycle
+   * - ``noise_shaper``
+     - ``u_noise_shaper``
+     - 122.88 Msps
+     - 122.88 Mb/s
+     - every cycle, one-cycle quantizer loop
+   * - ``tx_pack``
+     - ``u_tx_pack``
+     - 122.88 Mb/s
+     - 2 bits per ``clk_tx``
+     - every cycle, data loaded in the ``tx_phase`` cycle
+   * - ``lane_clocks``
+     - ``u_lane_clocks``
+     -
+     -
+     - six stage clock gates, lane reset synchroniser
+
+The lane input gives ``hb1`` a new sample every 16 cycles. Its 27 taps have
+an even phase of 14 taps and an odd phase that is the single delayed sample
+``x[m-6]``, which is one of the 14 reads. A job is one write of the new
+sample and 14 reads, 15 SRAM cycles of 16. Each ``hb1`` input gives two
+outputs, so ``hb2`` gets a sample every 8 cycles. Its 11 taps need one
+write and 6 reads, 7 SRAM cycles of 8. Both macros are single-port and
+take one access per cycle, so both schedules fit with one cycle spare.
+With ``LANE_CARRIERS`` below 4 the jobs keep their length and the missing
+carriers' slots stay idle. ``LANE_CARRIERS`` is 4.
+
+2.2 Word widths
+---------------
+
+The widths follow from the arithmetic of the Lane Datapath document. Their
+derivation is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Point
+     - Bits
+     - Derivation
+   * - mixer output ``m``
+     - 13
+     - a 12-bit complex sample turned by a table of amplitude 2047 stays
+       within 2048 x 1.414 = 2,896
+   * - composite ``X``
+     - 16
+     - 4 carriers x 2,896 = 11,584, below 2^15
+   * - CIC stages
+     - 24
+     - gain (R x M)^N / R = 16^3 / 16 = 256 = 2^8, so 16 + 8 bits. The
+       inner stages grow less (2, 4, 8 through the combs, 4, 32, 256
+       through the integrators), and wrapped arithmetic gives the exact
+       output.
+   * - CIC output ``w``
+     - 16
+     - ``i3 >>> 8`` removes the gain of 256, so ``|w|`` is within 11,584
+   * - upmix output ``r``
+     - 17
+     - the negation of -32,768 needs a 17th bit
+   * - noise-shaper states
+     - 20
+     - clamp at 2^19 = 524,288. The largest state peak of the loop runs
+       (Lane Datapath, section 10.3) is 167,624, so the clamp is 3.1 times
+       (9.9 dB) above it and acts only on overload.
+   * - quantizer full scale
+     -
+     - FS = 2^15 = 32,768. The input is held within 11,584, which is
+       0.35 FS.
+   * - loop sums
+     - 22
+     - ``|s1| + |NS_C(y)| + |NS_A(FS)|`` is at most 2^19 + 2 x 2^19 +
+       2 x 2^15, below 2^21
+   * - feedback terms
+     - 18
+     - ``NS_A(+/-FS)`` is at most 2 x 2^15 = 2^16
+
+3. Hierarchy and levels
+=======================
+
+The design has two levels, each signed off separately with the limits of
+the specification. The lane is signed off whole and then the chip, whose
+timing is checked flat across both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 26 46
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - ``lane``
+     - ``dsm_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - the lane units of section 2.1 and two single-port SRAMs, about
+       19,300 cells at first synthesis (estimate 16,000)
+   * - ``chip``
+     - ``hawksbill_chip``
+     - top
+     - 62 pads, the spine units of section 1.2, four two-port SRAMs and
+       the four lanes, about 8,400 top cells at first synthesis (estimate
+       9,000)
+
+The chip comes to about 85,600 cells before the clock tree and repair,
+against the estimate of 73,000. The lane outline still fits the floorplan
+at its starting utilisation (section 7), so ``LANE_CARRIERS`` stays at 4.
+
+Kit cells are reached only through wrappers, each of which holds one
+instance named ``u_cell`` (``u_macro`` for the SRAMs). The wrappers are
+listed below.
+
+====================  ===================================  ==========================
+Wrapper               Kit cell                             Used for
+====================  ===================================  ==========================
+``pad_in``            ``sg13g2_IOPadIn``                   every input pin
+``pad_out``           ``sg13g2_IOPadOut30mA``              every ``tx`` pin
+``pad_vdd`` and 3     ``sg13g2_IOPadVdd`` and others       supply pads
+``clock_gate``        ``sg13g2_slgcp_1``                   lane and stage gates
+``clock_mux``         ``sg13g2_mux2_2``                    test clock at ``clk_host``
+``sram_1p_256x32``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  ``hb1``, ``hb2`` histories
+``sram_2p_256x32``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  channel buffers
+``sync_bit``          flops                                two-stage synchroniser
+``reset_sync``        flops                                reset release, test bypass
+====================  ===================================  ==========================
+
+4. Clocks and modes
+===================
+
+The clocks carry the names below in every SDC, script and limits file.
+
+=================  ========================  ===========  ===============================
+Clock              Source                    Period (ns)  Relation
+=================  ========================  ===========  ===============================
+``clk_dsm``        pin ``clk_dsm``, south    8.138        main clock, root of the trunk
+``clk_host``       pin ``clk_host``, west    16.276       asynchronous to ``clk_dsm``
+``clk_tx0`` to 3   pins ``tx0_clk`` to 3     16.276       ``clk_dsm`` divided by 2
+``clk_tx`` (lane)  lane port ``tx_clk``      16.276       ``clk_dsm`` divided by 2
+=================  ========================  ===========  ===============================
+
+Setup uncertainty is 0.25 ns on ``clk_dsm`` and 0.50 ns on the 61.44 MHz
+clocks. Hold uncertainty is 0.05 ns. Cells and nets are derated by 5% early
+and late. No register uses a falling edge. Inside the lane every register
+runs on ``clk_dsm``, and the phase of ``clk_tx`` arrives on ``tx_phase``.
+
+The chip has two modes, listed below.
+
+=========  ===========  ============================================================
+Mode       Period (ns)  Conditions
+=========  ===========  ============================================================
+``func``   as above     ``test_mode`` = 0 and ``scan_en`` = 0, both static
+``shift``  40.0         ``test_mode`` = 1, every domain clocked from the ``clk_dsm``
+                        pin, every clock gate open while ``scan_en`` is 1, every
+                        reset taken from its domain's pin, ``scan_en`` timed
+=========  ===========  ============================================================
+
+5. Output interface
+===================
+
+The data registers of ``tx_pack`` and its ``tx_clk`` register sit on one
+leaf of the lane tree and change on the same ``clk_dsm`` rising edge, the
+one that ends a ``tx_phase`` cycle. The SDC defines ``clk_txN`` on its pad
+as ``clk_dsm`` divided by 2 and sets a multicycle of 2 for setup and 1 for
+hold, both counted from the start. This gives a setup relation of 16.276 ns
+and a hold relation of 0 ns on every data pin, which the placed chip's
+timing reports show.
+
+The data and the clock share the path up to that leaf. Beyond it each has
+a separate register, route and 30 mA pad, which takes about 4 ns into 8 pF at
+the slow corner and 1.7 ns at the fast corner. Hold is met by delay cells
+on each data path, placed by hold repair at the chip level. The delay
+needed at the fast corner is derived first.
+
+================================================================  =========
+Hold at the fast corner                                           ns
+================================================================  =========
+receiver hold (output delay -1.0 ns) against a relation of 0      1.00
+hold uncertainty                                                  0.05
+OCV, 5% each way on the unshared paths (about 2 ns each)          0.20
+route and pad mismatch, the lane's 0.5 ns scaled to fast          0.25
+data lag needed at the pin                                        1.50
+delay needed, with its own 5% early derate (1.50 / 0.95)          1.6
+================================================================  =========
+
+The kit's delay cells are 2.19 times slower at the slow corner than at the
+fast corner (``sg13g2_dlygate4sd3_1``), so the same cells add 1.6 x 2.19 =
+3.5 ns at the slow corner. Setup at the slow corner is then as follows.
+
+================================================================  =========
+Setup at the slow corner                                          ns
+================================================================  =========
+setup relation                                                    16.276
+receiver setup (output delay 6.5 ns)                              -6.500
+setup uncertainty on ``clk_txN``                                  -0.500
+hold delay on the data path                                       -3.500
+route and pad mismatch between data and clock                     -0.500
+OCV, 5% late on 8.5 ns of data path, 5% early on 4.7 ns of clock  -0.660
+margin                                                            4.6
+================================================================  =========
+
+The lane keeps 10.5 ns (6.5 + 3.5 + 0.5) of the relation for the chip as
+its output delay on ``tx_data`` against ``clk_tx``, with a minimum of 0 ns.
+Its data may therefore trail its forwarded clock by up to 16.276 - 10.5 -
+0.5 = 5.3 ns, and must not come before it.
+
+6. Clock plan
+=============
+
+6.1 Trunk and gates
+-------------------
+
+The ``clk_dsm`` pad is centred at the south edge under the 30 um channel
+between lanes 2 and 3. The trunk runs from it up the channel on
+TopMetal1, which is vertical, to the root at the centre of the spine,
+about 1,060 um in all. It uses a 10 um band on the channel's centre line
+that holds no supply strap, and the pair of spine straps at the core's
+centre straddles it.
+
+The four lane gates and the four registers that drive their enables sit
+together in a 40 um square at the root. From the gates, four branches run
+on Metal5, which is horizontal, in a 10 um band kept free of straps beside
+each row of lanes. Each branch drops about 260 um from the root to its band
+and runs about 576 um along it to the lane clock port, which lies at the
+middle of the lane's spine edge. Lanes 1 and 2 lie as far west of the root
+as lanes 0 and 3 lie east of it, so the four branches are equal in length.
+Inside each lane the six stage gates and their enable register sit beside
+the clock port.
+
+The gates and their places are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 20 22
+
+   * - Gate
+     - Instance
+     - Place
+     - Enable register
+   * - lane gate N
+     - ``u_clock_ctrl.lane_control[N].u_gate``
+     - root square at the spine centre
+     - ``u_clock_ctrl.gate_enable[N]``, same square
+   * - stage gates of lane N
+     - ``u_laneN.u_lane_clocks.u_gate_hb1`` (also ``_hb2``, ``_nco``,
+       ``_cic``, ``_upmix``, ``_shaper``)
+     - beside lane N's clock port
+     - ``u_laneN.u_lane_clocks.clock_enable``
+   * - test clock multiplexer
+     - ``u_clock_ctrl.u_host_clock_mux``
+     - at the ``clk_host`` root, west
+     - ``test_mode`` pin, static
+
+``lane_regs``, ``tx_pack`` and the lane's reset synchroniser run on the
+ungated lane clock. The top's ``clk_dsm`` registers, including the
+read ports of the channel buffers, hang from a delayed branch of the root,
+so that they land in the lanes' window and the port budgets of the lane
+hold on both sides.
+
+6.2 Latency budget
+------------------
+
+The budget at the slow corner, counted from the ``clk_dsm`` pin, is given
+below. The plan's figures are estimates, and the achieved figures are
+entered from the clock tree stage, which has not yet been run.
+
+==========================================  ==========================  ==========================
+Point                                       Plan (estimate)             Limit
+==========================================  ==========================  ==========================
+lane gate clock pins                        0.9 ns                      1.0 ns
+lane clock ports                            2.2 ns, spread 0.1 ns       3.4 ns, spread 0.2 ns
+stage gate clock pins in a lane             2.3 ns                      none
+lane registers and SRAMs                    4.2 to 4.6 ns               5.9 ns, spread 0.6 ns
+top ``clk_dsm`` registers and SRAMs         within 4.2 to 4.6 ns        spread 0.8 ns across
+                                                                        ``clk_dsm``
+==========================================  ==========================  ==========================
+
+6.3 Gate enable windows
+-----------------------
+
+A lane gate's enable is launched in the lanes' window and captured by the
+gate near the pin one period later, so the enable path loses most of the
+insertion delay from its cycle. Its budget is derived below.
+
+================================================================  =========
+Lane gate enable, slow corner                                     ns
+================================================================  =========
+period                                                            8.138
+capture at the gate's clock pin, one period later                 +0.90
+launch at the enable register's clock pin                         -4.40
+setup uncertainty                                                 -0.25
+OCV, 5% late on 4.4 ns, 5% early on 0.9 ns, less 0.85 ns shared   -0.18
+gate setup of ``sg13g2_slgcp_1`` (estimate)                       -0.30
+left for clock-to-output and wire                                 3.9
+================================================================  =========
+
+After 0.4 ns of clock-to-output about 3.5 ns is left for the wire, which is
+why the enable registers are placed in the root square. The stage gates in
+a lane repeat this with a smaller loss. Their enable is launched at about
+4.4 ns and captured at about 2.3 ns, which leaves about 5.4 ns for
+clock-to-output and wire.
+
+6.4 Host clock
+--------------
+
+``clk_host`` has a separate tree from its pad in the middle of the west pins,
+through the test clock multiplexer. The 18 host input registers
+(``u_host_rx`` input registers of ``host_data``, ``host_sof`` and
+``host_valid``) sit within 60 um of the west core edge on a short branch,
+and the rest of the domain hangs from the main branch. The 1.5 ns minimum
+input delay bounds the short branch through hold at the slow corner, as
+derived below.
+
+================================================================  =========
+Host input hold, slow corner                                      ns
+================================================================  =========
+minimum input delay at the pin                                    1.50
+data pad ``sg13g2_IOPadIn``, 0.13 ns with 5% early derate         +0.12
+clock pad ``sg13g2_IOPadIn``, 0.16 ns with 5% late derate         -0.17
+hold uncertainty                                                  -0.05
+register hold time (negative in the kit's tables, taken as 0)     0.00
+room for the branch, with its 5% late derate                      1.40
+largest branch delay, multiplexer included (1.40 / 1.05)          1.34
+================================================================  =========
+
+The limit of 1.2 ns keeps 0.14 ns for the wires from the data pads to the
+registers. Setup on these registers has 16.276 - 7.2 - 0.5 - 1.2 (pad fall
+delay at a 1.0 ns input transition) - 0.4 (setup) = 7.0 ns to spare before
+the branch delay is added.
+
+7. Floorplan
+============
+
+The die and the placement of its parts are derived by the floorplan
+scripts, and the Chip Floorplan document gives the detail. The lanes form a
+2 by 2 block with a 30 um channel between the lanes of each row, around a
+horizontal spine that runs the full core width. Lane 0 is north-east and
+lane 1 north-west, both mirrored about the x axis, and lanes 2 and 3 are
+south-west and south-east in R0. Every lane pin lies on the spine edge,
+with the clock port at the middle, the inputs to the west of it and
+``tx_data``, ``tx_clk`` and ``scan_out`` at the east end. From west to east
+the spine holds the host region, the SRAM column of lanes 1 and 2, the
+clock root, the SRAM column of lanes 0 and 3 and the output region in
+front of the east pads.
+
+The lane outline is a 1.5:1 rectangle at 52% starting utilisation,
+counting cells at their scan size and both SRAMs. The Lane Implementation
+document (section 1) derives it from the present netlist as follows.
+
+=================================  =========================================  ================
+Quantity                           Derivation                                 Value
+=================================  =========================================  ================
+area to place                      335,901.7 um2 cells + 98,977.0 um2 SRAMs   434,878.7 um2
+core area at 52%                   434,878.7 / 0.52                           836,305.2 um2
+height                             sqrt(836,305.2 / 1.5) = 746.7 um,          748.44 um
+                                   198 rows of 3.78 um
+width                              1.5 x 748.44 um, 2,339 sites of 0.48 um    1,122.72 um
+utilisation and aspect reached     434,878.7 / (1,122.72 x 748.44)            51.75%, 1.5001
+=================================  =========================================  ================
+
+The core width is set by two lanes and a channel, 2 x 1,122.72 + 30 =
+2,275.44 um, and the die width by that core and a margin of 360 um on each
+side, which gives 2,996 um. The core height needed is 2 x 748.44 um of
+lanes and 413.94 um of spine, but the die height is set by the west pads.
+The west side carries 20 host pins and two supply pairs, 24 pads, anchored
+at ``clk_host`` with 12 pads to the south and 11 to the north. Pads are
+80 um wide with at least 5 um between them, and the pad rows start 320 um
+inside the die edge (seal ring space, bond pads and corner cells).
+
+=================================  =========================================  ================
+Quantity                           Derivation                                 Value
+=================================  =========================================  ================
+west pad row                       2 x 12 x 85 um + 80 um + 2 x 5 um          2,130 um
+pad slots on the west side         12 + 1 + 12 at 85 um                       25
+slots used                         20 signal pins + 4 supply pads             24
+die height                         2,130 um + 2 x 320 um                      2,770 um
+die                                                                           2,996 x 2,770 um
+=================================  =========================================  ================
+
+The spine takes the 130 um that the pads add over the core's need. The
+first estimate of about 2.8 by 2.4 mm left out the bond pads and the seal
+ring, which add 280 um in each direction.
+
+8. Memories
+===========
+
+The chip holds the 12 SRAMs below. Each word holds one complex 12-bit
+sample in bits [23:0]. BIST inputs are tied inactive and the delay inputs
+``A_DLY`` and ``B_DLY`` are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 8 24
+
+   * - Use
+     - Instance
+     - Macro
+     - Count
+     - Clock
+   * - ``hb1`` histories
+     - ``u_laneN.u_hb1.u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - ``clk_dsm`` through the ``hb1`` stage gate
+   * - ``hb2`` histories
+     - ``u_laneN.u_hb2.u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - ``clk_dsm`` through the ``hb2`` stage gate
+   * - channel buffers
+     - ``u_chan_bufN.u_sram.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - port A write on ``clk_host``, port B read on ``clk_dsm``
+
+Each halfband SRAM is split into four circular regions of 64 words, one
+per carrier. Read data is registered beside the macro with no logic in
+front (``read_data`` in ``hb1``, ``hb2`` and ``chan_buf``), because the
+macro's clock-to-output is slow. The kit's slow-corner Liberty gives 5.13
+to 5.26 ns for the single-port macro and 5.25 to 5.39 ns for the two-port
+read port over their load range. The read path is derived below with
+5.3 ns.
+
+================================================================  =========
+SRAM read path, slow corner                                       ns
+================================================================  =========
+period                                                            8.138
+macro clock-to-output                                             -5.30
+OCV, 5% late on it                                                -0.27
+wire to the read register in the rows beside the pins (estimate)  -0.05
+setup of ``sg13g2_sdfrbp_1``                                      -0.35
+setup uncertainty                                                 -0.25
+OCV on the last clock stage of macro and register (estimate)      -0.10
+slack                                                             1.8
+================================================================  =========
+
+Macro and register share a leaf of the tree. If the register's clock came
+the whole 0.6 ns of the lane's spread before the macro's, 1.2 ns would
+still be left. The macros' inputs need long hold times at the slow corner,
+0.2 to 1.4 ns on the address and 0.3 to 1.2 ns on the data depending on
+the edges, which the registers beside them do not give without delay. Hold
+repair after the clock tree adds it.
+
+9. Power
+========
+
+The lane's supply pins are its TopMetal1 straps, 2.2 um wide at a 75.6 um
+pitch, fed by via stacks from the Metal1 rails. Metal5 carries straps only
+over the SRAMs, where they cross the macros' Metal4 supply pins. The chip
+grid carries the supply across the die on TopMetal2 straps 10 um wide at a
+100 um pitch, with TopMetal1 straps in the spine and channels, a core ring
+on both top layers, two core supply pad pairs on each side and Metal5
+straps over the channel buffers. The TopMetal2 straps cross the lanes'
+TopMetal1 pins, which a macro grid joins to them. TopMetal2 lines wider
+than 5 um keep 5 um to any parallel TopMetal2 line that runs beside them
+for over 50 um.
+
+The static drop limit of 3% per rail is shared between the levels, since
+their drops add. The lane is allowed 1% from its TopMetal1 pins to its
+cells and the chip 2% from the pads to the lane pins and the top's cells.
+
+Idle standard-cell power, with the host link up and every lane disabled,
+must be at most 15% of full load. In idle the lane gates at the root stop
+all four lanes with their SRAMs, and the host side does no gain work and no
+buffer writes for a disabled lane. The clocked registers that remain are
+those of the top. The estimate below weighs the registers of the first
+synthesis by their clock rate.
+
+=====================================  ==========  ==========
+Registers, weighted by clock rate      Full load   Idle
+=====================================  ==========  ==========
+lanes, 4 x 2,653 at 122.88 MHz         2 x 10,612  0
+top ``clk_dsm``, 536 at 122.88 MHz     2 x 536     2 x 536
+top ``clk_host``, 1,265 at 61.44 MHz   1,265       1,265
+total                                  23,561      2,337
+=====================================  ==========  ==========
+
+The clocked register load of the idle chip is 2,337 / 23,561 = 9.9% of
+that at full load. The data activity of the idle top is lower per register
+than that of the loaded lanes, whose integrators and noise shaper change
+every cycle, so idle power comes below this share. The estimate is about
+8% of full load, and it stands until the idle and workload power reports
+are made.
+
+10. Test
+========
+
+Scan is mux-D with ``sg13g2_sdfrbp_1``, swapped in after the floorplan and
+stitched after global placement. There are eight chains, shifted at 25 MHz.
+Chain k enters on ``host_data[k]``, passes a segment of top flops, then
+lane k/2 chain k mod 2, and leaves on ``tx(k/2)_data[k mod 2]``. The
+chains of the present netlists are listed below.
+
+=====  ==================  ============  ====================  ===================  =====
+Chain  Scan in             Top flops     Lane chain            Scan out             Flops
+=====  ==================  ============  ====================  ===================  =====
+0      ``host_data[0]``    225           ``u_lane0`` chain 0   ``tx0_data[0]``      1,551
+1      ``host_data[1]``    225           ``u_lane0`` chain 1   ``tx0_data[1]``      1,552
+2      ``host_data[2]``    225           ``u_lane1`` chain 0   ``tx1_data[0]``      1,551
+3      ``host_data[3]``    225           ``u_lane1`` chain 1   ``tx1_data[1]``      1,552
+4      ``host_data[4]``    225           ``u_lane2`` chain 0   ``tx2_data[0]``      1,551
+5      ``host_data[5]``    225           ``u_lane2`` chain 1   ``tx2_data[1]``      1,552
+6      ``host_data[6]``    225           ``u_lane3`` chain 0   ``tx3_data[0]``      1,551
+7      ``host_data[7]``    226           ``u_lane3`` chain 1   ``tx3_data[1]``      1,553
+=====  ==================  ============  ====================  ===================  =====
+
+The longest chain takes 1,553 x 40 ns = 62.1 us to load. Each top segment
+runs through the ``clk_host`` flops first and the ``clk_dsm`` flops last,
+so that it enters its lane from the same clock root. A lockup latch
+(``sg13g2_dllrq_1``, open while the earlier clock is low) joins the two
+domains in each segment, eight in all, and the lanes need none. No segment
+ends on a flop that may be a synchroniser's first stage.
+
+In test mode every reset wrapper takes its reset straight from its
+domain's pin. This covers both domain synchronisers in ``u_clock_ctrl``,
+the sequencer's lane resets and the lane's synchroniser, so that no
+value shifting through them can clear registers while the chains shift.
+The reset flags that each domain takes from the other act as synchronous
+clears, which the scan multiplexers bypass during shift. ``scan_en`` opens
+every clock gate through its ``SCE`` pin, and the ``clk_host`` root takes
+the ``clk_dsm`` pin.
+
+11. Resets and crossings
+========================
+
+11.1 Reset length
+-----------------
+
+Each reset pin asserts at once and releases through a two-stage
+synchroniser in its domain. The other domain takes it through a
+synchroniser as a synchronous clear. The specification's minimum of 200 ns
+covers 12 ``clk_host`` cycles (195.3 ns) and 24 ``clk_dsm`` cycles
+(195.3 ns). The longest chain that each reset must complete while it is
+held is counted below from the RTL, taking three edges for a two-stage
+synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - Reset
+     - Chain
+     - Cycles
+     - Time (ns)
+   * - ``rst_host_n``
+     - host flag into ``clk_dsm`` (``u_host_reset_to_dsm``), then
+       ``receive_clear`` and the read sides to WAIT
+     - 3 + 1 ``clk_dsm``
+     - 32.6
+   * - ``rst_host_n``
+     - then ``receive_clear`` into ``clk_host`` (``u_clear_sync``) and
+       the request toggle cleared
+     - 3 + 1 ``clk_host``
+     - 97.7
+   * - ``rst_host_n``
+     - then the cleared request into ``clk_dsm`` (``u_request_sync``) and
+       the acknowledge following it
+     - 3 + 1 ``clk_dsm``
+     - 130.2
+   * - ``rst_dsm_n``
+     - ``clk_dsm`` flag into ``clk_host`` (``u_dsm_reset_to_host``), then
+       write pointers and write queue cleared
+     - 3 + 1 ``clk_host``
+     - 65.1
+   * - ``rst_dsm_n``
+     - ``receive_clear``, set at once, into ``clk_host`` and the request
+       toggle cleared
+     - 3 + 1 ``clk_host``
+     - 65.1
+   * - ``rst_dsm_n``
+     - lane gates, sequencer and lane resets
+     - none, cleared at once
+     - 0
+
+The longest chain is 130.2 ns, which leaves 70 ns of the 200 ns. The
+lane sequencer is cleared at once, and its 8 + 4 cycles of a lane start
+(97.7 ns) run after the release, when ``LANE_EN`` is written. They fall
+inside the configuration bound of section 1.4, and not inside the reset.
+
+11.2 Crossings
+--------------
+
+Every path between ``clk_host`` and ``clk_dsm`` is bounded to one
+``clk_dsm`` period (8.138 ns) without clock latency, and hold is not
+checked between the two clocks. The crossings and their schemes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 8 58
+
+   * - Signal
+     - Direction
+     - Bits
+     - Scheme
+   * - write pointer of each buffer
+     - into ``clk_dsm``
+     - 7
+     - Gray code, one synchroniser per bit
+       (``u_chan_bufN.gray_sync[i].u_sync``), decoded in a stage of its
+       own. The bound keeps the bits within one capture cycle, and the
+       pointer moves once per frame.
+   * - stream-valid of each buffer
+     - into ``clk_dsm``
+     - 1
+     - level through ``u_chan_bufN.u_stream_valid_sync``
+   * - buffer samples
+     - into ``clk_dsm``
+     - 24
+     - two-port macro. A word is read no sooner than 8 frames after its
+       frame was committed (section 1.3).
+   * - request toggle
+     - into ``clk_dsm``
+     - 1
+     - ``u_cfg_bridge.u_request_sync``
+   * - held write (target, address, data)
+     - into ``clk_dsm``
+     - 27
+     - loaded on the edge that sets the request and held until the
+       acknowledge returns. The request needs two ``clk_dsm`` edges to
+       cross and the write is taken one edge later, so the held bits have
+       settled for more than one period.
+   * - acknowledge toggle
+     - into ``clk_host``
+     - 1
+     - ``u_cfg_bridge.u_acknowledge_sync``
+   * - receive clear
+     - into ``clk_host``
+     - 1
+     - ``u_cfg_bridge.u_clear_sync``, without a reset, so that a host
+       reset cannot clear the request toggle before the receiving half
+       follows it
+   * - lane enables
+     - into ``clk_host``
+     - 4
+     - one synchroniser per bit
+       (``u_carrier_gain.lane_enable_sync[N].u_sync``). Each bit acts
+       alone, taken at the next frame start.
+   * - host reset flag
+     - into ``clk_dsm``
+     - 1
+     - ``u_clock_ctrl.u_host_reset_to_dsm``, synchronous clear
+   * - dsm reset flag
+     - into ``clk_host``
+     - 1
+     - ``u_clock_ctrl.u_dsm_reset_to_host``, synchronous clear
+   * - reset pins and lane resets
+     - into each domain
+     - 2 + 4
+     - asynchronous assert, two-stage release
+       (``u_clock_ctrl.u_dsm_reset_sync``,
+       ``u_clock_ctrl.u_host_reset_sync``,
+       ``u_laneN.u_lane_clocks.u_reset_sync``)
