@@ -31,6 +31,11 @@ step() {
 step signoff-lane-function  signoff run signoff/lane.toml --only lock,design,bench --out build/ci/signoff-lane
 step signoff-chip-function  signoff run signoff/chip.toml --only lock,design,bench --out build/ci/signoff-chip
 
+# Output relation proofs and four-state reset check
+step proof-tx    make --no-print-directory proof-tx
+step proof-lane  make --no-print-directory proof-lane
+step xcheck      make --no-print-directory xcheck
+
 # Reference model self-checks
 step model-test  make --no-print-directory model-test
 
