@@ -81,7 +81,9 @@
       "+test=link_loss",
       "+test=disabled_lane",
       "+test=lane_restart",
-      "+test=overload"
+      "+test=overload",
+      "+test=disabled_lane +seed=2",
+      "+test=link_loss +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
