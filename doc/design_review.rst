@@ -40,8 +40,9 @@ a script, or a sign-off check.
        updates the data. ``set_multicycle_path 2 -setup -start`` and
        ``1 -hold -start`` from ``clk_dsm`` to each ``clk_tx``, with
        relations of 16.276 ns and 0 ns.
-     - Testbench assertion on every ``tx`` pin (all runs); relations on
-       the eight data pins in the chip's flat timing.
+     - Testbench assertion on every ``tx`` pin (all runs); bounded and
+       unbounded proofs on ``tx_pack`` and the whole lane (formal/);
+       relations on the eight data pins in the chip's flat timing.
    * - D2
      - The input pad falls 0.55 to 1.7 ns later than it rises. A register
        on the inverted clock lands at 5.2 ns or later, beyond the 0.6 ns
@@ -76,7 +77,8 @@ a script, or a sign-off check.
      - A stream-valid bit travels with the Gray pointer. Its fall is a
        slip and playout restarts at the playout point. Both pointers are
        cleared by either domain's reset.
-     - ``+test=link_loss`` and ``+test=reset_host``.
+     - ``+test=link_loss``, ``+test=reset_host`` and
+       ``+test=pointer_sweep``.
    * - D6
      - A write to a disabled lane either blocks the queue behind it or is
        lost silently.
@@ -84,7 +86,7 @@ a script, or a sign-off check.
      - The sequencer reports ready for each lane. A write to an enabled
        lane waits for ready, a write to a disabled lane completes and is
        discarded, and lane registers reset at every enable.
-     - ``+test=lane_writes``.
+     - ``+test=disabled_lane``.
    * - D7
      - ``sg13g2_IOPadOut16mA`` allows 2.10 pF at the slow corner and gives
        about 3.1 ns of transition into the 8 pF board load.
@@ -119,7 +121,8 @@ a script, or a sign-off check.
        reset, and its request toggle clears one stage after the
        receiving side does.
      - ``+test=reset_sweep`` (resets swept over every cycle of a
-       handshake and of the pointer crossing); crossings check.
+       handshake) and ``+test=pointer_sweep`` (over the pointer
+       crossing); ``+test=reset_dsm``; crossings check.
    * - R2
      - Two packets in one gap finish 3 ``clk_host`` cycles apart, while
        the bridge still carries the first. The second is dropped or
@@ -128,7 +131,8 @@ a script, or a sign-off check.
      - A write queue of four entries in the host domain. Each write is
        applied within 16 ``clk_host`` cycles at the head of the queue,
        so the queue drains well before the next gap.
-     - ``+test=lane_writes`` (two packets per gap, one after an enable).
+     - ``+test=disabled_lane`` (two packets per gap, lane writes in the
+       gap of their enable).
    * - R3
      - A re-enabled lane finds its old pointers 32 apart and replays
        samples from before the disable. After a missed ``host_sof`` the
@@ -137,4 +141,4 @@ a script, or a sign-off check.
      - On entering FILL the read pointer is loaded once from the
        synchronised write pointer, and playout starts when exactly 32 new
        samples have been written.
-     - ``+test=reenable`` and ``+test=link_loss``.
+     - ``+test=lane_restart`` and ``+test=link_loss``.
