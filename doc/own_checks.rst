@@ -1,0 +1,472 @@
+..
+   ===========================================================================
+   own_checks.rst   Project's own sign-off checks
+   ===========================================================================
+
+======================================
+Hawksbill-DSM: Project Sign-off Checks
+======================================
+
+The chip is signed off by the sign-off command at both levels. Several
+targets of the requirements lie outside what that command measures: the
+insertion and skew of ``clk_dsm`` across the lane boundary, timing of the
+flat chip with all four lanes, the idle against full-load power, the
+TopMetal2 spacing rule TM2.bR and the scan shift through every chain. The
+project measures these with the short scripts in ``scripts/checks/``, run
+by ``tools/checks.mk``. Each script prints its figures, ends with one
+verdict line and exits non-zero on a miss. A check that cannot run fails:
+a missing file, a tool error, a report line that it cannot read or a
+session over 30 minutes is never a pass. A miss is listed in
+``signoff/pending`` under the check's name, which has no colon
+(``clock_insertion``), with the verdict line as its figure.
+
+1. Inputs
+=========
+
+The timing and power checks read the chip flat. The netlists and
+parasitics are taken as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Netlist
+     - Parasitics
+   * - lane
+     - ``build/lane/views/dsm_lane.v`` once the lane's views exist, else
+       written from its latest database
+     - ``build/lane/views/dsm_lane_CORNER.spef``, else as for the chip
+   * - chip
+     - written from the latest of ``final``, ``route``, ``cts`` and
+       ``place`` in ``build/chip`` by ``scripts/checks/views.tcl``, into
+       ``build/checks/views/chip_STAGE.v``
+     - extracted from a routed database with the flow's rules and corner
+       scaling, or estimated from a placed one
+       (``chip_STAGE_CORNER.spef``)
+
+The top is linked with its hierarchy kept, and each lane's parasitics are
+read below its instance (``u_lane0`` to ``u_lane3``). Every loaded net must
+then have parasitics (figure ``loaded_nets_unannotated``), apart from the
+chip pins, which join their pads by abutment, and tie cells. Figures taken
+on a placed database rest on estimated parasitics and are marked as
+estimates. Any input can be given on the make command line
+(``CHECKS_CHIP_DB``, ``CHECKS_LANE_NETLIST``, ``CHECKS_FUNC_SDC`` and so
+on).
+
+The corners are the three of the limits files, each timed in a session of
+its own with its cell, SRAM and I/O Liberty. The SRAMs have no -40 C view,
+so their -55 C view is used at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 24 30
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - I/O cells
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.08 V, 3.0 V, 125 C
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - 1.2 V, 3.3 V, 25 C
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 1.32 V, 3.6 V, -40 C
+
+2. Running the checks
+=====================
+
+Each check has a make target, which writes ``build/checks/NAME.log`` and
+prints the worst item of each figure and its verdict line.
+``make own-checks`` runs all of them, whatever fails, and collects the
+verdict lines in ``build/checks/summary.txt``. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Scripts
+     - Sessions
+   * - ``check-clock-insertion``
+     - ``clock_insertion.tcl``
+     - every corner, ``func`` and ``shift``
+   * - ``check-clock-skew``
+     - ``clock_skew.tcl``
+     - every corner, ``func``
+   * - ``check-flat-timing``
+     - ``flat_timing.tcl``
+     - ``slow`` and ``fast``, ``func`` and ``shift``
+   * - ``check-power-ratio``
+     - ``power_ratio.py``, ``power_ratio.tcl``, ``power_top.sv``
+     - ``slow``, ``func``, two bench runs
+   * - ``check-tm2-spacing``
+     - ``tm2_spacing.py``
+     - the chip's GDS, or its latest DEF
+   * - ``check-scan-shift``
+     - ``scan_shift.py``, ``scan_chip_tb.sv``, ``scan_lane_tb.sv``
+     - the lane alone, the chip with lanes disabled and with lanes
+       enabled
+   * - ``check-clock-slew``
+     - none yet
+     - only where an SDC limits slew on clock paths
+
+``scripts/checks/judge.py`` runs the sessions of a check. A session prints
+one line for each judged item (``check KEY VALUE RELATION LIMIT UNIT WHERE
+DETAIL``), may print reported figures (``info``), and ends with ``session
+complete``. A session fails if it exits non-zero, runs out of time, prints
+no judged item, lacks its last line or prints a ``check`` or ``info`` line
+that does not parse. Equality holds to half of the third decimal.
+
+3. Checks
+=========
+
+3.1 Clock insertion
+-------------------
+
+Insertion is the late arrival of the rising clock edge at a pin, counted
+from the clock pin of the chip, with the late derate of 5% on cells and
+nets. The clock pins of clock gates are part of the tree and are not
+sinks. A sink belongs to a clock when the timer propagates that clock to
+it, so that a clock mux closed by case analysis adds nothing. The host
+input registers are those whose D pin the host pins reach with no register
+between, 18 in all. The limits are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 14 20
+
+   * - Figure
+     - Pins
+     - Limit
+     - Modes
+   * - ``lane_port_ns``
+     - ``u_laneN/clk_dsm``
+     - 3.4 ns
+     - ``func``, ``shift``
+   * - ``lane_gate_ns``
+     - clock pin of the gate feeding each lane port
+     - 1.0 ns
+     - ``func``, ``shift``
+   * - ``sink_ns``
+     - every flop, latch and SRAM clock pin that ``clk_dsm`` reaches
+     - 5.9 ns
+     - ``func``, ``shift``
+   * - ``host_input_ns``
+     - host input registers, from the ``clk_host`` pin through the test
+       clock mux
+     - 1.2 ns
+     - ``func``
+
+The host input limit is applied at every corner, although it is stated
+for the slow corner, since the other corners give shorter insertion.
+
+3.2 Clock skew
+--------------
+
+Skew over a group of pins is the latest late arrival less the earliest
+late arrival, both with the same late derate. This is the spread that the
+plan's latency budget uses. It is taken in ``func`` at every corner,
+since in ``shift`` the host domain hangs on ``clk_dsm`` through its own
+tree and only hold counts there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Group
+     - Limit
+   * - ``lane_port_spread_ns``
+     - the four lane clock ports
+     - 0.2 ns
+   * - ``lane_skew_ns``
+     - flop, latch and SRAM clock pins inside one lane
+     - 0.6 ns
+   * - ``chip_skew_ns``
+     - every sink of ``clk_dsm`` on the flat chip
+     - 0.8 ns
+
+3.3 Flat timing
+---------------
+
+The whole chip is timed flat in each mode at the slow and fast corners,
+with its own constraints (``constraints/chip_func.sdc`` and
+``chip_shift.sdc``). The worst setup and hold slack must not be negative,
+and the total negative slack is reported. On each of the eight data pins
+``txN_data[B]`` the setup relation of the worst path, capture edge less
+launch edge, must be 16.276 ns and the hold relation 0 ns, launched by
+``clk_dsm`` and captured by that lane's ``clk_txN``, both on the rising
+edge. The relations are read off the clock edge lines of the path report,
+and a report without exactly two such lines fails the check.
+
+3.4 Idle against full-load power
+--------------------------------
+
+The bench is built in Verilator as ``tools/bench.mk`` builds it, under the
+top ``power_top``, which adds a switching activity dump (SAIF) and changes
+nothing in the bench. Each run is simulated twice with the same seed. The
+first gives the start of the measured window from its ``FIGURE`` line
+(``load_start_ns`` of the ``workload`` run, ``idle_start_ns`` of the
+``idle`` run), and the second dumps from there to the end of the run.
+The run must end in ``BENCH PASS`` both times.
+
+The activity is mapped onto the flat netlist by name. A register takes the
+transition density and duty of its RTL signal at Q, and the complement at
+Q_N, where its netlist name less the suffix of synthesis (``$_DFF_P_``)
+names that signal. Pads, clock gates, the clock mux and the SRAMs, which
+the RTL places by name, take the activity of their own output pins. The
+clock trees behind the gates follow from the gated clocks, so a stopped
+lane clock gives no clock power. At least 95% of the registers must find
+their signal for the figure to stand. Power is reported at the slow corner
+in ``func``. Standard-cell power is the sum of the sequential,
+combinational and clock groups, leaving out the SRAMs (macro group) and
+the I/O cells (pad group).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``idle_power_pct``
+     - standard-cell power of the ``idle`` run (host link up, every lane
+       disabled) over that of the ``workload`` run
+     - 15%
+
+3.5 TopMetal2 spacing
+---------------------
+
+TopMetal2 (134/0) of the chip is merged, and its wide lines are what is
+left after it is shrunk by 2.5 um and grown back, so a line of exactly
+5 um does not count as wide. Every space between TopMetal2 edges with a
+projected run of over 50 um is found up to 20 um, and a space counts where
+one of its two edges lies on a wide line. Straps, rings and pads are
+included. The figure is the smallest such space, and each space under
+5 um is written to ``build/checks/tm2_spacing_markers.txt``. The chip's
+GDS is read where it exists. A DEF holds the pads and lanes only as
+abstracts, which is noted in the log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``tm2_wide_space_um``
+     - smallest space beside a line wider than 5 um, run over 50 um
+     - at least 5 um
+
+3.6 Scan shift
+--------------
+
+The netlists with their stitched chains are simulated in Verilator. Cell
+models are written from the kit's typical Liberty by Yosys
+(``read_liberty``), which leaves out the clock gate. The bench's models in
+``tb/models`` stand in for the clock gate and the pads, and the kit's
+behavioural models for the SRAMs. Cells without logic (fill, I/O fill,
+corners, bond pads) become empty modules, and any other cell without a
+model stops the check.
+
+A bench holds ``test_mode`` at 1, pulses the resets, raises ``scan_en``
+and shifts at 40 ns. Inputs change and outputs are sampled at the falling
+edge. Each output must repeat its input exactly one chain length later,
+over at least 256 bits. The lengths come from ``scan_chains.txt`` of each
+level: a chip chain is its top segment and one lane chain, chain k running
+from ``host_data[k]`` through lane k/2 chain k mod 2 to
+``tx(k/2)_data[k mod 2]``. The route of each chain is checked against that
+rule too. Three sessions are run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Session
+     - State while shifting
+   * - ``lane``
+     - the lane alone, ``scan_in[1:0]`` to ``scan_out[1:0]``
+   * - ``chip_lanes_disabled``
+     - every register at its reset value after the resets, so every lane
+       disabled and held in reset by the sequencer in functional terms
+   * - ``chip_lanes_enabled``
+     - every chain first filled with ones, which sets the lane enables and
+       releases the sequencer's lane resets, then the same pattern shifted
+       through
+
+A reset that fires while the chains shift clears registers in mid-chain
+and shows as mismatching bits. The figure is ``chain_mismatch_bits``, with
+a limit of 0 in every chain. On a mismatch the log gives the first
+mismatching cycle and the delay, if any, after which the pattern was seen.
+
+3.7 Clock slew
+--------------
+
+No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so no
+slew limit on clock paths is measured. The target ``check-clock-slew``
+looks for one and fails if an SDC sets it while no script measures it.
+
+4. Latest results
+=================
+
+The figures below are from ``make own-checks`` on the chip's final
+database (routed, parasitics extracted) and the lane's hand-off views.
+Each is the worst item over all sessions of its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Figure
+     - Value
+     - Limit
+     - Where
+   * - ``lane_port_ns``
+     - 0.852 ns
+     - 3.4 ns
+     - ``u_lane1/clk_dsm``, slow, func
+   * - ``lane_gate_ns``
+     - 0.447 ns
+     - 1.0 ns
+     - lane 0 gate, slow, func
+   * - ``sink_ns``
+     - 2.387 ns
+     - 5.9 ns
+     - ``u_carrier_gain.result_q[4]``, slow, shift
+   * - ``host_input_ns``
+     - 0.673 ns
+     - 1.2 ns
+     - ``u_host_rx.input_data[8]``, slow, func
+   * - ``lane_port_spread_ns``
+     - 0.014 ns
+     - 0.2 ns
+     - slow, func
+   * - ``lane_skew_ns``
+     - 0.268 ns
+     - 0.6 ns
+     - lane 0, slow, func
+   * - ``chip_skew_ns``
+     - 0.285 ns
+     - 0.8 ns
+     - slow, func
+   * - ``setup_wns_ns``
+     - 0.687 ns
+     - 0 ns
+     - ``u_lane1/u_cic.integrator3_q[23]``, slow, func
+   * - ``hold_wns_ns``
+     - 0.016 ns
+     - 0 ns
+     - ``u_chan_buf0`` SRAM address, fast, func
+   * - ``setup_relation_ns``
+     - 16.276 ns
+     - 16.276 ns
+     - all eight data pins, slow and fast
+   * - ``hold_relation_ns``
+     - 0.000 ns
+     - 0 ns
+     - all eight data pins, slow and fast
+   * - ``idle_power_pct``
+     - 4.43%
+     - 15%
+     - idle 5.811 mW against workload 131.075 mW, slow
+   * - ``tm2_wide_space_um``
+     - 5.000 um
+     - 5 um
+     - (1723.2, 2537.5) um, ``final.gds``
+   * - ``chain_mismatch_bits``
+     - 0
+     - 0
+     - all 18 chains of the three sessions
+
+Setup and hold total negative slack was 0 ns in every session. The
+workload window ran from 29,016 ns for 34,031 ns and the idle window from
+403 ns for 35,937 ns, and 99.8% of the registers found their RTL signal.
+The scan chains are 1,326 and 1,327 cells in the lane and 1,551 to 1,553
+at the chip.
+
+An earlier run, on the chip's routed database before its final database
+was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
+corner, at ``u_cfg_bridge.u_clear_sync.first_stage``.
+
+5. Failure on bad inputs
+========================
+
+Each check was run once on an input made to fail it, and failed with the
+verdict line below. The inputs were written into ``build/checks/bad``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Check
+     - Bad input
+     - Verdict line
+   * - clock insertion
+     - the placed chip before its clock tree
+       (``CHECKS_CHIP_DB=build/chip/place.odb``)
+     - ``sink_ns 32.409 ns against <= 5.900 at slow/shift``
+   * - clock skew
+     - as above
+     - ``chip_skew_ns 6.103 ns against <= 0.800 at slow/func``
+   * - flat timing
+     - ``chip_func.sdc`` without its ``-hold`` multicycle lines
+       (``CHECKS_FUNC_SDC``)
+     - ``hold_relation_ns 8.138 ns against == 0.000 at slow/func
+       tx0_data[0]``
+   * - power ratio
+     - the ``workload`` run in place of the idle run
+       (``CHECKS_IDLE_RUN=workload``)
+     - ``idle_power_pct 100.000 % against <= 15.000``
+   * - TopMetal2 spacing
+     - a GDS of two 10 um lines 3 um apart, 200 um long
+       (``CHECKS_CHIP_LAYOUT``)
+     - ``tm2_wide_space_um 3.000 um against >= 5.000``
+   * - scan shift
+     - the lane netlist with the scan input of one register of lane chain
+       1 tied low (``CHECKS_LANE_NETLIST``)
+     - ``chain_mismatch_bits 1690.000 bit against <= 0.000 at
+       chip_lanes_enabled chain 1``, and every odd chip chain and lane
+       chain 1 failed in each session
+   * - clock skew
+     - the chip's parasitics given as the lanes'
+       (``CHECKS_LANE_SPEF``)
+     - ``could not run: slow/func: exit 1``, since the timer refused the
+       file
+
+6. Power reports
+================
+
+The reports of both runs at the slow corner are shown below, in watts.
+The full-load run gives the following.
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+   Sequential           5.7833e-02 3.2842e-03 4.4008e-05 6.1162e-02  32.2%
+   Combinational        2.1240e-02 2.7608e-02 4.4285e-05 4.8892e-02  25.8%
+   Clock                9.8039e-03 1.1212e-02 4.8513e-06 2.1021e-02  11.1%
+   Macro                1.8989e-02 4.6848e-05 9.0390e-06 1.9045e-02  10.0%
+   Pad                  1.1795e-02 2.7929e-02 1.9983e-07 3.9725e-02  20.9%
+   Total                1.1966e-01 7.0081e-02 1.0238e-04 1.8985e-01 100.0%
+
+The idle run gives the following.
+
+.. code-block:: text
+
+   Group                  Internal  Switching    Leakage      Total
+   Sequential           2.5981e-03 1.5095e-05 4.5901e-05 2.6591e-03  45.5%
+   Combinational        1.4140e-04 2.3226e-04 4.3932e-05 4.1759e-04   7.1%
+   Clock                1.2700e-03 1.4588e-03 5.8178e-06 2.7346e-03  46.8%
+   Macro                0.0000e+00 0.0000e+00 9.0390e-06 9.0390e-06   0.2%
+   Pad                  1.4561e-05 1.4223e-05 2.7833e-07 2.9062e-05   0.5%
+   Total                4.0241e-03 1.7204e-03 1.0497e-04 5.8495e-03 100.0%
+
+Combinational activity is propagated by the timer from the annotated
+registers and pins, not simulated, so glitches are not counted.
