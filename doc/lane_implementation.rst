@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   lane_implementation.rst   Lane outline, macros, pins, grid and scan
+   lane_implementation.rst   Lane layout from outline to sign-off
    ===========================================================================
 
 ====================================
@@ -80,7 +80,7 @@ deep, on the 0.48 um track grid. The order of the pins is given below.
 ==================================  ======================================
 Pins, west to east                  Place (um)
 ==================================  ======================================
-``scan_in``, ``in_data``,           40.32 to 541.44, pitch 8.64
+``scan_in``, ``in_data``,           40.32 to 540.96, pitch 8.64
 ``in_carrier``, ``in_first``,
 ``in_valid``, ``cfg_data``,
 ``cfg_addr``, ``cfg_wr``,
@@ -95,13 +95,35 @@ The reset and the test controls sit next to the clock port, beside the
 stage clock gates that they feed. The forwarded clock is the easternmost
 pin, next to its data pins and the chip's east pads.
 
+Where a TopMetal1 strap meets the Metal1 rail on the north edge, its via
+stack lands on Metal4 in a pad 2.20 um wide, level with the pins. A pin
+whose edge would come within 0.40 um of such a pad is moved along the edge,
+away from the strap, to the nearest track that clears it. The five pins
+moved off the 8.64 um pitch are listed below.
+
+=================  ===============  ===============
+Pin                Pitch (um)       Placed (um)
+=================  ===============  ===============
+``rst_n``          541.44           540.96
+``cfg_data[0]``    429.12           427.68
+``cfg_data[13]``   316.80           317.76
+``in_data[2]``     239.04           238.56
+``in_data[15]``    126.72           125.28
+=================  ===============  ===============
+
 4. Routing
 ==========
 
-Signals route on Metal1 to Metal5. Tracks on these five layers follow the
+Signals may use Metal1 to Metal5. Tracks on these five layers follow the
 cells' pin grid, 0.48 um in x and 0.42 um in y, and TopMetal1 keeps the
 pitch of its layer definition for the supply straps. Metal5 is clear of
-straps outside the SRAM strip.
+straps outside the SRAM strip. The router starts on Metal2, so Metal1
+holds only the rails, the cells' own pins and the short wires into them.
+
+The Metal1 rails on the north and south edges are centred on the die's
+edge, as are the cells' own rails in the first and last rows, so Metal1
+and the TopMetal1 straps above them reach 0.22 um past both edges. The
+chip keeps its cells and wires on these layers clear of that margin.
 
 5. Power grid
 =============
@@ -196,8 +218,135 @@ are held at 0 in ``func``, and ``test_mode`` at 1 in ``shift``, where
 ``scan_en`` is timed as an input. Cells and nets are derated by 5% early
 and late in both modes.
 
-8. Stage checks
-===============
+8. Clock tree
+=============
+
+The six stage gates (``sg13g2_slgcp_1`` in ``u_lane_clocks``) and the
+register that drives their enable are found by master name and by tracing
+the gates' ``GATE`` pins back through buffers. They are placed in the top
+row, centred under the clock port, with the register in the middle and the
+gates alternating west and east of it, and are then fixed. Their places
+are listed below (cell centres).
+
+============================================  ===========  ==============
+Instance                                      x (um)       From port (um)
+============================================  ===========  ==============
+``u_gate_shaper``                             531.12       30.48
+``u_gate_hb2``                                539.28       22.32
+``u_gate_cic``                                547.44       14.16
+``u_lane_clocks.clock_enable``                560.64       0.96
+enable buffer                                 570.72       9.12
+``u_gate_hb1``                                575.76       14.16
+``u_gate_nco``                                583.92       22.32
+``u_gate_upmix``                              592.08       30.48
+============================================  ===========  ==============
+
+All eight lie in the row at y = 746.55 um, next to the clock port at
+x = 561.60 um.
+
+The tree below the port and the gates is built of ``sg13g2_buf_2`` to
+``sg13g2_buf_16``. The kit's cells allow 8 loads on any output, clock pins
+included, so sink clusters hold at most 8 pins. The skew bound given to the
+tree builder is 0.30 ns, half the 0.6 ns limit, because the builder
+otherwise trades skew for slack. The tree has 442 buffers in at most 8
+levels. Of the 5.9 ns allowed from the chip's ``clk_dsm`` pin to any flop
+or SRAM, the chip takes about 2.2 ns up to the lane's clock port, so the
+lane's own insertion is held to 2.40 ns at every corner and its skew to
+0.60 ns. The routed figures are listed below, from the lane's clock port to
+every flop and SRAM clock pin with the port driven by ``sg13g2_buf_8``.
+Spread is the range of late arrivals, and skew is the latest late arrival
+against the earliest early one, with the 5% derates.
+
+========  ============  ============  ============  ===========  ==========
+Corner    Min (ns)      Mean (ns)     Max (ns)      Spread (ns)  Skew (ns)
+========  ============  ============  ============  ===========  ==========
+slow      0.924         1.141         1.192         0.268        0.384
+typical   0.593         0.723         0.753         0.160        0.238
+fast      0.402         0.486         0.504         0.101        0.155
+========  ============  ============  ============  ===========  ==========
+
+The earliest pins are the two SRAMs (0.93 and 0.92 ns at the slow
+corner), whose read data then has the most time.
+
+Once the tree is built, the constraints are read again with the tree
+marked as built, so the port budgets count from the registers' mean clock
+arrival. Setup and then hold are repaired with both the slow and the fast
+corner loaded, to a setup margin of 0.05 ns and a hold margin of 0.10 ns.
+The hold margin covers the difference between the repair's estimated
+wires and the extracted layout at the fast corner.
+
+Every port whose net reaches logic directly is given an ``sg13g2_buf_4``
+beside its pin before the tree is built, so that the chip sees a known cell
+at each switching port. The clock port is left to the tree. 63 ports take
+a buffer.
+
+9. Routing and fill
+===================
+
+Global routing runs on Metal2 to Metal5 with the capacity of each layer
+cut by the shares below, which leave room for the pin access on the lower
+layers.
+
+============  ==========
+Layer         Cut
+============  ==========
+Metal2        65%
+Metal3        50%
+Metal4        15%
+Metal5        15%
+============  ==========
+
+The global route ends without overflow, at 19.9% of the capacity left
+after the cuts, and timing is judged and repaired on its estimates before
+detailed routing. Antenna violations are mended on the global routes with
+``sg13g2_antennanp`` diodes and on the detailed routes with jumpers. The
+gaps in the rows are then filled with ``sg13g2_fill_1`` to
+``sg13g2_fill_8``. Decap cells are not used, because they break the kit's
+Metal1 spacing rule beside some cells. The results are listed below.
+
+==================================  ============
+Item                                Value
+==================================  ============
+global route overflow               0
+router markers                      0
+antenna violations                  0
+antenna diodes                      1
+signal wire                         778,690 um
+vias                                165,205
+fill cells                          36,284
+==================================  ============
+
+The final database and DEF are written before any extraction, since
+extraction drops the router's patches. The GDS merges the DEF with the
+kit's standard-cell and SRAM layouts, and the SRAMs' empty bit-cell
+placeholders are the only cells allowed to have no layout.
+
+10. Views
+=========
+
+Each corner's parasitics and timing view are made in a session with only
+that corner's libraries loaded, because a timing model written with
+several corners takes the slow clock-to-output into every corner. The
+timing views come from a copy of the functional constraints without the
+port drivers, which would otherwise be counted into every arc. The
+extraction rules are nominal, so the slow and fast parasitics scale the
+extracted capacitance by 1.12 and 0.88. The views are listed below, all
+in ``build/lane/views``.
+
+=============================  =========================================
+File                           Content
+=============================  =========================================
+``dsm_lane.lef``               abstract with pins and obstructions
+``dsm_lane.v``                 final netlist, without fill cells
+``dsm_lane_slow.lib``          timing view, 1.08 V, 125 C
+``dsm_lane_typ.lib``           timing view, 1.20 V, 25 C
+``dsm_lane_fast.lib``          timing view, 1.32 V, -40 C
+``dsm_lane_<corner>.spef``     parasitics of each corner
+``dsm_lane_<corner>.sdc``      constraints the views were written from
+=============================  =========================================
+
+11. Stage checks
+================
 
 Each stage stops with a non-zero exit on a fault and leaves no database
 behind. The floorplan and placement stages stop on a constraint that
@@ -208,6 +357,29 @@ Each of these was seen to stop a stage once, on a copy of the constraints
 with ``tx_clk`` misspelt, on a copy without the output delays of
 ``scan_out`` and ``tx_clk``, on the placed lane with ``hb2`` moved into the
 rows, and on the placed lane with one SRAM's ``VDD!`` pins cut.
+
+The clock tree stage stops when it finds no clock gate, and on the
+placement, constraint and supply checks above. The routing stage stops when
+the global router's congestion report counts any overflowed gcell edge
+against the real tracks, before and after repair, and when setup on the
+repaired global routes misses by more than 0.16 ns (2% of the period) at
+either corner. The router can take off-grid tracks on the upper layers
+rather than fail, so its congestion report, not its exit, decides. After
+detailed routing the stage stops on any marker of the router and on any
+antenna violation. The GDS step stops on any cell without a layout other
+than the SRAMs' empty bit-cell placeholders. The timing stage of each
+corner stops where the lane's insertion exceeds 2.40 ns or its skew
+0.60 ns.
+
+Each of these was seen to stop a stage once with exit 1. The first route
+ended with one marker (run lane_2). A copy of the settings with every
+layer's capacity cut by 97% left 19,399 congested edges, and a slack floor
+of +5.0 ns stopped the route at the slow corner's +0.770 ns. A copy of the
+routing stage without the antenna cure left 12 violations. A copy of the
+clock tree stage that looked for a master that does not exist found no
+gate. A GDS merged without the SRAM layout named
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` as empty, and a skew limit of 0.10 ns
+stopped the slow corner's timing at its 0.384 ns.
 
 The placed lane is also held to the targets of this document by
 ``scripts/check_floorplan.py``, which reads the placed DEF, the
@@ -226,14 +398,14 @@ exit 1:
    FAIL  pins on north edge             64 of 65 signal pins ['tx_clk']
    19 passed, 1 failed
 
-9. Results
-==========
+12. Results
+===========
 
 The results of the run of ``make lane-check-floorplan`` whose synthesis
 stamp begins ``32aa737a64ed`` are listed below, with each stage's wall time
 on 4 threads. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and the clocks' uncertainty, on placement estimates of the wires and with
-ideal clocks.
+ideal clocks. The later stages follow in the second table.
 
 ===================  ==========  ===========  ===========  ===========  =========
 Stage                Cells       Area (um2)   WNS (ns)     TNS (ns)     Wall time
@@ -254,3 +426,56 @@ several clocks, so that proof does not look for pulses on clocks and
 resets. The clock gates are the kit's own cells, kept as instantiated. A
 copy of the synthesized netlist with one ``sg13g2_nand2_1`` turned into a
 ``sg13g2_nor2_1`` was found not equivalent, with exit 1.
+
+The stages after placement, from ``make lane-gds lane-views``, are listed
+below. Setup slack (WNS) is at the slow corner and hold slack at the fast
+corner, with both corners in one session up to routing and one corner to a
+session on the extracted layout. Areas are of the standard cells alone,
+without fill.
+
+==================  ==========  ===========  ===========  ===========  =========
+Stage               Cells       Area (um2)   WNS (ns)     Hold (ns)    Wall time
+==================  ==========  ===========  ===========  ===========  =========
+clock tree          21,427      356,123.2    +0.746       +0.100       5 s
+global route        21,427      356,123.2    +0.729       +0.040       included
+route, repaired     21,572      357,106.6    +0.770       +0.101       5 s
+extracted           21,573      357,112.0    +0.687       +0.063       2 s each
+==================  ==========  ===========  ===========  ===========  =========
+
+The tree adds 442 buffers, the ports 63 and hold repair 180 in all. The
+worst setup path at the slow corner on the extracted layout runs from the
+CIC's second integrator into the carry of its third. Sign-off's own
+extraction gives that corner +1.116 ns.
+
+13. Sign-off
+============
+
+The whole sign-off run on the routed lane (runs lane_4 and lane_5) ended
+with the results below. Every check of the layout, its timing, its decks,
+the bench, coverage and the gate-level runs passed.
+
+==============================  =================
+Figure                          Value
+==============================  =================
+setup slack, slow corner        +1.116 ns
+hold slack, fast corner         +0.084 ns
+clock latency, slow, mean       1.086 ns
+clock skew                      0.095 ns
+clock slew, typical             54.6 ps
+port skew                       0.055 ns
+static drop                     0.075% (0.90 mV)
+power, typical                  24.39 mW
+router markers, DRC, LVS        0, 0, clean
+==============================  =================
+
+The only check that fails is the mutant check over all modules, where the
+chip testbench catches 25 of the 30 drawn mutants against the 26 needed.
+The survivors lie in the lane's reset synchroniser, the stage gates'
+enable register and the first halfband's clear, and none of them depends
+on the layout. The item stands in ``signoff/pending`` until the bench
+catches them.
+
+The lane is tested through the chip testbench, which also holds the
+channel buffers' two-port SRAM and the pad ring. The lane's sign-off
+configuration therefore names ``RM_IHPSG13_2P_256x32_c2_bm_bist`` as a
+macro and adds the I/O cells' Liberty files to each corner.

@@ -1,3 +1,7 @@
 run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit or note
 lane_1,2026-12-25,lane,place,0.763,0.000,-0.560,,,447561,712e0c0 (ideal clocks; hold before the tree)
 chip_1,2026-12-25,chip,place,2.020,0.000,-0.490,,,,fc99ff0 (lane placeholder views; hold at the SRAM inputs before the tree)
+lane_2,2026-12-25,lane,route,0.760,0.000,0.100,0,1,,d237c83 working tree (first tree and route; slack on global routes at both corners; one Metal4 short at cfg_data[13] under a strap's via stack)
+lane_3,2026-12-25,lane,signoff,1.317,0.000,0.046,0,0,457487,d237c83 working tree (FAIL: port_buffers on scan_in[1] and tx_clk; bench not built without the two-port SRAM and pad views)
+lane_4,2026-12-25,lane,signoff,1.116,0.000,0.084,0,0,456089,d237c83 working tree (63 port buffers; layout checks pass; bench failed reset_dsm and disabled_lane on the chip RTL of the time)
+lane_5,2026-12-25,lane,signoff,1.116,0.000,0.084,0,0,456089,d237c83 working tree (same layout as lane_4 with --record; only mutants:all fails at 25 of 30 caught and stands in signoff/pending)

@@ -69,3 +69,28 @@ proc check_legal_placement {report} {
         stage_fault "illegal placement: $message"
     }
 }
+
+# The routers write one entry per marker, each opened by its kind, and no
+# file at all where there is nothing to report.
+proc marker_count {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# A copy of a constraint file without its set_driving_cell commands, for
+# timing views, whose arcs would otherwise hold the driver's delay.
+proc sdc_without_drivers {source target} {
+    set file [open $source]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set kept [lmap line [split $text "\n"] {
+        if {[regexp {^\s*set_driving_cell\s} $line]} continue
+        set line
+    }]
+    set file [open $target w]
+    puts $file [join $kept "\n"]
+    close $file
+}

@@ -60,3 +60,10 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
 }
+
+# ---------------------------------------------------------------------------
+# Routing cells
+# ---------------------------------------------------------------------------
+
+set antenna_cell    sg13g2_antennanp
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

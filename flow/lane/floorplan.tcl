@@ -141,8 +141,28 @@ proc port_bits {names} {
 
 proc snap {x} { expr {round($x / $::track_pitch_x) * $::track_pitch_x} }
 
+# The TopMetal1 straps of both supplies alternate at half their pitch, and
+# where a strap meets the rail on the edge its via stack lands on Metal4,
+# the pins' layer. A pin that would touch such a stack is moved along the
+# edge, away from the strap, by whole tracks.
+proc clear_of_straps {x} {
+    set spacing [expr {$::lane_top_pitch / 2}]
+    set reach [expr {$::lane_top_width / 2 + [lindex $::lane_pin_size 0] / 2 + $::lane_pin_strap_clearance}]
+    set offset [expr {fmod($x - $::lane_top_offset, $spacing)}]
+    if {$offset < 0} { set offset [expr {$offset + $spacing}] }
+    if {$offset < $reach} {
+        return [expr {ceil(($x + $reach - $offset) / $::track_pitch_x) * $::track_pitch_x}]
+    }
+    if {$spacing - $offset < $reach} {
+        return [expr {floor(($x - $reach + $spacing - $offset) / $::track_pitch_x) * $::track_pitch_x}]
+    }
+    return $x
+}
+
 proc place_edge_pin {name x} {
-    place_pin -pin_name $name -layer $::lane_pin_layer -location [list $x $::height] \
+    set clear [clear_of_straps $x]
+    if {abs($clear - $x) > 1e-6} { puts [format "pin %-16s moved from %8.2f to %8.2f, clear of a strap" $name $x $clear] }
+    place_pin -pin_name $name -layer $::lane_pin_layer -location [list $clear $::height] \
         -pin_size $::lane_pin_size -force_to_die_boundary -placed_status
 }
 

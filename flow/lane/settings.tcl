@@ -1,71 +1,98 @@
 # ===========================================================================
-# settings.tcl   Lane floorplan, grid and scan settings
+# settings.tcl   Lane layout settings by stage
 # ===========================================================================
 
-set lane_top              dsm_lane
-set lane_build_dir        build/lane
-set lane_func_sdc         constraints/lane_func.sdc
-set lane_shift_sdc        constraints/lane_shift.sdc
+set lane_top                  dsm_lane
+set lane_build_dir            build/lane
+set lane_func_sdc             constraints/lane_func.sdc
+set lane_shift_sdc            constraints/lane_shift.sdc
 
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 
-set lane_utilisation      0.52
-set lane_aspect           1.5
+set lane_utilisation          0.52
+set lane_aspect               1.5
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
-set lane_macro_master     RM_IHPSG13_1P_256x32_c2_bm_bist
-set lane_macro_order      {hb1 hb2}
-set lane_macro_orient     MX
-set lane_macro_halo       10.0
-set lane_macro_gap        20.0
+set lane_macro_master         RM_IHPSG13_1P_256x32_c2_bm_bist
+set lane_macro_order          {hb1 hb2}
+set lane_macro_orient         MX
+set lane_macro_halo           10.0
+set lane_macro_gap            20.0
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
-set lane_pin_layer        Metal4
-set lane_pin_size         {0.20 1.00}
-set lane_clock_port       clk_dsm
-set lane_clock_gap        20.0
-set lane_pin_pitch        8.64
-set lane_corner_margin    20.0
-set lane_west_ports       {rst_n test_mode scan_en tx_phase cfg_wr cfg_addr cfg_data in_valid in_first in_carrier in_data scan_in}
-set lane_east_ports       {scan_out tx_data tx_clk}
+set lane_pin_layer            Metal4
+set lane_pin_size             {0.20 1.00}
+set lane_clock_port           clk_dsm
+set lane_clock_gap            20.0
+set lane_pin_pitch            8.64
+set lane_corner_margin        20.0
+set lane_pin_strap_clearance  0.40
+set lane_west_ports           {rst_n test_mode scan_en tx_phase cfg_wr cfg_addr cfg_data in_valid in_first in_carrier in_data scan_in}
+set lane_east_ports           {scan_out tx_data tx_clk}
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-set lane_signal_bottom    Metal1
-set lane_signal_top       Metal5
+set lane_signal_bottom        Metal1
+set lane_signal_top           Metal5
 
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 
-set lane_rail_width       0.44
-set lane_top_width        2.20
-set lane_top_pitch        75.60
-set lane_top_offset       13.60
-set lane_sram_strap_width 2.00
-set lane_sram_strap_pitch 12.00
+set lane_rail_width           0.44
+set lane_top_width            2.20
+set lane_top_pitch            75.60
+set lane_top_offset           13.60
+set lane_sram_strap_width     2.00
+set lane_sram_strap_pitch     12.00
 
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
-set lane_scan_chains      2
-set lane_scan_enable      scan_en
-set lane_scan_heads       {scan_in[0] scan_in[1]}
-set lane_scan_tails       {scan_out[0] scan_out[1]}
+set lane_scan_chains          2
+set lane_scan_enable          scan_en
+set lane_scan_heads           {scan_in[0] scan_in[1]}
+set lane_scan_tails           {scan_out[0] scan_out[1]}
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
-set lane_place_density    0.60
+set lane_place_density        0.60
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+set lane_repair_corners       {slow fast}
+set lane_gate_rows            1
+set lane_clock_fanout         8
+set lane_cts_args             [expr {[info exists ::env(LANE_CTS_ARGS)] ? $::env(LANE_CTS_ARGS) : {}}]
+set lane_clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set lane_clock_root_buffer    sg13g2_buf_16
+set lane_setup_margin         0.05
+set lane_hold_margin          0.10
+set lane_skew_limit           0.60
+set lane_insertion_limit      2.40
+
+# ---------------------------------------------------------------------------
+# Global and detailed route
+# ---------------------------------------------------------------------------
+
+set lane_threads              4
+set lane_route_threads        [expr {[info exists ::env(LANE_ROUTE_THREADS)] ? $::env(LANE_ROUTE_THREADS) : 4}]
+set lane_route_bottom         Metal2
+set lane_layer_adjustments    {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set lane_antenna_margin       10
+set lane_route_slack_floor    -0.16

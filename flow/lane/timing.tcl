@@ -1,0 +1,50 @@
+# ===========================================================================
+# timing.tcl   Routed lane timing of one corner, as constrained
+# ===========================================================================
+
+source flow/lane/settings.tcl
+source flow/common/platform.tcl
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/clock_tree.tcl
+
+set corner     $::env(LANE_CORNER)
+set build_dir  $lane_build_dir
+set report_dir $build_dir/reports
+set view_dir   $build_dir/views
+
+# One corner to a session, with the parasitics that the views extracted.
+read_platform_views
+define_corners $corner
+foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+read_db $build_dir/final.odb
+read_spef $view_dir/${lane_top}_$corner.spef
+set ::clock_tree_built 1
+read_constraints $lane_func_sdc
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Paths and limits
+# ---------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report_dir/final_setup_$corner.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_$corner.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_violators_$corner.rpt
+
+# ---------------------------------------------------------------------------
+# Skew and insertion
+# ---------------------------------------------------------------------------
+
+foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$corner.rpt] {
+    lassign $row name low mean high spread skew
+    if {$skew > $lane_skew_limit} {
+        stage_fault [format "clock skew %.3f ns at $name, over the %.2f ns limit" $skew $lane_skew_limit]
+    }
+    if {$high > $lane_insertion_limit} {
+        stage_fault [format "clock insertion %.3f ns at $name, over the lane's %.2f ns" $high $lane_insertion_limit]
+    }
+}
+
+report_stage_timing final $corner $report_dir/final_timing_$corner.rpt
+check_constraints $report_dir/final_check_setup_$corner.rpt
+end_stage timing_$corner
