@@ -1,5 +1,5 @@
 # =============================================================================
-# lane.mk   Lane synthesis, floorplan, placement and equivalence
+# lane.mk   Lane implementation, views, equivalence and sign-off
 # =============================================================================
 
 LANE_BUILD      := build/lane
@@ -24,11 +24,28 @@ LANE_FUNC_SDC   := constraints/lane_func.sdc
 LANE_SHIFT_SDC  := constraints/lane_shift.sdc
 LANE_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl)
 
+LANE_LAYOUT_TCL := flow/common/clock_tree.tcl flow/common/ports.tcl
+LANE_CORNERS    := slow typ fast
+LANE_VIEWS      := $(LANE_BUILD)/views
+LANE_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_GDS_ALLOW  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# The tree builder trades skew for slack unless bounded, so skew is held to
+# half of the lane's 0.6 ns limit, and the sinks' slew well under the 0.15 ns
+# that the typical corner allows.
+LANE_CTS_ARGS   := -max_skew 0.30 -max_sink_slew 0.25
+
+# Detailed routing takes 8 threads only while the machine is lightly loaded.
+LANE_ROUTE_THREADS ?= $(shell awk '{ print ($$1 < 7) ? 8 : 4 }' /proc/loadavg)
+
 GATESYN         := gatesyn
 LAYPNR          := laypnr -threads $(LANE_THREADS) -no_splash -exit
+OPENROAD        := openroad -threads $(LANE_THREADS) -no_splash -exit
 EQCHECK         := eqcheck
+SIGNOFF         := signoff run signoff/lane.toml -j $(LANE_THREADS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-equiv lane-check-floorplan lane-stamps
+.PHONY: lane-synth lane-floorplan lane-place lane-equiv lane-check-floorplan lane-stamps \
+        lane-cts lane-route lane-gds lane-views lane-signoff
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -52,10 +69,27 @@ LANE_PDN_INPUTS       := $(LANE_BUILD)/floorplan.odb flow/lane/pdn.tcl flow/lane
 LANE_PLACE_INPUTS     := $(LANE_BUILD)/pdn.odb flow/lane/place.tcl flow/lane/shift_check.tcl flow/lane/settings.tcl \
                          $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 
+LANE_CTS_INPUTS       := $(LANE_BUILD)/place.def flow/lane/cts.tcl flow/lane/settings.tcl $(LANE_COMMON_TCL) \
+                         $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
+LANE_ROUTE_INPUTS     := $(LANE_BUILD)/cts.odb flow/lane/route.tcl flow/lane/finish.tcl flow/lane/settings.tcl \
+                         $(LANE_COMMON_TCL) $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
+LANE_GDS_INPUTS       := $(LANE_BUILD)/final.def flow/lane/gds.py flow/lane/image.tcl flow/lane/settings.tcl
+LANE_VIEWS_INPUTS     := $(LANE_BUILD)/final.def flow/lane/views.tcl flow/lane/timing.tcl flow/lane/settings.tcl \
+                         $(LANE_COMMON_TCL) $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
+LANE_SIGNOFF_INPUTS   := $(LANE_BUILD)/synth.v $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds \
+                         signoff/lane.toml signoff/lane.limits.toml $(wildcard signoff/pending) designs/lane.json \
+                         $(LANE_RTL) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) \
+                         $(sort $(wildcard rtl/top/*.sv rtl/common/*.sv tb/*.sv tb/models/* tests/cases/*/*))
+
 $(eval $(call lane_stamp,synth,$(LANE_SYNTH_INPUTS),gatesyn))
 $(eval $(call lane_stamp,floorplan,$(LANE_FLOORPLAN_INPUTS),laypnr))
 $(eval $(call lane_stamp,pdn,$(LANE_PDN_INPUTS),laypnr))
 $(eval $(call lane_stamp,place,$(LANE_PLACE_INPUTS),laypnr))
+$(eval $(call lane_stamp,cts,$(LANE_CTS_INPUTS),laypnr))
+$(eval $(call lane_stamp,route,$(LANE_ROUTE_INPUTS),laypnr))
+$(eval $(call lane_stamp,gds,$(LANE_GDS_INPUTS),klayout))
+$(eval $(call lane_stamp,views,$(LANE_VIEWS_INPUTS),laypnr))
+$(eval $(call lane_stamp,signoff,$(LANE_SIGNOFF_INPUTS),signoff))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -91,6 +125,62 @@ $(LANE_BUILD)/place.def: $(LANE_BUILD)/place.sum
 	$(LAYPNR) -log $(LANE_LOGS)/shift_check.log flow/lane/shift_check.tcl > /dev/null 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/shift_check.log; exit 1; }
 	@grep -h "^scan_stitch:" $(LANE_LOGS)/place.log
 	@cat $(LANE_REPORTS)/place_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing, layout and views
+# -----------------------------------------------------------------------------
+
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-route: $(LANE_BUILD)/final.def
+lane-gds: $(LANE_BUILD)/final.gds
+lane-views: $(LANE_VIEWS)/$(LANE_TOP)_fast.lib
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sum
+	LANE_CTS_ARGS="$(LANE_CTS_ARGS)" $(LAYPNR) -log $(LANE_LOGS)/cts.log flow/lane/cts.tcl > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $(LANE_LOGS)/cts.log; exit 1; }
+	@cat $(LANE_REPORTS)/cts_clock.rpt $(LANE_REPORTS)/cts_timing.rpt
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/route.sum
+	LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(LAYPNR) -log $(LANE_LOGS)/route.log flow/lane/route.tcl > /dev/null 2>&1 \
+	    || { rm -f $@ $(LANE_BUILD)/route.odb; tail -20 $(LANE_LOGS)/route.log; exit 1; }
+	$(LAYPNR) -log $(LANE_LOGS)/finish.log flow/lane/finish.tcl > /dev/null 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/finish.log; exit 1; }
+	@grep -h "^route:" $(LANE_LOGS)/route.log
+	@cat $(LANE_REPORTS)/route_repair_timing.rpt
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sum
+	$(PYTHON) flow/lane/gds.py --def $(LANE_BUILD)/final.def --top $(LANE_TOP) \
+	    --tech $(LANE_PLATFORM)/sg13g2.lyt --map $(LANE_PLATFORM)/sg13g2.map \
+	    --lef $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_SRAM_LEF) \
+	    --gds $(LANE_PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_KIT)/sg13g2_sram/gds/$(LANE_SRAM).gds \
+	    --allow-empty '$(LANE_GDS_ALLOW)' --out $@ > $(LANE_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/gds.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LANE_LOGS)/image.log flow/lane/image.tcl > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $(LANE_LOGS)/image.log; exit 1; }
+	@tail -1 $(LANE_LOGS)/gds.log
+
+# Each corner's parasitics, timing view and timing report come from a
+# session of their own, the view from constraints without port drivers.
+$(LANE_VIEWS)/$(LANE_TOP)_fast.lib: $(LANE_BUILD)/views.sum
+	@set -e; for corner in $(LANE_CORNERS); do \
+	    LANE_CORNER=$$corner $(LAYPNR) -log $(LANE_LOGS)/views_$$corner.log flow/lane/views.tcl > /dev/null 2>&1 \
+	        || { rm -f $@; tail -20 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
+	    LANE_CORNER=$$corner $(LAYPNR) -log $(LANE_LOGS)/timing_$$corner.log flow/lane/timing.tcl > /dev/null 2>&1 \
+	        || { rm -f $@; tail -20 $(LANE_LOGS)/timing_$$corner.log; exit 1; }; \
+	    grep -h "^clock tree:\|^final:" $(LANE_LOGS)/timing_$$corner.log; \
+	done
+	@ls $(LANE_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole run takes many minutes. Its verdict line is kept in the stamp's
+# folder, and a failing verdict fails the target.
+lane-signoff: $(LANE_BUILD)/signoff.done
+
+$(LANE_BUILD)/signoff.done: $(LANE_BUILD)/signoff.sum
+	$(SIGNOFF) --out build/signoff/lane > $(LANE_LOGS)/signoff.log 2>&1 || { tail -40 $(LANE_LOGS)/signoff.log; exit 1; }
+	@grep -v "^PASS\|^N/A" $(LANE_LOGS)/signoff.log
+	@tail -1 $(LANE_LOGS)/signoff.log > $@
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
