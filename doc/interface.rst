@@ -123,7 +123,9 @@ address {local carrier, index}, where index is the lane's 6-bit write
 index. When all samples of a whole frame are written, the write pointer of
 every enabled lane advances by one. The samples of a frame that is not
 whole are not committed: the pointers do not move, and the next whole
-frame overwrites them. A disabled lane's buffer receives no writes, its
+frame overwrites them. A frame whose ``host_sof`` comes early, while the
+gain multipliers are still busy with the frame before it, can lose
+samples in the gain queue. Such a frame is not committed either. A disabled lane's buffer receives no writes, its
 gains are not applied and its write pointer holds.
 
 The gain is applied as

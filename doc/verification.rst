@@ -1,0 +1,307 @@
+..
+   ===========================================================================
+   verification.rst   Chip testbench, its runs and mutation results
+   ===========================================================================
+
+==============================
+Hawksbill-DSM: Chip Testbench
+==============================
+
+The chip is verified by one self-checking testbench, ``tb/chip_tb.sv``,
+written from the interface and datapath specifications. It drives the
+chip's pins and reads only its pins. It does not reach inside the design,
+use DPI or write files. Its stimulus and expected bit streams come from
+the stored cases in ``tests/cases``, which the reference model generates,
+and it computes the zero-input streams of the noise shaper itself from the
+loop equations and the coefficient codes. Every run is repeated in
+Verilator, with two-state registers, and in the four-state simulator, in
+which every register starts unknown (``make bench``). The sign-off command
+repeats the runs in Verilator with random register start values.
+
+1. Method
+=========
+
+The host link driver plays stored case frames, idle words, frames with
+missing words, frames cut short and zero-sample frames from a list of
+segments, and places the testbench's own packets in free gaps, at most
+two to a gap. Host words change 4.0 ns after the rising edge of
+``clk_host``. ``clk_host`` is exactly twice the ``clk_dsm`` period, with a
+phase drawn for each run and seed and kept 0.3 ns away from every
+``clk_dsm`` edge, so each seed meets the crossings at another phase.
+
+Each lane's bit pair is read at the falling ``clk_dsm`` edge inside the
+high phase of its ``txN_clk``. A playout start is found where the
+captured bits agree with one of four expected streams, which start on the
+first to the fourth whole frame after the lane was enabled, since the
+commit and synchroniser delays are not specified. From that point a
+window of bits must agree exactly and span exactly as many ``clk_dsm``
+cycles. The numbers that the checks use are listed below.
+
+==========================================  ==============================
+Rule                                        Value
+==========================================  ==============================
+bits compared to find a playout start       1,024, or the window if shorter
+first played frame after the enable         first to fourth whole frame
+playout latency after the frame's commit    2,091 to 2,219 ``clk_dsm``
+                                            cycles (31 frames and 107
+                                            cycles, plus two frames for
+                                            the sample boundary and the
+                                            unspecified delays)
+later starts against the run's first start  within one frame (64 cycles)
+zero-input stream compared                  512 to 2,048 bits from the
+                                            first 1 after RUN is set
+==========================================  ==============================
+
+2. Runs
+=======
+
+The twelve runs are listed below with their simulated time and the time
+of their Verilator run on this machine, 5.3 s for all twelve. Each run has
+a watchdog that fails it when it runs past its limit.
+
+=================  =========  ========  =========  ============================================
+Run                Simulated  Run time  Watchdog   Checks
+=================  =========  ========  =========  ============================================
+workload           63 us      0.16 s    120 us     All four lanes play the workload case bit for
+                                                   bit over 4,096 bits, one agreeing bit per
+                                                   ``clk_dsm`` cycle (``lane_bits_per_cycle``),
+                                                   at a latency inside the window.
+idle               36 us      0.07 s    60 us      With the host link up and every lane
+                                                   disabled, no ``txN_clk`` edge is seen and
+                                                   every ``tx`` pin stays low.
+reset_host         77 us      0.11 s    200 us     ``rst_host_n`` alone in mid-traffic ends just
+                                                   before a ``host_sof``, whose frame is
+                                                   ignored. LANE_EN and RUN are kept, the lanes
+                                                   send zero-input bits, the first CTRL write
+                                                   lands and playout restarts at the same
+                                                   latency.
+reset_dsm          69 us      0.10 s    200 us     ``rst_dsm_n`` alone in mid-traffic holds
+                                                   every pin low. A LANE_EN header sampled in
+                                                   the first cycle after the release lands, and
+                                                   playout restarts at the same latency.
+reset_sweep        602 us     0.74 s    1.5 ms     81 resets of 200 ns, of one domain or both,
+                                                   start in each ``clk_dsm`` cycle of a LANE_EN
+                                                   transfer, the first from the simulator's
+                                                   start state. LANE_EN then holds the old or
+                                                   the new value after ``rst_host_n`` and 0
+                                                   after ``rst_dsm_n``, no write is replayed
+                                                   and the next write lands.
+pointer_sweep      2.10 ms    3.00 s    3 ms       64 resets of 200 ns start in each of the 48
+                                                   ``clk_dsm`` cycles after a frame's last
+                                                   sample while every lane plays. Playout
+                                                   restarts on new frames at the same latency.
+link_loss          106 us     0.16 s    250 us     15 packets with a bad CRC, header or data,
+                                                   cut short, behind a junk word, or to an
+                                                   unknown target or address change nothing.
+                                                   The link is then lost for 3 to 8 frames, and
+                                                   later two frames of 26 words put
+                                                   ``host_sof`` early. Each time playout
+                                                   restarts at the same latency and never on a
+                                                   frame that lost a sample.
+disabled_lane      220 us     0.30 s    400 us     Writes to disabled lanes are discarded. The
+                                                   run covers an enable behind a queued write,
+                                                   RUN in the enable's gap, two lane writes in
+                                                   one gap, OVL_LIMIT 0 on every lane, random
+                                                   loop codes and OVL_LIMIT against the
+                                                   testbench's own loop, and LANE_EN off and on,
+                                                   or on and off, in one gap. Last, for each
+                                                   lane, ``rst_dsm_n`` falls while every lane
+                                                   is ready, and LANE_EN and a write to that
+                                                   lane follow in one gap.
+lane_restart       72 us      0.11 s    250 us     Lane 2 is disabled while it plays and enabled
+                                                   again. It sends 0 until RUN, the zero-input
+                                                   stream until playout, and then new frames
+                                                   only.
+overload           57 us      0.07 s    150 us     Lane 2 plays the overload case, with the
+                                                   saturation and overload resets that the model
+                                                   gives over 4,096 bits.
+disabled_lane      221 us     0.30 s    400 us     As above, with another lane order, other
+``+seed=2``                                        codes and another ``clk_host`` phase.
+link_loss          106 us     0.16 s    250 us     As above, with another outage length and
+``+seed=2``                                        another ``clk_host`` phase.
+=================  =========  ========  =========  ============================================
+
+``make bench`` runs all twelve in both simulators and fails if any run
+fails. ``make bench-verilator-RUN`` repeats one run, with ``RUN`` written
+as ``disabled_lane@2`` for a seed, and ``BENCH_BUILD`` moves the build
+folder. A run passes when it exits with 0 and the last verdict line of its
+log is ``BENCH PASS``.
+
+3. Checks at the pins
+=====================
+
+Each lane's pins are watched by ``tb/tx_checker.sv`` from the first reset
+on, except while ``rst_dsm_n`` is low and for 4 cycles after it. Its
+properties are listed below. Every failure is counted, and a count above 0
+ends the run with ``BENCH FAIL`` even in a simulator that goes on after a
+failed assertion.
+
+========================  ====================================================
+Check                     Statement
+========================  ====================================================
+``data_on_clock_rise``    ``txN_data`` changes only in the cycle in which
+                          ``txN_clk`` rises, or falls to 00 as the lane stops
+``clock_high_one_cycle``  ``txN_clk`` is high for one ``clk_dsm`` cycle
+``clock_low_one_cycle``   ``txN_clk`` of an enabled, settled lane is low for
+                          one cycle
+``disabled_pins_low``     a disabled lane holds ``txN_clk`` and ``txN_data``
+                          at 0
+``pins_known``            no ``tx`` pin is unknown after the first reset
+edge times                every pin change falls in the time step of a
+                          ``clk_dsm`` rise, every data change in that of a
+                          ``txN_clk`` rise
+========================  ====================================================
+
+4. Seen to fail
+===============
+
+The reset_dsm run failed on the RTL at seeds 1 and 3 to 6, when a frame
+in flight at a ``clk_dsm`` reset committed into the cleared buffers. The
+host side's clear now drops that frame. In the mutation check of section 5
+the runs failed on 24 of the 30 mutants drawn over the whole design and on
+17 of the 20 drawn in control logic.
+
+The checks added for the control survivors were each seen to fail on a
+copy of the RTL in ``build/mutants`` with the mutant applied by hand, in
+both simulators and at seeds 1 and 2, and to pass on the clean RTL. The
+results are listed below.
+
+=====  =========================================  =============  ==========================================
+No.    Change by hand                             Failing run    Message
+=====  =========================================  =============  ==========================================
+102    ``limit_on`` tied to 1 in                  disabled_lane  OVL_LIMIT 0: lane 0 differs from the
+       ``noise_shaper``                                          zero-input stream in 256 of 512 bits
+104    reset of ``lane_ready`` removed in         disabled_lane  lane N written in the enable's gap after
+       ``clock_ctrl``, for each lane alone                       ``rst_dsm_n``: lane N sends no bits
+106    ``frame_overflow`` never set in            link_loss      restart after early ``host_sof``: lane 1
+       ``carrier_gain``                                          never matches the expected stream (best
+                                                                 594 of 1024 bits)
+=====  =========================================  =============  ==========================================
+
+5. Mutation results
+===================
+
+5.1 Figures
+-----------
+
+The mutation check of the sign-off command draws 30 mutants over the
+whole design and 20 more in control logic, and needs 26 and 14 of them
+caught. Its results on the chip are below, before and after the checks of
+section 4 were added.
+
+=====================  ===============  ===============  =====
+Draw                   Before           After            Bar
+=====================  ===============  ===============  =====
+all                    24 of 30         24 of 30         26
+control                14 of 20         17 of 20         14
+=====================  ===============  ===============  =====
+
+In both runs one mutant of each draw was proved equivalent, and one of the
+whole design's was set aside because it changes only SRAM bits that no
+read uses. The control draw meets its bar. The whole design's draw stays two short, because none of
+its six survivors changes any pin in any operation that the
+specification defines (section 5.2).
+
+5.2 Survivors
+-------------
+
+Each survivor of the check before the new tests is listed below with its
+verdict. A survivor marked "not observable" changes internal state that
+is overwritten before any output depends on it, or changes only what the
+specification leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 54
+
+   * - No.
+     - Mutant
+     - Verdict
+     - Reason
+   * - 8
+     - lane 0 ``nco_mix``: ``partial_q`` has no reset
+     - not observable
+     - ``partial_q`` of output phase p is read only for carriers 1 to 3
+       and is written by carrier 0 of the same phase just before. Every
+       reset, clear and restart is followed by carrier 0 first, since the
+       lane's samples start at its sample boundary, so the reset value is
+       never read.
+   * - 13
+     - lane 0 ``lane_clocks``: ``clock_enable`` has no reset
+     - not observable
+     - Its input is RUN of the lane registers, which the same reset
+       clears, so it is 0 after the first lane clock edge of any reset.
+       The one extra stage clock edge reaches registers held in their
+       asynchronous reset and SRAMs whose enables are held at 0.
+   * - 14
+     - ``clk_dsm`` inverted at input A1 of the host clock multiplexer
+     - test mode only
+     - In ``func`` the multiplexer passes ``clk_host``. In test mode the
+       specification defines only the scan shift, and the chains exist
+       only in the netlist, so the RTL drives 0 on the ``tx`` data pins.
+       The host domain then takes the host pins on the falling edge of
+       ``clk_dsm``, 20 ns into the 40 ns shift cycle and after their 10 ns
+       input delay, so it takes the same word half a cycle earlier, a
+       latency that the specification leaves open.
+   * - 23
+     - lane 0 shaper stage gate: test enable at 1
+     - not observable
+     - The noise shaper is clocked while RUN is 0, but clear then wipes
+       its states, start count, running flag and output bit in every
+       cycle. The input and feedback terms that it also loads are used
+       only when running is set again, 107 cycles after a restart, and by
+       then both designs have reloaded them.
+   * - 24
+     - lane 2 ``hb2``: SRAM address bit 4 at 1
+     - not observable
+     - A carrier's history is a ring of 64 words whose index advances by
+       one per input, and the filter reads only the 6 newest. The fault
+       folds word i onto word i + 16, and no two of six consecutive
+       indices differ by 16, so no word that is still read is
+       overwritten. Taps older than a restart read as zero.
+   * - 29
+     - lane 2 ``cic``: Q comb delay not cleared at a restart
+     - not observable
+     - The delay then holds the previous composite sample, which is
+       always 0 at a restart. A rise of RUN follows a clear of the comb
+       delays. A playout start follows FILL, in which the lane receives
+       zero samples for at least 32 committed frames (800 ``clk_host``
+       cycles or more), longer than every filter history before the CIC.
+   * - 93
+     - ``chan_buf`` 0: ``access_valid`` has no reset
+     - not observable
+     - It is loaded from a register that ``rst_dsm_n`` holds at 0, so it
+       is 0 after the first ``clk_dsm`` edge of a reset, while the
+       register behind it stays in reset for the 24 cycles of the
+       shortest reset.
+   * - 100
+     - lane 3 ``hb2``: a job never ends
+     - not observable
+     - A job ends only when no input follows its last step. While RUN is
+       1 the lane's samples come exactly every 16 cycles and ``hb1`` sends
+       two outputs for each, 8 cycles apart, so the next input always
+       arrives in the last step. Coverage agrees: the branch that ends a
+       job (``hb2.sv`` line 95) is never taken.
+   * - 102
+     - lane 2 ``noise_shaper``: ``limit_on`` at 1
+     - caught
+     - disabled_lane sets OVL_LIMIT to 0 on every lane.
+   * - 104
+     - ``clock_ctrl``: ``lane_ready`` has no reset
+     - caught
+     - disabled_lane writes a lane in the gap of its enable after
+       ``rst_dsm_n``, once for each lane. A ready bit left from before the
+       reset lets the write into the lane's reset sequence.
+   * - 105
+     - lane 3 ``nco_mix``: ``sample_i`` loaded in every cycle
+     - not observable
+     - ``sample_i`` is read in stages 2 and 4 of a sample. The ``hb2``
+       output holds the sample from its valid cycle until the next one,
+       4 cycles later at the earliest, so every load up to stage 4 takes
+       the same value.
+   * - 106
+     - ``carrier_gain``: ``frame_overflow`` never set
+     - caught
+     - link_loss cuts two frames to 26 words. The second early frame
+       stays whole but loses three samples to the gain queue, and must
+       not be committed and played with them missing.
