@@ -2,7 +2,7 @@
 # bench.mk   Chip testbench runs in Verilator and Poppy
 # =============================================================================
 
-BENCH_BUILD   := build/bench
+BENCH_BUILD   ?= build/bench
 BENCH_LOGS    := $(BENCH_BUILD)/logs
 BENCH_THREADS := 4
 BENCH_SEED    ?= 1
