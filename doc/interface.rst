@@ -36,7 +36,10 @@ told the phase of ``clk_tx`` on ``tx_phase``.
 The chip has two modes. In ``func`` the clocks are as above. In ``shift``
 (``test_mode`` = 1) every domain is clocked from the ``clk_dsm`` pin at
 25 MHz, every clock gate passes the clock while ``scan_en`` is 1, and every
-reset is taken straight from its domain's reset pin.
+reset is taken straight from its domain's reset pin. The sequencer then
+holds no lane in reset, so with ``scan_en`` at 1 and both reset pins high
+every ``txN_clk`` toggles at half the ``clk_dsm`` rate whatever LANE_EN
+holds, and each ``txN_data`` pin carries its scan chain's output.
 
 2. Chip pins
 ============
