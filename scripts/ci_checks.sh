@@ -28,8 +28,9 @@ step() {
 }
 
 # Sign-off of sources and bench
-step signoff-lane-function  signoff run signoff/lane.toml --only lock,design,bench --out build/ci/signoff-lane
-step signoff-chip-function  signoff run signoff/chip.toml --only lock,design,bench --out build/ci/signoff-chip
+# CI has the machine to itself, so the mutant runs take twelve cores.
+step signoff-lane-function  signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-lane
+step signoff-chip-function  signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-chip
 
 # Output relation proofs and four-state reset check
 step proof-tx    make --no-print-directory proof-tx
