@@ -50,14 +50,34 @@ playout latency after the frame's commit    2,091 to 2,219 ``clk_dsm``
 later starts against the run's first start  within one frame (64 cycles)
 zero-input stream compared                  512 to 2,048 bits from the
                                             first 1 after RUN is set
+``clk_dsm`` period in test mode             40 ns (25 MHz)
+first ``txN_clk`` rise in test mode after   first or second ``clk_dsm``
+the lanes leave reset                       rise, then a change on every
+                                            rise for 32 rises
+codes drawn for OVL_LIMIT 255               count falls from above 64,
+                                            then reaches 255 before bit
+                                            1,024, and at least 64 of
+                                            2,048 bits differ from
+                                            OVL_LIMIT 0
 ==========================================  ==============================
+
+In test mode no synchroniser stands between the reset pins and the lanes,
+and the divider and each lane's ``txN_clk`` register leave reset on the
+same ``clk_dsm`` edge, so ``txN_clk`` first rises on the second edge. The
+testbench accepts the first edge too. The interface specification gives
+no such latency for test mode, so this rule is the testbench's own. The
+check needs the divider and the ``txN_clk`` registers to keep their
+function while ``scan_en`` is 1, as the specification states, so a
+netlist that stitches them into a scan chain fails it. The lane's routed
+netlist has its ``txN_clk`` register in a chain, and reset_sweep fails
+there on all four lanes.
 
 2. Runs
 =======
 
 The twelve runs are listed below with their simulated time and the time
-of their Verilator run on this machine, 5.3 s for all twelve. Each run has
-a watchdog that fails it when it runs past its limit.
+of their Verilator run on this machine, 5.9 s for all twelve. Each run
+has a watchdog that fails it when it runs past its limit.
 
 =================  =========  ========  =========  ============================================
 Run                Simulated  Run time  Watchdog   Checks
@@ -79,13 +99,20 @@ reset_dsm          69 us      0.10 s    200 us     ``rst_dsm_n`` alone in mid-tr
                                                    every pin low. A LANE_EN header sampled in
                                                    the first cycle after the release lands, and
                                                    playout restarts at the same latency.
-reset_sweep        602 us     0.74 s    1.5 ms     81 resets of 200 ns, of one domain or both,
+reset_sweep        607 us     0.82 s    1.5 ms     81 resets of 200 ns, of one domain or both,
                                                    start in each ``clk_dsm`` cycle of a LANE_EN
                                                    transfer, the first from the simulator's
                                                    start state. LANE_EN then holds the old or
                                                    the new value after ``rst_host_n`` and 0
                                                    after ``rst_dsm_n``, no write is replayed
-                                                   and the next write lands.
+                                                   and the next write lands. Before the
+                                                   sweep, test mode is entered with every
+                                                   lane disabled and both resets are pulsed
+                                                   in it. Each ``txN_clk`` must run at half
+                                                   the ``clk_dsm`` rate from the second rise
+                                                   on both times, and every ``tx`` pin must
+                                                   be known. Both resets then return the
+                                                   chip to ``func`` with every lane off.
 pointer_sweep      2.10 ms    3.00 s    3 ms       64 resets of 200 ns start in each of the 48
                                                    ``clk_dsm`` cycles after a frame's last
                                                    sample while every lane plays. Playout
@@ -98,13 +125,15 @@ link_loss          106 us     0.16 s    250 us     15 packets with a bad CRC, he
                                                    ``host_sof`` early. Each time playout
                                                    restarts at the same latency and never on a
                                                    frame that lost a sample.
-disabled_lane      220 us     0.30 s    400 us     Writes to disabled lanes are discarded. The
+disabled_lane      252 us     0.52 s    400 us     Writes to disabled lanes are discarded. The
                                                    run covers an enable behind a queued write,
                                                    RUN in the enable's gap, two lane writes in
                                                    one gap, OVL_LIMIT 0 on every lane, random
                                                    loop codes and OVL_LIMIT against the
-                                                   testbench's own loop, and LANE_EN off and on,
-                                                   or on and off, in one gap. Last, for each
+                                                   testbench's own loop, OVL_LIMIT 255 on every
+                                                   lane with codes that take the count to its
+                                                   ceiling, and LANE_EN off and on, or on and
+                                                   off, in one gap. Last, for each
                                                    lane, ``rst_dsm_n`` falls while every lane
                                                    is ready, and LANE_EN and a write to that
                                                    lane follow in one gap.
@@ -115,7 +144,7 @@ lane_restart       72 us      0.11 s    250 us     Lane 2 is disabled while it p
 overload           57 us      0.07 s    150 us     Lane 2 plays the overload case, with the
                                                    saturation and overload resets that the model
                                                    gives over 4,096 bits.
-disabled_lane      221 us     0.30 s    400 us     As above, with another lane order, other
+disabled_lane      253 us     0.60 s    400 us     As above, with another lane order, other
 ``+seed=2``                                        codes and another ``clk_host`` phase.
 link_loss          106 us     0.16 s    250 us     As above, with another outage length and
 ``+seed=2``                                        another ``clk_host`` phase.
@@ -131,10 +160,12 @@ log is ``BENCH PASS``.
 =====================
 
 Each lane's pins are watched by ``tb/tx_checker.sv`` from the first reset
-on, except while ``rst_dsm_n`` is low and for 4 cycles after it. Its
-properties are listed below. Every failure is counted, and a count above 0
-ends the run with ``BENCH FAIL`` even in a simulator that goes on after a
-failed assertion.
+on, except while ``rst_dsm_n`` is low and for 4 cycles after it. While the
+testbench drives ``test_mode`` to 1 only ``pins_known`` stays on, since the
+others describe functional mode and fail there (``disabled_pins_low`` was
+seen to fire with them left on). Its properties are listed below. Every
+failure is counted, and a count above 0 ends the run with ``BENCH FAIL``
+even in a simulator that goes on after a failed assertion.
 
 ========================  ====================================================
 Check                     Statement
@@ -176,6 +207,26 @@ No.    Change by hand                             Failing run    Message
 106    ``frame_overflow`` never set in            link_loss      restart after early ``host_sof``: lane 1
        ``carrier_gain``                                          never matches the expected stream (best
                                                                  594 of 1024 bits)
+=====  =========================================  =============  ==========================================
+
+The checks added for the lane partition's survivors (section 5.3) were
+tested in the same way, with each change made in all four lanes, and are
+listed below under the lane check's numbers. Each run named there passes
+on the clean RTL in both simulators.
+
+=====  =========================================  =============  ==========================================
+No.    Change by hand                             Failing run    Message
+=====  =========================================  =============  ==========================================
+5      ``test_mode`` of the lane's reset          reset_sweep    test mode entered with lanes disabled:
+       synchroniser tied to 0 in                                 tx0_clk has not risen by the second
+       ``lane_clocks``                                           clk_dsm rise (all four lanes, and again
+                                                                 after both resets in test mode)
+22     bit 2 of ``overload_count`` cleared in     disabled_lane  OVL_LIMIT 255: lane 0 differs from the
+       the compare with 254 in                                   zero-input stream in 850 of 2048 bits
+       ``noise_shaper``                                          (938 at seed 2)
+102    bit 6 of ``count_down`` cleared in         disabled_lane  OVL_LIMIT 255: lane 0 differs from the
+       ``noise_shaper``                                          zero-input stream in 824 of 2048 bits
+                                                                 (922 at seed 2)
 =====  =========================================  =============  ==========================================
 
 5. Mutation results
@@ -305,3 +356,107 @@ specification leaves open.
      - link_loss cuts two frames to 26 words. The second early frame
        stays whole but loses three samples to the gain queue, and must
        not be committed and played with them missing.
+
+5.3 Lane partition
+------------------
+
+The lane is tested where it stands, in the chip testbench, so its own
+mutation check runs the twelve runs with every mutant applied to all four
+lanes. It draws 30 mutants over the lane's modules and 20 more in its
+control logic, with the same bars of 26 and 14. Its results before and
+after the checks of section 4 are below.
+
+=====================  ===============  ===============  =====
+Draw                   Before           After            Bar
+=====================  ===============  ===============  =====
+all                    25 of 30         27 of 30         26
+control                16 of 20         17 of 20         14
+=====================  ===============  ===============  =====
+
+In both runs four mutants of the whole lane's draw and one of the control
+draw were proved equivalent. Two more were set aside by the command's rule
+without proof, one in the ``hb2`` SRAM address and one that holds the test
+enable of the CIC stage gate at 0, which acts only in scan shift.
+Each survivor of the run before the new checks is listed below with its
+verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 54
+
+   * - No.
+     - Mutant
+     - Verdict
+     - Reason
+   * - 5
+     - ``lane_clocks``: ``test_mode`` of the reset synchroniser at 0
+     - caught
+     - reset_sweep enters test mode with every lane disabled and pulses
+       both resets in it. The lane reset then passes the two synchroniser
+       stages, so each ``txN_clk`` first rises two ``clk_dsm`` rises
+       late.
+   * - 8
+     - ``lane_clocks``: ``clock_enable`` has no reset
+     - not observable
+     - Its value matters only in a cycle in which the lane clock runs
+       with ``scan_en`` at 0. Every enable of a lane holds its reset for 8
+       running cycles, and a disable runs the clock for 4 more, so the
+       register loads 0 from RUN, which that reset clears, on the first of
+       them. The one extra stage clock edge before that reaches registers
+       held in their asynchronous reset and SRAMs whose enables are held
+       at 0. With ``scan_en`` at 1 every stage gate passes the clock
+       whatever the register holds, and test mode with ``scan_en`` at 0
+       has no behaviour at the pins in the specification.
+   * - 21
+     - ``hb1``: ``read_valid`` ignores clear
+     - not observable
+     - In the first cycle of a clear a read already in flight still sets
+       ``read_valid``, which loads the operand registers and, at tap 6,
+       the centre-tap hold. The valid flags behind them still take clear,
+       so nothing is summed or sent. A clear lasts at least 64 cycles, and
+       the next job reads all 14 taps and reloads every one of these
+       registers, the centre tap before its own sum is done.
+   * - 22
+     - ``noise_shaper``: bit 2 of the count at 0 in the compare with 254
+     - caught
+     - disabled_lane sets OVL_LIMIT to 255 with codes that drive the count
+       from 254 to its ceiling. The fault wraps the count to 0 there, and
+       the loop misses its overload reset.
+   * - 35
+     - ``hb1``: ``access_mask`` ignores clear
+     - not observable
+     - The mask is used only with a read, and ``access_read`` still takes
+       clear. Every read step of the next job sets the mask and the read
+       together, so the value loaded in the first cycle of a clear is
+       overwritten before any read uses it.
+   * - 91
+     - ``cic``: ``comb_step`` not cleared
+     - not observable
+     - During a clear the read count is held at 1, so no read strobe
+       enters ``comb_step``, which is empty after 4 cycles. The combs hold
+       and the comb delays and integrators are cleared by clear itself
+       meanwhile. A clear lasts at least 64 cycles, so both designs leave
+       it with ``comb_step`` at 0.
+   * - 102
+     - ``noise_shaper``: bit 6 of the down count at 0
+     - caught
+     - The OVL_LIMIT 255 codes of disabled_lane are drawn so that the
+       count also falls from above 64 before it reaches the ceiling. The
+       fault drops it by 65 instead of 1 there, which moves the overload
+       reset.
+   * - 105
+     - ``nco_mix``: ``partial_q`` also written for the last carrier
+     - not observable
+     - ``partial_q`` of output phase p is read only for carriers 1 to 3.
+       Carrier 0 of the same phase writes it first and does not read it,
+       so the extra write is never read.
+   * - 110
+     - ``hb2``: a job never ends
+     - not observable
+     - As for survivor 100 of the chip (section 5.2), the next input
+       always arrives in a job's last step while RUN is 1.
+
+The three survivors of the whole lane's draw, and the three of the
+control draw, change internal state that is overwritten before any pin
+depends on it, so no test at the pins within the specification reaches
+them.
