@@ -5,3 +5,7 @@ lane_2,2026-12-25,lane,route,0.760,0.000,0.100,0,1,,d237c83 working tree (first 
 lane_3,2026-12-25,lane,signoff,1.317,0.000,0.046,0,0,457487,d237c83 working tree (FAIL: port_buffers on scan_in[1] and tx_clk; bench not built without the two-port SRAM and pad views)
 lane_4,2026-12-25,lane,signoff,1.116,0.000,0.084,0,0,456089,d237c83 working tree (63 port buffers; layout checks pass; bench failed reset_dsm and disabled_lane on the chip RTL of the time)
 lane_5,2026-12-25,lane,signoff,1.116,0.000,0.084,0,0,456089,d237c83 working tree (same layout as lane_4 with --record; only mutants:all fails at 25 of 30 caught and stands in signoff/pending)
+chip_2,2026-12-25,chip,cts,1.970,0.000,0.100,,,217102,510e6e5 working tree (placeholder lane views; lane clock ports at 3.2 ns behind a 1.32 pF clock pin; estimates)
+chip_3,2026-12-25,chip,global_route,1.960,0.000,-0.130,0,,,510e6e5 working tree (overflow 4 to 0 with no capacity adjustment; placeholder lane views)
+chip_4,2026-12-25,chip,route,1.940,0.000,-0.020,0,0,244109,d237c83 working tree (lane's own views; hold in scan shift at the fast corner missed; router markers)
+lane_6,2026-12-25,lane,signoff,1.314,0.000,0.091,0,0,,tx_clk kept out of the scan chains; every check passes but record (slack moved; recorded again)

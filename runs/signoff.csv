@@ -9,11 +9,11 @@ lane,core_area_um2,840289
 lane,die_area_um2,840289
 lane,excepted_endpoints,4
 lane,exceptions,5
-lane,hold_slack_ns,0.083837
+lane,hold_slack_ns,0.091154
 lane,multicycles,3
 lane,period_ns,8.138
 lane,power_mw,24.3921
-lane,setup_slack_ns,1.11569
+lane,setup_slack_ns,1.3141
 lane,synth_cells,19263
 lane,timed_endpoints,18768
 lane,wire_length_um,778691

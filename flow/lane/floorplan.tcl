@@ -199,7 +199,7 @@ if {$placed != $ports} { stage_fault "$placed of $ports ports placed by the pin 
 # Scan flops
 # ---------------------------------------------------------------------------
 
-scan_swap $lane_scan_enable
+scan_swap $lane_scan_enable $lane_scan_keep
 
 report_design_area
 write_db $build_dir/floorplan.odb

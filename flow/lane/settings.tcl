@@ -62,6 +62,10 @@ set lane_sram_strap_pitch     12.00
 
 set lane_scan_chains          2
 set lane_scan_enable          scan_en
+
+# The forwarded clock register stays out of the chains, so that tx_clk keeps
+# toggling from tx_phase while the chains shift.
+set lane_scan_keep            {u_tx_pack.tx_clk*}
 set lane_scan_heads           {scan_in[0] scan_in[1]}
 set lane_scan_tails           {scan_out[0] scan_out[1]}
 
