@@ -64,5 +64,77 @@ output_ns = [0.0, 10.0]
 # limit at the slow corner but inside its tables, so the pad pins are held to
 # the SDC's load instead.
 [[timing.macro_pin]]
-name   = ["u_pad_tx*_data*/u_cell/pad", "u_pad_tx*_clk/u_cell/pad"]
+name   = ["u_pad_tx*_data*.u_cell/pad", "u_pad_tx*_clk.u_cell/pad"]
 reason = "8 pF laser-driver load, above the pad's limit of 2.63 pF and inside its tables"
+
+# Bond pads, corner cells, I/O fillers and the pad cells of the ring, which
+# the layout instantiates beside the RTL's pads.
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadOut30mA"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
