@@ -67,8 +67,8 @@ output_ns = [0.0, 10.0]
 name   = ["u_pad_tx*_data*.u_cell/pad", "u_pad_tx*_clk.u_cell/pad"]
 reason = "8 pF laser-driver load, above the pad's limit of 2.63 pF and inside its tables"
 
-# Bond pads, corner cells, I/O fillers and the pad cells of the ring, which
-# the layout instantiates beside the RTL's pads.
+# Bond pads, corner cells and I/O fillers, which the layout adds to the
+# ring beside the RTL's pad cells.
 [[macro]]
 name = "bondpad_70x70"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
@@ -106,35 +106,5 @@ gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 
 [[macro]]
 name = "sg13g2_Filler10000"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadOut30mA"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
 lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
