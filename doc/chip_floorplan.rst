@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   chip_floorplan.rst   Chip die, pad ring, spine and power grid
+   chip_floorplan.rst   Chip die, pad ring, spine, clocks and routing
    ===========================================================================
 
 =============================
@@ -83,7 +83,9 @@ add 280 um in each direction.
 All pads are 80 by 180 um IHP I/O cells. Every pair of neighbouring pads
 has an I/O filler between them, since some supply pads break the kit's
 rules where they abut another pad. Bond pads of 70 um sit outside each pad
-cell. Each chip pin is placed on its pad's pad pin.
+cell. Each signal pin is one shape on TopMetal1 over its pad's pad pin,
+since signals may not use TopMetal2, and each supply pin lies on the bond
+pads of its supply pads.
 
 The ring has eight ``VDD`` and eight ``VSS`` pads, two core supply pairs on
 each side, and five ``IOVDD`` and ``IOVSS`` pairs. Three of the I/O supply
@@ -248,16 +250,151 @@ every pair of TopMetal2 supply shapes that run side by side and fails on a
 pair that breaks it. It also checks that the ``VDD`` and ``VSS`` grids are
 each connected, and that every supply pin of every instance is on its net.
 
-6. Stage results
+6. Clock trunk and trees
+========================
+
+The ``clk_dsm`` trunk, the lane gates and the ``clk_host`` root are built
+by script at the clock tree stage, and their cells and latencies are given
+in the trunk plan. The trunk buffer sits in the first row of the channel
+above the ``clk_dsm`` pad and drives the TopMetal1 run in the trunk band
+to the root buffer at the centre of the spine. The four gates, their
+enable registers and a branch buffer beside each gate sit within 20 um of
+the root. Each branch runs back along the trunk band on TopMetal1 to its
+branch band and along that on Metal5 to its lane's clock port.
+
+The root also drives a chain of delay cells ahead of the tap buffer of the
+top's ``clk_dsm`` tree, whose length is set so that the top's registers
+and the channel buffers' read clocks land in the middle of the lanes'
+registers, as the lane's timing view places them. The tree builder is
+given the three tap nets alone (``clk_dsm_top``, ``clk_host_input`` and
+``clk_host_tree``), with clusters of at most 8 sinks for the kit's fanout
+limit and a skew bound of 0.15 ns. A delay cell ahead of the
+``clk_host_input`` buffer puts the host input registers at 1.15 ns from
+the ``clk_host`` pad, within 0.5 ns of the host domain's mean arrival, and
+each scan chain starts at the input register of its own pin.
+
+Hold is repaired with one corner and one mode loaded in each session,
+since the forwarded clocks' latency would otherwise be taken from the
+slow corner at the fast one. Setup and hold are repaired at the slow
+corner, then hold in scan shift at both corners, then hold at the fast
+corner, each with a margin of 0.1 ns, which hold into the channel buffers
+needs. The trunk's cells and nets are fixed against repair.
+
+7. Routing
+==========
+
+Signals are routed on Metal2 to Metal5. TopMetal1 carries the trunk's nets
+and the upper levels of the trees, and TopMetal2 the supply alone. Signals
+were first allowed on TopMetal1 too, and then left spacing markers against
+the spine's straps over the channel buffers. The spine holds few cells, so
+no layer keeps capacity back for the detailed router, and an overflow of
+the global route stops the stage. Setup, hold and the cells' limits are
+repaired again on the global routes at the slow corner.
+
+The lanes' abstract counts only the gates that the lane's wires reach and
+none of its own wire, so a diode (``sg13g2_antennanp``) is placed beside
+every lane input and beside every gate that a lane output drives, 260 in
+all, before the global route. The
+router's own antenna repair then follows with a 10% margin. Fill cells
+without decaps fill the rows ahead of the detailed route, and the trunk's
+nets are routed first. The stage fails on any router marker, antenna
+violation or wiring fault.
+
+Timing of the routed design is taken from extraction with the slow and
+fast corners' capacitance, in both modes. The nets of the chip pins join
+the pad, the bond pad and the pin by overlap alone, which extraction
+reports as opens, so their faults are passed over there. The route stage
+checks the wiring itself.
+
+8. GDS and fill
+===============
+
+The final DEF is streamed by KLayout with the kit's layer map, and the
+layouts of the standard cells, pads, bond pads, channel buffers and the
+lane are merged into it. Library cells that the design does not place are
+dropped. A lane without a GDS is left empty, and the merge says so. The
+kit's seal ring, made for the die by the kit's own generator, lies in the
+seal ring space, 25 to 37 um from the die edge.
+
+Fill is added to the GDS alone, in the chip's top cell, as rectangles of
+each layer's fill datatype on regular grids. It stays 10 um inside the
+seal ring and out of the channel buffers, the lanes' own SRAMs and the
+bond pads, whose boxes keep each layer's spacing as drawn metal does.
+Metal fill may lie over the lanes and the pad ring, clear of their shapes,
+since Metal2 reaches its least density of 35% only with both. Active and
+poly fill stay out of every cell, and must keep 1.1 um from each other,
+so poly fill takes every third 20 um stripe first, active fill the rest,
+and poly fill then whatever is left. Metal1 fill lies on the rows' pitch
+between the rails of the rows that hold fill cells. Metal1 to Metal3,
+which the cells' pins and the lanes' wires crowd, get squares and short
+bars in the gaps left over, so that every window of 800 um holds 25%. The
+passes are listed below, in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Layer
+     - Shape (um)
+     - Spacing between fill (um)
+     - Spacing to drawn shapes (um)
+   * - GatPoly, stripes
+     - 5.0 x 1.4
+     - 1.0
+     - 1.1, and 1.1 to cells
+   * - Activ
+     - 3.4 x 3.4
+     - 1.6
+     - 1.1, and 1.1 to cells
+   * - GatPoly
+     - 5.0 x 1.4
+     - 1.0
+     - 1.1, and 1.1 to cells
+   * - Metal1, on the rows
+     - 5.0 x 2.0
+     - 1.2 across, 1.78 along
+     - 0.45
+   * - Metal1
+     - 2.0 x 2.0, then 2.0 x 1.0
+     - 0.6, then 0.5
+     - 0.45
+   * - Metal2
+     - 2.0 x 5.0, 2.0 x 2.0, then 1.0 x 2.0
+     - 0.8, 0.6, then 0.5
+     - 0.45
+   * - Metal3
+     - 5.0 x 2.0, 2.0 x 2.0, then 2.0 x 1.0
+     - 1.2, 0.6, then 0.5
+     - 0.45
+   * - Metal4
+     - 2.0 x 5.0
+     - 1.2
+     - 0.45
+   * - Metal5
+     - 5.0 x 2.0
+     - 1.2
+     - 0.45
+   * - TopMetal1
+     - 5.0 x 10.0
+     - 3.0
+     - 3.0
+   * - TopMetal2
+     - 10.0 x 5.0
+     - 3.0
+     - 3.0
+
+9. Stage results
 ================
 
 Each stage is run by its make target, and redone only when the content of
 its inputs changes. The stage's input stamp (build/chip/STAGE.sum, of which
-the first digits of its SHA-256 are given) names the run. The lane was
-taken from the lane flow's placed database of the time, timed by a model
-of it with ideal clocks, so figures through the lanes are estimates and
-the lanes' own paths are not in the chip's timing. Slack is at the slow
-corner, with placement parasitics and ideal clocks.
+the first digits of its SHA-256 are given) names the run. The lane is read
+through the lane flow's own views of its routed layout: its abstract, and
+a timing model at each corner whose arcs include the lane's clock tree.
+The lanes' own paths are therefore not in the chip's timing. Slack up to
+placement is at the slow corner, with placement parasitics and ideal
+clocks. From the tree on it is taken with propagated clocks, from the
+placement at the tree stage and from extraction after routing.
 
 The results are listed below.
 
@@ -271,49 +408,115 @@ The results are listed below.
      - Run
    * - synthesis
      - top standard cells (without pads, SRAMs and lanes)
-     - 8,360
-     - ``chip-synth`` 670de06d6a10
+     - 8,396
+     - ``chip-synth`` ef397a2e8fb6
    * - synthesis
      - top standard cell area
-     - 154,257 um2
-     - ``chip-synth`` 670de06d6a10
+     - 154,525 um2
+     - ``chip-synth`` ef397a2e8fb6
    * - synthesis
      - estimated setup slack at ``clk_dsm``
-     - 1.77 ns
-     - ``chip-synth`` 670de06d6a10
+     - 1.46 ns
+     - ``chip-synth`` ef397a2e8fb6
    * - floorplan
      - TopMetal2 pairs measured, TM2.bR faults
      - 4,680, 0
-     - ``chip-floorplan`` 79c96af6e5aa
+     - ``chip-floorplan`` d5b04feb2ed3
    * - floorplan
      - free Metal5 height in each branch band
      - 3.16 um
-     - ``chip-floorplan`` 79c96af6e5aa
+     - ``chip-floorplan`` d5b04feb2ed3
    * - placement
      - placed standard cells (with ties, scan and repair)
-     - 11,582
-     - ``chip-place`` 7f6750284a71
+     - 11,495
+     - ``chip-place`` c6c4c275c668
    * - placement
      - scan segments, top flops, lockup latches
      - 8, 1,801, 8
-     - ``chip-place`` 7f6750284a71
+     - ``chip-place`` c6c4c275c668
    * - placement
      - worst setup slack, total negative slack
-     - 2.02 ns, 0
-     - ``chip-place`` 7f6750284a71
+     - 1.89 ns, 0
+     - ``chip-place`` c6c4c275c668
    * - placement
      - worst hold slack, before the clock tree
-     - -0.49 ns
-     - ``chip-place`` 7f6750284a71
+     - -0.50 ns
+     - ``chip-place`` c6c4c275c668
    * - placement
      - unconstrained endpoints
      - 0
-     - ``chip-place`` 7f6750284a71
+     - ``chip-place`` c6c4c275c668
+   * - clock tree
+     - delay stages ahead of the top's tree and the host inputs
+     - 2, 1
+     - ``chip-cts`` 823a4a9fc9a3
+   * - clock tree
+     - placed standard cells, area
+     - 11,884, 216,621 um2
+     - ``chip-cts`` 823a4a9fc9a3
+   * - clock tree
+     - worst setup slack, slow corner
+     - 2.00 ns
+     - ``chip-cts`` 823a4a9fc9a3
+   * - clock tree
+     - worst hold slack, slow and fast corner
+     - 0.20 ns, 0.10 ns
+     - ``chip-cts`` 823a4a9fc9a3
+   * - clock tree
+     - worst hold slack in scan shift, slow and fast corner
+     - 0.14 ns, 0.10 ns
+     - ``chip-cts`` 823a4a9fc9a3
+   * - routing
+     - lane antenna diodes
+     - 260
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - global route overflow, router markers, antenna violations
+     - 0, 0, 0
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - placed standard cells (without fill), area
+     - 14,972, 248,847 um2
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - worst setup slack, slow and fast corner
+     - 1.95 ns, 5.72 ns
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - worst hold slack, slow and fast corner
+     - 0.18 ns, 0.04 ns
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - worst hold slack in scan shift, slow and fast corner
+     - 0.18 ns, 0.04 ns
+     - ``chip-route`` 2ff06c1a18ff
+   * - routing
+     - host input hold slack, slow and fast corner
+     - 1.13 ns, 1.29 ns
+     - ``chip-route`` 2ff06c1a18ff
+   * - GDS
+     - global density of Activ, GatPoly and Metal1 to Metal5
+     - 36.7, 15.7, 44.1, 40.2, 43.8, 46.1, 46.3%
+     - ``chip-gds`` 16108d8e4891
+   * - GDS
+     - global density of TopMetal1 and TopMetal2
+     - 44.1, 48.0%
+     - ``chip-gds`` 16108d8e4891
 
 The ``tx`` data pins show the setup relation of 16.276 ns and the hold
-relation of 0 ns against their forwarded clocks. The hold misses are the
-channel buffers' hold times of 0.7 to 0.9 ns against the registers beside
-them, which hold repair after the clock tree is to mend.
+relation of 0 ns against their forwarded clocks. Before the tree the hold
+misses are the channel buffers' hold times of 0.7 to 0.9 ns against the
+registers beside them, which hold repair after the tree mends. Routed, the
+``tx`` data pins keep 0.24 ns of hold at the fast corner and 2.92 ns of
+setup at the slow corner. The densities are those of the merged GDS over
+the whole die, taken as the kit's density rules take them (drawn and fill
+shapes of each layer), and the minimums are 35% for Activ and the lower
+metals, 15% for GatPoly and 25% for the top metals.
+
+The repair on global routes adds about 3,000 buffers (2,964 in the run
+above), most of the 15% of cell area that the route stage adds. The
+router's repair sharpens the edges of 3,720 nets that run into or over
+the blocks, which no limit of the chip asks for.
 
 The placement stage fails on an unconstrained endpoint, on a constraint
 that matches nothing, on a macro outside the core, off the manufacturing
@@ -322,4 +525,10 @@ connected. The floorplan stage fails on a TM2.bR fault and on a supply
 shape in a clock band. Each of these was seen to fail once on a damaged
 copy (a 3 um gap between TopMetal2 straps, an SDC line naming a missing
 pin, a channel buffer moved onto a lane, and lane views without timing
-arcs, which left the ``tx`` pins unconstrained).
+arcs, which left the ``tx`` pins unconstrained). The route stage fails on
+an overflow of the global route, a router marker, an antenna violation or
+a wiring fault, and the GDS merge on a placed cell without a layout. The
+overflow was seen at the channel buffers' pins, and the others on damaged
+copies: the wire of one branch removed (1 wiring fault), the test buffer
+moved by 2.4 um on its routed wires (128 markers), and the merge without
+the standard cells' layout.

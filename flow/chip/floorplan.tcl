@@ -238,8 +238,22 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $bondpad_master $pad_cells -offset [list 5.0 [expr {-$bondpad_size}]]
 
-place_io_terminals [lmap port [$block getBTerms] { [pad_of_port [$port getName]] findITerm pad }] \
-    -allow_non_top_layer
+# Each signal pin is one shape on its pad's pad pin, on TopMetal1, the
+# highest layer that signals may use. The supply pins stay on their bond
+# pads on TopMetal2.
+set pin_layer [[$db getTech] findLayer TopMetal1]
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach bpin [$port getBPins] { odb::dbBPin_destroy $bpin }
+    set pad_pin [[pad_of_port [$port getName]] findITerm pad]
+    foreach {layer box} [concat {*}[$pad_pin getGeometries]] {
+        if {[$layer getName] ne "TopMetal1"} continue
+        set bpin [odb::dbBPin_create $port]
+        odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $bpin setPlacementStatus FIRM
+    }
+    if {![llength [$port getBPins]]} { error "pad of [$port getName] has no TopMetal1 pin" }
+}
 
 remove_io_rows
 

@@ -19,6 +19,35 @@ read_db $lane_db
 set block [ord::get_db_block]
 if {[$block getName] ne $lane_master} { error "$lane_db holds [$block getName], not $lane_master" }
 
+# ---------------------------------------------------------------------------
+# Timing model with a clock tree latency
+# ---------------------------------------------------------------------------
+
+# The stages from the clock tree on read a model of one corner whose clock
+# pin has the planned insertion of the lane's own tree, so that the lane's
+# registers sit in their window behind the lane's clock port. One corner is
+# loaded in each session, since the fast model would otherwise take the slow
+# clock-to-output.
+if {[info exists ::env(CHIP_LANE_CORNER)]} {
+    set corner $::env(CHIP_LANE_CORNER)
+    if {![string match *place.odb $lane_db]} { error "a timing model needs the placed lane, not $lane_db" }
+    read_corners $corner
+    read_platform_rc
+    read_sdc constraints/lane_func.sdc
+    set latency [dict get $lane_tree_latency $corner]
+    set_clock_latency $latency [get_clocks clk_dsm]
+    # The placed lane has no tree yet, so its clock port would load the
+    # trunk with every register's clock pin. A buffer stands in for the
+    # root of the lane's tree.
+    insert_buffer -buffer_cell $trunk_cell -net [get_nets -of_objects [get_ports clk_dsm]] \
+        -buffer_name clk_dsm_port -net_name clk_dsm_port
+    estimate_parasitics -placement
+    write_timing_model -library_name ${lane_master}_${corner}_tree -cell_name $lane_master \
+        $out_dir/${lane_master}_${corner}_tree.lib
+    puts "lane views: $corner model with a placeholder tree latency of $latency ns from $lane_db"
+    exit
+}
+
 write_abstract_lef $out_dir/$lane_master.lef
 
 # ---------------------------------------------------------------------------

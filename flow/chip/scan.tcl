@@ -30,6 +30,22 @@ proc lane_scan_input {chain} {
     $lane findITerm "scan_in\[[expr {$chain % 2}]\]"
 }
 
+# Registers whose data input a net reaches, through buffers that synthesis
+# put behind a pad
+proc input_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[input_registers [[$inst findITerm X] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [scan::is_scan_flop $inst]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 proc chip_scan_stitch {chain_count order_file} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -57,6 +73,18 @@ proc chip_scan_stitch {chain_count order_file} {
             set last  [expr {($chain + 1) * $total / $chain_count - 1}]
             lset segments $chain [concat [lindex $segments $chain] [lrange $order $first $last]]
         }
+    }
+
+    # Each chain starts at the input register of its own pin, so that the
+    # only registers on paths from the host pins are the input registers,
+    # which hang from the host clock's short branch beside the pads.
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set input [lindex [input_registers [core_net_of_port "host_data\[$chain\]"]] 0]
+        if {$input eq ""} { error "chip_scan_stitch: host_data\[$chain\] has no input register" }
+        for {set other 0} {$other < $chain_count} {incr other} {
+            lset segments $other [lsearch -all -inline -not -exact [lindex $segments $other] $input]
+        }
+        lset segments $chain [concat [list $input] [lindex $segments $chain]]
     }
 
     set lockup_master [$db findMaster $::lockup_cell]

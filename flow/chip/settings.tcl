@@ -15,6 +15,9 @@ set chip_threads          4
 set io_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 set io_lef                $io_dir/lef/sg13g2_io.lef
 set io_slow_lib           $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set io_libs [dict create \
+    slow $io_slow_lib \
+    fast $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 set bondpad_lef           $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 set lane_master           dsm_lane
 set buffer_master         RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -122,3 +125,55 @@ set scan_enable           scan_en
 set scan_chains           8
 set scan_column_width     40.0
 set scan_fanout           8
+
+# ---------------------------------------------------------------------------
+# Clock trunk and trees
+# ---------------------------------------------------------------------------
+
+set trunk_cell            sg13g2_buf_16
+set branch_cell           sg13g2_buf_8
+set lane_gate_cell        sg13g2_slgcp_1
+set delay_cells           {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set delay_stages_max      14
+set trunk_layers          Metal5-TopMetal1
+
+# Offsets from the root, in um across the spine and in rows along it
+set gate_offset            6.0
+set branch_offset         14.0
+set enable_offset         10.0
+set tap_offset            10.0
+set delay_offset          15.0
+set host_mux_offset        4.0
+
+# Until the lane's own views give the insertion of its tree, the plan's
+# figures stand in: 4.4 ns at the lane registers less 2.2 ns at the port.
+# The fast figure scales the slow one by the ratio of the trunk's own
+# latency at the two corners.
+set lane_tree_latency     [dict create slow 2.2 fast 1.1]
+
+set tree_cells            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size      8
+set tree_max_skew          0.15
+
+# Hold into the SRAMs needs a margin over the timer's figure.
+set hold_margin            0.10
+
+# Latency plan and limits from the clk_dsm and clk_host pads, slow corner
+set plan_gate             0.9
+set plan_port             2.2
+set plan_window           {4.2 4.6}
+set limit_gate            1.0
+set limit_port            3.4
+set limit_port_spread     0.2
+set limit_register        5.9
+set limit_skew            0.8
+set limit_host_input      1.2
+set host_input_margin     0.05
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set signal_layer_range    Metal2-Metal5
+set layer_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_margin        10

@@ -18,6 +18,40 @@ proc read_chip_libraries {} {
     read_liberty $::env(CHIP_LANE_LIB)
 }
 
+# From the clock tree on, one corner is loaded in a session, as sign-off
+# times them, and the lane is read with its clock tree latency.
+proc read_chip_corner {corner} {
+    read_corners $corner
+    read_liberty [dict get $::io_libs $corner]
+    read_liberty $::env(CHIP_LANE_[string toupper $corner]_LIB)
+}
+
+# TopMetal1 carries the trunk but has no values in the platform's set: the
+# kit's sheet resistance and the LEF's capacitance at 1.64 um width.
+proc read_chip_rc {} {
+    read_platform_rc
+    set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
+}
+
+# The chip pins' nets join the pad, bond pad and pin by overlap alone,
+# which extraction takes for opens, so their faults are let through here.
+# The route stage checks the wiring itself.
+proc extract_chip {corner spef_file} {
+    extract_parasitics -ext_model_file $::rc_rules_file -allow_connection_faults
+    set raw $spef_file.nominal
+    write_spef $raw
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    set scale [format %.2f [dict get $::rc_corner_scale $corner]]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { error "$raw has no *C_UNIT 1 PF" }
+    set file [open $spef_file w]
+    puts -nonewline $file $text
+    close $file
+    file delete $raw
+    read_spef $spef_file
+}
+
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
 proc instances_of {master_name} {
