@@ -1,5 +1,5 @@
 # =============================================================================
-# chip.mk   Chip synthesis, floorplan and placement
+# chip.mk   Chip synthesis, layout stages and GDS
 # =============================================================================
 
 CHIP_BUILD      := build/chip
@@ -38,13 +38,23 @@ CHIP_LANE_OWN_LIB := $(firstword $(wildcard build/lane/dsm_lane_slow*.lib build/
 CHIP_LANE_LEF     := $(or $(CHIP_LANE_OWN_LEF),$(CHIP_BUILD)/lane/dsm_lane.lef)
 CHIP_LANE_LIB     := $(or $(CHIP_LANE_OWN_LIB),$(CHIP_BUILD)/lane/dsm_lane_slow.lib)
 
+# From the clock tree on, each corner's view with the lane tree's latency.
+# The placeholders carry a planned latency (settings.tcl) in place of the
+# lane's own.
+CHIP_LANE_OWN_FAST := $(firstword $(wildcard build/lane/views/dsm_lane_fast*.lib))
+CHIP_LANE_SLOW_LIB := $(or $(CHIP_LANE_OWN_LIB),$(CHIP_BUILD)/lane/dsm_lane_slow_tree.lib)
+CHIP_LANE_FAST_LIB := $(or $(CHIP_LANE_OWN_FAST),$(CHIP_BUILD)/lane/dsm_lane_fast_tree.lib)
+CHIP_LANE_GDS      := $(wildcard build/lane/final.gds)
+
 CHIP_GATESYN  := gatesyn
 CHIP_LAYPNR   := laypnr -threads $(CHIP_THREADS) -no_splash -exit
 CHIP_OPENROAD := openroad -threads $(CHIP_THREADS) -no_splash -exit
 
-export CHIP_LANE_DB CHIP_LANE_LEF CHIP_LANE_LIB
+CHIP_KLAYOUT  := klayout -b
 
-.PHONY: chip-synth chip-floorplan chip-place chip-stamps
+export CHIP_LANE_DB CHIP_LANE_LEF CHIP_LANE_LIB CHIP_LANE_SLOW_LIB CHIP_LANE_FAST_LIB CHIP_LANE_GDS
+
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-gds chip-trunk-plan chip-stamps
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -69,10 +79,21 @@ CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_LANE_LEF) $(CHIP_LANE_LIB)
 CHIP_PLACE_INPUTS     := $(CHIP_BUILD)/floorplan.odb flow/chip/place.tcl flow/chip/scan.tcl flow/chip/image.tcl \
                          $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
 
+CHIP_CTS_INPUTS       := $(CHIP_BUILD)/place.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) \
+                         flow/chip/cts.tcl flow/chip/trunk.tcl flow/chip/latency.tcl flow/chip/timing.tcl \
+                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC)
+CHIP_ROUTE_INPUTS     := $(CHIP_BUILD)/cts.def flow/chip/route.tcl flow/chip/latency.tcl flow/chip/timing.tcl \
+                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
+CHIP_GDS_INPUTS       := $(CHIP_BUILD)/route.def $(CHIP_LANE_GDS) flow/chip/finish.tcl flow/chip/gds.py \
+                         flow/chip/image.tcl flow/chip/trunk_table.py $(CHIP_FLOW_TCL)
+
 $(eval $(call chip_stamp,lane,$(CHIP_LANE_INPUTS),laypnr))
 $(eval $(call chip_stamp,synth,$(CHIP_SYNTH_INPUTS),gatesyn))
 $(eval $(call chip_stamp,floorplan,$(CHIP_FLOORPLAN_INPUTS),laypnr))
 $(eval $(call chip_stamp,place,$(CHIP_PLACE_INPUTS),laypnr))
+$(eval $(call chip_stamp,cts,$(CHIP_CTS_INPUTS),laypnr))
+$(eval $(call chip_stamp,route,$(CHIP_ROUTE_INPUTS),laypnr))
+$(eval $(call chip_stamp,gds,$(CHIP_GDS_INPUTS),klayout))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -81,6 +102,9 @@ $(eval $(call chip_stamp,place,$(CHIP_PLACE_INPUTS),laypnr))
 chip-synth: $(CHIP_BUILD)/synth.v
 chip-floorplan: $(CHIP_BUILD)/floorplan.odb
 chip-place: $(CHIP_BUILD)/place.def
+chip-cts: $(CHIP_BUILD)/cts.def
+chip-route: $(CHIP_BUILD)/route.def
+chip-gds: $(CHIP_BUILD)/final.gds
 
 $(CHIP_BUILD)/lane/dsm_lane.lef $(CHIP_BUILD)/lane/dsm_lane_slow.lib &: $(CHIP_BUILD)/lane.sum
 	@test -n "$(CHIP_LANE_DB)" || { echo "chip: no lane database in build/lane yet"; exit 1; }
@@ -110,3 +134,66 @@ $(CHIP_BUILD)/place.def: $(CHIP_BUILD)/place.sum
 	QT_QPA_PLATFORM=offscreen $(CHIP_OPENROAD) -log $(CHIP_LOGS)/image.log flow/chip/image.tcl > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/image.log; exit 1; }
 	@grep -h "^scan_stitch:" $(CHIP_LOGS)/place.log
 	@cat $(CHIP_REPORTS)/place_figures.rpt
+
+$(CHIP_BUILD)/lane/dsm_lane_slow_tree.lib $(CHIP_BUILD)/lane/dsm_lane_fast_tree.lib &: $(CHIP_BUILD)/lane.sum
+	@test -n "$(CHIP_LANE_DB)" || { echo "chip: no lane database in build/lane yet"; exit 1; }
+	for corner in slow fast; do \
+	    CHIP_LANE_CORNER=$$corner $(CHIP_LAYPNR) -log $(CHIP_LOGS)/lane_views_$$corner.log flow/chip/lane_views.tcl \
+	        > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/lane_views_$$corner.log; exit 1; }; \
+	    tail -1 $(CHIP_LOGS)/lane_views_$$corner.log; \
+	done
+
+# The tree and slow-corner repair, then hold repair with one corner and
+# mode loaded in each session: scan shift at both corners, then the fast
+# corner, and last the slow corner's reports on the result.
+$(CHIP_BUILD)/cts.def: $(CHIP_BUILD)/cts.sum
+	$(CHIP_LAYPNR) -log $(CHIP_LOGS)/cts.log flow/chip/cts.tcl > /dev/null 2>&1 || { tail -30 $(CHIP_LOGS)/cts.log; exit 1; }
+	cp $(CHIP_BUILD)/cts_slow.odb $(CHIP_BUILD)/cts.odb
+	for step in fast:shift slow:shift fast:func; do \
+	    CHIP_STAGE=cts CHIP_CORNER=$${step%:*} CHIP_MODE=$${step#*:} CHIP_TIMING_DB=cts.odb CHIP_TIMING_OUT=cts.odb \
+	        $(CHIP_LAYPNR) -log $(CHIP_LOGS)/cts_$${step/:/_}.log flow/chip/timing.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(CHIP_LOGS)/cts_$${step/:/_}.log; exit 1; }; \
+	done
+	CHIP_STAGE=cts CHIP_CORNER=slow CHIP_TIMING_DB=cts.odb \
+	    $(CHIP_LAYPNR) -log $(CHIP_LOGS)/cts_slow.log flow/chip/timing.tcl > /dev/null 2>&1 || { tail -30 $(CHIP_LOGS)/cts_slow.log; exit 1; }
+	CHIP_IMAGE_STAGE=cts QT_QPA_PLATFORM=offscreen $(CHIP_OPENROAD) -log $(CHIP_LOGS)/cts_image.log flow/chip/image.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/cts_image.log; exit 1; }
+	@cat $(CHIP_REPORTS)/cts_figures.rpt $(CHIP_REPORTS)/cts_slow_trunk.tsv
+	@grep -H -E "setup_slack|hold_slack" $(CHIP_REPORTS)/cts_slow*_figures.rpt $(CHIP_REPORTS)/cts_fast*_figures.rpt
+
+# Routing, then extracted timing at each corner and in shift mode.
+$(CHIP_BUILD)/route.def: $(CHIP_BUILD)/route.sum
+	$(CHIP_LAYPNR) -log $(CHIP_LOGS)/route.log flow/chip/route.tcl > /dev/null 2>&1 || { tail -30 $(CHIP_LOGS)/route.log; exit 1; }
+	for corner in slow fast; do for mode in func shift; do \
+	    CHIP_STAGE=route CHIP_CORNER=$$corner CHIP_MODE=$$mode CHIP_TIMING_DB=route.odb \
+	        $(CHIP_LAYPNR) -log $(CHIP_LOGS)/route_$${corner}_$$mode.log flow/chip/timing.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(CHIP_LOGS)/route_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	CHIP_IMAGE_STAGE=route QT_QPA_PLATFORM=offscreen $(CHIP_OPENROAD) -log $(CHIP_LOGS)/route_image.log flow/chip/image.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/route_image.log; exit 1; }
+	@cat $(CHIP_REPORTS)/route_figures.rpt $(CHIP_REPORTS)/route_slow_trunk.tsv
+	@grep -H -E "setup_slack|hold_slack" $(CHIP_REPORTS)/route_slow*_figures.rpt $(CHIP_REPORTS)/route_fast*_figures.rpt
+
+# The final database and DEF, the kit's seal ring for the die, the GDS
+# merged with the lane, SRAM, pad and cell layouts and filled, and the
+# picture. The lane's GDS is merged once the lane flow has written it. The
+# seal ring generator takes the die's height as its width.
+CHIP_SEAL_RING := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+                  klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+
+$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.sum
+	$(CHIP_LAYPNR) -log $(CHIP_LOGS)/finish.log flow/chip/finish.tcl > /dev/null 2>&1 || { tail -30 $(CHIP_LOGS)/finish.log; exit 1; }
+	read -r width height < <(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(CHIP_BUILD)/final.def) && \
+	$(CHIP_SEAL_RING) -rd width=$$height -rd height=$$width -rd output=$(CHIP_BUILD)/sealring.gds \
+	    > $(CHIP_LOGS)/sealring.log 2>&1 || { tail -20 $(CHIP_LOGS)/sealring.log; exit 1; }
+	$(CHIP_KLAYOUT) -rd build_dir=$(CHIP_BUILD) -rd lane_gds="$(CHIP_LANE_GDS)" -r flow/chip/gds.py \
+	    > $(CHIP_LOGS)/gds.log 2>&1 || { tail -30 $(CHIP_LOGS)/gds.log; exit 1; }
+	CHIP_IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(CHIP_OPENROAD) -log $(CHIP_LOGS)/final_image.log flow/chip/image.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/final_image.log; exit 1; }
+	@grep -h "^gds:" $(CHIP_LOGS)/gds.log
+
+# The trunk plan's table, from the tree stage's and the routed database's
+# arrivals at the slow corner.
+chip-trunk-plan: $(CHIP_BUILD)/route.def
+	python3 flow/chip/trunk_table.py $(CHIP_REPORTS)/cts_slow_trunk.tsv $(CHIP_REPORTS)/route_slow_trunk.tsv \
+	    $(CHIP_BUILD)/route.sum doc/trunk_plan.rst
