@@ -108,3 +108,49 @@ gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 name = "sg13g2_Filler10000"
 lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+# Crossings between clk_host and clk_dsm
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_carrier_gain.stream_valid", "u_cfg_bridge.acknowledge_toggle", "u_cfg_bridge.request_toggle", "u_chan_buf*.write_gray", "u_reg_bus.lane_enable"]
+reason = "stream-valid, the bridge's toggles, the Gray write pointers and the lane enables each enter the other domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.held_write"]
+to     = ["u_reg_bus.cfg_addr", "u_reg_bus.cfg_data", "u_reg_bus.hold_lane", "u_reg_bus.hold_valid", "u_reg_bus.lane_enable"]
+reason = "the bridge's write is held until the synchronised request toggle, which follows it, selects it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_host_n"]
+to     = ["u_clock_ctrl.u_host_reset_to_dsm.first_stage"]
+reason = "the host reset pin reaches the clk_dsm domain only through its synchroniser, used there as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dsm_n"]
+to     = ["u_clock_ctrl.u_dsm_reset_to_host.first_stage"]
+reason = "the clk_dsm reset pin reaches the host domain only through its synchroniser, used there as a synchronous clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_bridge.receive_clear", "u_clock_ctrl.u_dsm_reset_sync.second_stage", "u_clock_ctrl.u_host_reset_sync.second_stage"]
+reason = "synchronised resets of each domain, released synchronously"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dsm_n", "rst_host_n"]
+modes  = ["func"]
+reason = "each reset pin asserts asynchronously and is released through its own domain's synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_dsm_n", "rst_host_n"]
+modes  = ["shift"]
+reason = "in test mode every reset wrapper takes its domain's reset pin directly, so no register can clear another while the chains shift"
+
+# Lockup latches of the scan chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join scan segments whose clocks differ"
