@@ -17,7 +17,19 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all ci signoff clean
 
-all: lane-place chip-place
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlists and
+# parasitics. The SDC of each mode is the committed constraints/ file.
+all: lane-gds lane-views chip-gds
+
+# Every level from its sources to GDS, then the sign-off command at both
+# levels and the project's own scripts. The first failure does not stop the
+# rest, and the target fails if any part did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-signoff || status=1; \
+	$(MAKE) --no-print-directory chip-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 ci:
 	bash scripts/ci_checks.sh
