@@ -197,3 +197,16 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.sum
 chip-trunk-plan: $(CHIP_BUILD)/route.def
 	python3 flow/chip/trunk_table.py $(CHIP_REPORTS)/cts_slow_trunk.tsv $(CHIP_REPORTS)/route_slow_trunk.tsv \
 	    $(CHIP_BUILD)/route.sum doc/trunk_plan.rst
+
+# README picture, committed as doc/images/chip.png
+.PHONY: chip-readme-image
+chip-readme-image: $(CHIP_BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen $(CHIP_OPENROAD) -log $(CHIP_LOGS)/readme_image.log flow/chip/readme_image.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(CHIP_LOGS)/readme_image.log; exit 1; }
+
+# Whole chip sign-off, after the lane's own, which its levels check reads
+.PHONY: chip-signoff
+chip-signoff: $(CHIP_BUILD)/final.gds
+	signoff run signoff/chip.toml -j $(CHIP_THREADS) --out build/signoff/chip > $(CHIP_LOGS)/signoff.log 2>&1 \
+	    || { grep -v "^ *note" $(CHIP_LOGS)/signoff.log | tail -40; exit 1; }
+	@grep -v "^PASS\|^N/A\|^ *note" $(CHIP_LOGS)/signoff.log
