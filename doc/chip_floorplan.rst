@@ -268,9 +268,10 @@ and the channel buffers' read clocks land in the middle of the lanes'
 registers, as the lane's timing view places them. The tree builder is
 given the three tap nets alone (``clk_dsm_top``, ``clk_host_input`` and
 ``clk_host_tree``), with clusters of at most 8 sinks for the kit's fanout
-limit and a skew bound of 0.15 ns. A delay cell ahead of the
-``clk_host_input`` buffer puts the host input registers at 1.15 ns from
-the ``clk_host`` pad, within 0.5 ns of the host domain's mean arrival, and
+limit, a skew bound of 0.15 ns and strong buffers alone, which keep the
+host domain's tree shallow. Delay cells ahead of the ``clk_host_input``
+buffer put the host input registers just inside 1.15 ns from the
+``clk_host`` pad, within 0.5 ns of the host domain's mean arrival, and
 each scan chain starts at the input register of its own pin.
 
 Hold is repaired with one corner and one mode loaded in each session,
@@ -408,115 +409,119 @@ The results are listed below.
      - Run
    * - synthesis
      - top standard cells (without pads, SRAMs and lanes)
-     - 8,396
-     - ``chip-synth`` ef397a2e8fb6
+     - 8,406
+     - ``chip-synth`` 916807fe77bd
    * - synthesis
      - top standard cell area
-     - 154,525 um2
-     - ``chip-synth`` ef397a2e8fb6
+     - 154,551 um2
+     - ``chip-synth`` 916807fe77bd
    * - synthesis
      - estimated setup slack at ``clk_dsm``
-     - 1.46 ns
-     - ``chip-synth`` ef397a2e8fb6
+     - -1.09 ns
+     - ``chip-synth`` 916807fe77bd
    * - floorplan
      - TopMetal2 pairs measured, TM2.bR faults
      - 4,680, 0
-     - ``chip-floorplan`` d5b04feb2ed3
+     - ``chip-floorplan`` 58d3f171abb3
    * - floorplan
      - free Metal5 height in each branch band
      - 3.16 um
-     - ``chip-floorplan`` d5b04feb2ed3
+     - ``chip-floorplan`` 58d3f171abb3
    * - placement
      - placed standard cells (with ties, scan and repair)
-     - 11,495
-     - ``chip-place`` c6c4c275c668
+     - 11,548
+     - ``chip-place`` ddd028b905d4
    * - placement
      - scan segments, top flops, lockup latches
      - 8, 1,801, 8
-     - ``chip-place`` c6c4c275c668
+     - ``chip-place`` ddd028b905d4
    * - placement
      - worst setup slack, total negative slack
-     - 1.89 ns, 0
-     - ``chip-place`` c6c4c275c668
+     - 1.26 ns, 0
+     - ``chip-place`` ddd028b905d4
    * - placement
      - worst hold slack, before the clock tree
      - -0.50 ns
-     - ``chip-place`` c6c4c275c668
+     - ``chip-place`` ddd028b905d4
    * - placement
      - unconstrained endpoints
      - 0
-     - ``chip-place`` c6c4c275c668
+     - ``chip-place`` ddd028b905d4
    * - clock tree
      - delay stages ahead of the top's tree and the host inputs
-     - 2, 1
-     - ``chip-cts`` 823a4a9fc9a3
+     - 2, 2
+     - ``chip-cts`` 9d729bb39dc4
    * - clock tree
      - placed standard cells, area
-     - 11,884, 216,621 um2
-     - ``chip-cts`` 823a4a9fc9a3
+     - 11,880, 218,325 um2
+     - ``chip-cts`` 9d729bb39dc4
    * - clock tree
      - worst setup slack, slow corner
-     - 2.00 ns
-     - ``chip-cts`` 823a4a9fc9a3
+     - 1.61 ns
+     - ``chip-cts`` 9d729bb39dc4
    * - clock tree
      - worst hold slack, slow and fast corner
-     - 0.20 ns, 0.10 ns
-     - ``chip-cts`` 823a4a9fc9a3
+     - 0.26 ns, 0.10 ns
+     - ``chip-cts`` 9d729bb39dc4
    * - clock tree
      - worst hold slack in scan shift, slow and fast corner
-     - 0.14 ns, 0.10 ns
-     - ``chip-cts`` 823a4a9fc9a3
+     - 0.15 ns, 0.10 ns
+     - ``chip-cts`` 9d729bb39dc4
    * - routing
      - lane antenna diodes
      - 260
-     - ``chip-route`` 2ff06c1a18ff
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - global route overflow, router markers, antenna violations
      - 0, 0, 0
-     - ``chip-route`` 2ff06c1a18ff
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - placed standard cells (without fill), area
-     - 14,972, 248,847 um2
-     - ``chip-route`` 2ff06c1a18ff
+     - 14,773, 248,063 um2
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - worst setup slack, slow and fast corner
-     - 1.95 ns, 5.72 ns
-     - ``chip-route`` 2ff06c1a18ff
+     - 1.13 ns, 5.43 ns
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - worst hold slack, slow and fast corner
-     - 0.18 ns, 0.04 ns
-     - ``chip-route`` 2ff06c1a18ff
+     - 0.18 ns, 0.03 ns
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - worst hold slack in scan shift, slow and fast corner
-     - 0.18 ns, 0.04 ns
-     - ``chip-route`` 2ff06c1a18ff
+     - 0.18 ns, 0.03 ns
+     - ``chip-route`` 663b64c0cf09
    * - routing
      - host input hold slack, slow and fast corner
-     - 1.13 ns, 1.29 ns
-     - ``chip-route`` 2ff06c1a18ff
+     - 1.21 ns, 1.33 ns
+     - ``chip-route`` 663b64c0cf09
    * - GDS
      - global density of Activ, GatPoly and Metal1 to Metal5
-     - 36.7, 15.7, 44.1, 40.2, 43.8, 46.1, 46.3%
-     - ``chip-gds`` 16108d8e4891
+     - 36.7, 15.7, 45.2, 42.4, 46.1, 46.2, 46.3%
+     - ``chip-gds`` d0d494b95f15
    * - GDS
      - global density of TopMetal1 and TopMetal2
-     - 44.1, 48.0%
-     - ``chip-gds`` 16108d8e4891
+     - 43.5, 47.8%
+     - ``chip-gds`` d0d494b95f15
 
 The ``tx`` data pins show the setup relation of 16.276 ns and the hold
 relation of 0 ns against their forwarded clocks. Before the tree the hold
 misses are the channel buffers' hold times of 0.7 to 0.9 ns against the
 registers beside them, which hold repair after the tree mends. Routed, the
-``tx`` data pins keep 0.24 ns of hold at the fast corner and 2.92 ns of
+``tx`` data pins keep 0.13 ns of hold at the fast corner and 3.15 ns of
 setup at the slow corner. The densities are those of the merged GDS over
 the whole die, taken as the kit's density rules take them (drawn and fill
 shapes of each layer), and the minimums are 35% for Activ and the lower
 metals, 15% for GatPoly and 25% for the top metals.
 
-The repair on global routes adds about 3,000 buffers (2,964 in the run
-above), most of the 15% of cell area that the route stage adds. The
-router's repair sharpens the edges of 3,720 nets that run into or over
-the blocks, which no limit of the chip asks for.
+The synthesis estimate misses the clock on the paths from the host pins to
+the lanes' scan inputs, which synthesis sees as one long wire across the
+spine. Scan stitching ends those paths at the chains' last top flops, and
+the placed design meets the clock. The repair on global routes adds about
+2,800 buffers (2,775 in the run above), most of the 13% of cell area that
+the route stage adds. The router's repair sharpens the edges of 3,571
+nets that run into or over the blocks, which no limit of the chip asks
+for.
 
 The placement stage fails on an unconstrained endpoint, on a constraint
 that matches nothing, on a macro outside the core, off the manufacturing

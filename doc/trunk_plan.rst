@@ -49,7 +49,7 @@ alone.
      - beside each gate, drive about 260 um of TopMetal1 in the trunk band
        and 565 um of Metal5 in the branch band to the lane clock port
    * - delay chain
-     - ``sg13g2_dlygate4sd3_1`` to ``sd1_1``
+     - ``sg13g2_dlygate4sd3_1`` down to ``sg13g2_buf_1``
      - one row above and below the tap buffer, ahead of it
    * - tap buffer
      - ``sg13g2_buf_8``
@@ -100,11 +100,13 @@ sets their hold.
 
 The port budgets at the host pins count from the mean arrival of the
 whole host domain, and the registers on the pins' paths must lie within
-0.5 ns of it, while the generic tree reaches the domain's registers at
-about 1.5 ns. A delay cell ahead of the input branch's buffer therefore
-puts the input registers at 1.15 ns, just inside their bound. Each scan
-chain starts at the input register of its own pin, so that no other
-register lies on a path from a host pin.
+0.5 ns of it. The generic tree is therefore built of strong buffers
+alone (``sg13g2_buf_8`` and ``sg13g2_buf_16``), which bring the domain's
+registers to about 1.4 ns, and delay cells ahead of the input branch's
+buffer put the input registers as near to 1.15 ns as they can without
+passing it, just inside their bound. Each scan chain starts at the input
+register of its own pin, so that no other register lies on a path from a
+host pin.
 
 4. Cells and latency
 ====================
@@ -116,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-route`` 2ff06c1a18ff.
+timed by run ``chip-route`` 663b64c0cf09.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +179,7 @@ timed by run ``chip-route`` 2ff06c1a18ff.
      - -
      - -
      - 0.90
-     - 0.64
+     - 0.63
    * - ``clk_dsm_branch1_buf``
      - 1,483.92
      - 1,389.15
@@ -205,14 +207,14 @@ timed by run ``chip-route`` 2ff06c1a18ff.
      - 2.20
      - 3.40
      - 1.22
-     - 0.84
+     - 0.85
    * - lane 1 clock port
      - 921.72
      - 1,656.14
      - 2.20
      - 3.40
      - 1.23
-     - 0.86
+     - 0.87
    * - lane 2 clock port
      - 921.72
      - 1,110.82
@@ -226,7 +228,7 @@ timed by run ``chip-route`` 2ff06c1a18ff.
      - 2.20
      - 3.40
      - 1.21
-     - 0.85
+     - 0.84
    * - ``clk_dsm_test_buf``
      - 1,487.76
      - 1,381.59
@@ -247,14 +249,14 @@ timed by run ``chip-route`` 2ff06c1a18ff.
      - -
      - -
      - 1.02
-     - 0.75
+     - 0.76
    * - ``clk_dsm_top_buf``
      - 1,507.92
      - 1,381.59
      - -
      - -
-     - 1.27
-     - 1.00
+     - 1.16
+     - 0.90
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -262,13 +264,20 @@ timed by run ``chip-route`` 2ff06c1a18ff.
      - -
      - 0.33
      - 0.32
+   * - ``clk_host_delay1_buf``
+     - 374.88
+     - 1,385.37
+     - -
+     - -
+     - 0.64
+     - 0.63
    * - ``clk_host_input_buf``
      - 364.08
      - 1,389.15
      - -
      - -
-     - 0.68
-     - 0.66
+     - 0.78
+     - 0.77
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -309,7 +318,7 @@ The insertion and skew figures of the same run are listed below.
      - 2.20
      - 3.40
      - 1.23
-     - 0.86
+     - 0.87
    * - spread of the lane clock ports
      - 0.10
      - 0.20
@@ -319,12 +328,12 @@ The insertion and skew figures of the same run are listed below.
      - 4.20 to 4.60
      - -
      - 2.15 to 2.44
-     - 1.72 to 2.02
+     - 1.73 to 2.02
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.24 to 2.34
-     - 1.87 to 1.98
+     - 2.22 to 2.30
+     - 1.85 to 1.97
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
@@ -334,17 +343,17 @@ The insertion and skew figures of the same run are listed below.
      - -
      - 0.80
      - 0.29
-     - 0.30
+     - 0.29
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.14
-     - 1.11
+     - 1.15
+     - 1.10
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.62
-     - 0.41
+     - 0.46
+     - 0.29
 
 .. trunk summary table end
 

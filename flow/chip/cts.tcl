@@ -54,15 +54,16 @@ estimate_parasitics -placement
 
 # A chain of delay cells goes in ahead of a tap buffer until the mean
 # arrival at its sinks meets an aim: the longer cells while they stay short
-# of it, then the shortest while it brings the sinks nearer. Stages stand
-# in the rows next to the tap buffer, alternately above and below.
-proc delay_chain {name buffer pins aim} {
+# of it, then the shortest while it brings the sinks nearer. Where the aim
+# is a bound, the shortest too must stay short of it. Stages stand in the
+# rows next to the tap buffer, alternately above and below.
+proc delay_chain {name buffer pins aim {bound 0}} {
     set input [$buffer findITerm A]
     lassign [trunk::centre $buffer] x y
     set x [expr {max($x - $::delay_offset, $::core_x0 + $::delay_offset)}]
     set stages 0
     foreach cell $::delay_cells {
-        set shortest [expr {$cell eq [lindex $::delay_cells end]}]
+        set shortest [expr {!$bound && $cell eq [lindex $::delay_cells end]}]
         while {$stages < $::delay_stages_max} {
             set shortfall [expr {[eval $aim] - [mean [pin_arrivals $pins]]}]
             set row [expr {$stages % 2 ? -1 : 1}]
@@ -97,7 +98,7 @@ delay_chain clk_dsm $top_buffer [tap_sinks clk_dsm_top] {lindex [lane_register_a
 # arrival, from which the port budgets at the pins count.
 set host_input_buffer [$block findInst clk_host_input_buf]
 delay_chain clk_host $host_input_buffer [tap_sinks clk_host_input] \
-    {expr {$::limit_host_input - $::host_input_margin}}
+    {expr {$::limit_host_input - $::host_input_margin}} 1
 figure host_tree_mean [mean [pin_arrivals [tap_sinks clk_host_tree]]] ns
 detailed_placement
 

@@ -61,13 +61,15 @@ proc trunk_nets {} {
 # Tap nets of the trunk, whose trees the tree builder makes
 set trunk_tap_names {clk_dsm_top clk_host_input clk_host_tree}
 
-# Clock pins below a net, through the buffers and inverters of its tree
+# Clock pins below a net, through the buffers and inverters of its tree.
+# Antenna diodes on the tree's nets are no sinks.
 proc tree_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {$master eq $::antenna_cell} continue
         if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $master]} {
             lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
         } elseif {[string match sg13g2_inv_* $master]} {

@@ -133,7 +133,7 @@ set scan_fanout           8
 set trunk_cell            sg13g2_buf_16
 set branch_cell           sg13g2_buf_8
 set lane_gate_cell        sg13g2_slgcp_1
-set delay_cells           {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set delay_cells           {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set delay_stages_max      14
 set trunk_layers          Metal5-TopMetal1
 
@@ -151,7 +151,10 @@ set host_mux_offset        4.0
 # latency at the two corners.
 set lane_tree_latency     [dict create slow 2.2 fast 1.1]
 
-set tree_cells            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The host domain's tree spans the spine from its west end. Strong cells
+# alone keep it shallow enough for its port registers, which its mean
+# arrival must not leave 0.5 ns behind.
+set tree_cells            {sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size      8
 set tree_max_skew          0.15
 
