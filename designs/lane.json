@@ -5,6 +5,7 @@
     "rtl/lane/lane_coef_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_bit.sv",
+    "rtl/common/reset_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_1p_256x32.sv",
     "rtl/lane/lane_regs.sv",

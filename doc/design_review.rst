@@ -11,7 +11,9 @@ The plan was reviewed against the requirements alone before design work
 began, by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across the partition edge and the corners,
 the clock and power plans and the design's own hazards. A second reading
-of the plan and the requirements added three cases (R1 to R3). Every
+of the plan and the requirements added three cases (R1 to R3). The chip's
+first whole sign-off run, after the RTL freeze, added two more (S1, S2),
+whose RTL changes are the only ones after the freeze. Every
 finding is listed below with its failing case, its severity, the fix now
 in the plan or the specification, and the test or run that covers it.
 
@@ -142,3 +144,28 @@ a script, or a sign-off check.
        synchronised write pointer, and playout starts when exactly 32 new
        samples have been written.
      - ``+test=lane_restart`` and ``+test=link_loss``.
+   * - S1
+     - A lane disabled from power-up has its clock gate closed during
+       reset, so its registers can clear only through their asynchronous
+       reset. Gate-level simulation from a random start state (sign-off
+       check gatesim, seed 2) began with the sequencer's lane reset
+       already low: the lane's reset never fell, and ``tx3_clk`` kept its
+       start value of 1. In silicon the clear acts on the level, but the
+       lane's state then rests on one path alone.
+     - medium
+     - Every lane gate is open while ``rst_dsm_n`` is asserted, so each
+       lane takes its reset with its clock running. A gate closes in the
+       first cycle after the release unless its lane is enabled.
+     - gatesim from three random starts and all ones, both netlists;
+       every testbench run.
+   * - S2
+     - Synthesis merged the test-mode reset selects into AND-OR logic
+       that joins each raw reset pin to its synchronised reset, so with
+       ``test_mode`` held at 0 the pin still reached every register of
+       its domain and the lanes' ``rst_n`` pins. The crossings check
+       rejected the reset scheme (869 endpoints).
+     - medium
+     - Each test-mode reset select is a kit multiplexer kept as an
+       instance (``reset_mux``), in the reset synchronisers of both
+       levels and on the lanes' resets.
+     - crossings check, both modes.

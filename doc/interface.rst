@@ -360,8 +360,11 @@ Reset              Effect
                    receiving half and every read pointer, which returns to WAIT.
                    LANE_EN and the lane registers are kept, and running lanes
                    send zero-input bits until playout starts again.
-``rst_dsm_n``      ``clk_dsm`` domain: LANE_EN, every lane (reset and gated),
-                   divider, read pointers and the bridge's receiving half. In
+``rst_dsm_n``      ``clk_dsm`` domain: LANE_EN, every lane (held in reset with
+                   its clock gate open, so that it takes the reset with its
+                   clock running; each gate closes in the first cycle after
+                   the release), divider, read pointers and the bridge's
+                   receiving half. In
                    the host domain, as a synchronous clear: the bridge's
                    sending half, the write queue and every write pointer. The
                    gain registers are kept.

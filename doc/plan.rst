@@ -719,6 +719,12 @@ In test mode every reset wrapper takes its reset straight from its
 domain's pin. This covers both domain synchronisers in ``u_clock_ctrl``,
 the sequencer's lane resets and the lane's synchroniser, so that no
 value shifting through them can clear registers while the chains shift.
+Each of these selects is a kit multiplexer kept as an instance
+(``reset_mux``): with ``test_mode`` held at 0 the pin's path ends at its
+unselected input, where synthesis would otherwise merge the select into
+logic that joins the raw pin to the synchronised reset. The divider that
+gives ``tx_phase`` stays out of the chains, so that every ``txN_clk`` pin
+toggles while the chains shift.
 The reset flags that each domain takes from the other act as synchronous
 clears, which the scan multiplexers bypass during shift. ``scan_en`` opens
 every clock gate through its ``SCE`` pin, and the ``clk_host`` root takes
@@ -772,12 +778,15 @@ synchroniser.
      - 3 + 1 ``clk_host``
      - 65.1
    * - ``rst_dsm_n``
-     - lane gates, sequencer and lane resets
-     - none, cleared at once
+     - sequencer and lane resets asserted, lane gates opened, so that
+       every lane takes its reset with its clock running
+     - none, at once
      - 0
 
 The longest chain is 130.2 ns, which leaves 70 ns of the 200 ns. The
-lane sequencer is cleared at once, and its 8 + 4 cycles of a lane start
+lane sequencer is cleared at once, each lane gate closes in the first
+cycle after the release unless its lane is enabled, and the 8 + 4 cycles
+of a lane start
 (97.7 ns) run after the release, when ``LANE_EN`` is written. They fall
 inside the configuration bound of section 1.4, and not inside the reset.
 
