@@ -17,7 +17,7 @@ LANE_CELL_LIB   := $(LANE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 LANE_SRAM_LIB   := $(LANE_KIT)/sg13g2_sram/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 
 LANE_PACKAGES   := rtl/lane/dsm_lane_pkg.sv rtl/lane/lane_coef_pkg.sv
-LANE_COMMON     := $(addprefix rtl/common/,sram_1p_256x32.sv clock_gate.sv sync_bit.sv reset_sync.sv)
+LANE_COMMON     := $(addprefix rtl/common/,sram_1p_256x32.sv clock_gate.sv sync_bit.sv reset_mux.sv reset_sync.sv)
 LANE_RTL        ?= $(LANE_PACKAGES) $(filter-out $(LANE_PACKAGES),$(sort $(wildcard rtl/lane/*.sv))) $(LANE_COMMON)
 
 LANE_FUNC_SDC   := constraints/lane_func.sdc
