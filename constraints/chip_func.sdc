@@ -50,13 +50,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is never entered in functional operation either.
 set_case_analysis 0 [get_ports scan_en]
 
-# The lanes' scan inputs reach only their scan multiplexers, which scan_en
-# deselects in functional operation. The paths from the host pins cross
-# from clk_host to clk_dsm, so they keep a bound of one clk_dsm period
-# instead of a false path, and have no hold check.
-set_max_delay 8.138 -ignore_clock_latency -to [get_pins u_lane*/scan_in*]
-set_false_path -hold -to [get_pins u_lane*/scan_in*]
-
 # ---------------------------------------------------------------------------
 # Host interface
 # ---------------------------------------------------------------------------

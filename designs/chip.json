@@ -91,6 +91,7 @@
   "spec": "doc/interface.rst",
   "model": "model/lane.py",
   "macros": [
+    "bondpad_70x70",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "dsm_lane"

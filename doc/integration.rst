@@ -191,7 +191,9 @@ derated by 5% early and late in both modes.
 
 The lane carries two chains. Chain k of the chip enters on
 ``host_data[k]``, runs through a segment of top flops and enters lane k/2
-on ``scan_in[k mod 2]``. It leaves the lane on ``scan_out[k mod 2]`` and
+on ``scan_in[k mod 2]`` through a multiplexer that ``scan_en`` selects;
+with ``scan_en`` at 0 it passes the chip RTL's tie to 0, so the lane's
+scan inputs stay low in functional operation. It leaves the lane on ``scan_out[k mod 2]`` and
 reaches ``tx(k/2)_data[k mod 2]`` through the chip's test multiplexer,
 which selects the scan outputs while ``test_mode`` is 1. The top segment
 ends in the ``clk_dsm`` domain, the lane's clock root, so no lockup

@@ -41,7 +41,7 @@ lib  = { slow = "build/lane/views/dsm_lane_slow.lib", typical = "build/lane/view
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = []
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; each lane's scan input, tied low in the RTL, takes the end of its top segment through a multiplexer that scan_en selects"
 
 # Shift-mode pin timing. The scan chains enter on host_data[7:0] and leave on
 # the tx data pins, timed against the 40 ns shift clock at the pin.
@@ -70,9 +70,11 @@ reason = "8 pF laser-driver load, above the pad's limit of 2.63 pF and inside it
 # Bond pads, corner cells and I/O fillers, which the layout adds to the
 # ring beside the RTL's pad cells.
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "views/bondpad_70x70.lib"
+model = "tb/models/bondpad_70x70.v"
 
 [[macro]]
 name = "sg13g2_Corner"
@@ -119,18 +121,6 @@ scheme = "qualified"
 from   = ["u_cfg_bridge.held_write"]
 to     = ["u_reg_bus.cfg_addr", "u_reg_bus.cfg_data", "u_reg_bus.hold_lane", "u_reg_bus.hold_valid", "u_reg_bus.lane_enable"]
 reason = "the bridge's write is held until the synchronised request toggle, which follows it, selects it"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_host_n"]
-to     = ["u_clock_ctrl.u_host_reset_to_dsm.first_stage"]
-reason = "the host reset pin reaches the clk_dsm domain only through its synchroniser, used there as a synchronous clear"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_dsm_n"]
-to     = ["u_clock_ctrl.u_dsm_reset_to_host.first_stage"]
-reason = "the clk_dsm reset pin reaches the host domain only through its synchroniser, used there as a synchronous clear"
 
 [[crossing]]
 scheme = "reset"
