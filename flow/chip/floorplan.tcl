@@ -238,6 +238,42 @@ foreach inst [$block getInsts] {
 }
 place_bondpad -bond $bondpad_master $pad_cells -offset [list 5.0 [expr {-$bondpad_size}]]
 
+# The RTL holds a bond pad beside each pad cell, so that the netlists keep
+# the same instances. Each takes the place and the net that the ring gave
+# its pad's new bond pad, which is then removed. A supply pad's bond pad
+# thereby moves from the tie cell that synthesis gave its constant to the
+# supply net, and a tie cell left with no load goes.
+set moved 0
+set ties 0
+foreach pad $pad_cells {
+    set placed [$block findInst "IO_BOND_$pad"]
+    set own [$block findInst [regsub {u_cell$} $pad u_bond]]
+    if {$placed eq "NULL" || $own eq "NULL"} { error "no bond pad of $pad in the ring or the netlist" }
+    set net [[$placed findITerm pad] getNet]
+    set pin [$own findITerm pad]
+    set old [$pin getNet]
+    if {$net eq "NULL"} { error "the ring's bond pad of $pad is on no net" }
+    if {$old ne $net} {
+        $pin disconnect
+        $pin connect $net
+        if {$old ne "NULL"} {
+            set left [$old getITerms]
+            if {[llength $left] == 1 && [string match sg13g2_tie* [[[[lindex $left 0] getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [[lindex $left 0] getInst]
+                odb::dbNet_destroy $old
+                incr ties
+            }
+        }
+    }
+    $own setOrient [$placed getOrient]
+    $own setLocation {*}[$placed getLocation]
+    $own setPlacementStatus FIRM
+    odb::dbInst_destroy $placed
+    incr moved
+}
+figure bond_pads $moved
+figure bond_pad_ties_removed $ties
+
 # Each signal pin is one shape on its pad's pad pin, on TopMetal1, the
 # highest layer that signals may use. The supply pins stay on their bond
 # pads on TopMetal2.

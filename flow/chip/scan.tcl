@@ -6,7 +6,7 @@
 # from the pads' core side, not from the pins' own nets.
 
 proc chip_scan_swap {enable_port} {
-    set count [scan_swap $enable_port]
+    set count [scan_swap $enable_port $::chip_scan_keep]
 
     # The swap hangs every scan enable on the pin's own net, outside the
     # pad. They are moved to the pad's core side.
@@ -136,9 +136,25 @@ proc chip_scan_stitch {chain_count order_file} {
                 incr lockups
             }
 
+            # The lane's scan input keeps its own net while scan_en is low
+            # and takes the segment only while the chains shift, so that in
+            # functional mode the lane sees the same input as in the RTL.
             if {$flop eq $tail} {
+                set functional [$tail getNet]
+                if {$functional eq "NULL"} { error "chip_scan_stitch: lane scan input of chain $chain is unconnected" }
+                set select [odb::dbInst_create $block [$db findMaster $::scan_select_cell] "scan_lane_select_$chain"]
+                [$select findITerm A0] connect $functional
+                [$select findITerm A1] connect $net
+                [$select findITerm S] connect [core_net_of_port $::scan_enable]
+                set net [odb::dbNet_create $block "scan_lane_select_${chain}_net"]
+                [$select findITerm X] connect $net
+                lassign [scan::centre $previous] x y
+                $select setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] \
+                                    [expr {round($y * [$block getDbUnitsPerMicron])}]
+                $select setPlacementStatus PLACED
                 $tail disconnect
                 $tail connect $net
+                puts $report [format "%6d select %s" $position [$select getName]]
                 puts $report [format "%6d lane   %s" $position [[$tail getInst] getName]/[[$tail getMTerm] getName]]
                 break
             }

@@ -123,6 +123,15 @@ set root_cell_spread      40.0
 # k mod 2, and leaves on tx(k/2)_data[k mod 2].
 set scan_enable           scan_en
 set scan_chains           8
+
+# The divider that gives the lanes' tx_phase stays out of the chains, so that
+# every tx clock pin keeps toggling while the chains shift.
+set chip_scan_keep        {u_clock_ctrl.tx_phase*}
+
+# Each lane's scan input is switched by scan_en between its functional net
+# and the end of its top segment.
+set scan_select_cell      sg13g2_mux2_1
+
 set scan_column_width     40.0
 set scan_fanout           8
 
