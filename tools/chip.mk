@@ -17,6 +17,7 @@ CHIP_SRAM_LEF   := $(CHIP_KIT)/sg13g2_sram/lef/$(CHIP_SRAM).lef
 CHIP_CELL_LIB   := $(CHIP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHIP_IO_LIB     := $(CHIP_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 CHIP_SRAM_LIB   := $(CHIP_KIT)/sg13g2_sram/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib
+CHIP_BOND_LIB   := views/bondpad_70x70.lib
 
 CHIP_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 CHIP_FUNC_SDC   := constraints/chip_func.sdc
@@ -73,7 +74,7 @@ chip-stamps:
 	@mkdir -p $(CHIP_BUILD)/lane $(CHIP_REPORTS) $(CHIP_LOGS)
 
 CHIP_LANE_INPUTS      := $(CHIP_LANE_DB) flow/chip/lane_views.tcl flow/chip/settings.tcl constraints/lane_func.sdc
-CHIP_SYNTH_INPUTS     := $(CHIP_RTL) $(CHIP_LANE_LIB) $(CHIP_FUNC_SDC) tools/synth.tcl tools/chip.mk
+CHIP_SYNTH_INPUTS     := $(CHIP_RTL) $(CHIP_LANE_LIB) $(CHIP_BOND_LIB) $(CHIP_FUNC_SDC) tools/synth.tcl tools/chip.mk
 CHIP_FLOORPLAN_INPUTS := $(CHIP_BUILD)/synth.v $(CHIP_LANE_LEF) $(CHIP_LANE_LIB) flow/chip/floorplan.tcl flow/chip/pdn.tcl \
                          $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC)
 CHIP_PLACE_INPUTS     := $(CHIP_BUILD)/floorplan.odb flow/chip/place.tcl flow/chip/scan.tcl flow/chip/image.tcl \
@@ -114,7 +115,7 @@ $(CHIP_BUILD)/lane/dsm_lane.lef $(CHIP_BUILD)/lane/dsm_lane_slow.lib &: $(CHIP_B
 $(CHIP_BUILD)/synth.v: $(CHIP_BUILD)/synth.sum
 	SYNTH_TOP=$(CHIP_TOP) \
 	SYNTH_FILES="$(CHIP_RTL)" \
-	SYNTH_LIBS="$(CHIP_CELL_LIB) $(CHIP_IO_LIB) $(CHIP_SRAM_LIB) $(CHIP_LANE_LIB)" \
+	SYNTH_LIBS="$(CHIP_CELL_LIB) $(CHIP_IO_LIB) $(CHIP_SRAM_LIB) $(CHIP_LANE_LIB) $(CHIP_BOND_LIB)" \
 	SYNTH_TECH_LEF=$(CHIP_TECH_LEF) \
 	SYNTH_LEFS="$(CHIP_CELL_LEF) $(CHIP_IO_LEF) $(CHIP_SRAM_LEF)" \
 	SYNTH_SDC=$(CHIP_FUNC_SDC) \
