@@ -253,6 +253,12 @@ read uses. The control draw meets its bar. The whole design's draw stays two sho
 its six survivors changes any pin in any operation that the
 specification defines (section 5.2).
 
+The whole sign-off run chip_8, on the RTL with the changes made after the
+freeze, gave the same figures (24 of 30 and 17 of 20, with one mutant of
+each draw proved equivalent) and the same six survivors of the whole
+design's draw, numbered 8, 13, 14, 24, 25 and 30 in its draw. Section 5.2
+uses those numbers.
+
 5.2 Survivors
 -------------
 
@@ -294,7 +300,7 @@ specification leaves open.
        ``clk_dsm``, 20 ns into the 40 ns shift cycle and after their 10 ns
        input delay, so it takes the same word half a cycle earlier, a
        latency that the specification leaves open.
-   * - 23
+   * - 24
      - lane 0 shaper stage gate: test enable at 1
      - not observable
      - The noise shaper is clocked while RUN is 0, but clear then wipes
@@ -302,7 +308,7 @@ specification leaves open.
        cycle. The input and feedback terms that it also loads are used
        only when running is set again, 107 cycles after a restart, and by
        then both designs have reloaded them.
-   * - 24
+   * - 25
      - lane 2 ``hb2``: SRAM address bit 4 at 1
      - not observable
      - A carrier's history is a ring of 64 words whose index advances by
@@ -310,7 +316,7 @@ specification leaves open.
        folds word i onto word i + 16, and no two of six consecutive
        indices differ by 16, so no word that is still read is
        overwritten. Taps older than a restart read as zero.
-   * - 29
+   * - 30
      - lane 2 ``cic``: Q comb delay not cleared at a restart
      - not observable
      - The delay then holds the previous composite sample, which is

@@ -1,4 +1,23 @@
 name,figure,value
+chip,bench_idle_end_ns,35819
+chip,bench_idle_start_ns,403
+chip,bench_lane_bits_per_cycle,1
+chip,bench_load_end_ns,62341
+chip,bench_load_start_ns,29016
+chip,cell_area_um2,250855
+chip,core_area_um2,4.64512e+06
+chip,die_area_um2,8.29892e+06
+chip,excepted_endpoints,2222
+chip,exceptions,13
+chip,hold_slack_ns,0.011087
+chip,max_delays_ns,16.138
+chip,multicycles,3
+chip,period_ns,8.138
+chip,power_mw,146.329
+chip,setup_slack_ns,1.91553
+chip,synth_cells,8421
+chip,timed_endpoints,11858
+chip,wire_length_um,872784
 lane,bench_idle_end_ns,35819
 lane,bench_idle_start_ns,403
 lane,bench_lane_bits_per_cycle,1
