@@ -52,6 +52,11 @@ load_ff   = 50
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The chip's bond pads, held by the pad wrappers that the bench builds
+[[macro]]
+name  = "bondpad_70x70"
+model = "tb/models/bondpad_70x70.v"
+
 [[corner]]
 name      = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
