@@ -90,7 +90,7 @@ XCHECK_CELLS  := $(addprefix $(XCHECK_KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v 
 XCHECK_MACROS := $(addprefix $(XCHECK_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-XCHECK_PADS   := tb/models/sg13g2_io_pads.v
+XCHECK_PADS   := tb/models/sg13g2_io_pads.v tb/models/bondpad_70x70.v
 XCHECK_BENCH  := scripts/xcheck/xcheck_tb.sv
 XCHECK_LIMIT  := 900
 
