@@ -504,6 +504,11 @@ a lane repeat this with a smaller loss. Their enable is launched at about
 4.4 ns and captured at about 2.3 ns, which leaves about 5.4 ns for
 clock-to-output and wire.
 
+The layout reached the lanes' window at about 2 ns from the pad, not
+4.4 ns, since the trunk runs on TopMetal1 and Metal5 (trunk plan, summary
+table); the enable registers are clocked in that window, so the enable
+path has about 2.4 ns more than the budget above.
+
 6.4 Host clock
 --------------
 
