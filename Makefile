@@ -18,15 +18,20 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: all ci signoff clean
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlists and
-# parasitics. The SDC of each mode is the committed constraints/ file.
-all: lane-gds lane-views chip-gds
+# parasitics. The SDC of each mode is the committed constraints/ file. The
+# chip's make picks the lane's views when it starts, so the lane is made in
+# a run of its own first.
+all:
+	$(MAKE) --no-print-directory lane-gds lane-views
+	$(MAKE) --no-print-directory chip-gds
 
 # Every level from its sources to GDS, then the sign-off command at both
-# levels and the project's own scripts. The first failure does not stop the
-# rest, and the target fails if any part did.
+# levels and the project's own scripts. The lane's views are written before
+# the chip's run starts, for the same reason. The first failure does not
+# stop the rest, and the target fails if any part did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-signoff || status=1; \
+	$(MAKE) --no-print-directory lane-views lane-signoff || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
