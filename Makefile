@@ -23,7 +23,7 @@ include $(sort $(wildcard tools/*.mk))
 # a run of its own first.
 all:
 	$(MAKE) --no-print-directory lane-gds lane-views
-	$(MAKE) --no-print-directory chip-gds
+	$(MAKE) --no-print-directory chip-gds chip-views
 
 # Every level from its sources to GDS, then the sign-off command at both
 # levels and the project's own scripts. The lane's views are written before
