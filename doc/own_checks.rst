@@ -317,8 +317,10 @@ looks for one and fails if an SDC sets it while no script measures it.
 =================
 
 The figures below are from ``make own-checks`` on the chip's final
-database (routed, parasitics extracted) and the lane's hand-off views.
-Each is the worst item over all sessions of its check.
+database (routed, parasitics extracted) and the lane's hand-off views, on
+the layout built by the clean-checkout ``make signoff`` of commit 0b18c69
+(run release_1), whose final DEF equals that of commit 64d287f. Each is
+the worst item over all sessions of its check.
 
 .. list-table::
    :header-rows: 1
@@ -329,41 +331,41 @@ Each is the worst item over all sessions of its check.
      - Limit
      - Where
    * - ``lane_port_ns``
-     - 0.852 ns
+     - 0.862 ns
      - 3.4 ns
      - ``u_lane1/clk_dsm``, slow, func
    * - ``lane_gate_ns``
-     - 0.447 ns
+     - 0.455 ns
      - 1.0 ns
      - lane 0 gate, slow, func
    * - ``sink_ns``
-     - 2.387 ns
+     - 2.165 ns
      - 5.9 ns
-     - ``u_carrier_gain.result_q[4]``, slow, shift
+     - ``u_chan_buf2.write_pointer[5]``, slow, shift
    * - ``host_input_ns``
-     - 0.673 ns
+     - 1.090 ns
      - 1.2 ns
-     - ``u_host_rx.input_data[8]``, slow, func
+     - ``u_host_rx.input_data[14]``, slow, func
    * - ``lane_port_spread_ns``
-     - 0.014 ns
+     - 0.021 ns
      - 0.2 ns
      - slow, func
    * - ``lane_skew_ns``
-     - 0.268 ns
+     - 0.252 ns
      - 0.6 ns
      - lane 0, slow, func
    * - ``chip_skew_ns``
-     - 0.285 ns
+     - 0.277 ns
      - 0.8 ns
      - slow, func
    * - ``setup_wns_ns``
-     - 0.687 ns
+     - 0.639 ns
      - 0 ns
-     - ``u_lane1/u_cic.integrator3_q[23]``, slow, func
+     - recovery at ``u_lane0/u_cic.comb1_q[22]``, slow, shift
    * - ``hold_wns_ns``
-     - 0.016 ns
+     - 0.006 ns
      - 0 ns
-     - ``u_chan_buf0`` SRAM address, fast, func
+     - ``u_chan_buf0`` SRAM ``B_REN``, fast, func
    * - ``setup_relation_ns``
      - 16.276 ns
      - 16.276 ns
@@ -373,9 +375,9 @@ Each is the worst item over all sessions of its check.
      - 0 ns
      - all eight data pins, slow and fast
    * - ``idle_power_pct``
-     - 4.43%
+     - 4.69%
      - 15%
-     - idle 5.811 mW against workload 131.075 mW, slow
+     - idle 6.228 mW against workload 132.801 mW, slow
    * - ``tm2_wide_space_um``
      - 5.000 um
      - 5 um
@@ -387,9 +389,9 @@ Each is the worst item over all sessions of its check.
 
 Setup and hold total negative slack was 0 ns in every session. The
 workload window ran from 29,016 ns for 34,031 ns and the idle window from
-403 ns for 35,937 ns, and 99.8% of the registers found their RTL signal.
-The scan chains are 1,326 and 1,327 cells in the lane and 1,551 to 1,553
-at the chip.
+403 ns for 35,937 ns, and 99.8% of the registers (12,409 of 12,433) found
+their RTL signal. The scan chains are 1,326 cells each in the lane and
+1,543 to 1,553 at the chip.
 
 An earlier run, on the chip's routed database before its final database
 was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
@@ -443,30 +445,31 @@ verdict line below. The inputs were written into ``build/checks/bad``.
 6. Power reports
 ================
 
-The reports of both runs at the slow corner are shown below, in watts.
-The full-load run gives the following.
+The reports of both runs at the slow corner, from the own-checks run of
+section 4, are shown below, in watts. The full-load run gives the
+following.
 
 .. code-block:: text
 
    Group                  Internal  Switching    Leakage      Total
-   Sequential           5.7833e-02 3.2842e-03 4.4008e-05 6.1162e-02  32.2%
-   Combinational        2.1240e-02 2.7608e-02 4.4285e-05 4.8892e-02  25.8%
-   Clock                9.8039e-03 1.1212e-02 4.8513e-06 2.1021e-02  11.1%
-   Macro                1.8989e-02 4.6848e-05 9.0390e-06 1.9045e-02  10.0%
-   Pad                  1.1795e-02 2.7929e-02 1.9983e-07 3.9725e-02  20.9%
-   Total                1.1966e-01 7.0081e-02 1.0238e-04 1.8985e-01 100.0%
+   Sequential           5.7752e-02 3.1640e-03 4.4011e-05 6.0960e-02  31.8%
+   Combinational        2.1751e-02 2.7995e-02 4.5807e-05 4.9791e-02  26.0%
+   Clock                1.0535e-02 1.1509e-02 5.3436e-06 2.2050e-02  11.5%
+   Macro                1.8989e-02 4.7789e-05 9.0390e-06 1.9046e-02   9.9%
+   Pad                  1.1793e-02 2.7934e-02 1.9983e-07 3.9728e-02  20.7%
+   Total                1.2082e-01 7.0651e-02 1.0440e-04 1.9157e-01 100.0%
 
 The idle run gives the following.
 
 .. code-block:: text
 
    Group                  Internal  Switching    Leakage      Total
-   Sequential           2.5981e-03 1.5095e-05 4.5901e-05 2.6591e-03  45.5%
-   Combinational        1.4140e-04 2.3226e-04 4.3932e-05 4.1759e-04   7.1%
-   Clock                1.2700e-03 1.4588e-03 5.8178e-06 2.7346e-03  46.8%
-   Macro                0.0000e+00 0.0000e+00 9.0390e-06 9.0390e-06   0.2%
-   Pad                  1.4561e-05 1.4223e-05 2.7833e-07 2.9062e-05   0.5%
-   Total                4.0241e-03 1.7204e-03 1.0497e-04 5.8495e-03 100.0%
+   Sequential           2.6026e-03 1.4879e-05 4.5907e-05 2.6634e-03  42.5%
+   Combinational        1.4717e-04 2.3369e-04 4.5275e-05 4.2613e-04   6.8%
+   Clock                1.5634e-03 1.5689e-03 6.3559e-06 3.1387e-03  50.1%
+   Macro                0.0000e+00 0.0000e+00 9.0390e-06 9.0390e-06   0.1%
+   Pad                  1.4562e-05 1.4456e-05 2.7833e-07 2.9296e-05   0.5%
+   Total                4.3278e-03 1.8319e-03 1.0686e-04 6.2665e-03 100.0%
 
 Combinational activity is propagated by the timer from the annotated
 registers and pins, not simulated, so glitches are not counted.

@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-route`` 663b64c0cf09.
+timed by run ``chip-route`` eb6252e83d97.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ timed by run ``chip-route`` 663b64c0cf09.
      - -
      - -
      - 0.91
-     - 0.64
+     - 0.63
    * - ``clk_dsm_branch3_buf``
      - 1,511.76
      - 1,374.03
@@ -207,14 +207,14 @@ timed by run ``chip-route`` 663b64c0cf09.
      - 2.20
      - 3.40
      - 1.22
-     - 0.85
+     - 0.84
    * - lane 1 clock port
      - 921.72
      - 1,656.14
      - 2.20
      - 3.40
      - 1.23
-     - 0.87
+     - 0.86
    * - lane 2 clock port
      - 921.72
      - 1,110.82
@@ -227,7 +227,7 @@ timed by run ``chip-route`` 663b64c0cf09.
      - 1,110.82
      - 2.20
      - 3.40
-     - 1.21
+     - 1.22
      - 0.84
    * - ``clk_dsm_test_buf``
      - 1,487.76
@@ -249,14 +249,14 @@ timed by run ``chip-route`` 663b64c0cf09.
      - -
      - -
      - 1.02
-     - 0.76
+     - 0.75
    * - ``clk_dsm_top_buf``
      - 1,507.92
      - 1,381.59
      - -
      - -
-     - 1.16
-     - 0.90
+     - 1.27
+     - 1.00
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -277,7 +277,7 @@ timed by run ``chip-route`` 663b64c0cf09.
      - -
      - -
      - 0.78
-     - 0.77
+     - 0.76
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -318,7 +318,7 @@ The insertion and skew figures of the same run are listed below.
      - 2.20
      - 3.40
      - 1.23
-     - 0.87
+     - 0.86
    * - spread of the lane clock ports
      - 0.10
      - 0.20
@@ -327,18 +327,18 @@ The insertion and skew figures of the same run are listed below.
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.15 to 2.44
-     - 1.73 to 2.02
+     - 2.17 to 2.46
+     - 1.74 to 2.03
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.22 to 2.30
-     - 1.85 to 1.97
+     - 2.22 to 2.32
+     - 1.85 to 1.99
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.44
-     - 2.02
+     - 2.46
+     - 2.03
    * - skew across ``clk_dsm``
      - -
      - 0.80
@@ -347,13 +347,13 @@ The insertion and skew figures of the same run are listed below.
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.15
-     - 1.10
+     - 1.14
+     - 1.09
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.46
-     - 0.29
+     - 0.61
+     - 0.42
 
 .. trunk summary table end
 

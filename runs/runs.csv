@@ -15,3 +15,4 @@ chip_6,2026-12-25,chip,signoff,1.961,0.000,0.034,0,0,250270,54a42b2 layout; SIGN
 chip_7,2026-12-25,chip,route,1.130,0.000,0.030,0,0,248063,1aca89f working tree (host input registers at 1.10 ns within 0.29 ns of the host mean; strong buffers in the trees; crossing bound on the lanes' scan inputs)
 lane_8,2026-12-25,lane,signoff,1.205,0.000,0.092,0,0,360095,27b75c0 + 2ebdd27 (test-mode reset selects as kit multiplexers): SIGNOFF PASS lane (29 passed)
 chip_8,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,64d287f layout: 28 passed; levels (lane run older than the top RTL) and record (its pending row) failed; mutants open
+release_1,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,0b18c69 clean checkout, make signoff in 68 min: SIGNOFF PASS lane (29), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass
