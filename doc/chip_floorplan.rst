@@ -408,120 +408,122 @@ The results are listed below.
      - Value
      - Run
    * - synthesis
-     - top standard cells (without pads, SRAMs and lanes)
-     - 8,406
-     - ``chip-synth`` 916807fe77bd
+     - top standard cells (without pads, SRAMs and lanes), as the floorplan counts them
+     - 8,385
+     - ``chip-floorplan`` 44dd22a29d28
    * - synthesis
-     - top standard cell area
-     - 154,551 um2
-     - ``chip-synth`` 916807fe77bd
+     - top standard cell area, as the floorplan counts it
+     - 154,329 um2
+     - ``chip-floorplan`` 44dd22a29d28
    * - synthesis
      - estimated setup slack at ``clk_dsm``
-     - -1.09 ns
-     - ``chip-synth`` 916807fe77bd
+     - +1.74 ns
+     - ``chip-synth`` 1fea2a8b5a74
    * - floorplan
      - TopMetal2 pairs measured, TM2.bR faults
      - 4,680, 0
-     - ``chip-floorplan`` 58d3f171abb3
+     - ``chip-floorplan`` 44dd22a29d28
    * - floorplan
      - free Metal5 height in each branch band
      - 3.16 um
-     - ``chip-floorplan`` 58d3f171abb3
+     - ``chip-floorplan`` 44dd22a29d28
+   * - floorplan
+     - bond pads of the RTL placed on the ring
+     - 62
+     - ``chip-floorplan`` 44dd22a29d28
    * - placement
      - placed standard cells (with ties, scan and repair)
-     - 11,548
-     - ``chip-place`` ddd028b905d4
+     - 11,463
+     - ``chip-place`` 3e88599f0f87
    * - placement
      - scan segments, top flops, lockup latches
-     - 8, 1,801, 8
-     - ``chip-place`` ddd028b905d4
+     - 8, 1,800, 8
+     - ``chip-place`` 3e88599f0f87
    * - placement
      - worst setup slack, total negative slack
-     - 1.26 ns, 0
-     - ``chip-place`` ddd028b905d4
+     - 1.88 ns, 0
+     - ``chip-place`` 3e88599f0f87
    * - placement
      - worst hold slack, before the clock tree
-     - -0.50 ns
-     - ``chip-place`` ddd028b905d4
+     - -0.41 ns
+     - ``chip-place`` 3e88599f0f87
    * - placement
      - unconstrained endpoints
      - 0
-     - ``chip-place`` ddd028b905d4
+     - ``chip-place`` 3e88599f0f87
    * - clock tree
      - delay stages ahead of the top's tree and the host inputs
      - 2, 2
-     - ``chip-cts`` 9d729bb39dc4
+     - ``chip-cts`` 7bb58b4e8d4d
    * - clock tree
      - placed standard cells, area
-     - 11,880, 218,325 um2
-     - ``chip-cts`` 9d729bb39dc4
+     - 11,824, 217,322 um2
+     - ``chip-cts`` 7bb58b4e8d4d
    * - clock tree
      - worst setup slack, slow corner
-     - 1.61 ns
-     - ``chip-cts`` 9d729bb39dc4
+     - 1.97 ns
+     - ``chip-cts`` 7bb58b4e8d4d
    * - clock tree
      - worst hold slack, slow and fast corner
-     - 0.26 ns, 0.10 ns
-     - ``chip-cts`` 9d729bb39dc4
+     - 0.20 ns, 0.10 ns
+     - ``chip-cts`` 7bb58b4e8d4d
    * - clock tree
      - worst hold slack in scan shift, slow and fast corner
      - 0.15 ns, 0.10 ns
-     - ``chip-cts`` 9d729bb39dc4
+     - ``chip-cts`` 7bb58b4e8d4d
    * - routing
      - lane antenna diodes
      - 260
-     - ``chip-route`` 663b64c0cf09
+     - ``chip-route`` eb6252e83d97
    * - routing
-     - global route overflow, router markers, antenna violations
+     - router markers, antenna violations, wiring faults
      - 0, 0, 0
-     - ``chip-route`` 663b64c0cf09
+     - ``chip-route`` eb6252e83d97
    * - routing
      - placed standard cells (without fill), area
-     - 14,773, 248,063 um2
-     - ``chip-route`` 663b64c0cf09
+     - 14,898, 249,440 um2
+     - ``chip-route`` eb6252e83d97
    * - routing
      - worst setup slack, slow and fast corner
-     - 1.13 ns, 5.43 ns
-     - ``chip-route`` 663b64c0cf09
+     - 1.98 ns, 5.72 ns
+     - ``chip-route`` eb6252e83d97
    * - routing
      - worst hold slack, slow and fast corner
-     - 0.18 ns, 0.03 ns
-     - ``chip-route`` 663b64c0cf09
+     - 0.10 ns, 0.01 ns
+     - ``chip-route`` eb6252e83d97
    * - routing
      - worst hold slack in scan shift, slow and fast corner
-     - 0.18 ns, 0.03 ns
-     - ``chip-route`` 663b64c0cf09
+     - 0.10 ns, 0.01 ns
+     - ``chip-route`` eb6252e83d97
    * - routing
      - host input hold slack, slow and fast corner
-     - 1.21 ns, 1.33 ns
-     - ``chip-route`` 663b64c0cf09
+     - 1.20 ns, 1.33 ns
+     - ``chip-route`` eb6252e83d97
    * - GDS
-     - global density of Activ, GatPoly and Metal1 to Metal5
-     - 36.7, 15.7, 45.2, 42.4, 46.1, 46.2, 46.3%
-     - ``chip-gds`` d0d494b95f15
+     - fill added, share of the die: Activ, GatPoly, Metal1 to Metal5
+     - 3.4, 1.8, 16.6, 28.8, 16.6, 18.6, 21.2%
+     - ``chip-gds`` 7c6c932a7364
    * - GDS
-     - global density of TopMetal1 and TopMetal2
-     - 43.5, 47.8%
-     - ``chip-gds`` d0d494b95f15
+     - fill added, share of the die: TopMetal1 and TopMetal2
+     - 17.5, 18.8%
+     - ``chip-gds`` 7c6c932a7364
 
 The ``tx`` data pins show the setup relation of 16.276 ns and the hold
 relation of 0 ns against their forwarded clocks. Before the tree the hold
-misses are the channel buffers' hold times of 0.7 to 0.9 ns against the
-registers beside them, which hold repair after the tree mends. Routed, the
-``tx`` data pins keep 0.13 ns of hold at the fast corner and 3.15 ns of
-setup at the slow corner. The densities are those of the merged GDS over
-the whole die, taken as the kit's density rules take them (drawn and fill
-shapes of each layer), and the minimums are 35% for Activ and the lower
+misses are the channel buffers' hold times against the registers beside
+them, which hold repair after the tree mends. Routed, the ``tx`` data pins
+keep 0.21 ns of hold at the fast corner and 2.59 ns at the slow corner.
+The fill figures are the merge's, for the fill alone; the sign-off's DRC
+with density passed on this GDS in run release_1, over drawn and fill
+shapes of each layer, against minimums of 35% for Activ and the lower
 metals, 15% for GatPoly and 25% for the top metals.
 
-The synthesis estimate misses the clock on the paths from the host pins to
-the lanes' scan inputs, which synthesis sees as one long wire across the
-spine. Scan stitching ends those paths at the chains' last top flops, and
-the placed design meets the clock. The repair on global routes adds about
-2,800 buffers (2,775 in the run above), most of the 13% of cell area that
-the route stage adds. The router's repair sharpens the edges of 3,571
-nets that run into or over the blocks, which no limit of the chip asks
-for.
+The lanes' scan inputs are tied low in the RTL, so synthesis sees no path
+to them, and the layout's scan select passes that tie while ``scan_en`` is
+0. The repair on global routes adds about 3,000 buffers (placed cells grow
+from 11,824 to 14,898 in the run above), most of the 15% of cell area
+that the route stage adds. The router's repair sharpens the edges of nets
+that run into or over the blocks, which no limit of the chip asks for.
 
 The placement stage fails on an unconstrained endpoint, on a constraint
 that matches nothing, on a macro outside the core, off the manufacturing
