@@ -466,3 +466,16 @@ The three survivors of the whole lane's draw, and the three of the
 control draw, change internal state that is overwritten before any pin
 depends on it, so no test at the pins within the specification reaches
 them.
+
+The lane's run in release_1, on the RTL with the reset multiplexer (as
+in run chip_8 of section 5.1), caught 28 of 30 and 17 of 20. Its survivors are
+the same mutants as 8 and 21 above (numbered 7 and 22 in its draw) and
+105 and 110 of the control draw, with one new one, 97: the lane reset
+synchroniser's second stage loses its reset. The lane's reset then falls
+at the next lane clock edge instead of at once. The lane is clocked
+whenever its reset is asserted, since its gate is open during the chip's
+reset and for 4 cycles after a disable, so its registers clear one cycle
+later. A disable reaches the lane through the host-to-``clk_dsm``
+synchroniser, and the specification gives no cycle for the pins' clear
+after it, so no test at the pins within the specification tells the two
+apart.
