@@ -26,21 +26,22 @@ size. The needed core area is the sum divided by 0.52. The height is the
 square root of that area over 1.5, rounded to whole rows of 3.78 um, and
 the width is 1.5 times the height, rounded to whole sites of 0.48 um. The
 core fills the die, because the chip's channels between lanes hold no lane
-cells. The derivation of the present netlist is below.
+cells. The derivation of the present netlist (synthesis stamp beginning
+``2d51480e2137``, run release_1) is below.
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
-standard cells                      19,263
+standard cells                      19,366
 of them flops, at scan size         2,653
-standard cell area                  335,901.7 um2
+standard cell area                  336,456.9 um2
 SRAM macros                         2
 macro area                          98,977.0 um2
-core area needed at 52%             836,305.2 um2
+core area needed at 52%             837,372.9 um2
 rows of 3.78 um                     198
 sites of 0.48 um                    2,339
 outline                             1,122.72 x 748.44 um
-utilisation reached                 51.75%
+utilisation reached                 51.82%
 aspect reached                      1.5001
 ==================================  ====================
 

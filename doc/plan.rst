@@ -559,12 +559,12 @@ document (section 1) derives it from the present netlist as follows.
 =================================  =========================================  ================
 Quantity                           Derivation                                 Value
 =================================  =========================================  ================
-area to place                      335,901.7 um2 cells + 98,977.0 um2 SRAMs   434,878.7 um2
-core area at 52%                   434,878.7 / 0.52                           836,305.2 um2
-height                             sqrt(836,305.2 / 1.5) = 746.7 um,          748.44 um
+area to place                      336,456.9 um2 cells + 98,977.0 um2 SRAMs   435,433.9 um2
+core area at 52%                   435,433.9 / 0.52                           837,372.9 um2
+height                             sqrt(837,372.9 / 1.5) = 747.2 um,          748.44 um
                                    198 rows of 3.78 um
 width                              1.5 x 748.44 um, 2,339 sites of 0.48 um    1,122.72 um
-utilisation and aspect reached     434,878.7 / (1,122.72 x 748.44)            51.75%, 1.5001
+utilisation and aspect reached     435,433.9 / (1,122.72 x 748.44)            51.82%, 1.5001
 =================================  =========================================  ================
 
 The core width is set by two lanes and a channel, 2 x 1,122.72 + 30 =
