@@ -17,13 +17,15 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all ci signoff clean
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlists and
-# parasitics. The SDC of each mode is the committed constraints/ file. The
-# chip's make picks the lane's views when it starts, so the lane is made in
-# a run of its own first.
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner,
+# netlists and the SDC of each mode, gathered under build/hand_off, with the
+# chip's power reports and the trunk plan's table from the final layout.
+# The chip's make picks the lane's views when it starts, so the lane is made
+# in a run of its own first.
 all:
 	$(MAKE) --no-print-directory lane-gds lane-views
 	$(MAKE) --no-print-directory chip-gds chip-views
+	$(MAKE) --no-print-directory hand-off
 
 # Every level from its sources to GDS, then the sign-off command at both
 # levels and the project's own scripts. The lane's views are written before

@@ -11,7 +11,7 @@ set build_dir  $chip_build_dir
 set report_dir $build_dir/reports
 
 read_chip_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # ---------------------------------------------------------------------------
 # Final checks

@@ -17,6 +17,7 @@ set io_lef                $io_dir/lef/sg13g2_io.lef
 set io_slow_lib           $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 set io_libs [dict create \
     slow $io_slow_lib \
+    typ  $io_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     fast $io_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 set bondpad_lef           $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 set lane_master           dsm_lane
@@ -189,3 +190,19 @@ set host_input_margin     0.05
 set signal_layer_range    Metal2-Metal5
 set layer_adjustments     {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set antenna_margin        10
+
+# ---------------------------------------------------------------------------
+# Post-route repair
+# ---------------------------------------------------------------------------
+
+# Setup, slew and load are repaired with the slow corner loaded and hold
+# with the fast one, each in a session of its own, since the forwarded
+# clocks' latency would otherwise mix the corners. Hold keeps the margin of
+# the tree stage.
+set eco_setup_margin      0.05
+
+# Pins that face the board are left out of the repair's slew and load
+# check. The tx pads drive the board's 8 pF, above their own limits, and
+# are held to the SDC's load instead. The clock pins and their pads carry
+# the board's edge ahead of the trees.
+set board_pins            {u_pad_tx*.u_cell/pad u_pad_clk_*.u_cell/pad u_pad_clk_*.u_bond/pad clk_dsm clk_host}

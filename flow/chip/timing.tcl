@@ -27,7 +27,7 @@ read_constraints [expr {$mode eq "func" ? $chip_func_sdc : $chip_shift_sdc}]
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
 # Routed layouts are extracted, earlier ones estimated from the placement.
-set routed [expr {$stage in {route final}}]
+set routed [expr {$stage in {route eco final}}]
 proc parasitics {} {
     if {$::routed} {
         extract_chip $::corner $::build_dir/${::stage}_$::corner.spef
@@ -74,6 +74,27 @@ figure hold_tns        [total_negative_slack -min] ns
 set host_path [find_timing_paths -from $host_ports -path_delay min -group_path_count 1]
 figure host_hold_slack [get_property $host_path slack] ns
 if {$mode eq "func"} { report_trunk $report_dir/${name}_trunk.tsv $::env(CHIP_LANE_[string toupper $corner]_LIB) }
+
+# The post-route repair leaves no violation of timing or of the cells'
+# limits at any corner and mode.
+if {$stage eq "eco"} {
+    foreach {check label} {max setup min hold} {
+        set slack [worst_slack -$check]
+        if {$slack < 0.0} { stage_fault [format "$label slack %.3f ns at $corner in $mode" $slack] }
+    }
+    report_check_types -violators -max_slew -max_capacitance > $report_dir/${name}_limits.rpt
+    set file [open $report_dir/${name}_limits.rpt]
+    set over {}
+    foreach line [split [read $file] "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set pin [lindex $line 0]
+        set board 0
+        foreach pattern $board_pins { if {[string match $pattern $pin]} { set board 1 } }
+        if {!$board} { lappend over $pin }
+    }
+    close $file
+    if {[llength $over]} { stage_fault "[llength $over] pins over a slew or load limit, such as [lrange $over 0 2]" }
+}
 
 write_figures $report_dir/${name}_figures.rpt
 if {[info exists ::env(CHIP_TIMING_OUT)]} {

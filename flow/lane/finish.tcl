@@ -12,7 +12,7 @@ set view_dir   $build_dir/views
 file mkdir $view_dir
 
 read_platform_views
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # ---------------------------------------------------------------------------
 # Final database

@@ -9,6 +9,7 @@ source flow/common/checks.tcl
 source flow/common/clock_tree.tcl
 
 set corner     $::env(LANE_CORNER)
+set mode       $::env(LANE_MODE)
 set build_dir  $lane_build_dir
 set report_dir $build_dir/reports
 set view_dir   $build_dir/views
@@ -20,22 +21,29 @@ foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
 read_db $build_dir/final.odb
 read_spef $view_dir/${lane_top}_$corner.spef
 set ::clock_tree_built 1
-read_constraints $lane_func_sdc
+read_constraints [dict get [list func $lane_func_sdc shift $lane_shift_sdc] $mode]
 set_propagated_clock [all_clocks]
+set name       [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
 # ---------------------------------------------------------------------------
 # Paths and limits
 # ---------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report_dir/final_setup_$corner.rpt
-report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_$corner.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_violators_$corner.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report_dir/final_setup_$name.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_$name.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_violators_$name.rpt
+
+# The post-route repair leaves no violation at any corner and mode.
+foreach {check label} {max setup min hold} {
+    set slack [worst_slack -$check]
+    if {$slack < 0.0} { stage_fault [format "$label slack %.3f ns at $corner in $mode" $slack] }
+}
 
 # ---------------------------------------------------------------------------
 # Skew and insertion
 # ---------------------------------------------------------------------------
 
-foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$corner.rpt] {
+foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$name.rpt] {
     lassign $row name low mean high spread skew
     if {$skew > $lane_skew_limit} {
         stage_fault [format "clock skew %.3f ns at $name, over the %.2f ns limit" $skew $lane_skew_limit]
@@ -45,6 +53,6 @@ foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$corner.r
     }
 }
 
-report_stage_timing final $corner $report_dir/final_timing_$corner.rpt
-check_constraints $report_dir/final_check_setup_$corner.rpt
-end_stage timing_$corner
+report_stage_timing final $corner $report_dir/final_timing_$name.rpt
+check_constraints $report_dir/final_check_setup_$name.rpt
+end_stage timing_$name

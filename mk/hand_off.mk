@@ -1,0 +1,38 @@
+# =============================================================================
+# hand_off.mk   Hand-off views of both levels in one folder each
+# =============================================================================
+
+HAND_OFF         := build/hand_off
+HAND_OFF_CORNERS := slow typ fast
+
+# Each level's folder holds its GDS (named after its top module), abstract, netlist, Liberty and SPEF of
+# every corner, and the SDC of both modes. The lane's Liberty views are the
+# files that the chip was built and signed off with.
+hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v \
+                      $(foreach corner,$(HAND_OFF_CORNERS),build/lane/views/dsm_lane_$(corner).lib \
+                      build/lane/views/dsm_lane_$(corner).spef) constraints/lane_func.sdc constraints/lane_shift.sdc
+hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef build/chip/views/hawksbill_chip.v \
+                      $(foreach corner,$(HAND_OFF_CORNERS),build/chip/views/hawksbill_chip_$(corner).lib \
+                      build/chip/views/hawksbill_chip_$(corner).spef) constraints/chip_func.sdc constraints/chip_shift.sdc
+
+.PHONY: hand-off
+
+# A missing view stops the target, and the manifest lists each file's
+# SHA-256 with the commit that the views were made from.
+hand-off:
+	@set -e; for level in lane chip; do \
+	    case $$level in \
+	        lane) top=dsm_lane; files="$(hand_off_lane_files)";; \
+	        chip) top=hawksbill_chip; files="$(hand_off_chip_files)";; \
+	    esac; \
+	    rm -rf $(HAND_OFF)/$$level; mkdir -p $(HAND_OFF)/$$level; \
+	    for file in $$files; do \
+	        test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; \
+	        name=$$(basename $$file); [ $$name = final.gds ] && name=$$top.gds; \
+	        cp $$file $(HAND_OFF)/$$level/$$name; \
+	    done; \
+	    { echo "# $$level views from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	      ( cd $(HAND_OFF)/$$level && sha256sum $$(ls | grep -v MANIFEST) ); } > $(HAND_OFF)/$$level/MANIFEST.new; \
+	    mv $(HAND_OFF)/$$level/MANIFEST.new $(HAND_OFF)/$$level/MANIFEST; \
+	    echo "hand-off: $$level, $$(ls $(HAND_OFF)/$$level | wc -l) files in $(HAND_OFF)/$$level"; \
+	done
