@@ -45,6 +45,7 @@ CHIP_LANE_LIB     := $(or $(CHIP_LANE_OWN_LIB),$(CHIP_BUILD)/lane/dsm_lane_slow.
 CHIP_LANE_OWN_FAST := $(firstword $(wildcard build/lane/views/dsm_lane_fast*.lib))
 CHIP_LANE_SLOW_LIB := $(or $(CHIP_LANE_OWN_LIB),$(CHIP_BUILD)/lane/dsm_lane_slow_tree.lib)
 CHIP_LANE_FAST_LIB := $(or $(CHIP_LANE_OWN_FAST),$(CHIP_BUILD)/lane/dsm_lane_fast_tree.lib)
+CHIP_LANE_TYP_LIB  := $(firstword $(wildcard build/lane/views/dsm_lane_typ*.lib))
 CHIP_LANE_GDS      := $(wildcard build/lane/final.gds)
 
 CHIP_GATESYN  := gatesyn
@@ -53,9 +54,9 @@ CHIP_OPENROAD := openroad -threads $(CHIP_THREADS) -no_splash -exit
 
 CHIP_KLAYOUT  := klayout -b
 
-export CHIP_LANE_DB CHIP_LANE_LEF CHIP_LANE_LIB CHIP_LANE_SLOW_LIB CHIP_LANE_FAST_LIB CHIP_LANE_GDS
+export CHIP_LANE_DB CHIP_LANE_LEF CHIP_LANE_LIB CHIP_LANE_SLOW_LIB CHIP_LANE_FAST_LIB CHIP_LANE_TYP_LIB CHIP_LANE_GDS
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-gds chip-trunk-plan chip-stamps
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-eco chip-gds chip-trunk-plan chip-stamps
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -85,7 +86,10 @@ CHIP_CTS_INPUTS       := $(CHIP_BUILD)/place.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LA
                          $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC)
 CHIP_ROUTE_INPUTS     := $(CHIP_BUILD)/cts.def flow/chip/route.tcl flow/chip/latency.tcl flow/chip/timing.tcl \
                          $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
-CHIP_GDS_INPUTS       := $(CHIP_BUILD)/route.def $(CHIP_LANE_GDS) flow/chip/finish.tcl flow/chip/gds.py \
+CHIP_ECO_INPUTS       := $(CHIP_BUILD)/route.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) \
+                         flow/chip/eco_extract.tcl flow/chip/eco.tcl flow/common/eco.tcl flow/chip/latency.tcl \
+                         flow/chip/timing.tcl $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
+CHIP_GDS_INPUTS       := $(CHIP_BUILD)/eco.def $(CHIP_LANE_GDS) flow/chip/finish.tcl flow/chip/gds.py \
                          flow/chip/image.tcl flow/chip/trunk_table.py $(CHIP_FLOW_TCL)
 
 $(eval $(call chip_stamp,lane,$(CHIP_LANE_INPUTS),laypnr))
@@ -94,6 +98,7 @@ $(eval $(call chip_stamp,floorplan,$(CHIP_FLOORPLAN_INPUTS),laypnr))
 $(eval $(call chip_stamp,place,$(CHIP_PLACE_INPUTS),laypnr))
 $(eval $(call chip_stamp,cts,$(CHIP_CTS_INPUTS),laypnr))
 $(eval $(call chip_stamp,route,$(CHIP_ROUTE_INPUTS),laypnr))
+$(eval $(call chip_stamp,eco,$(CHIP_ECO_INPUTS),laypnr))
 $(eval $(call chip_stamp,gds,$(CHIP_GDS_INPUTS),klayout))
 
 # -----------------------------------------------------------------------------
@@ -105,6 +110,7 @@ chip-floorplan: $(CHIP_BUILD)/floorplan.odb
 chip-place: $(CHIP_BUILD)/place.def
 chip-cts: $(CHIP_BUILD)/cts.def
 chip-route: $(CHIP_BUILD)/route.def
+chip-eco: $(CHIP_BUILD)/eco.def
 chip-gds: $(CHIP_BUILD)/final.gds
 
 $(CHIP_BUILD)/lane/dsm_lane.lef $(CHIP_BUILD)/lane/dsm_lane_slow.lib &: $(CHIP_BUILD)/lane.sum
@@ -175,6 +181,35 @@ $(CHIP_BUILD)/route.def: $(CHIP_BUILD)/route.sum
 	@cat $(CHIP_REPORTS)/route_figures.rpt $(CHIP_REPORTS)/route_slow_trunk.tsv
 	@grep -H -E "setup_slack|hold_slack" $(CHIP_REPORTS)/route_slow*_figures.rpt $(CHIP_REPORTS)/route_fast*_figures.rpt
 
+# Post-route repair: setup and the cells' limits with the slow corner
+# loaded, then hold with the fast one in each mode, and the limits again at
+# the slow corner, each on parasitics extracted from its input database in
+# a session before it. Extracted timing at each corner and mode follows.
+CHIP_ECO_STEPS := slow:func:route.odb:eco_setup.odb fast:shift:eco_setup.odb:eco_shift.odb \
+                  fast:func:eco_shift.odb:eco_hold.odb slow:func:eco_hold.odb:eco_limits.odb \
+                  fast:func:eco_limits.odb:eco.odb
+
+$(CHIP_BUILD)/eco.def: $(CHIP_BUILD)/eco.sum
+	@rm -f $@
+	@set -e; for step in $(CHIP_ECO_STEPS); do \
+	    IFS=: read -r corner mode source target <<< "$$step"; \
+	    CHIP_ECO_DB=$$source $(CHIP_LAYPNR) -log $(CHIP_LOGS)/$${target%.odb}_extract.log flow/chip/eco_extract.tcl \
+	        > /dev/null 2>&1 || { tail -30 $(CHIP_LOGS)/$${target%.odb}_extract.log; exit 1; }; \
+	    step=$${target%.odb}; \
+	    CHIP_ECO_CORNER=$$corner CHIP_ECO_MODE=$$mode CHIP_ECO_DB=$$source CHIP_ECO_OUT=$$target \
+	        $(CHIP_LAYPNR) -log $(CHIP_LOGS)/$${step}_repair.log flow/chip/eco.tcl > /dev/null 2>&1 \
+	        || { rm -f $(CHIP_BUILD)/eco.def; tail -30 $(CHIP_LOGS)/$${step}_repair.log; exit 1; }; \
+	    echo "$$step: $$corner corner, $$mode mode"; \
+	    cat $(CHIP_REPORTS)/$${step}_timing.rpt; \
+	    grep -h "^figure  eco_" $(CHIP_LOGS)/$${step}_repair.log; \
+	done
+	@set -e; for corner in slow fast; do for mode in func shift; do \
+	    CHIP_STAGE=eco CHIP_CORNER=$$corner CHIP_MODE=$$mode CHIP_TIMING_DB=eco.odb \
+	        $(CHIP_LAYPNR) -log $(CHIP_LOGS)/eco_$${corner}_$$mode.log flow/chip/timing.tcl > /dev/null 2>&1 \
+	        || { rm -f $@; tail -30 $(CHIP_LOGS)/eco_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	@grep -H -E "setup_slack|hold_slack" $(CHIP_REPORTS)/eco_slow*_figures.rpt $(CHIP_REPORTS)/eco_fast*_figures.rpt
+
 # The final database and DEF, the kit's seal ring for the die, the GDS
 # merged with the lane, SRAM, pad and cell layouts and filled, and the
 # picture. The lane's GDS is merged once the lane flow has written it. The
@@ -195,9 +230,9 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.sum
 
 # The trunk plan's table, from the tree stage's and the routed database's
 # arrivals at the slow corner.
-chip-trunk-plan: $(CHIP_BUILD)/route.def
-	python3 flow/chip/trunk_table.py $(CHIP_REPORTS)/cts_slow_trunk.tsv $(CHIP_REPORTS)/route_slow_trunk.tsv \
-	    $(CHIP_BUILD)/route.sum doc/trunk_plan.rst
+chip-trunk-plan: $(CHIP_BUILD)/eco.def
+	python3 flow/chip/trunk_table.py $(CHIP_REPORTS)/cts_slow_trunk.tsv $(CHIP_REPORTS)/eco_slow_trunk.tsv \
+	    $(CHIP_BUILD)/eco.sum doc/trunk_plan.rst
 
 # README picture, committed as doc/images/chip.png
 .PHONY: chip-readme-image

@@ -8,8 +8,8 @@
 # constraints/.
 
 CHIP_VIEWS        := $(CHIP_BUILD)/views
-CHIP_VIEW_CORNERS := slow fast
-CHIP_VIEWS_INPUTS := $(CHIP_BUILD)/final.gds $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) flow/chip/hand_off.tcl \
+CHIP_VIEW_CORNERS := slow typ fast
+CHIP_VIEWS_INPUTS := $(CHIP_BUILD)/final.gds $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_TYP_LIB) $(CHIP_LANE_FAST_LIB) flow/chip/hand_off.tcl \
                      $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC)
 
 $(eval $(call chip_stamp,views,$(CHIP_VIEWS_INPUTS),laypnr))

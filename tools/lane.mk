@@ -45,7 +45,7 @@ EQCHECK         := eqcheck
 SIGNOFF         := signoff run signoff/lane.toml -j $(LANE_THREADS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-equiv lane-check-floorplan lane-stamps \
-        lane-cts lane-route lane-gds lane-views lane-signoff
+        lane-cts lane-route lane-eco lane-gds lane-views lane-signoff
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -71,11 +71,14 @@ LANE_PLACE_INPUTS     := $(LANE_BUILD)/pdn.odb flow/lane/place.tcl flow/lane/shi
 
 LANE_CTS_INPUTS       := $(LANE_BUILD)/place.def flow/lane/cts.tcl flow/lane/settings.tcl $(LANE_COMMON_TCL) \
                          $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
-LANE_ROUTE_INPUTS     := $(LANE_BUILD)/cts.odb flow/lane/route.tcl flow/lane/finish.tcl flow/lane/settings.tcl \
+LANE_ROUTE_INPUTS     := $(LANE_BUILD)/cts.odb flow/lane/route.tcl flow/lane/settings.tcl \
                          $(LANE_COMMON_TCL) $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
+LANE_ECO_INPUTS       := $(LANE_BUILD)/route.odb flow/lane/eco_extract.tcl flow/lane/eco.tcl flow/common/eco.tcl \
+                         flow/lane/settings.tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC)
+LANE_FINISH_INPUTS    := $(LANE_BUILD)/eco.odb flow/lane/finish.tcl flow/lane/settings.tcl $(LANE_COMMON_TCL)
 LANE_GDS_INPUTS       := $(LANE_BUILD)/final.def flow/lane/gds.py flow/lane/image.tcl flow/lane/settings.tcl
 LANE_VIEWS_INPUTS     := $(LANE_BUILD)/final.def flow/lane/views.tcl flow/lane/timing.tcl flow/lane/settings.tcl \
-                         $(LANE_COMMON_TCL) $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC)
+                         $(LANE_COMMON_TCL) $(LANE_LAYOUT_TCL) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC)
 LANE_SIGNOFF_INPUTS   := $(LANE_BUILD)/synth.v $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds \
                          signoff/lane.toml signoff/lane.limits.toml $(wildcard signoff/pending) designs/lane.json \
                          $(LANE_RTL) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) \
@@ -87,6 +90,8 @@ $(eval $(call lane_stamp,pdn,$(LANE_PDN_INPUTS),laypnr))
 $(eval $(call lane_stamp,place,$(LANE_PLACE_INPUTS),laypnr))
 $(eval $(call lane_stamp,cts,$(LANE_CTS_INPUTS),laypnr))
 $(eval $(call lane_stamp,route,$(LANE_ROUTE_INPUTS),laypnr))
+$(eval $(call lane_stamp,eco,$(LANE_ECO_INPUTS),laypnr))
+$(eval $(call lane_stamp,finish,$(LANE_FINISH_INPUTS),laypnr))
 $(eval $(call lane_stamp,gds,$(LANE_GDS_INPUTS),klayout))
 $(eval $(call lane_stamp,views,$(LANE_VIEWS_INPUTS),laypnr))
 $(eval $(call lane_stamp,signoff,$(LANE_SIGNOFF_INPUTS),signoff))
@@ -131,7 +136,8 @@ $(LANE_BUILD)/place.def: $(LANE_BUILD)/place.sum
 # -----------------------------------------------------------------------------
 
 lane-cts: $(LANE_BUILD)/cts.odb
-lane-route: $(LANE_BUILD)/final.def
+lane-route: $(LANE_BUILD)/route.odb
+lane-eco: $(LANE_BUILD)/final.def
 lane-gds: $(LANE_BUILD)/final.gds
 lane-views: $(LANE_VIEWS)/$(LANE_TOP)_fast.lib
 
@@ -140,12 +146,24 @@ $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sum
 	    || { rm -f $@; tail -20 $(LANE_LOGS)/cts.log; exit 1; }
 	@cat $(LANE_REPORTS)/cts_clock.rpt $(LANE_REPORTS)/cts_timing.rpt
 
-$(LANE_BUILD)/final.def: $(LANE_BUILD)/route.sum
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sum
 	LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(LAYPNR) -log $(LANE_LOGS)/route.log flow/lane/route.tcl > /dev/null 2>&1 \
-	    || { rm -f $@ $(LANE_BUILD)/route.odb; tail -20 $(LANE_LOGS)/route.log; exit 1; }
-	$(LAYPNR) -log $(LANE_LOGS)/finish.log flow/lane/finish.tcl > /dev/null 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/finish.log; exit 1; }
+	    || { rm -f $@; tail -20 $(LANE_LOGS)/route.log; exit 1; }
 	@grep -h "^route:" $(LANE_LOGS)/route.log
 	@cat $(LANE_REPORTS)/route_repair_timing.rpt
+
+# Post-route repair on the routed database's own parasitics, extracted in a
+# session before it.
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/eco.sum
+	$(LAYPNR) -log $(LANE_LOGS)/eco_extract.log flow/lane/eco_extract.tcl > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $(LANE_LOGS)/eco_extract.log; exit 1; }
+	LANE_ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(LAYPNR) -log $(LANE_LOGS)/eco.log flow/lane/eco.tcl > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $(LANE_LOGS)/eco.log; exit 1; }
+	@grep -h "^eco:" $(LANE_LOGS)/eco.log
+	@cat $(LANE_REPORTS)/eco_timing.rpt
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/finish.sum
+	$(LAYPNR) -log $(LANE_LOGS)/finish.log flow/lane/finish.tcl > /dev/null 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/finish.log; exit 1; }
 
 $(LANE_BUILD)/final.gds: $(LANE_BUILD)/gds.sum
 	$(PYTHON) flow/lane/gds.py --def $(LANE_BUILD)/final.def --top $(LANE_TOP) \
@@ -163,9 +181,11 @@ $(LANE_VIEWS)/$(LANE_TOP)_fast.lib: $(LANE_BUILD)/views.sum
 	@set -e; for corner in $(LANE_CORNERS); do \
 	    LANE_CORNER=$$corner $(LAYPNR) -log $(LANE_LOGS)/views_$$corner.log flow/lane/views.tcl > /dev/null 2>&1 \
 	        || { rm -f $@; tail -20 $(LANE_LOGS)/views_$$corner.log; exit 1; }; \
-	    LANE_CORNER=$$corner $(LAYPNR) -log $(LANE_LOGS)/timing_$$corner.log flow/lane/timing.tcl > /dev/null 2>&1 \
-	        || { rm -f $@; tail -20 $(LANE_LOGS)/timing_$$corner.log; exit 1; }; \
-	    grep -h "^clock tree:\|^final:" $(LANE_LOGS)/timing_$$corner.log; \
+	    for mode in func shift; do \
+	        LANE_CORNER=$$corner LANE_MODE=$$mode $(LAYPNR) -log $(LANE_LOGS)/timing_$${corner}_$$mode.log flow/lane/timing.tcl \
+	            > /dev/null 2>&1 || { rm -f $@; tail -20 $(LANE_LOGS)/timing_$${corner}_$$mode.log; exit 1; }; \
+	        grep -h "^clock tree:\|^final:" $(LANE_LOGS)/timing_$${corner}_$$mode.log; \
+	    done; \
 	done
 	@ls $(LANE_VIEWS)
 
