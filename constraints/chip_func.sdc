@@ -27,6 +27,15 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk_dsm]
 set_clock_uncertainty -setup 0.50 [get_clocks {clk_host clk_tx*}]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The trees' edges are held to 0.20 ns, because an SRAM's hold time grows by
+# 0.9 ns for each ns of clock transition, so edge rates that differ between
+# sinks act as skew. The clock pins, their bond pads and input pads carry the
+# board's 0.5 ns edge ahead of the tree, and the timer lists them over this.
+set_max_transition 0.20 -clock_path [get_clocks {clk_dsm clk_host}]
+# A forwarded clock's path is its pin alone, held like the data pins to the
+# output pad's tables.
+set_max_transition 2.50 -clock_path [get_clocks clk_tx*]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -14,6 +14,9 @@ set_input_transition 0.5 [get_ports {clk_dsm clk_host}]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_dsm]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_dsm]
 
+# Same trees and the same limit as in functional mode
+set_max_transition 0.20 -clock_path [get_clocks clk_dsm]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -26,6 +26,11 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X \
 set_clock_uncertainty -setup 0.25 [get_clocks clk_dsm]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_dsm]
 
+# The tree's edges are held to 0.20 ns, because an SRAM's hold time grows by
+# 0.9 ns for each ns of clock transition, so edge rates that differ between
+# sinks act as skew. This keeps that share under 0.15 ns.
+set_max_transition 0.20 -clock_path [get_clocks clk_dsm]
+
 # ---------------------------------------------------------------------------
 # clk_tx, forwarded on tx_clk
 # ---------------------------------------------------------------------------
@@ -36,6 +41,11 @@ create_generated_clock -name clk_tx -source [get_ports clk_dsm] -divide_by 2 [ge
 
 set_clock_uncertainty -setup 0.50 [get_clocks clk_tx]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_tx]
+
+# clk_tx clocks nothing in the lane. Its edge only delays the chip's route
+# to the pad, by about 0.4 ns for each ns of transition, so 0.50 ns keeps
+# that within half of the 0.5 ns left for data and clock mismatch there.
+set_max_transition 0.50 -clock_path [get_clocks clk_tx]
 
 # ---------------------------------------------------------------------------
 # Test controls

@@ -21,6 +21,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X \
 set_clock_uncertainty -setup 0.25 [get_clocks clk_dsm]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_dsm]
 
+# Same tree and the same limit as in functional mode
+set_max_transition 0.20 -clock_path [get_clocks clk_dsm]
+
 # ---------------------------------------------------------------------------
 # Test controls
 # ---------------------------------------------------------------------------

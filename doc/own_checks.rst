@@ -11,7 +11,8 @@ The chip is signed off by the sign-off command at both levels. Several
 targets of the requirements lie outside what that command measures: the
 insertion and skew of ``clk_dsm`` across the lane boundary, timing of the
 flat chip with all four lanes, the idle against full-load power, the
-TopMetal2 spacing rule TM2.bR and the scan shift through every chain. The
+TopMetal2 spacing rule TM2.bR, the scan shift through every chain and the
+slew on clock paths against the SDCs' own limits. The
 project measures these with the short scripts in ``scripts/checks/``, run
 by ``tools/checks.mk``. Each script prints its figures, ends with one
 verdict line and exits non-zero on a miss. A check that cannot run fails:
@@ -114,8 +115,9 @@ verdict lines in ``build/checks/summary.txt``. The targets are listed below.
      - the lane alone, the chip with lanes disabled and with lanes
        enabled
    * - ``check-clock-slew``
-     - none yet
-     - only where an SDC limits slew on clock paths
+     - ``clock_slew.tcl``
+     - every corner, ``func`` and ``shift``, on the flat chip and on the
+       lane alone
 
 ``scripts/checks/judge.py`` runs the sessions of a check. A session prints
 one line for each judged item (``check KEY VALUE RELATION LIMIT UNIT WHERE
@@ -309,9 +311,107 @@ mismatching cycle and the delay, if any, after which the pattern was seen.
 3.7 Clock slew
 --------------
 
-No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so no
-slew limit on clock paths is measured. The target ``check-clock-slew``
-looks for one and fails if an SDC sets it while no script measures it.
+Every SDC limits the transition on its clock paths
+(``set_max_transition -clock_path``), with the limits derived in the
+Implementation Plan, section 6.5. The check takes each limit from the SDC
+as the timer reads it, by wrapping ``set_max_transition`` while the SDC is
+read, so that the SDC's variables and loops count. It then reads the late
+slew, rise and fall, at every pin and port that the timer puts on a
+clock's network, and holds each to its clock's limit on that edge. A pin on
+several clocks is held to the tightest of their limits. Hierarchical pins
+are left out.
+
+A clock enters a level through its input port and, at the chip, a bond pad
+and an input pad. Their edge is that of the source outside, the board's
+0.5 ns at the chip and the branch buffer that the lane's SDC names, so the
+worst of them is reported (``entry_slew_CLOCK_ns``) and not judged. Every
+pin after them is judged: buffers, clock gates, muxes, the sinks' clock
+pins and the output port of a forwarded clock. Each session's log lists
+the five worst judged pins of each clock, and the judged line gives the
+number of pins over the limit.
+
+The flat chip is timed with the chip's constraints, so the lanes' trees
+inside it are held to the chip's limits. The lane is also timed alone from
+its hand-off netlist and parasitics with its own constraints, in the
+sessions ``CORNER/MODE/lane`` (``CHECKS_LANE_FUNC_SDC``,
+``CHECKS_LANE_SHIFT_SDC``). The figures are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Pins
+     - Limit
+   * - ``slew_CLOCK_ns``
+     - the tree of each clock on the flat chip, lanes included
+     - 0.20 ns (``clk_dsm``, ``clk_host``), 2.50 ns (``clk_tx0`` to 3)
+   * - ``lane_slew_CLOCK_ns``
+     - the tree of each clock on the lane alone
+     - 0.20 ns (``clk_dsm``), 0.50 ns (``clk_tx``)
+
+A session fails if its SDC sets no clock-path limit, if a clock on a pin's
+path has none, if a clock with a limit reaches no judged pin, or if a slew
+cannot be read.
+
+The sign-off command's electrical check reads the same SDCs, but its timer
+leaves clock-path limits out of its slew report. With the limits in force,
+its slack and electrical run on the lane's layout below named an SRAM
+address pin with 0.414 ns of slack as the worst slew at the slow corner,
+while this check finds a tree pin 0.042 ns under its limit, and at the chip
+it did not list the clock pads. This check alone holds the limits.
+
+The results below were taken by ``make check-clock-slew`` on the layouts
+that the flow with the post-route repair stage built: the lane's hand-off
+views, written from its DEF with digest 548d967c50ca, and the chip's final
+database, whose DEF has digest 98ce882e3ab5. The lane's figures are the
+same alone and inside the flat chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 34
+
+   * - Figure
+     - slow
+     - typ
+     - fast
+     - Worst pin at the slow corner
+   * - ``slew_clk_dsm_ns``
+     - 0.161
+     - 0.107
+     - 0.076
+     - test clock mux input ``A1`` (``u_clock_ctrl.u_host_clock_mux``);
+       worst lane pin 0.158
+   * - ``slew_clk_host_ns``
+     - 0.138
+     - 0.090
+     - 0.062
+     - ``u_chan_buf2.write_pointer[1]`` clock pin
+   * - ``slew_clk_tx0_ns`` to 3
+     - 1.892
+     - 1.239
+     - 0.887
+     - ``tx0_clk`` to ``tx3_clk``, falling
+   * - ``lane_slew_clk_dsm_ns``
+     - 0.158
+     - 0.103
+     - 0.069
+     - first buffer behind the ``nco`` stage gate (``clkbuf_0__00065_``)
+   * - ``lane_slew_clk_tx_ns``
+     - 0.325
+     - 0.210
+     - 0.134
+     - ``tx_clk``, driven by a delay cell (``sg13g2_dlygate4sd1_1``)
+   * - ``entry_slew_clk_dsm_ns``, ``clk_host``
+     - 0.670
+     - 0.670
+     - 0.669
+     - input pad's ``pad`` pin, not judged
+
+The figures are the same in ``func`` and ``shift``, and no pin is over its
+limit in any session. The input pads' outputs (``p2c``) reach 0.204 ns
+(``clk_dsm``) and 0.180 ns (``clk_host``) at the slow corner and count as
+entry pins.
 
 4. Latest results
 =================
@@ -401,7 +501,8 @@ corner, at ``u_cfg_bridge.u_clear_sync.first_stage``.
 ========================
 
 Each check was run once on an input made to fail it, and failed with the
-verdict line below. The inputs were written into ``build/checks/bad``.
+verdict line below. The inputs were written into the folder ``bad`` of the
+checks' build folder.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +542,26 @@ verdict line below. The inputs were written into ``build/checks/bad``.
        (``CHECKS_LANE_SPEF``)
      - ``could not run: slow/func: exit 1``, since the timer refused the
        file
+   * - clock slew
+     - the four SDCs with the clock-path limit of ``clk_dsm`` and
+       ``clk_host`` tightened to 0.15 ns (``CHECKS_FUNC_SDC``,
+       ``CHECKS_SHIFT_SDC``, ``CHECKS_LANE_FUNC_SDC``,
+       ``CHECKS_LANE_SHIFT_SDC``)
+     - ``slew_clk_dsm_ns 0.161 ns against <= 0.150 at slow/func
+       u_clock_ctrl.u_host_clock_mux.u_cell/A1 rise, 10 of 15355 pins
+       over``, and ``lane_slew_clk_dsm_ns`` failed with 2 of 3645 pins over
+   * - clock slew
+     - ``lane_func.sdc`` without its ``clk_tx`` limit
+     - ``could not run: slow/func/lane: exit 1``, on "clock clk_tx has no
+       clock-path limit in the SDC"
+   * - clock slew
+     - ``chip_shift.sdc`` without its limit
+     - ``could not run: slow/shift: exit 1``, on "the SDC sets no
+       clock-path limit"
+   * - clock slew
+     - lane parasitics that do not exist (``CHECKS_LANE_SPEF``)
+     - ``could not run: slow/func: exit 1``, with every flat and lane
+       session stopped on the missing file
 
 6. Power reports
 ================

@@ -537,6 +537,84 @@ registers. Setup on these registers has 16.276 - 7.2 - 0.5 - 1.2 (pad fall
 delay at a 1.0 ns input transition) - 0.4 (setup) = 7.0 ns to spare before
 the branch delay is added.
 
+6.5 Clock edge rates
+--------------------
+
+Every SDC limits the transition on its clock paths
+(``set_max_transition -clock_path``). The limit follows from the kit's
+Liberty at the slow corner, where edges are slowest, and from the skew
+limits of section 6.2. The clock pins of the design are characterised as
+below, and the last column gives how much each sink moves per ns of its
+clock's transition, between edges of 0.04 and 0.20 ns.
+
+==========================================  ==========  ==============================================
+Clock pin, slow corner                      Tables to   Change per ns of clock transition
+==========================================  ==========  ==============================================
+SRAM ``A_CLK``, ``B_CLK`` (1P and 2P)       0.595 ns    hold of address and controls +0.9 ns,
+                                                        clock to output +0.29 ns
+``sg13g2_dfrbp_1``, ``sg13g2_sdfrbp_1``     2.507 ns    clock to output +0.47 ns, hold +0.29 ns
+``sg13g2_slgcp_1``                          2.507 ns    ``GCLK`` delay +0.46 ns, enable hold +0.27 ns
+``sg13g2_dllrq_1`` (``GATE_N``)             2.507 ns    clock to output +0.47 ns, hold +0.31 ns
+==========================================  ==========  ==============================================
+
+The SRAMs' tables reach 0.476 ns at the typical corner and 0.380 ns at the
+fast corner. The skew limits count arrivals at the sinks, but a sink whose
+edge is slower than another's also acts later after its arrival, so
+differing edge rates act as skew. The SRAMs' hold time moves most, and the
+limit on the trees is derived from it below.
+
+=====================================  =======================================  =========
+Quantity                               Derivation                               Value
+=====================================  =======================================  =========
+skew limit in a lane                   specification                            0.6 ns
+balance of the lane tree               half of the limit                        0.30 ns
+on-chip variation between branches     a quarter of the limit                   0.15 ns
+left for edge rates                    0.6 - 0.30 - 0.15                        0.15 ns
+largest response to an edge            SRAM hold                                0.9 ns/ns
+spread of edges allowed                0.15 / 0.9                               0.17 ns
+sharpest edge at a sink                ``sg13g2_buf_8`` into 40 fF              0.05 ns
+limit on the trees                     0.05 + 0.17 = 0.22, rounded down         0.20 ns
+=====================================  =======================================  =========
+
+The 0.8 ns limit across ``clk_dsm`` is the lanes' 0.6 ns and the 0.2 ns
+spread of their ports, so the same share holds at the chip, and
+``clk_host`` reaches the write ports of the same SRAMs. The kit's buffers
+give edges 0.65 times as long at the typical corner and 0.43 times at the
+fast corner (``sg13g2_buf_8``), so a 0.20 ns edge is about 0.13 ns and
+0.09 ns there. Both lie inside the SRAMs' tables, and the typical figure
+also under the 150 ps that the sign-off command allows at register clock
+pins at that corner.
+
+The limits that the SDCs state are listed below.
+
+==================  ===========  =========  ==================================================
+Clock               Level        Limit      Reason
+==================  ===========  =========  ==================================================
+``clk_dsm``         lane, chip   0.20 ns    limit on the trees, both modes
+``clk_host``        chip         0.20 ns    limit on the trees
+``clk_tx``          lane         0.50 ns    delay of the chip's route to the pad
+``clk_tx0`` to 3    chip         2.50 ns    output pad into the board, as the ``tx`` pins
+==================  ===========  =========  ==================================================
+
+``clk_tx`` clocks nothing in the lane. Its edge at ``tx_clk`` only delays
+the chip's route to the pad, by about 0.4 ns per ns of transition at the
+slow corner (``sg13g2_buf_2``). Half of the 0.5 ns kept for route and pad
+mismatch between data and clock (section 5) is given to this edge, which
+allows 0.25 / 0.4 = 0.6 ns, rounded down to 0.50 ns. At the chip a
+forwarded clock's path is its pin alone, which the output pad drives into
+8 pF, so it takes the 2.5 ns that the SDC already sets on the ``tx`` pins.
+
+A clock path starts at its pin. At the chip the clock pins, their bond
+pads and their input pads carry the board's edge, which the SDC states as
+0.5 ns at the pin, and the input pad's own falling output edge is 0.21 ns
+at its least tabulated load at the slow corner (``sg13g2_IOPadIn``,
+``p2c``). These pins are the clock's entry ahead of the tree and may exceed
+0.20 ns. The project's clock-slew check reports them apart and judges the
+tree from the first cell after the pad (Project Sign-off Checks, section
+3.7).
+The lane's port is its entry in the same way, driven by the chip's branch
+buffer.
+
 7. Floorplan
 ============
 

@@ -204,5 +204,6 @@ set eco_setup_margin      0.05
 # Pins that face the board are left out of the repair's slew and load
 # check. The tx pads drive the board's 8 pF, above their own limits, and
 # are held to the SDC's load instead. The clock pins and their pads carry
-# the board's edge ahead of the trees.
-set board_pins            {u_pad_tx*.u_cell/pad u_pad_clk_*.u_cell/pad u_pad_clk_*.u_bond/pad clk_dsm clk_host}
+# the board's edge ahead of the trees, and the input pad's own output edge
+# is 0.21 ns at its least load, over the trees' 0.20 ns.
+set board_pins            {u_pad_tx*.u_cell/pad u_pad_clk_*.u_cell/* u_pad_clk_*.u_bond/pad clk_dsm clk_host}
