@@ -100,15 +100,17 @@ check-clock-skew: $(CHECKS_VIEWS) $(CHECKS_FLAT_TCL) scripts/checks/clock_skew.t
 check-flat-timing: $(CHECKS_VIEWS) $(CHECKS_FLAT_TCL) scripts/checks/flat_timing.tcl
 	$(call checks_timer,flat_timing,slow/func slow/shift fast/func fast/shift,scripts/checks/flat_timing.tcl)
 
-# The slew limit on clock paths is measured only where an SDC sets one.
-CHECKS_CLOCK_SLEW_SDC := $(shell grep -l -e '-clock_path' constraints/*.sdc 2>/dev/null)
+# Clock-path slew against each level's own SDC: the flat chip against the
+# chip's, and the lane alone against the lane's (sessions CORNER/MODE/lane).
+CHECKS_LANE_FUNC_SDC  ?= constraints/lane_func.sdc
+CHECKS_LANE_SHIFT_SDC ?= constraints/lane_shift.sdc
+CHECKS_SLEW_SESSIONS  := $(foreach corner,$(CHECKS_CORNERS),$(addprefix $(corner)/,$(CHECKS_MODES)) \
+                         $(addsuffix /lane,$(addprefix $(corner)/,$(CHECKS_MODES))))
 
-check-clock-slew:
-	@if [ -z "$(CHECKS_CLOCK_SLEW_SDC)" ]; then \
-	    echo "clock_slew: no SDC in constraints/ limits slew on clock paths, nothing to measure"; \
-	else \
-	    echo "clock_slew: FAIL  $(CHECKS_CLOCK_SLEW_SDC) limits clock-path slew, and no script measures it yet"; exit 1; \
-	fi
+check-clock-slew: $(CHECKS_VIEWS) $(CHECKS_FLAT_TCL) scripts/checks/clock_slew.tcl $(CHECKS_LANE_FUNC_SDC) $(CHECKS_LANE_SHIFT_SDC)
+	@$(CHECKS_FLAT_ENV) CHECK_LANE_FUNC_SDC=$(CHECKS_LANE_FUNC_SDC) CHECK_LANE_SHIFT_SDC=$(CHECKS_LANE_SHIFT_SDC) \
+	    $(CHECKS_JUDGE) clock_slew --log $(CHECKS_BUILD)/clock_slew.log --timeout $(CHECKS_LIMIT) \
+	    $(addprefix --session ,$(CHECKS_SLEW_SESSIONS)) -- $(CHECKS_TIMER) scripts/checks/clock_slew.tcl
 
 # -----------------------------------------------------------------------------
 # Idle against full-load power
