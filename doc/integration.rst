@@ -8,71 +8,100 @@ Hawksbill-DSM: Integration Notes
 ================================
 
 The lane partition (module ``dsm_lane``) is a hard macro of 1,122.72 by
-748.44 um that holds two single-port SRAMs and about 19,300 cells. It has
-one clock port, 64 signal pins on Metal4 along one long edge and its supply
-pins on TopMetal1. The chip (module ``hawksbill_chip``) places it four times
-as ``u_lane0`` to ``u_lane3`` around a spine that holds the top logic, the
+748.44 um that holds two single-port SRAMs. It has one clock port and 64
+other signal pins on Metal4 along one long edge, and its supply pins on
+TopMetal1. The chip (module ``hawksbill_chip``) places it four times as
+``u_lane0`` to ``u_lane3`` around a spine that holds the top logic, the
 four channel buffers and the root of ``clk_dsm``. These notes give what is
 needed to place, connect, time and test the lane in the chip, and to take
-the chip's views. Figures of the present build are marked as such and
-follow the netlist as it changes.
+the views of both levels. A figure read from a file under ``build/`` names
+the run that made it by its make target and the first 12 hex digits of
+the SHA-256 of the stage's stamp (``build/LEVEL/STAGE.sum``).
 
 1. Views and how they are built
 ===============================
 
-Every view is built by a make target from a clean checkout and the
+Both levels are built to GDS by make from a clean checkout and the
 installed tools, into ``build/lane`` and ``build/chip``. A stage is redone
 only when the content of its inputs or the tool's version changes, which
-its stamp file (``STAGE.sum``) records. The targets are listed below.
+its stamp records. The stages and what they write are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 20 18 18 44
 
-   * - Target
-     - Writes
-     - Checks
-   * - ``lane-synth``
-     - ``build/lane/synth.v``, cell report
-     - synthesis log and cell counts
-   * - ``lane-floorplan``
-     - ``floorplan.odb``, ``pdn.odb``, ``reports/outline.rpt``
-     - outline, pin plan, supply connection
-   * - ``lane-place``
-     - ``place.odb``, ``place.def``, ``place.v`` (scan stitched),
-       ``scan_chains.txt``
-     - constraints, legal placement, supplies, timing in both modes
-   * - ``lane-check-floorplan``
-     - nothing
-     - placed lane against the floorplan and scan targets
-   * - ``lane-equiv``
-     - proof logs in ``build/lane``
-     - ``synth.v`` and ``place.v`` proved equal to the RTL
-   * - ``chip-synth``
-     - ``build/chip/synth.v``
-     - synthesis log and cell counts
-   * - ``chip-floorplan``
-     - ``floorplan.odb``, ``reports/floorplan_figures.rpt``
-     - die, pads, lanes, grid and clock bands
-   * - ``chip-place``
-     - ``place.odb``, ``place.def``, ``place.v``, ``scan_chains.txt``,
-       ``place.png``
-     - endpoints, macros, supplies, timing
-   * - ``all``
-     - ``lane-place`` and ``chip-place``
-     -
+   * - Stage
+     - Lane target
+     - Chip target
+     - Writes, in ``build/LEVEL``
+   * - synthesis
+     - ``lane-synth``
+     - ``chip-synth``
+     - ``synth.v``
+   * - floorplan and grid
+     - ``lane-floorplan``
+     - ``chip-floorplan``
+     - ``floorplan.odb``, and for the lane ``pdn.odb``
+   * - placement and scan
+     - ``lane-place``
+     - ``chip-place``
+     - ``place.odb``, ``place.def``, ``place.v``, ``scan_chains.txt``
+   * - clock tree
+     - ``lane-cts``
+     - ``chip-cts``
+     - ``cts.odb``, and for the chip ``cts.def``
+   * - routing
+     - ``lane-route``
+     - ``chip-route``
+     - ``route.odb``, and for the chip ``route.def``
+   * - post-route repair
+     - ``lane-eco``
+     - ``chip-eco``
+     - ``eco.odb``. The lane's target goes on to ``final.odb``,
+       ``final.def`` and ``final.v``, and writes the lane's abstract and
+       netlist into ``views/``. The chip's writes ``eco.def``.
+   * - GDS
+     - ``lane-gds``
+     - ``chip-gds``
+     - ``final.gds``, and for the chip ``final.odb``, ``final.def`` and
+       ``final.v``
+   * - views
+     - ``lane-views``
+     - ``chip-views``
+     - Liberty and SPEF of each corner in ``views/``, and for the chip its
+       abstract and netlist
+   * - hand-off
+     - ``hand-off``
+     - ``hand-off``
+     - ``build/hand_off/lane`` and ``build/hand_off/chip`` (section 7)
 
-The chip reads the lane's abstract and Liberty from ``build/lane`` or
-``build/lane/views`` once the lane flow writes them. Until then the chip's
-make include builds stand-ins in ``build/chip/lane`` from the lane's latest
-database. The abstract (``dsm_lane.lef``) has the lane's outline, pins,
-supply pins and obstructions. The Liberty (``dsm_lane_slow.lib``) is a
-slow-corner timing model of the placed lane with ideal clocks and
-placement parasitics, or a cell with the lane's pins and no arcs before
-the lane is placed.
+``lane-check-floorplan`` holds the placed lane to its floorplan and scan
+targets, and ``lane-equiv`` proves its synthesised and placed netlists
+equal to the RTL. ``make all`` runs ``lane-gds`` and ``lane-views``, then
+``chip-gds`` and ``chip-views``, then ``hand-off``, each as a make run of
+its own. The chip's make include chooses the lane's views when it starts,
+so they must exist before the chip's run begins.
 
-2. Placement and orientation
-============================
+The chip reads the lane through the lane flow's own views in
+``build/lane/views``. Synthesis reads the slow Liberty view, and the
+floorplan and placement read it with the abstract (``dsm_lane.lef``).
+From the clock tree on, each session loads one corner and reads the
+lane's Liberty view of that corner, and ``chip-views`` reads all three.
+``chip-gds`` merges the lane's GDS (``build/lane/final.gds``) into the
+chip's. The chip's sign-off configuration names the same abstract, GDS and
+Liberty views for the ``dsm_lane`` macro. Only while the lane has
+written no views does the make include build placeholders in
+``build/chip/lane`` from the lane's latest database. These carry a planned
+tree latency in place of the lane's own (section 4), and timing against
+them is an estimate.
+
+Generated views, netlists, parasitics and GDS are never committed. The
+only view kept in the repository is the bond pad's own Liberty view
+(``views/bondpad_70x70.lib``), written for this project, which the chip's
+synthesis and sign-off read.
+
+2. Placement, orientation and pins
+==================================
 
 In its own R0 frame the lane has every signal pin on its north edge and
 the SRAM strip along its south edge. The chip places it only in R0 south
@@ -92,9 +121,31 @@ The lanes of a row stand 30 um apart. The channel between them carries a
 soft placement blockage and holds only the clock trunk and its repeaters.
 Rows are cut 5 um around each lane, and at least 40 um is kept between a
 lane's pin edge and the spine's SRAMs for the lane's pin access and the
-clock branch band. The lane's abstract obstructs Metal1 to TopMetal1 over
-its whole outline, so chip signals do not cross a lane. The Chip
-Floorplan document (section 3) gives the derivation of these places.
+clock branch band. The Chip Floorplan document (section 3) gives the
+derivation of these places.
+
+The signal pins are 0.20 by 1.00 um on Metal4, at a pitch of 8.64 um
+where no supply strap is near. Inputs lie west of the clock port and the
+outputs at the east end. The pin groups of the lane's abstract (run
+``lane-eco`` 7516971155e3) are listed below from west to east, with x in
+the lane's R0 frame.
+
+==================================================================  ==========  ====================  =========
+Pins                                                                Side        x (um)                Layer
+==================================================================  ==========  ====================  =========
+``scan_in[1:0]``                                                    north       40.32 to 48.96        Metal4
+``in_data[23:0]``, ``in_carrier[1:0]``, ``in_first``, ``in_valid``  north       57.60 to 290.88       Metal4
+``cfg_data[15:0]``, ``cfg_addr[7:0]``, ``cfg_wr``                   north       299.52 to 506.88      Metal4
+``tx_phase``, ``scan_en``, ``test_mode``, ``rst_n``                 north       515.52 to 540.96      Metal4
+``clk_dsm``                                                         north       561.60                Metal4
+``scan_out[1:0]``, ``tx_data[1:0]``, ``tx_clk``                     north       1,068.00 to 1,102.56  Metal4
+``VDD``, ``VSS``                                                    whole area  13.60 to 1,109.80     TopMetal1
+==================================================================  ==========  ====================  =========
+
+The lane routes its signals on Metal1 to Metal5. Its abstract obstructs
+Metal1 and TopMetal1 over nearly the whole outline, and Metal2 to Metal5
+only where the lane has its own shapes, so the chip's router can use free
+tracks on Metal2 to Metal5 over a lane.
 
 3. Supply connection
 ====================
@@ -107,28 +158,75 @@ run across the lanes, and a macro grid places the TopMetal1 to TopMetal2
 vias wherever a strap crosses a lane pin of its net. The chip's
 TopMetal1 straps are cut over the lanes.
 
-The static drop is shared out between the levels. The lane may drop 1%
-from its TopMetal1 pins to its cells, and the chip 2% from the pads to the
-lane pins.
+The static drop limit of 3% per rail is shared out between the levels,
+because their drops add (Implementation Plan, section 9). The lane may
+drop 1% from its TopMetal1 pins to its cells, and the chip 2% from the
+pads to the lane pins and the top's cells. The latest measured drops are
+0.079% in the lane and 1.17% in the chip, from the sign-off of both levels
+in run release_1. That run built an older layout, before the post-route
+repair stage, and the drop of the present layout has not been measured.
 
 4. Clock port and latency
 =========================
 
 The clock port ``clk_dsm`` sits at x = 561.6 um on the pin edge, 0.24 um
 east of its middle. The chip drives it from lane gate N at the spine
-centre through a Metal5 branch of the same length for all four lanes. The
-lane's constraints model that driver as ``sg13g2_buf_8`` with a 0.20 ns
-input transition. The port is planned at 2.2 ns from the ``clk_dsm`` pin
-at the slow corner, and the lane's tree adds 2.0 to 2.4 ns to reach its
-registers and SRAMs at 4.2 to 4.6 ns. These are estimates until the clock
-tree stage has been run at both levels. The limits and the rest of the
-budget are given in the Implementation Plan (section 6.2).
+centre through a branch buffer and a Metal5 branch of the same length for
+all four lanes. The lane's constraints model that driver as
+``sg13g2_buf_8`` with a 0.20 ns input transition.
 
-The top's ``clk_dsm`` registers are balanced to the lanes' mean
-arrival through a delayed branch of the root, since every lane port budget
-counts from that arrival. The chip needs the lane's insertion delay at
-each corner from the lane's Liberty for this. The present stand-in model
-has ideal clocks, so it gives none.
+The lane's own insertion, from its clock port to its 2,655 clock sinks
+(flops and the two SRAMs), is listed below for each corner, with the port
+driven as the constraints model it and the 5% late derate (reports
+``final_clock_CORNER.rpt`` of run ``lane-views`` fc769b3fe924).
+
+=======  ==========  ==========  ==========  ===========  ================
+Corner   Least (ns)  Mean (ns)   Most (ns)   Spread (ns)  SRAM clocks (ns)
+=======  ==========  ==========  ==========  ===========  ================
+slow     0.943       1.153       1.185       0.242        0.952, 0.943
+typical  0.605       0.731       0.751       0.146        0.607, 0.605
+fast     0.409       0.490       0.505       0.096        0.409, 0.411
+=======  ==========  ==========  ==========  ===========  ================
+
+The lane's Liberty view of each corner carries this insertion, without
+derates, as the clock port's clock-tree arcs (``min_clock_tree_path`` and
+``max_clock_tree_path``) against the transition at the port. At the slow
+corner and an ideal edge they give 0.832 and 1.089 ns. The chip's clock
+tree stage and its trunk reports add them to each port's arrival to find
+the arrival at the lanes' registers. The lanes' internal paths are not in
+the chip's timing, and are timed by the lane flow.
+
+The plan put the lane clock ports at 2.2 ns from the ``clk_dsm`` pin and
+the lane registers at 4.2 to 4.6 ns at the slow corner, and the chip's
+settings keep these figures as ``plan_port`` and ``plan_window``. The tree
+as built aims at no fixed window. The top's ``clk_dsm`` registers,
+including the channel buffers' read ports, hang from a delay chain at the
+root, which the clock tree stage lengthens until their mean arrival meets
+the mean arrival at the lanes' registers. That mean is taken from each
+port's arrival and the least and most insertion in the lane's slow
+Liberty view. Every lane port budget counts from it (section 5). The
+placeholder models of section 1 carry a tree latency of 2.2 ns at the slow
+corner and 1.1 ns at the fast corner (``lane_tree_latency``) in place of
+the lane's own, and are not read once the lane's views exist.
+
+The arrivals from the ``clk_dsm`` pin at the slow corner after the
+post-route repair (``reports/eco_slow_trunk.tsv`` of run ``chip-eco``
+9998312817aa) are set against the plan and the limits below.
+
+=====================================  =====================  ===========================  ======================
+Point                                  Plan                   Achieved                     Limit
+=====================================  =====================  ===========================  ======================
+lane gate clock pins                   0.9 ns                 0.459 ns                     1.0 ns
+lane clock ports                       2.2 ns, spread 0.1 ns  0.849 to 0.875 ns            3.4 ns, spread 0.2 ns
+lane registers and SRAMs               4.2 to 4.6 ns          1.751 to 2.045 ns,           5.9 ns
+                                                              mean 1.899 ns
+top ``clk_dsm`` registers and SRAMs    in the lanes' window   1.917 to 2.065 ns,           skew 0.8 ns across
+                                                              mean 1.967 ns                ``clk_dsm``
+=====================================  =====================  ===========================  ======================
+
+The trunk runs on TopMetal1 and Metal5, so the ports are reached in less
+than half the planned time. Two delay stages put the top registers' mean
+0.07 ns after the lanes' mean.
 
 The lane forwards ``clk_tx`` on ``tx_clk``, a register that toggles on the
 ``clk_dsm`` edge that launches ``tx_data``. The chip takes ``tx_clk`` and
@@ -189,82 +287,201 @@ derated by 5% early and late in both modes.
 6. Scan hookup and test mode
 ============================
 
-The lane carries two chains. Chain k of the chip enters on
-``host_data[k]``, runs through a segment of top flops and enters lane k/2
-on ``scan_in[k mod 2]`` through a multiplexer that ``scan_en`` selects;
-with ``scan_en`` at 0 it passes the chip RTL's tie to 0, so the lane's
-scan inputs stay low in functional operation. It leaves the lane on ``scan_out[k mod 2]`` and
-reaches ``tx(k/2)_data[k mod 2]`` through the chip's test multiplexer,
-which selects the scan outputs while ``test_mode`` is 1. The top segment
-ends in the ``clk_dsm`` domain, the lane's clock root, so no lockup
-latch is needed at the lane's input.
+6.1 Chains
+----------
+
+The lane carries two chains and the chip eight. Chain k of the chip
+enters on ``host_data[k]``, runs through a segment of top flops and enters
+lane k/2 on ``scan_in[k mod 2]`` through a multiplexer that ``scan_en``
+selects. With ``scan_en`` at 0 the multiplexer passes the chip RTL's tie to
+0, so the lane's scan inputs stay low in functional operation. The chain
+leaves the lane on ``scan_out[k mod 2]`` and reaches
+``tx(k/2)_data[k mod 2]`` through the chip's test multiplexer, which
+selects the scan outputs while ``test_mode`` is 1.
+
+Each top segment runs through its ``clk_host`` flops first and its
+``clk_dsm`` flops last, with one lockup latch (``sg13g2_dllrq_1``) between
+the two domains. The segment therefore ends in the ``clk_dsm`` domain, the
+lane's clock root, and no latch is needed at the lane's input. The lane's
+chains hold only ``clk_dsm`` flops and no latch. The chains of the present
+build are listed below, with the top segments from
+``build/chip/scan_chains.txt`` (run ``chip-place`` e1a98f259c8a) and the
+lane's chains from ``build/lane/scan_chains.txt`` (run ``lane-place``
+b309434d5608). The length is the number of flops between the scan input
+and the scan output, which is the number of shift cycles.
+
+=====  ==================  =================  ===========================  ===================  ======
+Chain  Scan in             Top flops,         Lane chain, flops            Scan out             Length
+                           lockup latches
+=====  ==================  =================  ===========================  ===================  ======
+0      ``host_data[0]``    217, 1             ``u_lane0`` chain 0, 1,326   ``tx0_data[0]``      1,543
+1      ``host_data[1]``    226, 1             ``u_lane0`` chain 1, 1,326   ``tx0_data[1]``      1,552
+2      ``host_data[2]``    226, 1             ``u_lane1`` chain 0, 1,326   ``tx1_data[0]``      1,552
+3      ``host_data[3]``    226, 1             ``u_lane1`` chain 1, 1,326   ``tx1_data[1]``      1,552
+4      ``host_data[4]``    226, 1             ``u_lane2`` chain 0, 1,326   ``tx2_data[0]``      1,552
+5      ``host_data[5]``    226, 1             ``u_lane2`` chain 1, 1,326   ``tx2_data[1]``      1,552
+6      ``host_data[6]``    226, 1             ``u_lane3`` chain 0, 1,326   ``tx3_data[0]``      1,552
+7      ``host_data[7]``    227, 1             ``u_lane3`` chain 1, 1,326   ``tx3_data[1]``      1,553
+=====  ==================  =================  ===========================  ===================  ======
+
+The longest chain takes 1,553 x 40 ns = 62.1 us to load at the 25 MHz
+shift clock. Each file opens every chain with a header line that gives
+its flop count, then lists its order from the scan input with each flop's
+place in um and the source of its clock. The chip's file also marks the
+lockup latch, the lane's scan select and the lane's scan input.
 
 The RTL ties ``scan_out`` to 0. The chains exist only in the placed
-netlist, where the lane's chain 0 holds 1,326 flops and chain 1 holds
-1,327 in the present build, with no lockup latch. Simulation of the RTL
-therefore sees no chain, and the equivalence proofs remove the scan
-outputs and hold ``scan_en`` at 0. The order of each chain is written to
-``build/lane/scan_chains.txt``.
+netlists, so simulation of the RTL sees no chain, and the equivalence
+proofs remove the scan outputs and hold ``scan_en`` at 0. The divider that
+gives ``tx_phase`` and the lane's ``tx_clk`` register stay out of the
+chains, so that every ``txN_clk`` pin keeps toggling while the chains
+shift.
 
-With ``test_mode`` at 1 the lane's reset synchroniser passes ``rst_n``
-straight through, and the chip drives ``rst_n`` from the ``rst_dsm_n``
-pin, so no shifted value resets a lane register. While ``scan_en`` is 1
-the six stage clock gates and the chip's lane gate pass the clock. With
-``scan_en`` at 0 each gate follows its enable register, which the chains
-load like any other flop. The chip shifts at 25 MHz with every domain on
-the ``clk_dsm`` pin.
+6.2 Entering and leaving test mode
+----------------------------------
+
+Test mode and its reset behaviour are given in the Interfaces document
+(section 1), and the reset lengths in its section 8. Test mode is entered
+and the chains are shifted as follows:
+
+1. Drive ``test_mode`` to 1 and hold it. The ``clk_host`` root then takes
+   the ``clk_dsm`` pin, and every reset wrapper takes its reset straight
+   from its domain's reset pin. No shifted value in a synchroniser or in
+   the lane sequencer can then clear a register.
+2. Clock ``clk_dsm`` at 25 MHz. ``clk_host`` is not used.
+3. Hold ``rst_dsm_n`` and ``rst_host_n`` high. In test mode a low reset pin
+   clears its domain's flops at once, the chains included.
+4. Drive ``scan_en`` to 1 to shift, with the chain inputs on
+   ``host_data[7:0]`` and the outputs on the ``tx`` data pins. Every clock
+   gate passes the clock, and every ``txN_clk`` toggles at half the
+   ``clk_dsm`` rate whatever LANE_EN holds. With ``scan_en`` at 0 each
+   gate follows its enable register, which the chains load like any other
+   flop.
+
+The chains leave every register in an arbitrary state, so the chip must
+be reset fully when it leaves test mode:
+
+1. Drive ``scan_en`` to 0, and pull ``rst_dsm_n`` and ``rst_host_n`` low
+   while ``test_mode`` is still 1. This clears at once every register
+   that has a reset, the synchronisers' stages included.
+2. Drive ``test_mode`` to 0 with both resets held. The ``clk_host`` root
+   switches between two running clocks through a plain multiplexer, and
+   a short pulse there does no harm while the host domain is in reset.
+3. Run ``clk_dsm`` at 122.88 MHz and ``clk_host`` at 61.44 MHz, and keep
+   both resets low for at least 200 ns. The cross-domain clears and the
+   bridge's round trip (130.2 ns, Implementation Plan, section 11.1) need
+   both clocks running within that time.
+4. Release both resets. The chip is then as at power-up, with LANE_EN at
+   0 and every lane disabled and held in reset.
 
 7. Hand-off views
 =================
 
-The views that go to integration, and which of them exist today, are
-listed below. The chip's sign-off configuration expects the lane's
-abstract and Liberty files in ``build/lane/views`` and its GDS in
-``build/lane/final.gds``.
+``make hand-off`` copies the views of each level into
+``build/hand_off/lane`` and ``build/hand_off/chip``, and fails on the first
+view that is missing. Each folder's ``MANIFEST`` lists the SHA-256 of
+every file with the commit that the views were made from, marked where the
+checkout had local changes. The views are listed below. The lane's
+abstract and netlist come from the last step of ``lane-eco``, whose stamp
+is ``build/lane/finish.sum``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 26 28
+   :widths: 8 12 24 22 16 18
 
-   * - View
-     - Lane
-     - Chip
-     - Today
-   * - GDS
+   * - Level
+     - View
+     - File in ``build/hand_off/LEVEL``
+     - First written as
+     - Corner, mode
+     - Run
+   * - lane
+     - GDS
+     - ``dsm_lane.gds``
      - ``build/lane/final.gds``
-     - ``build/chip/final.gds``
-     - not built. No make target runs a clock tree, routing or GDS
-       stage yet at either level.
-   * - LEF abstract
+     - none
+     - ``lane-gds`` a5cf8ab745ac
+   * - lane
+     - abstract
+     - ``dsm_lane.lef``
      - ``build/lane/views/dsm_lane.lef``
-     - not needed
-     - not built. A stand-in abstract of the placed lane exists in
-       ``build/chip/lane``.
-   * - Liberty per corner
-     - ``dsm_lane_slow.lib``, ``_typ.lib``, ``_fast.lib`` in
-       ``build/lane/views``
-     - not needed
-     - not built. A slow-corner stand-in with ideal clocks exists, and no
-       typical or fast view.
-   * - netlist
-     - ``synth.v``, ``place.v``
-     - ``synth.v``, ``place.v``
-     - synthesized and placed netlists exist. No routed netlist.
-   * - SPEF
-     - per corner
-     - per corner
-     - none, since nothing is routed
-   * - SDC per mode
-     - ``constraints/lane_func.sdc``, ``constraints/lane_shift.sdc``
-     - ``constraints/chip_func.sdc``, ``constraints/chip_shift.sdc``
-     - both modes exist at both levels
-   * - scan chain order
-     - ``build/lane/scan_chains.txt``
-     - ``build/chip/scan_chains.txt``
-     - exists at both levels
+     - none
+     - ``lane-eco`` 7516971155e3
+   * - lane
+     - netlist
+     - ``dsm_lane.v``
+     - ``build/lane/views/dsm_lane.v``
+     - none
+     - ``lane-eco`` 7516971155e3
+   * - lane
+     - Liberty
+     - ``dsm_lane_slow.lib``, ``dsm_lane_typ.lib``, ``dsm_lane_fast.lib``
+     - the same names in ``build/lane/views``
+     - slow, typical, fast, ``func``
+     - ``lane-views`` fc769b3fe924
+   * - lane
+     - SPEF
+     - ``dsm_lane_slow.spef``, ``dsm_lane_typ.spef``,
+       ``dsm_lane_fast.spef``
+     - the same names in ``build/lane/views``
+     - slow, typical, fast
+     - ``lane-views`` fc769b3fe924
+   * - lane
+     - SDC
+     - ``lane_func.sdc``, ``lane_shift.sdc``
+     - ``constraints/``, committed
+     - ``func``, ``shift``
+     - none
+   * - chip
+     - GDS
+     - ``hawksbill_chip.gds``
+     - ``build/chip/final.gds``
+     - none
+     - ``chip-gds`` 3d3be02ea85c
+   * - chip
+     - abstract
+     - ``hawksbill_chip.lef``
+     - ``build/chip/views/hawksbill_chip.lef``
+     - none
+     - ``chip-views`` 115d3ad6099d
+   * - chip
+     - netlist
+     - ``hawksbill_chip.v``
+     - ``build/chip/views/hawksbill_chip.v``
+     - none
+     - ``chip-views`` 115d3ad6099d
+   * - chip
+     - Liberty
+     - ``hawksbill_chip_slow.lib``, ``hawksbill_chip_typ.lib``,
+       ``hawksbill_chip_fast.lib``
+     - the same names in ``build/chip/views``
+     - slow, typical, fast, ``func``
+     - ``chip-views`` 115d3ad6099d
+   * - chip
+     - SPEF
+     - ``hawksbill_chip_slow.spef``, ``hawksbill_chip_typ.spef``,
+       ``hawksbill_chip_fast.spef``
+     - the same names in ``build/chip/views``
+     - slow, typical, fast
+     - ``chip-views`` 115d3ad6099d
+   * - chip
+     - SDC
+     - ``chip_func.sdc``, ``chip_shift.sdc``
+     - ``constraints/``, committed
+     - ``func``, ``shift``
+     - none
 
-There is no make target yet for the lane's views, the clock tree,
-routing, extraction or GDS, and ``make signoff`` has no recipe. Until these
-exist the chip is floorplanned and placed against the stand-in views, its
-timing through the lanes is an estimate, and the lanes' internal paths are
-checked only by the lane flow.
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C) views, with the extracted capacitance scaled by
+1.12, 1.00 and 0.88. Each Liberty view is a timing model of the routed
+level in ``func``, written from the functional constraints less their
+port drivers, which would otherwise be counted into every arc. The lane's
+netlist leaves out its fill cells.
+
+The lane's Liberty views in ``build/hand_off/lane`` are the files that the
+chip is built and signed off with. ``make all`` writes them before the
+chip's run starts, the chip's stages and its sign-off configuration read
+them from ``build/lane/views``, and ``hand-off`` copies the same files.
+The chip's stamps record the SHA-256 of every lane view that a stage read,
+so the lane's ``MANIFEST`` can be checked against them. The scan chain
+orders stay in ``build/lane`` and ``build/chip`` (section 6.1).
