@@ -18,13 +18,14 @@ include $(sort $(wildcard tools/*.mk))
 .PHONY: all ci signoff clean
 
 # Hand-off views of both levels: GDS, LEF, Liberty and SPEF by corner,
-# netlists and the SDC of each mode, gathered under build/hand_off, with the
-# chip's power reports and the trunk plan's table from the final layout.
-# The chip's make picks the lane's views when it starts, so the lane is made
-# in a run of its own first.
+# netlists and the SDC of each mode, with the chip's idle and full-load
+# power reports, gathered under build/hand_off. The chip's make picks the
+# lane's views when it starts, so the lane is made in a run of its own
+# first.
 all:
 	$(MAKE) --no-print-directory lane-gds lane-views
 	$(MAKE) --no-print-directory chip-gds chip-views
+	$(MAKE) --no-print-directory chip-power
 	$(MAKE) --no-print-directory hand-off
 
 # Every level from its sources to GDS, then the sign-off command at both

@@ -5,15 +5,17 @@
 HAND_OFF         := build/hand_off
 HAND_OFF_CORNERS := slow typ fast
 
-# Each level's folder holds its GDS (named after its top module), abstract, netlist, Liberty and SPEF of
-# every corner, and the SDC of both modes. The lane's Liberty views are the
+# Each level's folder holds its GDS (named after its top module), abstract,
+# netlist, Liberty and SPEF of every corner, and the SDC of both modes, and
+# the chip's also its power reports. The lane's Liberty views are the
 # files that the chip was built and signed off with.
 hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/lane/views/dsm_lane_$(corner).lib \
                       build/lane/views/dsm_lane_$(corner).spef) constraints/lane_func.sdc constraints/lane_shift.sdc
 hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef build/chip/views/hawksbill_chip.v \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/chip/views/hawksbill_chip_$(corner).lib \
-                      build/chip/views/hawksbill_chip_$(corner).spef) constraints/chip_func.sdc constraints/chip_shift.sdc
+                      build/chip/views/hawksbill_chip_$(corner).spef) constraints/chip_func.sdc constraints/chip_shift.sdc \
+                      $(foreach run,idle workload,$(foreach corner,typ slow,build/power/chip_$(run)_$(corner).rpt))
 
 .PHONY: hand-off
 

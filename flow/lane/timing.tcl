@@ -23,15 +23,15 @@ read_spef $view_dir/${lane_top}_$corner.spef
 set ::clock_tree_built 1
 read_constraints [dict get [list func $lane_func_sdc shift $lane_shift_sdc] $mode]
 set_propagated_clock [all_clocks]
-set name       [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
+set report     [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 
 # ---------------------------------------------------------------------------
 # Paths and limits
 # ---------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report_dir/final_setup_$name.rpt
-report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_$name.rpt
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_violators_$name.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report_dir/final_setup_$report.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/final_hold_$report.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/final_violators_$report.rpt
 
 # The post-route repair leaves no violation at any corner and mode.
 foreach {check label} {max setup min hold} {
@@ -43,7 +43,7 @@ foreach {check label} {max setup min hold} {
 # Skew and insertion
 # ---------------------------------------------------------------------------
 
-foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$name.rpt] {
+foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$report.rpt] {
     lassign $row name low mean high spread skew
     if {$skew > $lane_skew_limit} {
         stage_fault [format "clock skew %.3f ns at $name, over the %.2f ns limit" $skew $lane_skew_limit]
@@ -53,6 +53,6 @@ foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$name.rpt
     }
 }
 
-report_stage_timing final $corner $report_dir/final_timing_$name.rpt
-check_constraints $report_dir/final_check_setup_$name.rpt
-end_stage timing_$name
+report_stage_timing final $corner $report_dir/final_timing_$report.rpt
+check_constraints $report_dir/final_check_setup_$report.rpt
+end_stage timing_$report
