@@ -118,7 +118,8 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-route`` eb6252e83d97.
+timed by run ``chip-eco`` 9998312817aa, the final layout after its
+post-route repair.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ timed by run ``chip-route`` eb6252e83d97.
      - -
      - -
      - 0.91
-     - 0.63
+     - 0.64
    * - ``clk_dsm_branch3_buf``
      - 1,511.76
      - 1,374.03
@@ -207,28 +208,28 @@ timed by run ``chip-route`` eb6252e83d97.
      - 2.20
      - 3.40
      - 1.22
-     - 0.84
+     - 0.85
    * - lane 1 clock port
      - 921.72
      - 1,656.14
      - 2.20
      - 3.40
-     - 1.23
-     - 0.86
+     - 1.24
+     - 0.88
    * - lane 2 clock port
      - 921.72
      - 1,110.82
      - 2.20
      - 3.40
-     - 1.23
-     - 0.86
+     - 1.24
+     - 0.87
    * - lane 3 clock port
      - 2,074.44
      - 1,110.82
      - 2.20
      - 3.40
      - 1.22
-     - 0.84
+     - 0.86
    * - ``clk_dsm_test_buf``
      - 1,487.76
      - 1,381.59
@@ -270,14 +271,14 @@ timed by run ``chip-route`` eb6252e83d97.
      - -
      - -
      - 0.64
-     - 0.63
+     - 0.62
    * - ``clk_host_input_buf``
      - 364.08
      - 1,389.15
      - -
      - -
-     - 0.78
-     - 0.76
+     - 0.89
+     - 0.88
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -317,43 +318,43 @@ The insertion and skew figures of the same run are listed below.
    * - latest lane clock port
      - 2.20
      - 3.40
-     - 1.23
-     - 0.86
+     - 1.24
+     - 0.88
    * - spread of the lane clock ports
      - 0.10
      - 0.20
      - 0.02
-     - 0.02
+     - 0.03
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.17 to 2.46
-     - 1.74 to 2.03
+     - 2.18 to 2.46
+     - 1.75 to 2.04
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.22 to 2.32
-     - 1.85 to 1.99
+     - 2.26 to 2.35
+     - 1.92 to 2.06
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
      - 2.46
-     - 2.03
+     - 2.06
    * - skew across ``clk_dsm``
      - -
      - 0.80
-     - 0.29
-     - 0.29
+     - 0.28
+     - 0.31
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.14
-     - 1.09
+     - 1.12
+     - 1.07
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.61
-     - 0.42
+     - 0.65
+     - 0.50
 
 .. trunk summary table end
 

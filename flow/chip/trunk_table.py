@@ -132,7 +132,8 @@ summary = table(["Figure", "Plan (ns)", "Limit (ns)", "Tree stage (ns)", "Routed
 with open(document) as file:
     text = file.read()
 cells = (f"The trunk's cells and the lane clock ports are listed below, as placed and\n"
-         f"timed by run ``chip-eco`` {run} on the final layout after its post-route repair.\n\n{cells}")
+         f"timed by run ``chip-eco`` {run}, the final layout after its\n"
+         f"post-route repair.\n\n{cells}")
 summary = (f"The insertion and skew figures of the same run are listed below.\n\n{summary}")
 for marker, body in (("cells", cells), ("summary", summary)):
     begin = f".. trunk {marker} table begin"
