@@ -37,6 +37,10 @@ detailed_placement
 
 # The trunk, gates and branches are built above, so the tree builder gets
 # the tap nets alone. The kit's fanout limit of 8 binds clock nets too.
+# Under the 0.20 ns clock-path limit the builder would leave the 18 host
+# input registers on their tap buffer, whose edge meets that limit, so the
+# fanout limit is stated to it as well.
+set_max_fanout $tree_cluster_size [current_design]
 clock_tree_synthesis -clk_nets $trunk::taps \
     -buf_list $tree_cells \
     -sink_clustering_size $tree_cluster_size \
