@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 9998312817aa, the final layout after its
+timed by run ``chip-eco`` 3c999cc1a946, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -215,7 +215,7 @@ post-route repair.
      - 2.20
      - 3.40
      - 1.24
-     - 0.88
+     - 0.86
    * - lane 2 clock port
      - 921.72
      - 1,110.82
@@ -271,14 +271,14 @@ post-route repair.
      - -
      - -
      - 0.64
-     - 0.62
+     - 0.63
    * - ``clk_host_input_buf``
      - 364.08
      - 1,389.15
      - -
      - -
-     - 0.89
-     - 0.88
+     - 0.78
+     - 0.77
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -319,42 +319,42 @@ The insertion and skew figures of the same run are listed below.
      - 2.20
      - 3.40
      - 1.24
-     - 0.88
+     - 0.87
    * - spread of the lane clock ports
      - 0.10
      - 0.20
      - 0.02
-     - 0.03
+     - 0.02
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
      - 2.18 to 2.46
-     - 1.75 to 2.04
+     - 1.75 to 2.03
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.26 to 2.35
-     - 1.92 to 2.06
+     - 2.27 to 2.36
+     - 1.92 to 2.08
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
      - 2.46
-     - 2.06
+     - 2.08
    * - skew across ``clk_dsm``
      - -
      - 0.80
      - 0.28
-     - 0.31
+     - 0.32
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.12
-     - 1.07
+     - 1.14
+     - 1.09
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.65
-     - 0.50
+     - 0.61
+     - 0.46
 
 .. trunk summary table end
 
