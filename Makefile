@@ -29,14 +29,16 @@ all:
 	$(MAKE) --no-print-directory hand-off
 
 # Every level from its sources to GDS, then the sign-off command at both
-# levels and the project's own scripts. The lane's views are written before
-# the chip's run starts, for the same reason. The first failure does not
-# stop the rest, and the target fails if any part did.
+# levels, the project's own scripts, and the hand-off views with the power
+# reports. The lane's views are written before the chip's run starts, for
+# the same reason. The first failure does not stop the rest, and the target
+# fails if any part did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-views lane-signoff || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory chip-views chip-power hand-off || status=1; \
 	exit $$status
 
 ci:
