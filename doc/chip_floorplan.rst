@@ -307,6 +307,43 @@ the pad, the bond pad and the pin by overlap alone, which extraction
 reports as opens, so their faults are passed over there. The route stage
 checks the wiring itself.
 
+The routed chip is then repaired on its own extracted parasitics, in five
+steps. Each step extracts the database of the step before in a session of
+its own and loads one corner and one mode for the repair, since the
+forwarded clocks' latency mixes the corners when several are loaded. The
+trunk stays fixed, only the cells that a step added or resized are
+legalised, and the nets that it touched are routed again by incremental
+global and detailed routing. A step fails on an overflow, a router marker,
+an antenna violation, a wiring fault or an unconnected supply. The steps
+run in this order:
+
+- slow corner, ``func``: setup to a 0.05 ns margin, and the cells' slew,
+  load and fanout limits;
+- fast corner, ``shift``: hold to the 0.1 ns margin;
+- fast corner, ``func``: hold;
+- slow corner, ``func``: the limits again, with the hold buffers kept as
+  they are;
+- fast corner, ``func``: hold again.
+
+A first version of the stage ended with the fast hold repair, which left
+a transition of 0.715 ns at the slow corner on the read enables
+(``B_REN``, ``B_MEN``) of the SRAM in ``u_chan_buf2``, over the 0.595 ns
+of the SRAM's tables. The limits are therefore repaired again after the
+hold steps. That step keeps the hold buffers, since resizing one for its
+slew at the slow corner takes back the delay that the fast corner needs,
+and mends a slow edge behind one with a buffer after it. Its repair
+sharpens the edges into the SRAMs, which shortens their hold. In run
+``chip-eco`` 9998312817aa it took fast hold at ``A_ADDR[5]`` of the SRAM
+in ``u_chan_buf0`` to -0.019 ns, so a last hold step follows it.
+
+The repaired chip is timed on its extraction at the slow and fast corners
+in both modes, and the stage fails on any setup or hold violation and on
+any pin over a slew or load limit. The pins that face the board are left
+out of the limit check. The ``tx`` pads drive the board's 8 pF, above
+their own limits, and are held to the SDC's load instead. The clock pins,
+their bond pads and their input pads carry the board's edge ahead of the
+trees.
+
 8. GDS and fill
 ===============
 
@@ -409,121 +446,216 @@ The results are listed below.
      - Run
    * - synthesis
      - top standard cells (without pads, SRAMs and lanes), as the floorplan counts them
-     - 8,385
-     - ``chip-floorplan`` 44dd22a29d28
+     - 8,370
+     - ``chip-floorplan`` 1052a07b9103
    * - synthesis
      - top standard cell area, as the floorplan counts it
-     - 154,329 um2
-     - ``chip-floorplan`` 44dd22a29d28
+     - 154,284 um2
+     - ``chip-floorplan`` 1052a07b9103
    * - synthesis
      - estimated setup slack at ``clk_dsm``
-     - +1.74 ns
-     - ``chip-synth`` 1fea2a8b5a74
+     - +1.46 ns
+     - ``chip-synth`` e117440b60c2
    * - floorplan
      - TopMetal2 pairs measured, TM2.bR faults
      - 4,680, 0
-     - ``chip-floorplan`` 44dd22a29d28
+     - ``chip-floorplan`` 1052a07b9103
    * - floorplan
      - free Metal5 height in each branch band
      - 3.16 um
-     - ``chip-floorplan`` 44dd22a29d28
+     - ``chip-floorplan`` 1052a07b9103
    * - floorplan
      - bond pads of the RTL placed on the ring
      - 62
-     - ``chip-floorplan`` 44dd22a29d28
+     - ``chip-floorplan`` 1052a07b9103
    * - placement
      - placed standard cells (with ties, scan and repair)
-     - 11,463
-     - ``chip-place`` 3e88599f0f87
+     - 11,492
+     - ``chip-place`` e1a98f259c8a
    * - placement
      - scan segments, top flops, lockup latches
      - 8, 1,800, 8
-     - ``chip-place`` 3e88599f0f87
+     - ``chip-place`` e1a98f259c8a
    * - placement
      - worst setup slack, total negative slack
-     - 1.88 ns, 0
-     - ``chip-place`` 3e88599f0f87
+     - 2.02 ns, 0
+     - ``chip-place`` e1a98f259c8a
    * - placement
      - worst hold slack, before the clock tree
-     - -0.41 ns
-     - ``chip-place`` 3e88599f0f87
+     - -0.48 ns
+     - ``chip-place`` e1a98f259c8a
    * - placement
      - unconstrained endpoints
      - 0
-     - ``chip-place`` 3e88599f0f87
+     - ``chip-place`` e1a98f259c8a
    * - clock tree
      - delay stages ahead of the top's tree and the host inputs
      - 2, 2
-     - ``chip-cts`` 7bb58b4e8d4d
+     - ``chip-cts`` d8bb8d5d78a1
    * - clock tree
      - placed standard cells, area
-     - 11,824, 217,322 um2
-     - ``chip-cts`` 7bb58b4e8d4d
+     - 11,859, 217,868 um2
+     - ``chip-cts`` d8bb8d5d78a1
    * - clock tree
      - worst setup slack, slow corner
-     - 1.97 ns
-     - ``chip-cts`` 7bb58b4e8d4d
+     - 1.95 ns
+     - ``chip-cts`` d8bb8d5d78a1
    * - clock tree
      - worst hold slack, slow and fast corner
      - 0.20 ns, 0.10 ns
-     - ``chip-cts`` 7bb58b4e8d4d
+     - ``chip-cts`` d8bb8d5d78a1
    * - clock tree
      - worst hold slack in scan shift, slow and fast corner
-     - 0.15 ns, 0.10 ns
-     - ``chip-cts`` 7bb58b4e8d4d
+     - 0.14 ns, 0.10 ns
+     - ``chip-cts`` d8bb8d5d78a1
    * - routing
      - lane antenna diodes
      - 260
-     - ``chip-route`` eb6252e83d97
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - router markers, antenna violations, wiring faults
      - 0, 0, 0
-     - ``chip-route`` eb6252e83d97
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - placed standard cells (without fill), area
-     - 14,898, 249,440 um2
-     - ``chip-route`` eb6252e83d97
+     - 15,033, 251,084 um2
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - worst setup slack, slow and fast corner
-     - 1.98 ns, 5.72 ns
-     - ``chip-route`` eb6252e83d97
+     - 1.89 ns, 5.70 ns
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - worst hold slack, slow and fast corner
-     - 0.10 ns, 0.01 ns
-     - ``chip-route`` eb6252e83d97
+     - 0.20 ns, 0.04 ns
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - worst hold slack in scan shift, slow and fast corner
-     - 0.10 ns, 0.01 ns
-     - ``chip-route`` eb6252e83d97
+     - 0.20 ns, 0.04 ns
+     - ``chip-route`` 8c95f1e31a93
    * - routing
      - host input hold slack, slow and fast corner
-     - 1.20 ns, 1.33 ns
-     - ``chip-route`` eb6252e83d97
+     - 1.15 ns, 1.30 ns
+     - ``chip-route`` 8c95f1e31a93
+   * - post-route repair
+     - cells added and resized over the five steps
+     - 132, 196
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - router markers, antenna violations, wiring faults, each step
+     - 0, 0, 0
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - placed standard cells (without fill), area
+     - 15,165, 251,931 um2
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - worst setup slack, slow and fast corner
+     - 1.89 ns, 5.70 ns
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - worst hold slack, slow and fast corner
+     - 0.35 ns, 0.12 ns
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - worst setup slack in scan shift, slow and fast corner
+     - 1.37 ns, 5.38 ns
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - worst hold slack in scan shift, slow and fast corner
+     - 0.35 ns, 0.12 ns
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - host input hold slack, slow and fast corner
+     - 1.35 ns, 1.38 ns
+     - ``chip-eco`` 3c999cc1a946
+   * - post-route repair
+     - pins over a slew or load limit, board pins excepted
+     - 0
+     - ``chip-eco`` 3c999cc1a946
    * - GDS
      - fill added, share of the die: Activ, GatPoly, Metal1 to Metal5
-     - 3.4, 1.8, 16.6, 28.8, 16.6, 18.6, 21.2%
-     - ``chip-gds`` 7c6c932a7364
+     - 3.4, 1.8, 16.5, 28.7, 16.4, 18.4, 21.2%
+     - ``chip-gds`` 6711f6237bc2
    * - GDS
      - fill added, share of the die: TopMetal1 and TopMetal2
      - 17.5, 18.8%
-     - ``chip-gds`` 7c6c932a7364
+     - ``chip-gds`` 6711f6237bc2
 
 The ``tx`` data pins show the setup relation of 16.276 ns and the hold
 relation of 0 ns against their forwarded clocks. Before the tree the hold
 misses are the channel buffers' hold times against the registers beside
-them, which hold repair after the tree mends. Routed, the ``tx`` data pins
-keep 0.21 ns of hold at the fast corner and 2.59 ns at the slow corner.
-The fill figures are the merge's, for the fill alone; the sign-off's DRC
-with density passed on this GDS in run release_1, over drawn and fill
-shapes of each layer, against minimums of 35% for Activ and the lower
-metals, 15% for GatPoly and 25% for the top metals.
+them, which hold repair after the tree mends. After the post-route repair
+the ``tx`` data pins keep 0.46 ns of hold at the fast corner and 3.29 ns
+at the slow corner, against 0.12 and 2.48 ns as routed. The fill figures
+are the merge's, for the fill alone. The sign-off's DRC with density
+passed in run release_1, on the GDS made before the post-route repair,
+over drawn and fill shapes of each layer, against minimums of 35% for
+Activ and the lower metals, 15% for GatPoly and 25% for the top metals.
 
 The lanes' scan inputs are tied low in the RTL, so synthesis sees no path
 to them, and the layout's scan select passes that tie while ``scan_en`` is
-0. The repair on global routes adds about 3,000 buffers (placed cells grow
-from 11,824 to 14,898 in the run above), most of the 15% of cell area
+0. The repair on global routes adds about 3,200 cells (placed cells grow
+from 11,859 to 15,033 in the runs above), most of the 15% of cell area
 that the route stage adds. The router's repair sharpens the edges of nets
 that run into or over the blocks, which no limit of the chip asks for.
+
+The steps of the post-route repair in run ``chip-eco`` 3c999cc1a946 are
+listed below. Before is the extracted layout that a step reads, and after
+is the step's result on the estimates of its global route, both at the
+step's corner and mode. The endpoints counted are those under the 0.1 ns
+hold margin. The placed cells after the repair are counted in its DEF as
+the route stage counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 14 14 14
+
+   * - Step
+     - Corner, mode
+     - Setup before, after (ns)
+     - Hold before, after (ns)
+     - Hold endpoints under margin
+     - Cells added, resized
+     - Nets routed again
+   * - setup
+     - slow, ``func``
+     - 1.89, 1.90
+     - 0.20, 0.15
+     - 0, 0
+     - 10, 5
+     - 10
+   * - shift hold
+     - fast, ``shift``
+     - 5.38, 5.14
+     - 0.04, 0.12
+     - 52, 0
+     - 73, 79
+     - 142
+   * - hold
+     - fast, ``func``
+     - 5.70, 5.70
+     - 0.12, 0.12
+     - 0, 0
+     - 10, 17
+     - 30
+   * - limits
+     - slow, ``func``
+     - 1.89, 1.90
+     - 0.35, 0.23
+     - 0, 0
+     - 38, 54
+     - 78
+   * - last hold
+     - fast, ``func``
+     - 5.69, 5.70
+     - 0.08, 0.12
+     - 10, 0
+     - 1, 41
+     - 77
+
+In this run the last step found fast hold at 0.081 ns on ``A_ADDR[7]`` of
+the SRAM in ``u_chan_buf1``, with 10 endpoints under the margin, all of
+them inputs of the channel buffers' SRAMs.
 
 The placement stage fails on an unconstrained endpoint, on a constraint
 that matches nothing, on a macro outside the core, off the manufacturing
@@ -538,4 +670,11 @@ a wiring fault, and the GDS merge on a placed cell without a layout. The
 overflow was seen at the channel buffers' pins, and the others on damaged
 copies: the wire of one branch removed (1 wiring fault), the test buffer
 moved by 2.4 um on its routed wires (128 markers), and the merge without
-the standard cells' layout.
+the standard cells' layout. The post-route repair fails on the route
+stage's faults and its timing on a violation or a pin over a limit. The
+limit check stopped the first rebuilds under the new clock-path limit, on
+the clock pins and their pads and on the ``clk_dsm`` pad's own output at
+0.20 ns, before the board-facing pins were set apart, and the stop on a violation was seen
+on a copy of the functional SDC with a 6.0 ns ``clk_dsm`` period (setup
+slack -2.109 ns at the slow corner). The routing checks are those of the
+route stage and were not damaged again.

@@ -151,18 +151,21 @@ TopMetal1 straps alone, where the chip's TopMetal2 grid lands.
 6. Scan
 =======
 
-Every flop is replaced by ``sg13g2_sdfrbp_1`` once the floorplan is made,
-with its ``SCE`` pin on ``scan_en``. After the first global placement the
-flops are ordered by location in columns of about 40 um, running north to
-south and back from the west edge, so that the order ends at the north
-edge. The order is cut into two equal pieces, and chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The results are below.
+Every flop but the forwarded clock register (``u_tx_pack.tx_clk``) is
+replaced by ``sg13g2_sdfrbp_1`` once the floorplan is made, with its
+``SCE`` pin on ``scan_en``. The forwarded clock register stays a plain flop
+outside the chains, so that ``tx_clk`` follows ``tx_phase`` while the
+chains shift. After the first global placement the flops are ordered by
+location in columns of about 40 um, running north to south and back from
+the west edge, so that the order ends at the north edge. The order is cut
+into two equal pieces, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. The results of run ``lane-place`` b309434d5608 are below.
 
 ===========================  ================================
 Item                         Value
 ===========================  ================================
 chain 0                      ``scan_in[0]`` to ``scan_out[0]``, 1,326 flops
-chain 1                      ``scan_in[1]`` to ``scan_out[1]``, 1,327 flops
+chain 1                      ``scan_in[1]`` to ``scan_out[1]``, 1,326 flops
 lockup latches               0
 ``scan_en`` buffers          381, in 3 levels
 chain order                  ``build/lane/scan_chains.txt``
@@ -227,7 +230,7 @@ register that drives their enable are found by master name and by tracing
 the gates' ``GATE`` pins back through buffers. They are placed in the top
 row, centred under the clock port, with the register in the middle and the
 gates alternating west and east of it, and are then fixed. Their places
-are listed below (cell centres).
+in run ``lane-cts`` be86b8af6cfc are listed below (cell centres).
 
 ============================================  ===========  ==============
 Instance                                      x (um)       From port (um)
@@ -235,8 +238,8 @@ Instance                                      x (um)       From port (um)
 ``u_gate_shaper``                             531.12       30.48
 ``u_gate_hb2``                                539.28       22.32
 ``u_gate_cic``                                547.44       14.16
-``u_lane_clocks.clock_enable``                560.64       0.96
-enable buffer                                 570.72       9.12
+enable buffer                                 552.48       9.12
+``u_lane_clocks.clock_enable``                562.56       0.96
 ``u_gate_hb1``                                575.76       14.16
 ``u_gate_nco``                                583.92       22.32
 ``u_gate_upmix``                              592.08       30.48
@@ -249,36 +252,46 @@ The tree below the port and the gates is built of ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``. The kit's cells allow 8 loads on any output, clock pins
 included, so sink clusters hold at most 8 pins. The skew bound given to the
 tree builder is 0.30 ns, half the 0.6 ns limit, because the builder
-otherwise trades skew for slack. The tree has 442 buffers in at most 8
-levels. Of the 5.9 ns allowed from the chip's ``clk_dsm`` pin to any flop
-or SRAM, the chip takes about 2.2 ns up to the lane's clock port, so the
-lane's own insertion is held to 2.40 ns at every corner and its skew to
-0.60 ns. The routed figures are listed below, from the lane's clock port to
-every flop and SRAM clock pin with the port driven by ``sg13g2_buf_8``.
+otherwise trades skew for slack. The slew at the sinks is bounded to
+0.20 ns, the transition limit that the lane's constraints set on the
+``clk_dsm`` clock paths. A sink with a slower edge acts later, and the
+SRAMs' hold time grows by about 0.9 ns per ns of clock edge, so the limit
+holds the spread of edges to the share of the skew limit left for it
+(Implementation Plan, section 6.5). The tree has 437 buffers in at most
+7 levels, and the largest slew that the builder reports at a register is
+0.151 ns (run ``lane-cts`` be86b8af6cfc).
+
+Of the 5.9 ns allowed from the chip's ``clk_dsm`` pin to any flop or SRAM,
+the chip takes about 2.2 ns up to the lane's clock port, so the lane's own
+insertion is held to 2.40 ns at every corner and its skew to 0.60 ns. The
+figures of the final layout (run ``lane-views`` 9720d7b4dac2) are listed
+below, from the lane's clock port to every flop and SRAM clock pin with the
+port driven by ``sg13g2_buf_8``.
 Spread is the range of late arrivals, and skew is the latest late arrival
 against the earliest early one, with the 5% derates.
 
 ========  ============  ============  ============  ===========  ==========
 Corner    Min (ns)      Mean (ns)     Max (ns)      Spread (ns)  Skew (ns)
 ========  ============  ============  ============  ===========  ==========
-slow      0.924         1.141         1.192         0.268        0.384
-typical   0.593         0.723         0.753         0.160        0.238
-fast      0.402         0.486         0.504         0.101        0.155
+slow      0.943         1.153         1.185         0.242        0.360
+typical   0.605         0.731         0.751         0.146        0.225
+fast      0.409         0.490         0.505         0.096        0.151
 ========  ============  ============  ============  ===========  ==========
 
-The earliest pins are the two SRAMs (0.93 and 0.92 ns at the slow
+The earliest pins are the two SRAMs (0.95 and 0.94 ns at the slow
 corner), whose read data then has the most time.
 
-Once the tree is built, the constraints are read again with the tree
-marked as built, so the port budgets count from the registers' mean clock
-arrival. Setup and then hold are repaired with both the slow and the fast
-corner loaded, to a setup margin of 0.05 ns and a hold margin of 0.10 ns.
-The hold margin covers the difference between the repair's estimated
-wires and the extracted layout at the fast corner.
+Once the tree is built, the constraints are read again with the tree marked
+as built, so the port budgets count from the registers' mean clock arrival.
+Setup and then hold are repaired with both the slow and the fast corner
+loaded, to a setup margin of 0.05 ns and a hold margin of 0.10 ns. The hold
+margin covers the difference between the repair's estimated wires and the
+extracted layout at the fast corner. The post-route repair (section 10)
+mends the endpoints that it leaves under the margin.
 
 Every port whose net reaches logic directly is given an ``sg13g2_buf_4``
 beside its pin before the tree is built, so that the chip sees a known cell
-at each switching port. The clock port is left to the tree. 63 ports take
+at each switching port. The clock port is left to the tree. 62 ports take
 a buffer.
 
 9. Routing and fill
@@ -303,7 +316,8 @@ detailed routing. Antenna violations are mended on the global routes with
 ``sg13g2_antennanp`` diodes and on the detailed routes with jumpers. The
 gaps in the rows are then filled with ``sg13g2_fill_1`` to
 ``sg13g2_fill_8``. Decap cells are not used, because they break the kit's
-Metal1 spacing rule beside some cells. The results are listed below.
+Metal1 spacing rule beside some cells. The results of run ``lane-route``
+886a4f1d8694 are listed below.
 
 ==================================  ============
 Item                                Value
@@ -312,18 +326,66 @@ global route overflow               0
 router markers                      0
 antenna violations                  0
 antenna diodes                      1
-signal wire                         778,690 um
-vias                                165,205
-fill cells                          36,284
+signal wire                         783,883 um
+vias                                166,112
+fill cells                          36,487
 ==================================  ============
 
-The final database and DEF are written before any extraction, since
-extraction drops the router's patches. The GDS merges the DEF with the
+The routed database is written before any extraction, since extraction
+drops the router's patches. The GDS merges the final DEF with the
 kit's standard-cell and SRAM layouts, and the SRAMs' empty bit-cell
 placeholders are the only cells allowed to have no layout.
 
-10. Views
-=========
+10. Post-route repair
+=====================
+
+The routing stage repairs timing on the global routes' estimates. Hold at
+the fast corner comes out lower on the extracted layout, below the margin
+at some endpoints, so the routed lane is repaired once more on its own
+parasitics. The routed database is extracted in a session of its own, since
+extraction drops the router's patches, and the nominal capacitance is
+scaled to each corner as for the views. The repair session loads the slow
+and fast corners with the functional constraints and propagated clocks.
+Setup is repaired to the 0.05 ns margin and then hold to the 0.10 ns margin
+of the earlier stages.
+
+Fill is taken out first, so that new cells find room beside their loads.
+Only the cells that the repair added or resized are legalised, and every
+other cell keeps its place. The nets that the repair touched lose their
+wires and are routed again by incremental global and detailed routing,
+after fill is put back. The stage stops on an overflow of the global route,
+on any router marker or antenna violation, and on a supply net that is not
+connected. The final database and DEF are written from its result.
+
+In run ``lane-eco`` 05b724dfdef1 the extracted routed lane had no violation
+but 41 hold endpoints under the margin at the fast corner, the worst at
+0.081 ns on a data input of the ``hb2`` SRAM (``A_DIN[11]``). The others
+are SRAM data and address inputs, sample registers of ``u_lane_regs``, scan
+inputs of datapath flops and the ``tx_clk`` port. The repair added 365
+cells and resized 35, and 69 nets were routed again. The slacks are
+compared below. Routed is the extracted layout that the repair reads,
+repaired is the repaired layout on the estimates of its global route, and
+final is the extracted final layout as timed by run ``lane-views``
+9720d7b4dac2 in ``func`` mode.
+
+=====================================  ===========  ===========  ============
+Figure                                 Routed       Repaired     Final
+=====================================  ===========  ===========  ============
+setup slack, slow corner               +0.850 ns    +0.937 ns    +0.830 ns
+hold slack, slow corner                +0.228 ns    +0.248 ns    +0.349 ns
+setup slack, fast corner               +3.246 ns    +3.218 ns    +3.245 ns
+hold slack, fast corner                +0.081 ns    +0.083 ns    +0.105 ns
+fast hold endpoints under 0.10 ns      41           2            not counted
+=====================================  ===========  ===========  ============
+
+The repaired figures are estimates, and the extracted final layout keeps
+0.105 ns of hold at the fast corner. Its slow setup slack is 0.02 ns below
+the routed figure and 0.78 ns above the margin. The rerouted lane has
+786,447 um of signal wire, 167,404 vias and 36,404 fill cells, and the one
+antenna violation of its detailed route was mended with a jumper.
+
+11. Views
+==========
 
 Each corner's parasitics and timing view are made in a session with only
 that corner's libraries loaded, because a timing model written with
@@ -346,7 +408,7 @@ File                           Content
 ``dsm_lane_<corner>.sdc``      constraints the views were written from
 =============================  =========================================
 
-11. Stage checks
+12. Stage checks
 ================
 
 Each stage stops with a non-zero exit on a fault and leaves no database
@@ -369,8 +431,8 @@ rather than fail, so its congestion report, not its exit, decides. After
 detailed routing the stage stops on any marker of the router and on any
 antenna violation. The GDS step stops on any cell without a layout other
 than the SRAMs' empty bit-cell placeholders. The timing stage of each
-corner stops where the lane's insertion exceeds 2.40 ns or its skew
-0.60 ns.
+corner and mode stops on any setup or hold violation, and where the lane's
+insertion exceeds 2.40 ns or its skew 0.60 ns.
 
 Each of these was seen to stop a stage once with exit 1. The first route
 ended with one marker (run lane_2). A copy of the settings with every
@@ -382,78 +444,109 @@ gate. A GDS merged without the SRAM layout named
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` as empty, and a skew limit of 0.10 ns
 stopped the slow corner's timing at its 0.384 ns.
 
+The post-route repair stage stops on the routing stage's checks after its
+incremental route (overflow, router markers, antenna violations) and on an
+unconnected supply, and they passed on the present layout (runs
+``lane-eco`` 05b724dfdef1 and ``lane-views`` 9720d7b4dac2). The timing
+stage's stop on a violation was seen to fail on a copy of the functional
+SDC with a 7.0 ns ``clk_dsm`` period (setup slack -0.308 ns at the slow
+corner). The repair's routing checks are those of the routing stage and
+were not damaged again.
+
 The placed lane is also held to the targets of this document by
-``scripts/check_floorplan.py``, which reads the placed DEF, the
-synthesized netlist, ``flow/lane/settings.tcl`` and the chain order. It
-checks the starting utilisation (52% within 1 point), the aspect (1.5
-within 1%), the macros' edge, order and orientation, the keep-outs around
-the macros, the pin sides, the clock pin's place (within one track of the
-middle), the outputs at the east end, the supply pins on TopMetal1, the
-signal layers and tracks, and both scan chains traced pin to pin through
-the DEF. It passed all 20 checks on the placed lane. On a copy of the DEF
-with ``tx_clk`` moved to the east edge it ended with these lines and
-exit 1:
+``scripts/check_floorplan.py``, which reads the placed DEF, the synthesized
+netlist, ``flow/lane/settings.tcl`` and the chain order. It checks the
+starting utilisation (52% within 1 point), the aspect (1.5 within 1%), the
+macros' edge, order and orientation, the keep-outs around the macros, the
+pin sides, the clock pin's place (within one track of the middle), the
+outputs at the east end, the supply pins on TopMetal1, the signal layers
+and tracks, and both scan chains traced pin to pin through the DEF. It
+passed all 20 checks on the placed lane of run ``lane-place`` b309434d5608.
+On a copy of the DEF with ``tx_clk`` moved to the east edge it ended with
+these lines and exit 1:
 
 .. code-block:: text
 
    FAIL  pins on north edge             64 of 65 signal pins ['tx_clk']
    19 passed, 1 failed
 
-12. Results
+13. Results
 ===========
 
-The results of the run of ``make lane-check-floorplan`` whose synthesis
-stamp begins ``32aa737a64ed`` are listed below, with each stage's wall time
-on 4 threads. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
+The stages up to placement are listed below, from runs ``lane-synth``
+2fd72d76c245, ``lane-floorplan`` 60d6fd885aad and ``lane-place``
+b309434d5608. Timing is at the slow corner (1.08 V, 125 C) with 5% derates
 and the clocks' uncertainty, on placement estimates of the wires and with
-ideal clocks. The later stages follow in the second table.
+ideal clocks. Areas are of the standard cells alone, to which the two
+SRAMs add 98,977.0 um2.
 
-===================  ==========  ===========  ===========  ===========  =========
-Stage                Cells       Area (um2)   WNS (ns)     TNS (ns)     Wall time
-===================  ==========  ===========  ===========  ===========  =========
-synthesis            19,265      391,469.8    met          met          4 s
-floorplan and grid   19,263      434,878.7    n/a          n/a          1 s
-placement, func      20,664      447,561.0    +0.763       0.000        3 s
-placement, shift     20,664      447,561.0    +15.134      0.000        included
-===================  ==========  ===========  ===========  ===========  =========
+===================  ==========  ===========  ===========  ===========
+Stage                Cells       Area (um2)   WNS (ns)     TNS (ns)
+===================  ==========  ===========  ===========  ===========
+synthesis            19,366      293,048.6    +0.09        met
+floorplan and grid   19,366      336,456.9    n/a          n/a
+placement, func      20,720      349,103.3    +0.878       0.000
+placement, shift     20,720      349,103.3    +15.682      0.000
+===================  ==========  ===========  ===========  ===========
 
-Areas include the two SRAMs. Synthesis judges its slack by its own estimate
-of the layout. Placement adds 381 ``scan_en`` buffers, the repair buffers
-and tie cells. Hold reads -0.56 ns at placement with ideal clocks and is
-repaired after the clock tree. The synthesized and the placed netlists were
-both proved equal to the RTL, with ``scan_en`` held at 0 and the scan
-outputs removed from both sides. The six gated stage clocks count there as
+Synthesis judges its slack by its own estimate of the layout. The floorplan
+counts every flop at its scan size. Placement adds 381 ``scan_en`` buffers,
+the repair buffers and tie cells. Hold reads -0.55 ns at placement with
+ideal clocks and is repaired after the clock tree. The synthesized netlist
+of this run was proved equal to the RTL, and so was the placed netlist of
+an earlier placement from the same synthesized netlist, with ``scan_en``
+held at 0 and the scan outputs removed from both sides. The present placed
+netlist has not been proved. The six gated stage clocks count there as
 several clocks, so that proof does not look for pulses on clocks and
 resets. The clock gates are the kit's own cells, kept as instantiated. A
 copy of the synthesized netlist with one ``sg13g2_nand2_1`` turned into a
 ``sg13g2_nor2_1`` was found not equivalent, with exit 1.
 
-The stages after placement, from ``make lane-gds lane-views``, are listed
-below. Setup slack (WNS) is at the slow corner and hold slack at the fast
-corner, with both corners in one session up to routing and one corner to a
-session on the extracted layout. Areas are of the standard cells alone,
-without fill.
+The stages after placement are listed below, from runs ``lane-cts``
+be86b8af6cfc, ``lane-route`` 886a4f1d8694, ``lane-eco`` 05b724dfdef1 and
+``lane-views`` 9720d7b4dac2. Setup slack (WNS) is at the slow corner and
+hold slack at the fast corner, with both corners in one session up to the
+post-route repair and one corner to a session on the final layout. Areas
+are of the standard cells alone, without fill.
 
-==================  ==========  ===========  ===========  ===========  =========
-Stage               Cells       Area (um2)   WNS (ns)     Hold (ns)    Wall time
-==================  ==========  ===========  ===========  ===========  =========
-clock tree          21,427      356,123.2    +0.746       +0.100       5 s
-global route        21,427      356,123.2    +0.729       +0.040       included
-route, repaired     21,572      357,106.6    +0.770       +0.101       5 s
-extracted           21,573      357,112.0    +0.687       +0.063       2 s each
-==================  ==========  ===========  ===========  ===========  =========
+=========================  ==========  ===========  ===========  ===========
+Stage                      Cells       Area (um2)   WNS (ns)     Hold (ns)
+=========================  ==========  ===========  ===========  ===========
+clock tree                 21,744      356,589.5    +0.790       +0.100
+global route               21,744      356,589.5    +0.747       +0.041
+route, repaired            21,877      357,362.4    +0.942       +0.100
+route, extracted           21,877      357,362.4    +0.850       +0.081
+post-route repair, final   22,243      360,056.8    +0.830       +0.105
+=========================  ==========  ===========  ===========  ===========
 
-The tree adds 442 buffers, the ports 63 and hold repair 180 in all. The
-worst setup path at the slow corner on the extracted layout runs from the
-CIC's second integrator into the carry of its third. Sign-off's own
-extraction gives that corner +1.116 ns.
+The tree adds 437 buffers and the ports 62. Hold repair adds 177 buffers
+up to routing and the post-route repair 365 more. The final layout is
+timed at each corner in both modes, as listed below (run ``lane-views``
+9720d7b4dac2).
 
-13. Sign-off
+=========  ======  ============  ===========
+Corner     Mode    Setup (ns)    Hold (ns)
+=========  ======  ============  ===========
+slow       func    +0.830        +0.349
+slow       shift   +15.604       +0.349
+typical    func    +2.878        +0.209
+typical    shift   +17.220       +0.222
+fast       func    +3.245        +0.105
+fast       shift   +18.153       +0.105
+=========  ======  ============  ===========
+
+The worst setup path at the slow corner runs through the multiplier of
+``hb2``, from an operand register into the product register. The worst
+hold at the fast corner is at ``scan_out[1]``, behind the last flop of
+chain 1.
+
+14. Sign-off
 ============
 
-The whole sign-off run on the routed lane (runs lane_4 and lane_5) ended
-with the results below. Every check of the layout, its timing, its decks,
-the bench, coverage and the gate-level runs passed.
+The whole sign-off run on the routed lane (runs lane_4 and lane_5), made
+before the post-route repair stage was added, ended with the results below.
+Every check of the layout, its timing, its decks, the bench, coverage and
+the gate-level runs passed.
 
 ==============================  =================
 Figure                          Value

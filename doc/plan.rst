@@ -775,20 +775,22 @@ are made.
 Scan is mux-D with ``sg13g2_sdfrbp_1``, swapped in after the floorplan and
 stitched after global placement. There are eight chains, shifted at 25 MHz.
 Chain k enters on ``host_data[k]``, passes a segment of top flops, then
-lane k/2 chain k mod 2, and leaves on ``tx(k/2)_data[k mod 2]``. The
-chains of the present netlists are listed below.
+lane k/2 chain k mod 2, and leaves on ``tx(k/2)_data[k mod 2]``. Each
+lane chain holds 1,326 flops. The chains of the present layout (runs
+``chip-place`` e1a98f259c8a and ``lane-place`` b309434d5608) are listed
+below.
 
 =====  ==================  ============  ====================  ===================  =====
 Chain  Scan in             Top flops     Lane chain            Scan out             Flops
 =====  ==================  ============  ====================  ===================  =====
-0      ``host_data[0]``    225           ``u_lane0`` chain 0   ``tx0_data[0]``      1,551
-1      ``host_data[1]``    225           ``u_lane0`` chain 1   ``tx0_data[1]``      1,552
-2      ``host_data[2]``    225           ``u_lane1`` chain 0   ``tx1_data[0]``      1,551
-3      ``host_data[3]``    225           ``u_lane1`` chain 1   ``tx1_data[1]``      1,552
-4      ``host_data[4]``    225           ``u_lane2`` chain 0   ``tx2_data[0]``      1,551
-5      ``host_data[5]``    225           ``u_lane2`` chain 1   ``tx2_data[1]``      1,552
-6      ``host_data[6]``    225           ``u_lane3`` chain 0   ``tx3_data[0]``      1,551
-7      ``host_data[7]``    226           ``u_lane3`` chain 1   ``tx3_data[1]``      1,553
+0      ``host_data[0]``    217           ``u_lane0`` chain 0   ``tx0_data[0]``      1,543
+1      ``host_data[1]``    226           ``u_lane0`` chain 1   ``tx0_data[1]``      1,552
+2      ``host_data[2]``    226           ``u_lane1`` chain 0   ``tx1_data[0]``      1,552
+3      ``host_data[3]``    226           ``u_lane1`` chain 1   ``tx1_data[1]``      1,552
+4      ``host_data[4]``    226           ``u_lane2`` chain 0   ``tx2_data[0]``      1,552
+5      ``host_data[5]``    226           ``u_lane2`` chain 1   ``tx2_data[1]``      1,552
+6      ``host_data[6]``    226           ``u_lane3`` chain 0   ``tx3_data[0]``      1,552
+7      ``host_data[7]``    227           ``u_lane3`` chain 1   ``tx3_data[1]``      1,553
 =====  ==================  ============  ====================  ===================  =====
 
 The longest chain takes 1,553 x 40 ns = 62.1 us to load. Each top segment
@@ -806,8 +808,9 @@ Each of these selects is a kit multiplexer kept as an instance
 (``reset_mux``): with ``test_mode`` held at 0 the pin's path ends at its
 unselected input, where synthesis would otherwise merge the select into
 logic that joins the raw pin to the synchronised reset. The divider that
-gives ``tx_phase`` stays out of the chains, so that every ``txN_clk`` pin
-toggles while the chains shift.
+gives ``tx_phase`` stays out of the chains, and so does each lane's
+``tx_clk`` register, so that every ``txN_clk`` pin toggles while the
+chains shift.
 The reset flags that each domain takes from the other act as synchronous
 clears, which the scan multiplexers bypass during shift. ``scan_en`` opens
 every clock gate through its ``SCE`` pin, and the ``clk_host`` root takes
