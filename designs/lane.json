@@ -72,8 +72,8 @@
       "+test=disabled_lane",
       "+test=lane_restart",
       "+test=overload",
-      "+test=disabled_lane +seed=2",
-      "+test=link_loss +seed=2"
+      "+test=slip",
+      "+test=drift"
     ],
     "timescale": "1ns/1ps"
   },

@@ -293,19 +293,37 @@ State     Behaviour                                                   Sent to la
 ========  ==========================================================  ===============
 WAIT      waits for stream-valid                                      zero samples
 FILL      read pointer loaded once from the synchronised write        zero samples
-          pointer on entry; waits for a distance of exactly 32
+          pointer on entry; waits for a distance of 32
 PLAY      reads at the read pointer, which advances every 64 cycles   buffer samples
 ========  ==========================================================  ===============
 
 A lane's read side is in WAIT after either reset and while the lane is
 disabled. WAIT moves to FILL when stream-valid is seen. FILL moves to PLAY
 at the first sample boundary where the distance is 32 or more, and the
-first sample sent in PLAY is marked as a playout start. Because the write
-pointer moves by one frame at a time, the distance is exactly 32 there. A fall of stream-valid in FILL or PLAY moves to WAIT.
+first sample sent in PLAY is marked as a playout start. While ``clk_host``
+runs at half the ``clk_dsm`` rate or slower, at most one frame is committed
+between two sample boundaries, so the distance is exactly 32 there. A
+faster ``clk_host`` can commit two, and the distance is then 32 or 33. A
+fall of stream-valid in FILL or PLAY moves to WAIT.
+
 A distance outside 8 to 56 in PLAY is a slip and moves to FILL, which
-loads the read pointer again. Every playout start therefore plays the
-samples written after it began to wait, at a distance of 32 frames
-(16.7 us), and never a sample from before a disable or a slip.
+loads the read pointer again. The slip takes effect in the cycle in which
+the distance leaves the range. A sample requested in that cycle is still
+read from the buffer, and every later one up to the next playout start is
+a zero sample, so a slip can end a frame after any of its carriers. FILL
+loads the synchronised write pointer of the slip cycle, so the next
+playout starts on the next frame to be committed:
+
+- A rise above 56 can come in any cycle. The next playout starts 57
+  frames after the frame at the read pointer.
+- A fall below 8 comes only in the cycle after a sample boundary, in which
+  the read pointer has just advanced and carrier 0 of its new frame is
+  requested. That one sample is sent, and the next playout starts 7 frames
+  after its frame.
+
+Every playout start therefore plays the samples written after it began to
+wait, at a distance of 32 frames (16.7 us), and never a sample from before
+a disable or a slip. No sample is played twice.
 
 7.2 Lane enable and disable
 ---------------------------

@@ -27,7 +27,8 @@ segments, and places the testbench's own packets in free gaps, at most
 two to a gap. Host words change 4.0 ns after the rising edge of
 ``clk_host``. ``clk_host`` is exactly twice the ``clk_dsm`` period, with a
 phase drawn for each run and seed and kept 0.3 ns away from every
-``clk_dsm`` edge, so each seed meets the crossings at another phase.
+``clk_dsm`` edge, so each seed meets the crossings at another phase. The
+slip and drift runs then move ``clk_host`` off that ratio (section 1.1).
 
 Each lane's bit pair is read at the falling ``clk_dsm`` edge inside the
 high phase of its ``txN_clk``. A playout start is found where the
@@ -50,6 +51,20 @@ playout latency after the frame's commit    2,091 to 2,219 ``clk_dsm``
 later starts against the run's first start  within one frame (64 cycles)
 zero-input stream compared                  512 to 2,048 bits from the
                                             first 1 after RUN is set
+playout latency after the 32nd frame's      107 cycles to 107 cycles, a
+commit, slip and drift runs                 sample period and one
+                                            ``clk_host`` frame (32 of its
+                                            cycles)
+first wrong bit after a slip, lanes 0       64 to 447 bits after the first
+and 1                                       bit of the frame at the read
+                                            pointer (124 to 280 seen over
+                                            40 seeds)
+case samples of lanes 2 and 3 in the        from at most four frames after
+buffer at a slip                            the frame at the read pointer
+bounds on the commit delay D                widened by one ``clk_dsm``
+                                            cycle each
+commits in a drift window                   in each of the 32 two-cycle
+                                            phases of the sample period
 ``clk_dsm`` period in test mode             40 ns (25 MHz)
 first ``txN_clk`` rise in test mode after   first or second ``clk_dsm``
 the lanes leave reset                       rise, then a change on every
@@ -72,34 +87,76 @@ netlist that stitches them into a scan chain fails it. The lane's routed
 netlist has its ``txN_clk`` register in a chain, and reset_sweep fails
 there on all four lanes.
 
+1.1 Clock offsets
+-----------------
+
+The slip and drift runs configure the lanes at 2:1 and then run
+``clk_host`` off half the ``clk_dsm`` rate by the offset ``+host_ppm``, in
+parts per million (480,000 for slip and 20,000 for drift unless given).
+An expected stream covers 64 frames from a start, so the offsets are
+chosen to make a playout slip, or sweep a whole sample period, inside one
+stream. They are far above any board's offset and test the read side's
+rules, not a clock budget.
+
+In the slip run ``clk_host`` runs 48% fast for three slips above 56 and
+then 48% slow for three below 8, so a playout slips after about 52
+frames. Lanes 0 and 1 play the workload case again from every start.
+Lanes 2 and 3 carry zero frames from the second start on, but case
+samples in the frames that the buffer holds unplayed at a slip. Zero
+samples in FILL then continue their zero-input stream, and a sample read
+from the buffer breaks it.
+
+The testbench predicts each slip from the commits that it has sent, by
+the rules of the interface specification (section 7.1), and places the
+case's first candidate frame one frame before the predicted restart, so
+that the four candidates cover a restart from one frame early to two
+late. The delay from a frame's last sample to its commit at the read side
+and the delay from a sample boundary to the pins are not specified, so
+the checks use their sum D, which every start and slip bounds. A start
+must come at the first sample boundary after the commit of its 32nd
+frame. A slip above 56 must come at the commit of the frame before the
+restart frame, in the sample period of the frame 57 before it. A slip
+below 8 must come in the cycle after the boundary at which the read
+pointer reaches the frame 7 before the restart frame. At each
+``clk_host`` setting all these bounds must overlap. At seed 1 they leave
+D between 1,067.0 and 1,200.5 ns with ``clk_host`` fast and between
+1,403.3 and 1,611.7 ns with it slow.
+
+In the drift run ``clk_host`` runs 2% fast, so the commits move 1.3
+cycles a frame against the sample boundaries and meet every cycle of the
+sample period within one expected stream, without a slip. The link is
+then lost for four frames, the case is sent again, and the run repeats
+with ``clk_host`` 2% slow.
+
 2. Runs
 =======
 
-The twelve runs are listed below with their simulated time and the time
-of their Verilator run on this machine, 5.9 s for all twelve. Each run
-has a watchdog that fails it when it runs past its limit.
+The fourteen runs are listed below with their simulated time and the
+wall time that Verilator gives for each in ``make bench-verilator`` on
+this machine, 7.3 s for all fourteen. Each run has a watchdog that fails
+it when it runs past its limit.
 
 =================  =========  ========  =========  ============================================
 Run                Simulated  Run time  Watchdog   Checks
 =================  =========  ========  =========  ============================================
-workload           63 us      0.16 s    120 us     All four lanes play the workload case bit for
+workload           63 us      0.11 s    120 us     All four lanes play the workload case bit for
                                                    bit over 4,096 bits, one agreeing bit per
                                                    ``clk_dsm`` cycle (``lane_bits_per_cycle``),
                                                    at a latency inside the window.
 idle               36 us      0.07 s    60 us      With the host link up and every lane
                                                    disabled, no ``txN_clk`` edge is seen and
                                                    every ``tx`` pin stays low.
-reset_host         77 us      0.11 s    200 us     ``rst_host_n`` alone in mid-traffic ends just
+reset_host         77 us      0.13 s    200 us     ``rst_host_n`` alone in mid-traffic ends just
                                                    before a ``host_sof``, whose frame is
                                                    ignored. LANE_EN and RUN are kept, the lanes
                                                    send zero-input bits, the first CTRL write
                                                    lands and playout restarts at the same
                                                    latency.
-reset_dsm          69 us      0.10 s    200 us     ``rst_dsm_n`` alone in mid-traffic holds
+reset_dsm          69 us      0.11 s    200 us     ``rst_dsm_n`` alone in mid-traffic holds
                                                    every pin low. A LANE_EN header sampled in
                                                    the first cycle after the release lands, and
                                                    playout restarts at the same latency.
-reset_sweep        607 us     0.82 s    1.5 ms     81 resets of 200 ns, of one domain or both,
+reset_sweep        607 us     0.80 s    1.5 ms     81 resets of 200 ns, of one domain or both,
                                                    start in each ``clk_dsm`` cycle of a LANE_EN
                                                    transfer, the first from the simulator's
                                                    start state. LANE_EN then holds the old or
@@ -113,11 +170,11 @@ reset_sweep        607 us     0.82 s    1.5 ms     81 resets of 200 ns, of one d
                                                    on both times, and every ``tx`` pin must
                                                    be known. Both resets then return the
                                                    chip to ``func`` with every lane off.
-pointer_sweep      2.10 ms    3.00 s    3 ms       64 resets of 200 ns start in each of the 48
+pointer_sweep      2.10 ms    3.42 s    3 ms       64 resets of 200 ns start in each of the 48
                                                    ``clk_dsm`` cycles after a frame's last
                                                    sample while every lane plays. Playout
                                                    restarts on new frames at the same latency.
-link_loss          106 us     0.16 s    250 us     15 packets with a bad CRC, header or data,
+link_loss          106 us     0.17 s    250 us     15 packets with a bad CRC, header or data,
                                                    cut short, behind a junk word, or to an
                                                    unknown target or address change nothing.
                                                    The link is then lost for 3 to 8 frames, and
@@ -125,7 +182,7 @@ link_loss          106 us     0.16 s    250 us     15 packets with a bad CRC, he
                                                    ``host_sof`` early. Each time playout
                                                    restarts at the same latency and never on a
                                                    frame that lost a sample.
-disabled_lane      252 us     0.52 s    400 us     Writes to disabled lanes are discarded. The
+disabled_lane      252 us     0.62 s    400 us     Writes to disabled lanes are discarded. The
                                                    run covers an enable behind a queued write,
                                                    RUN in the enable's gap, two lane writes in
                                                    one gap, OVL_LIMIT 0 on every lane, random
@@ -137,24 +194,41 @@ disabled_lane      252 us     0.52 s    400 us     Writes to disabled lanes are 
                                                    lane, ``rst_dsm_n`` falls while every lane
                                                    is ready, and LANE_EN and a write to that
                                                    lane follow in one gap.
-lane_restart       72 us      0.11 s    250 us     Lane 2 is disabled while it plays and enabled
+lane_restart       72 us      0.12 s    250 us     Lane 2 is disabled while it plays and enabled
                                                    again. It sends 0 until RUN, the zero-input
                                                    stream until playout, and then new frames
                                                    only.
-overload           57 us      0.07 s    150 us     Lane 2 plays the overload case, with the
+overload           57 us      0.08 s    150 us     Lane 2 plays the overload case, with the
                                                    saturation and overload resets that the model
                                                    gives over 4,096 bits.
-disabled_lane      253 us     0.60 s    400 us     As above, with another lane order, other
+slip               340 us     0.83 s    1 ms       ``clk_host`` runs 48% fast for three slips
+                                                   above 56, then 48% slow for three below 8.
+                                                   Each playout restarts on the frame that the
+                                                   interface specification gives for its slip,
+                                                   on the sample grid, 32 frames after its first
+                                                   frame's commit, and at times that one commit
+                                                   delay explains. Lanes 0 and 1 play every frame
+                                                   before the slip bit for bit, and lanes 2 and 3
+                                                   follow the zero-input stream through FILL
+                                                   while the buffer holds case samples.
+drift              118 us     0.21 s    400 us     ``clk_host`` runs 2% fast, and after a link
+                                                   loss 2% slow. Each time every lane plays
+                                                   4,096 bits bit for bit without a slip, while
+                                                   the commits meet every two-cycle phase of the
+                                                   sample period.
+disabled_lane      253 us     0.44 s    400 us     As above, with another lane order, other
 ``+seed=2``                                        codes and another ``clk_host`` phase.
-link_loss          106 us     0.16 s    250 us     As above, with another outage length and
+link_loss          106 us     0.18 s    250 us     As above, with another outage length and
 ``+seed=2``                                        another ``clk_host`` phase.
 =================  =========  ========  =========  ============================================
 
-``make bench`` runs all twelve in both simulators and fails if any run
-fails. ``make bench-verilator-RUN`` repeats one run, with ``RUN`` written
-as ``disabled_lane@2`` for a seed, and ``BENCH_BUILD`` moves the build
-folder. A run passes when it exits with 0 and the last verdict line of its
-log is ``BENCH PASS``.
+``make bench`` runs all fourteen in both simulators and fails if any run
+fails. The sign-off command takes at most twelve runs of a bench, so the
+bench lists in ``designs/chip.json`` and ``designs/lane.json`` leave out
+the two runs at seed 2. ``make bench-verilator-RUN`` repeats one run,
+with ``RUN`` written as ``disabled_lane@2`` for a seed, and
+``BENCH_BUILD`` moves the build folder. A run passes when it exits with 0
+and the last verdict line of its log is ``BENCH PASS``.
 
 3. Checks at the pins
 =====================
@@ -181,6 +255,39 @@ Check                     Statement
 edge times                every pin change falls in the time step of a
                           ``clk_dsm`` rise, every data change in that of a
                           ``txN_clk`` rise
+========================  ====================================================
+
+The slip and drift runs add the checks below on the captured bits, with
+the rules of section 1 and the method of section 1.1. Their failures are
+counted in the same way.
+
+========================  ====================================================
+Check                     Statement
+========================  ====================================================
+start on the grid         every playout start falls on the 64-cycle sample
+                          grid of the run's first start
+start latency             a start follows the commit of its 32nd frame within
+                          the window of section 1
+one commit delay          the bounds that the starts and slips under one
+                          ``clk_host`` setting put on D overlap
+frames before the slip    lanes 0 and 1 follow their expected stream, in as
+                          many cycles as bits, for every frame before the
+                          frame at the read pointer, and leave it within the
+                          window of section 1
+zero samples in FILL      lanes 2 and 3 follow the zero-input stream from one
+                          start to the next and send 0 in the 64 cycles
+                          before each start
+case samples unplayed     lanes 2 and 3 had case samples in the buffer from
+                          at most four frames after the frame at the read
+                          pointer, so that the check above can fail
+lanes agree               the lanes that play the case start on the same
+                          candidate in the same cycle
+last start                lanes 0 and 1 follow their stream, and lanes 2 and
+                          3 the zero-input stream, for 1,024 bits after the
+                          last start of the slip run
+drift window              every lane plays 4,096 bits bit for bit in as many
+                          cycles, while the commits meet every two-cycle
+                          phase of the sample period
 ========================  ====================================================
 
 4. Seen to fail
@@ -229,6 +336,99 @@ No.    Change by hand                             Failing run    Message
                                                                  (922 at seed 2)
 =====  =========================================  =============  ==========================================
 
+The checks of the slip and drift runs were each seen to fail, in both
+simulators, with one change by hand in a copy of ``chan_buf`` or of the
+testbench in ``build/``, or with a plusarg, and they pass without it. The
+results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Change
+     - Run
+     - Message
+   * - ``DISTANCE_HIGH`` 57 in ``chan_buf``, a slip one frame late
+     - slip, seeds 1 and 2
+     - slip 1 (above 56): no commit delay fits this and the earlier starts
+       and slips
+   * - ``DISTANCE_LOW`` 9, or ``distance <= DISTANCE_LOW``
+     - slip, seeds 1 and 2
+     - slip 5 (below 8): no commit delay fits this and the earlier starts
+       and slips
+   * - ``distance >= DISTANCE_HIGH``, a slip one frame early
+     - slip
+     - slip 1 (above 56): lane 0 never starts on the expected stream
+   * - slip taken only at a sample boundary
+     - slip
+     - slip 4 (below 8): no commit delay fits this and the earlier starts
+       and slips
+   * - ``PLAYOUT_DISTANCE`` 33
+     - slip, drift
+     - slip 1 (above 56): playout starts 235 cycles after the 32nd frame's
+       commit, outside 107 to 214 (drift: 268, outside 107 to 236)
+   * - sample schedule restarted at a slip
+     - slip
+     - slip 1 (above 56): start -81.380 ns off the sample grid of the first
+       start
+   * - one frame sent twice in a playout (testbench)
+     - slip
+     - slip 2 (above 56): lane 0 leaves its stream at bit 1462, before the
+       frame cut by the slip (bit 3136)
+   * - case samples for lanes 2 and 3 from the frame at the read pointer
+       on (testbench)
+     - slip
+     - slip 3 (above 56): lane 2 leaves the zero-input stream at bit 3281
+       of 6933
+   * - case samples for lanes 2 and 3 only from six frames after it
+       (testbench)
+     - slip
+     - slip 2 (above 56): lane 2 had no case samples in the buffer within 4
+       frames after the cut
+   * - allowance after the cut frame cut to one frame (testbench)
+     - slip
+     - slip 1 (above 56): lane 0 follows its stream to bit 3252, past the
+       slip at bit 3072
+   * - zero bits required in the 256 cycles before a start (testbench)
+     - slip
+     - slip 2 (above 56): lane 2 sends 1 in the 64 cycles before a playout
+       start
+   * - agreement of the lanes inverted (testbench)
+     - slip
+     - slip first start: lane 1 starts on candidate 1 at 25451.6 ns, lane 0
+       on 1 at 25451.6 ns
+   * - last start compared with another candidate (testbench)
+     - slip
+     - slip: lane 0 leaves its stream after the last start
+   * - ``+host_ppm=5000``
+     - drift
+     - drift fast: commits meet only 11 of 32 two-cycle phases of the
+       sample period
+   * - ``+host_ppm=450000``, a slip inside the window
+     - drift
+     - drift fast: lane 0 agrees on 3854 of 4096 bits over 4096 cycles,
+       first miss at bit 3500
+   * - ``+host_ppm=300000``
+     - slip
+     - slip 1 (above 56): slip 76 frames into the playout, outside the
+       expected streams
+   * - FILL requests read from the buffer (``read_enable`` set outside
+       WAIT)
+     - lane_restart
+     - lane_restart: 638 of 1493 bits before playout differ from the
+       zero-input stream
+
+The last change passes the slip run. In FILL the read pointer holds the
+restart frame, whose buffer slot holds a frame that lanes 2 and 3 have
+just played as zero frames, until the restart frame itself, also zero on
+those lanes, overwrites it. lane_restart fails on it, because there the
+buffer still holds samples from before the disable.
+
+The read side of the reference model (``model/playout.py``) is checked by
+three tests in ``model/test_model.py``. One of them failed on each copy of
+the model with the upper bound at 57, the lower bound at 9, the playout
+distance at 33, or the sample of the slip cycle dropped.
+
 5. Mutation results
 ===================
 
@@ -258,6 +458,14 @@ freeze, gave the same figures (24 of 30 and 17 of 20, with one mutant of
 each draw proved equivalent) and the same six survivors of the whole
 design's draw, numbered 8, 13, 14, 24, 25 and 30 in its draw. Section 5.2
 uses those numbers.
+
+The mutation check was run again on the chip with slip and drift in
+place of the two runs at seed 2 in its bench list (``signoff run
+signoff/chip.toml --only mutants``). It drew the same 52 mutants as run
+chip_8 and gave the same figures and the same survivors, 8, 13, 14, 24,
+25 and 30 of the whole design's draw and 93, 100 and 105 of the control
+draw. None of the 52 lies in the read side's slip logic. Section 4 lists
+the hand changes made there.
 
 5.2 Survivors
 -------------

@@ -23,6 +23,7 @@ import host_stream
 import lane
 import nco_mix
 import noise_shaper
+import playout
 import shift_add
 import upmix
 
@@ -180,6 +181,75 @@ def test_package_matches_model():
     names = ["NS_B", "NS_A1", "NS_A2", "NS_A3", "NS_A4", "NS_C1", "NS_C2", "NS_C3"]
     assert codes == [coefficients.NOISE_SHAPER_RESET[name] for name in names]
     assert lane.reset_registers()[lane.NS_B] == coefficients.NOISE_SHAPER_RESET["NS_B"]
+
+
+def commit_times(period, frames, offset=10):
+    return [offset + math.floor(period * n) for n in range(frames)]
+
+
+def check_playout_order(requests):
+    # frames in order from each start, carriers in order, none twice
+    seen = set()
+    previous = None
+    for request in requests:
+        if request.first:
+            previous = None
+        if request.frame is None:
+            continue
+        key = (request.frame, request.carrier)
+        assert key not in seen
+        seen.add(key)
+        if previous is not None:
+            expected = previous[0] + 1 if previous[1] == 3 else previous[0]
+            assert (request.frame, request.carrier) == (expected, (previous[1] + 1) % 4)
+        previous = key
+
+
+def test_playout_start_at_distance():
+    for period in (64, 64 / 1.5, 64 / 0.5):
+        visible = commit_times(period, 80)
+        requests, slips = playout.read_side(visible, 80 * 128)
+        first = next(request for request in requests if request.first)
+        boundary = first.cycle - 1
+        assert first.frame == 0 and first.carrier == 0
+        assert visible[first.frame + 31] <= boundary < visible[first.frame + 31] + playout.SAMPLE_CYCLES
+        if period >= 64:
+            assert sum(1 for cycle in visible if cycle <= boundary) == 32
+        assert not slips or slips[0].cycle > boundary
+        check_playout_order(requests)
+
+
+def test_slip_above():
+    visible = commit_times(64 / 1.5, 600)
+    requests, slips = playout.read_side(visible, 600 * 42)
+    assert len(slips) >= 3
+    check_playout_order(requests)
+    starts = [request for request in requests if request.first]
+    for slip in slips:
+        assert slip.distance == 57
+        assert slip.reload == slip.frame + 57
+        following = [request for request in requests if request.cycle > slip.cycle]
+        restart = next(index for index, request in enumerate(following) if request.first)
+        assert all(request.frame is None for request in following[:restart])
+        assert following[restart].frame == slip.reload
+    for first, whole, cut in playout.playouts(requests)[:-1]:
+        assert whole == list(range(first, first + len(whole)))
+        assert cut is None or cut == first + len(whole)
+    assert len(starts) == len(slips) + 1 or len(starts) == len(slips)
+
+
+def test_slip_below():
+    visible = commit_times(64 / 0.5, 400)
+    requests, slips = playout.read_side(visible, 400 * 128)
+    assert len(slips) >= 2
+    check_playout_order(requests)
+    for slip in slips:
+        assert slip.distance == 7
+        assert slip.cycle % playout.SAMPLE_CYCLES == 0
+        assert slip.reload == slip.frame + 7
+        sent = [request for request in requests if request.cycle >= slip.cycle][:4]
+        assert (sent[0].frame, sent[0].carrier) == (slip.frame, 0)
+        assert all(request.frame is None for request in sent[1:])
 
 
 def main():
