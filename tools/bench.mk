@@ -7,7 +7,7 @@ BENCH_LOGS    := $(BENCH_BUILD)/logs
 BENCH_THREADS := 4
 BENCH_SEED    ?= 1
 BENCH_PERIOD  := 8.138
-BENCH_RUNS    := workload idle reset_host reset_dsm reset_sweep pointer_sweep \
+BENCH_RUNS    := workload idle reset_host reset_dsm reset_sweep pointer_sweep slip drift \
                  link_loss disabled_lane lane_restart overload disabled_lane@2 link_loss@2
 
 # a run is TEST or TEST@SEED
