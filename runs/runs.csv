@@ -16,3 +16,7 @@ chip_7,2026-12-25,chip,route,1.130,0.000,0.030,0,0,248063,1aca89f working tree (
 lane_8,2026-12-25,lane,signoff,1.205,0.000,0.092,0,0,360095,27b75c0 + 2ebdd27 (test-mode reset selects as kit multiplexers): SIGNOFF PASS lane (29 passed)
 chip_8,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,64d287f layout: 28 passed; levels (lane run older than the top RTL) and record (its pending row) failed; mutants open
 release_1,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,0b18c69 clean checkout, make signoff in 68 min: SIGNOFF PASS lane (29), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass
+eco_1a,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,231c250..88d209e layout after post-route repair: 25 layout/timing/deck checks passed (bench items not run); record eco_1
+eco_1b,2026-12-25,chip,signoff,1.945,0.000,0.111,0,0,,231c250 first repair (slow setup + fast hold only): electrical failed on u_chan_buf2 B_REN/B_MEN slew 0.715 ns at slow; record eco_1
+eco_1c,2026-12-25,chip,signoff,,,,0,,,4d61682 clock-path limits: electrical failed on fanout 18 at clk_host_input_buf (tree builder left 18 host inputs on one tap); record eco_1
+eco_1d,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,88d209e layout after five-step repair: 24 layout/timing/deck checks passed incl. DRC and LVS (bench items not run); record eco_1
