@@ -130,6 +130,20 @@ figure by more than 0.02 ns. The project's own scripts on this layout
 all passed: flat hold +0.116 ns and setup +0.390 ns (shift mode, a reset
 recovery inside lane 0), clock slew 0.175 ns against 0.20 ns.
 
+Both levels were then signed off whole on these layouts, with the bench
+items, and their figures written to runs/signoff.csv (``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN chip (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   OPEN  mutants      1 of 2 items passed, 914 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+These are runs lane_9 and chip_9. The chip's mutation draw kept the same
+six survivors (8, 13, 14, 24, 25, 30) and the control draw the same
+three (93, 100, 105), with the slip and drift runs in the bench.
+
 4. Not checked here
 ===================
 

@@ -20,3 +20,5 @@ eco_1a,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,231c250..88d209e lay
 eco_1b,2026-12-25,chip,signoff,1.945,0.000,0.111,0,0,,231c250 first repair (slow setup + fast hold only): electrical failed on u_chan_buf2 B_REN/B_MEN slew 0.715 ns at slow; record eco_1
 eco_1c,2026-12-25,chip,signoff,,,,0,,,4d61682 clock-path limits: electrical failed on fanout 18 at clk_host_input_buf (tree builder left 18 host inputs on one tap); record eco_1
 eco_1d,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,88d209e layout after five-step repair: 24 layout/timing/deck checks passed incl. DRC and LVS (bench items not run); record eco_1
+lane_9,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF PASS lane (29 passed); record eco_1
+chip_9,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF OPEN chip (29 passed; mutants open, 24 of 30); record eco_1

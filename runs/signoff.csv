@@ -4,35 +4,35 @@ chip,bench_idle_start_ns,403
 chip,bench_lane_bits_per_cycle,1
 chip,bench_load_end_ns,62341
 chip,bench_load_start_ns,29016
-chip,cell_area_um2,250855
+chip,cell_area_um2,253357
 chip,core_area_um2,4.64512e+06
 chip,die_area_um2,8.29892e+06
 chip,excepted_endpoints,2222
 chip,exceptions,13
-chip,hold_slack_ns,0.011087
+chip,hold_slack_ns,0.115861
 chip,max_delays_ns,16.138
 chip,multicycles,3
 chip,period_ns,8.138
-chip,power_mw,146.329
-chip,setup_slack_ns,1.91553
-chip,synth_cells,8421
+chip,power_mw,142.688
+chip,setup_slack_ns,1.39883
+chip,synth_cells,8406
 chip,timed_endpoints,11858
-chip,wire_length_um,872784
+chip,wire_length_um,906253
 lane,bench_idle_end_ns,35819
 lane,bench_idle_start_ns,403
 lane,bench_lane_bits_per_cycle,1
 lane,bench_load_end_ns,62341
 lane,bench_load_start_ns,29016
-lane,cell_area_um2,357112
+lane,cell_area_um2,360057
 lane,core_area_um2,840289
 lane,die_area_um2,840289
 lane,excepted_endpoints,4
 lane,exceptions,5
-lane,hold_slack_ns,0.091154
+lane,hold_slack_ns,0.136429
 lane,multicycles,3
 lane,period_ns,8.138
-lane,power_mw,24.3921
-lane,setup_slack_ns,1.3141
-lane,synth_cells,19263
-lane,timed_endpoints,18768
-lane,wire_length_um,778691
+lane,power_mw,23.6266
+lane,setup_slack_ns,1.1994
+lane,synth_cells,19366
+lane,timed_endpoints,18765
+lane,wire_length_um,786448
