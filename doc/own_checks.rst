@@ -231,6 +231,14 @@ in ``func``. Standard-cell power is the sum of the sequential,
 combinational and clock groups, leaving out the SRAMs (macro group) and
 the I/O cells (pad group).
 
+The simulation and the activity tables are made by
+``scripts/power/activity.py`` and the annotation by
+``scripts/power/flat_power.tcl``, which the chip's power reports
+(``make chip-power``) share. Each table is written with a ``.window``
+file that holds its window and a digest of the bench sources, seed and
+period, and the power reports reuse a table only where that digest
+matches.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 50 24
