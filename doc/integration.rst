@@ -78,9 +78,9 @@ its stamp records. The stages and what they write are listed below.
 ``lane-check-floorplan`` holds the placed lane to its floorplan and scan
 targets, and ``lane-equiv`` proves its synthesised and placed netlists
 equal to the RTL. ``make all`` runs ``lane-gds`` and ``lane-views``, then
-``chip-gds`` and ``chip-views``, then ``hand-off``, each as a make run of
-its own. The chip's make include chooses the lane's views when it starts,
-so they must exist before the chip's run begins.
+``chip-gds`` and ``chip-views``, then ``chip-power`` and last ``hand-off``,
+each as a make run of its own. The chip's make include chooses the lane's
+views when it starts, so they must exist before the chip's run begins.
 
 The chip reads the lane through the lane flow's own views in
 ``build/lane/views``. Synthesis reads the slow Liberty view, and the
@@ -161,10 +161,9 @@ TopMetal1 straps are cut over the lanes.
 The static drop limit of 3% per rail is shared out between the levels,
 because their drops add (Implementation Plan, section 9). The lane may
 drop 1% from its TopMetal1 pins to its cells, and the chip 2% from the
-pads to the lane pins and the top's cells. The latest measured drops are
-0.079% in the lane and 1.17% in the chip, from the sign-off of both levels
-in run release_1. That run built an older layout, before the post-route
-repair stage, and the drop of the present layout has not been measured.
+pads to the lane pins and the top's cells. The measured drops are 0.065%
+in the lane and 1.12% in the chip, from the whole sign-off of each level
+on the present layouts (runs lane_9 and chip_9).
 
 4. Clock port and latency
 =========================
@@ -178,7 +177,7 @@ all four lanes. The lane's constraints model that driver as
 The lane's own insertion, from its clock port to its 2,655 clock sinks
 (flops and the two SRAMs), is listed below for each corner, with the port
 driven as the constraints model it and the 5% late derate (reports
-``final_clock_CORNER.rpt`` of run ``lane-views`` fc769b3fe924).
+``final_clock_CORNER.rpt`` of run ``lane-views`` 9720d7b4dac2).
 
 =======  ==========  ==========  ==========  ===========  ================
 Corner   Least (ns)  Mean (ns)   Most (ns)   Spread (ns)  SRAM clocks (ns)
@@ -211,22 +210,22 @@ the lane's own, and are not read once the lane's views exist.
 
 The arrivals from the ``clk_dsm`` pin at the slow corner after the
 post-route repair (``reports/eco_slow_trunk.tsv`` of run ``chip-eco``
-9998312817aa) are set against the plan and the limits below.
+3c999cc1a946) are set against the plan and the limits below.
 
 =====================================  =====================  ===========================  ======================
 Point                                  Plan                   Achieved                     Limit
 =====================================  =====================  ===========================  ======================
-lane gate clock pins                   0.9 ns                 0.459 ns                     1.0 ns
-lane clock ports                       2.2 ns, spread 0.1 ns  0.849 to 0.875 ns            3.4 ns, spread 0.2 ns
-lane registers and SRAMs               4.2 to 4.6 ns          1.751 to 2.045 ns,           5.9 ns
-                                                              mean 1.899 ns
-top ``clk_dsm`` registers and SRAMs    in the lanes' window   1.917 to 2.065 ns,           skew 0.8 ns across
-                                                              mean 1.967 ns                ``clk_dsm``
+lane gate clock pins                   0.9 ns                 0.457 ns                     1.0 ns
+lane clock ports                       2.2 ns, spread 0.1 ns  0.850 to 0.867 ns            3.4 ns, spread 0.2 ns
+lane registers and SRAMs               4.2 to 4.6 ns          1.754 to 2.031 ns,           5.9 ns
+                                                              mean 1.893 ns
+top ``clk_dsm`` registers and SRAMs    in the lanes' window   1.923 to 2.077 ns,           skew 0.8 ns across
+                                                              mean 1.974 ns                ``clk_dsm``
 =====================================  =====================  ===========================  ======================
 
 The trunk runs on TopMetal1 and Metal5, so the ports are reached in less
 than half the planned time. Two delay stages put the top registers' mean
-0.07 ns after the lanes' mean.
+0.08 ns after the lanes' mean.
 
 The lane forwards ``clk_tx`` on ``tx_clk``, a register that toggles on the
 ``clk_dsm`` edge that launches ``tx_data``. The chip takes ``tx_clk`` and
@@ -378,12 +377,13 @@ be reset fully when it leaves test mode:
 =================
 
 ``make hand-off`` copies the views of each level into
-``build/hand_off/lane`` and ``build/hand_off/chip``, and fails on the first
-view that is missing. Each folder's ``MANIFEST`` lists the SHA-256 of
-every file with the commit that the views were made from, marked where the
-checkout had local changes. The views are listed below. The lane's
-abstract and netlist come from the last step of ``lane-eco``, whose stamp
-is ``build/lane/finish.sum``.
+``build/hand_off/lane`` and ``build/hand_off/chip``, with the chip's power
+reports (Chip Power document), and fails on the first file that is
+missing. Each folder's ``MANIFEST`` lists the SHA-256 of every file with
+the commit that the views were made from, marked where the checkout had
+local changes. The files are listed below. The lane's abstract and
+netlist come from the last step of ``lane-eco``, whose stamp is
+``build/lane/finish.sum``.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +418,14 @@ is ``build/lane/finish.sum``.
      - ``dsm_lane_slow.lib``, ``dsm_lane_typ.lib``, ``dsm_lane_fast.lib``
      - the same names in ``build/lane/views``
      - slow, typical, fast, ``func``
-     - ``lane-views`` fc769b3fe924
+     - ``lane-views`` 9720d7b4dac2
    * - lane
      - SPEF
      - ``dsm_lane_slow.spef``, ``dsm_lane_typ.spef``,
        ``dsm_lane_fast.spef``
      - the same names in ``build/lane/views``
      - slow, typical, fast
-     - ``lane-views`` fc769b3fe924
+     - ``lane-views`` 9720d7b4dac2
    * - lane
      - SDC
      - ``lane_func.sdc``, ``lane_shift.sdc``
@@ -437,39 +437,46 @@ is ``build/lane/finish.sum``.
      - ``hawksbill_chip.gds``
      - ``build/chip/final.gds``
      - none
-     - ``chip-gds`` 3d3be02ea85c
+     - ``chip-gds`` 6711f6237bc2
    * - chip
      - abstract
      - ``hawksbill_chip.lef``
      - ``build/chip/views/hawksbill_chip.lef``
      - none
-     - ``chip-views`` 115d3ad6099d
+     - ``chip-views`` 6d3bce7e87c5
    * - chip
      - netlist
      - ``hawksbill_chip.v``
      - ``build/chip/views/hawksbill_chip.v``
      - none
-     - ``chip-views`` 115d3ad6099d
+     - ``chip-views`` 6d3bce7e87c5
    * - chip
      - Liberty
      - ``hawksbill_chip_slow.lib``, ``hawksbill_chip_typ.lib``,
        ``hawksbill_chip_fast.lib``
      - the same names in ``build/chip/views``
      - slow, typical, fast, ``func``
-     - ``chip-views`` 115d3ad6099d
+     - ``chip-views`` 6d3bce7e87c5
    * - chip
      - SPEF
      - ``hawksbill_chip_slow.spef``, ``hawksbill_chip_typ.spef``,
        ``hawksbill_chip_fast.spef``
      - the same names in ``build/chip/views``
      - slow, typical, fast
-     - ``chip-views`` 115d3ad6099d
+     - ``chip-views`` 6d3bce7e87c5
    * - chip
      - SDC
      - ``chip_func.sdc``, ``chip_shift.sdc``
      - ``constraints/``, committed
      - ``func``, ``shift``
      - none
+   * - chip
+     - power
+     - ``chip_idle_typ.rpt``, ``chip_idle_slow.rpt``,
+       ``chip_workload_typ.rpt``, ``chip_workload_slow.rpt``
+     - the same names in ``build/power``
+     - typical, slow, ``func``
+     - ``make chip-power``
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) views, with the extracted capacitance scaled by

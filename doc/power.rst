@@ -57,8 +57,10 @@ up.
 ===========
 
 The windows and the annotation below come from ``make chip-power`` on the
-layout of commit 11eb3de. The windows are those of the bench's ``FIGURE``
-lines.
+chip's final database of run ``chip-gds`` 6711f6237bc2, with the lane's
+netlist of run ``lane-eco`` 7516971155e3 and its parasitics of run
+``lane-views`` 9720d7b4dac2. The windows are those of the bench's
+``FIGURE`` lines.
 
 =========  =========  ==================  ===========
 Run        Bench run  Window (ns)         Length (ns)
@@ -68,16 +70,18 @@ idle       idle       403 to 36,340       35,937
 =========  =========  ==================  ===========
 
 In both runs 12,409 of the 12,433 registers (99.81%) found their signal,
-as did 87 pads, gates, muxes and SRAMs. These set 19,752 of the 111,408
-connected cell outputs (17.73%) from the simulation. The timer propagates
-the other 82.27% from them and from the clocks.
+as did 87 pads, gates, muxes and SRAMs. These set 19,752 of the 111,437
+connected cell outputs (17.72%) from the simulation. The timer propagates
+the other 82.28% from them and from the clocks.
 
 3. Power
 ========
 
-All power figures below are in mW and come from ``make chip-power`` on
-the layout of commit 11eb3de. A lane's logic leaves out its two SRAMs and
-its clock tree, which are counted in their own rows.
+All power figures below are in mW and come from the same run of
+``make chip-power`` on the layouts of runs ``chip-gds`` 6711f6237bc2,
+``lane-eco`` 7516971155e3 and ``lane-views`` 9720d7b4dac2. A lane's logic
+leaves out its two SRAMs and its clock tree, which are counted in their
+own rows.
 
 3.1 Full load
 -------------
@@ -91,14 +95,14 @@ lane 0 logic                     22.307      9.080      0.004     31.391
 lane 1 logic                     22.182      9.023      0.004     31.210
 lane 2 logic                     22.449      9.195      0.004     31.648
 lane 3 logic                     22.439      9.150      0.004     31.594
-spine logic                       6.862      2.659      0.003      9.525
+spine logic                       6.892      2.668      0.003      9.563
 channel buffer SRAMs (4)          0.332      0.001      0.001      0.334
 lane SRAMs (8)                   22.320      0.056      0.001     22.377
-clock trees, spine                2.020      2.034      0.000      4.055
+clock trees, spine                2.051      2.053      0.000      4.104
 clock trees, lanes                7.760     11.568      0.001     19.329
-pads (62 I/O cells)              15.768     33.129      0.000     48.897
-chip                            144.439     85.896      0.023    230.358
-standard cells of the chip      106.020     52.710      0.022    158.751
+pads (62 I/O cells)              15.769     33.129      0.000     48.897
+chip                            144.500     85.925      0.023    230.447
+standard cells of the chip      106.080     52.738      0.022    158.840
 ============================  =========  =========  =========  =========
 
 At the slow corner (1.08 V, 125 C), full load gives the following.
@@ -110,14 +114,14 @@ lane 0 logic                     18.348      7.275      0.019     25.642
 lane 1 logic                     18.249      7.229      0.019     25.497
 lane 2 logic                     18.473      7.367      0.019     25.858
 lane 3 logic                     18.471      7.329      0.019     25.819
-spine logic                       5.578      2.184      0.015      7.776
+spine logic                       5.604      2.190      0.015      7.809
 channel buffer SRAMs (4)          0.265      0.001      0.004      0.270
 lane SRAMs (8)                   18.724      0.049      0.005     18.778
-clock trees, spine                1.578      1.701      0.001      3.281
+clock trees, spine                1.602      1.718      0.001      3.321
 clock trees, lanes                6.096      9.467      0.003     15.566
-pads (62 I/O cells)              11.795     27.934      0.000     39.730
-chip                            117.576     70.536      0.104    188.216
-standard cells of the chip       86.793     42.552      0.095    129.439
+pads (62 I/O cells)              11.794     27.934      0.000     39.729
+chip                            117.626     70.558      0.104    188.288
+standard cells of the chip       86.842     42.574      0.095    129.512
 ============================  =========  =========  =========  =========
 
 Each lane as a whole, with its SRAMs and clock tree, draws 41.6 to
@@ -135,14 +139,14 @@ lane 0 logic                      0.003      0.005      0.004      0.012
 lane 1 logic                      0.003      0.005      0.004      0.012
 lane 2 logic                      0.003      0.005      0.004      0.012
 lane 3 logic                      0.003      0.005      0.004      0.012
-spine logic                       3.448      0.296      0.003      3.747
+spine logic                       3.449      0.292      0.003      3.745
 channel buffer SRAMs (4)          0.000      0.000      0.001      0.001
 lane SRAMs (8)                    0.000      0.000      0.001      0.001
-clock trees, spine                1.975      1.933      0.000      3.908
+clock trees, spine                2.005      1.955      0.000      3.961
 clock trees, lanes                0.000      0.000      0.001      0.001
 pads (62 I/O cells)               0.018      0.017      0.000      0.035
-chip                              5.452      2.265      0.023      7.740
-standard cells of the chip        5.434      2.248      0.022      7.703
+chip                              5.484      2.282      0.023      7.789
+standard cells of the chip        5.466      2.266      0.022      7.753
 ============================  =========  =========  =========  =========
 
 At the slow corner, idle gives the following.
@@ -154,14 +158,14 @@ lane 0 logic                      0.002      0.004      0.020      0.026
 lane 1 logic                      0.002      0.004      0.020      0.026
 lane 2 logic                      0.002      0.004      0.020      0.026
 lane 3 logic                      0.002      0.004      0.020      0.026
-spine logic                       2.742      0.253      0.014      3.009
+spine logic                       2.744      0.249      0.014      3.007
 channel buffer SRAMs (4)          0.000      0.000      0.004      0.004
 lane SRAMs (8)                    0.000      0.000      0.005      0.005
-clock trees, spine                1.542      1.613      0.001      3.156
+clock trees, spine                1.566      1.631      0.001      3.198
 clock trees, lanes                0.000      0.000      0.003      0.003
 pads (62 I/O cells)               0.015      0.014      0.000      0.029
-chip                              4.307      1.896      0.106      6.309
-standard cells of the chip        4.293      1.881      0.097      6.271
+chip                              4.333      1.911      0.106      6.350
+standard cells of the chip        4.318      1.896      0.097      6.312
 ============================  =========  =========  =========  =========
 
 Idle power is that of the spine's registers and clock trees, which keep
@@ -177,8 +181,8 @@ ratios from the same run are listed below. The judged figure is that of
 =======  ============  ============  ============  ==========
 Corner   Idle (mW)     Full (mW)     Idle / full   Target
 =======  ============  ============  ============  ==========
-typical  7.703         158.751       4.85%         15%
-slow     6.271         129.439       4.84%         15%
+typical  7.753         158.840       4.88%         15%
+slow     6.312         129.512       4.87%         15%
 =======  ============  ============  ============  ==========
 
 4. Estimates
