@@ -22,3 +22,4 @@ eco_1c,2026-12-25,chip,signoff,,,,0,,,4d61682 clock-path limits: electrical fail
 eco_1d,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,88d209e layout after five-step repair: 24 layout/timing/deck checks passed incl. DRC and LVS (bench items not run); record eco_1
 lane_9,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF PASS lane (29 passed); record eco_1
 chip_9,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF OPEN chip (29 passed; mutants open, 24 of 30); record eco_1
+release_2,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,497e8c0 (release 1.0) clean checkout, make signoff in 64 min: SIGNOFF PASS lane (30), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass; --release: lane PASS, chip FAIL on mutants
