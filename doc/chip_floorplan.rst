@@ -588,8 +588,8 @@ them, which hold repair after the tree mends. After the post-route repair
 the ``tx`` data pins keep 0.46 ns of hold at the fast corner and 3.29 ns
 at the slow corner, against 0.12 and 2.48 ns as routed. The fill figures
 are the merge's, for the fill alone. The sign-off's DRC with density
-passed in run release_1, on the GDS made before the post-route repair,
-over drawn and fill shapes of each layer, against minimums of 35% for
+passed in run release_2 on the final GDS (and in release_1 before the
+post-route repair), over drawn and fill shapes of each layer, against minimums of 35% for
 Activ and the lower metals, 15% for GatPoly and 25% for the top metals.
 
 The lanes' scan inputs are tied low in the RTL, so synthesis sees no path

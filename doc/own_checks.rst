@@ -426,9 +426,9 @@ entry pins.
 
 The figures below are from ``make own-checks`` on the chip's final
 database (routed, parasitics extracted) and the lane's hand-off views, on
-the layout built by the clean-checkout ``make signoff`` of commit 0b18c69
-(run release_1), whose final DEF equals that of commit 64d287f. Each is
-the worst item over all sessions of its check.
+the layout built by the clean-checkout ``make signoff`` of commit 497e8c0
+(run release_2, release 1.0). Each is the worst item over all sessions of
+its check.
 
 .. list-table::
    :header-rows: 1
@@ -439,41 +439,41 @@ the worst item over all sessions of its check.
      - Limit
      - Where
    * - ``lane_port_ns``
-     - 0.862 ns
+     - 0.867 ns
      - 3.4 ns
-     - ``u_lane1/clk_dsm``, slow, func
+     - ``u_lane2/clk_dsm``, slow, func
    * - ``lane_gate_ns``
-     - 0.455 ns
+     - 0.457 ns
      - 1.0 ns
      - lane 0 gate, slow, func
    * - ``sink_ns``
-     - 2.165 ns
+     - 2.226 ns
      - 5.9 ns
-     - ``u_chan_buf2.write_pointer[5]``, slow, shift
+     - ``u_host_rx.word[8]``, slow, shift
    * - ``host_input_ns``
-     - 1.090 ns
+     - 1.089 ns
      - 1.2 ns
-     - ``u_host_rx.input_data[14]``, slow, func
+     - ``u_host_rx.input_data[8]``, slow, func
    * - ``lane_port_spread_ns``
-     - 0.021 ns
+     - 0.017 ns
      - 0.2 ns
      - slow, func
    * - ``lane_skew_ns``
-     - 0.252 ns
+     - 0.242 ns
      - 0.6 ns
      - lane 0, slow, func
    * - ``chip_skew_ns``
-     - 0.277 ns
+     - 0.262 ns
      - 0.8 ns
      - slow, func
    * - ``setup_wns_ns``
-     - 0.639 ns
+     - 0.390 ns
      - 0 ns
-     - recovery at ``u_lane0/u_cic.comb1_q[22]``, slow, shift
+     - recovery at ``u_lane0/u_hb2.sum_i[9]``, slow, shift
    * - ``hold_wns_ns``
-     - 0.006 ns
+     - 0.116 ns
      - 0 ns
-     - ``u_chan_buf0`` SRAM ``B_REN``, fast, func
+     - ``u_clock_ctrl.tx_phase``, fast, func
    * - ``setup_relation_ns``
      - 16.276 ns
      - 16.276 ns
@@ -483,9 +483,9 @@ the worst item over all sessions of its check.
      - 0 ns
      - all eight data pins, slow and fast
    * - ``idle_power_pct``
-     - 4.69%
+     - 4.87%
      - 15%
-     - idle 6.228 mW against workload 132.801 mW, slow
+     - idle 6.312 mW against workload 129.512 mW, slow
    * - ``tm2_wide_space_um``
      - 5.000 um
      - 5 um
@@ -494,6 +494,26 @@ the worst item over all sessions of its check.
      - 0
      - 0
      - all 18 chains of the three sessions
+   * - ``slew_clk_dsm_ns``
+     - 0.175 ns
+     - 0.20 ns
+     - ``u_lane3/clkbuf_0__00068_/A``, slow, func
+   * - ``slew_clk_host_ns``
+     - 0.138 ns
+     - 0.20 ns
+     - ``u_chan_buf2.write_pointer[3]`` clock pin, slow, func
+   * - ``slew_clk_tx0_ns`` to 3
+     - 1.892 ns
+     - 2.50 ns
+     - the ``tx`` clock pins, slow
+   * - ``lane_slew_clk_dsm_ns``
+     - 0.175 ns
+     - 0.20 ns
+     - the lane alone, slow, func
+   * - ``lane_slew_clk_tx_ns``
+     - 0.372 ns
+     - 0.50 ns
+     - ``tx_clk``, the lane alone, slow
 
 Setup and hold total negative slack was 0 ns in every session. The
 workload window ran from 29,016 ns for 34,031 ns and the idle window from
@@ -503,7 +523,9 @@ their RTL signal. The scan chains are 1,326 cells each in the lane and
 
 An earlier run, on the chip's routed database before its final database
 was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
-corner, at ``u_cfg_bridge.u_clear_sync.first_stage``.
+corner, at ``u_cfg_bridge.u_clear_sync.first_stage``. Run release_1,
+before the post-route repair, gave 0.006 ns at ``u_chan_buf0``'s SRAM
+``B_REN``.
 
 5. Failure on bad inputs
 ========================
