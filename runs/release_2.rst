@@ -70,7 +70,10 @@ compared further.
 
 The README's table was written before this run from runs lane_9 and
 chip_9 on the working build. Every figure below is equal in this run, so
-the README was not corrected, only its status pointed to this run.
+the README's table was not corrected, only its status pointed to this
+run. One figure outside the table was: the chip's RTL comparison now
+leaves 42 of 6,891 compare points on random cycles, where the README
+still gave release_1's 43.
 
 =================================================  ==================  ==================
 Figure                                             lane_9 / chip_9     release_2
