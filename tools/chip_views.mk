@@ -4,8 +4,8 @@
 
 # Each corner's parasitics and Liberty view come from a layout session of
 # their own (flow/chip/hand_off.tcl); the slow session also writes the
-# abstract and the netlist. The SDC of each mode is the committed file in
-# constraints/.
+# abstract and the netlist. The SDCs that go with them are written by
+# hand_off_sdc.mk.
 
 CHIP_VIEWS        := $(CHIP_BUILD)/views
 CHIP_VIEW_CORNERS := slow typ fast
