@@ -378,10 +378,10 @@ be reset fully when it leaves test mode:
 
 ``make hand-off`` copies the views of each level into
 ``build/hand_off/lane`` and ``build/hand_off/chip``, with the chip's power
-reports (Chip Power document), and fails on the first file that is
-missing. Each folder's ``MANIFEST`` lists the SHA-256 of every file with
-the commit that the views were made from, marked where the checkout had
-local changes. The files are listed below. The lane's abstract and
+reports (Chip Power document) and the stand-alone SDCs of section 7.1,
+and fails on the first file that is missing. Each folder's ``MANIFEST``
+lists the SHA-256 of every file with the commit that the views were made
+from, marked where the checkout had local changes. The files are listed below. The lane's abstract and
 netlist come from the last step of ``lane-eco``, whose stamp is
 ``build/lane/finish.sum``.
 
@@ -428,10 +428,10 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - ``lane-views`` 9720d7b4dac2
    * - lane
      - SDC
-     - ``lane_func.sdc``, ``lane_shift.sdc``
-     - ``constraints/``, committed
-     - ``func``, ``shift``
-     - none
+     - ``lane_MODE_CORNER.sdc``, six files
+     - ``build/hand_off_sdc/lane``, from ``constraints/``
+     - each mode at each corner
+     - ``hand-off-sdc`` 91138877747e
    * - chip
      - GDS
      - ``hawksbill_chip.gds``
@@ -466,10 +466,10 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - ``chip-views`` 6d3bce7e87c5
    * - chip
      - SDC
-     - ``chip_func.sdc``, ``chip_shift.sdc``
-     - ``constraints/``, committed
-     - ``func``, ``shift``
-     - none
+     - ``chip_MODE_CORNER.sdc``, six files
+     - ``build/hand_off_sdc/chip``, from ``constraints/``
+     - each mode at each corner
+     - ``hand-off-sdc`` 327c4cdb6f45
    * - chip
      - power
      - ``chip_idle_typ.rpt``, ``chip_idle_slow.rpt``,
@@ -492,3 +492,54 @@ them from ``build/lane/views``, and ``hand-off`` copies the same files.
 The chip's stamps record the SHA-256 of every lane view that a stage read,
 so the lane's ``MANIFEST`` can be checked against them. The scan chain
 orders stay in ``build/lane`` and ``build/chip`` (section 6.1).
+
+7.1 Stand-alone constraints
+---------------------------
+
+The SDCs in ``constraints/`` are not handed off as they are. The lane's
+files take the reference pin of their port budgets from the sign-off
+command's SDC helper (section 5), which is read from its installed path
+and picks the pin in the session, and the chip's files propagate their
+clocks only where the flow has set its ``clock_tree_built`` flag. Every
+other line of the four files names only ports, pins, clocks and kit
+cells. ``make hand-off`` therefore first runs ``hand-off-sdc``, which
+reads each level's final layout one corner to a session, with the
+parasitics of ``views/``, reads the released SDC of each mode as the
+timing stages do, and writes a copy in which the reference pin is named
+and the clocks are propagated (``flow/common/hand_off_sdc.tcl``). Each
+file's header gives the script, the commit and the SHA-256 of the SDC,
+database and SPEF that it was written from. The layout and output folders
+are make variables (``tools/hand_off_sdc.mk``), so the same step serves a
+build folder of another release.
+
+The register nearest the mean ``clk_dsm`` arrival is not the same at the
+three corners, so each mode has a file for each corner, and a file
+serves its own corner alone. The pins of run ``hand-off-sdc``
+91138877747e are listed below, the same in both modes.
+
+=======  =============================================  ==================
+Corner   Reference pin                                  Mean arrival (ns)
+=======  =============================================  ==================
+slow     ``u_lane_regs.shadow[36]$_DFFE_PN0P_/CLK``     1.081
+typical  ``u_nco_mix.partial_i[0][1]$_DFFE_PN0P_/CLK``  0.683
+fast     ``u_hb1.sram_write_data[28]$_DFFE_PN0P_/CLK``  0.456
+=======  =============================================  ==================
+
+Each written file is then checked against its released SDC
+(``flow/common/port_budgets.tcl``). Every mode and corner is timed twice on
+the final layout, once under the released SDC as the timing stages read
+it and once under the written file alone, read from its own folder with
+no variable of the flow set. The arrival, required time and slack of the
+worst path from every input and to every output, for each endpoint, and
+every constraint that the timer holds must agree to 1 fs, or the target
+fails. All 24 comparisons agree, over 130 port paths in ``func`` and
+10,748 in ``shift`` for the lane, and 80 and 4,711 for the chip. The
+check was seen to fail on a lane file given the typical corner's pin at
+the slow corner (246 lines differ), on a chip file with a host input
+delay of 7.25 ns and on a chip file without its propagated clocks.
+
+Sign-off's own timer, on its own extraction, settles on other registers
+near the same mean, such as ``u_cic.delay2_i[13]$_DFFE_PN0P_/CLK`` at the
+slow corner. On that extraction the pins above arrive within 8 ps of
+sign-off's own, so the handed-off budgets differ from those that the
+sign-off command judged by no more than that.

@@ -3,25 +3,29 @@
 # =============================================================================
 
 HAND_OFF         := build/hand_off
+HAND_OFF_SDC     := build/hand_off_sdc
 HAND_OFF_CORNERS := slow typ fast
+HAND_OFF_MODES   := func shift
 
 # Each level's folder holds its GDS (named after its top module), abstract,
-# netlist, Liberty and SPEF of every corner, and the SDC of both modes, and
-# the chip's also its power reports. The lane's Liberty views are the
-# files that the chip was built and signed off with.
+# netlist, Liberty and SPEF of every corner, and the stand-alone SDC of
+# each mode and corner, and the chip's also its power reports. The lane's
+# Liberty views are the files that the chip was built and signed off with.
+hand_off_sdc_files  = $(foreach mode,$(HAND_OFF_MODES),$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_SDC)/$(1)/$(1)_$(mode)_$(corner).sdc))
 hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/lane/views/dsm_lane_$(corner).lib \
-                      build/lane/views/dsm_lane_$(corner).spef) constraints/lane_func.sdc constraints/lane_shift.sdc
+                      build/lane/views/dsm_lane_$(corner).spef) $(call hand_off_sdc_files,lane)
 hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef build/chip/views/hawksbill_chip.v \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/chip/views/hawksbill_chip_$(corner).lib \
-                      build/chip/views/hawksbill_chip_$(corner).spef) constraints/chip_func.sdc constraints/chip_shift.sdc \
+                      build/chip/views/hawksbill_chip_$(corner).spef) $(call hand_off_sdc_files,chip) \
                       $(foreach run,idle workload,$(foreach corner,typ slow,build/power/chip_$(run)_$(corner).rpt))
 
 .PHONY: hand-off
 
-# A missing view stops the target, and the manifest lists each file's
-# SHA-256 with the commit that the views were made from.
-hand-off:
+# The SDCs are written from the released ones and checked against them
+# first. A missing view stops the target, and the manifest lists each
+# file's SHA-256 with the commit that the views were made from.
+hand-off: hand-off-sdc
 	@set -e; for level in lane chip; do \
 	    case $$level in \
 	        lane) top=dsm_lane; files="$(hand_off_lane_files)";; \
