@@ -431,7 +431,7 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - ``lane_MODE_CORNER.sdc``, six files
      - ``build/hand_off_sdc/lane``, from ``constraints/``
      - each mode at each corner
-     - ``hand-off-sdc`` 91138877747e
+     - ``hand-off-sdc`` 70bbd807bac5
    * - chip
      - GDS
      - ``hawksbill_chip.gds``
@@ -469,7 +469,7 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - ``chip_MODE_CORNER.sdc``, six files
      - ``build/hand_off_sdc/chip``, from ``constraints/``
      - each mode at each corner
-     - ``hand-off-sdc`` 327c4cdb6f45
+     - ``hand-off-sdc`` e170dd9a9cb8
    * - chip
      - power
      - ``chip_idle_typ.rpt``, ``chip_idle_slow.rpt``,
@@ -498,8 +498,8 @@ orders stay in ``build/lane`` and ``build/chip`` (section 6.1).
 
 The SDCs in ``constraints/`` are not handed off as they are. The lane's
 files take the reference pin of their port budgets from the sign-off
-command's SDC helper (section 5), which is read from its installed path
-and picks the pin in the session, and the chip's files propagate their
+command's ``at_mean_arrival`` (section 5), which is sourced from its
+installed path and picks the pin in the session, and the chip's files propagate their
 clocks only where the flow has set its ``clock_tree_built`` flag. Every
 other line of the four files names only ports, pins, clocks and kit
 cells. ``make hand-off`` therefore first runs ``hand-off-sdc``, which
@@ -515,7 +515,7 @@ build folder of another release.
 The register nearest the mean ``clk_dsm`` arrival is not the same at the
 three corners, so each mode has a file for each corner, and a file
 serves its own corner alone. The pins of run ``hand-off-sdc``
-91138877747e are listed below, the same in both modes.
+70bbd807bac5 are listed below, the same in both modes.
 
 =======  =============================================  ==================
 Corner   Reference pin                                  Mean arrival (ns)

@@ -38,9 +38,9 @@ foreach line [split [string trimright $text "\n"] "\n"] {
 }
 if {$pending ne ""} { stage_fault "$released ends inside a command" }
 
-# The sign-off helper and the flow's clock_tree_built flag are the only
-# outside references that are resolved. Anything else that reaches past the
-# file stops the stage.
+# The sign-off command's sdc.tcl and the flow's clock_tree_built flag are
+# the only outside references that are resolved. Anything else that reaches
+# past the file stops the stage.
 set outside_words {source exec open file glob package load info interp namespace uplevel upvar global proc cd}
 set outside_pattern "(^|\[\[;{\\s\])([join $outside_words |])\\M|\\\$::|::env|\\\$env\\(|clock_tree_built|clock_arrival"
 
@@ -65,7 +65,7 @@ foreach entry $entries {
     if {$kind eq "text"} {
         lappend plan $entry
     } elseif {[regexp {^\s*source\s+(\S+)\s*$} $body -> path] && [string match */signoff/sdc.tcl $path]} {
-        lappend plan [list helper $body]
+        lappend plan [list arrival_procs $body]
     } elseif {[regexp $arrival_pattern $body -> variable clock]} {
         lappend plan [list arrival $variable $clock]
     } elseif {[regexp $tree_pattern $body -> inner] && ![regexp $outside_pattern [code $inner]]} {
@@ -86,8 +86,8 @@ set top [read_final_layout $level $build_dir $corner]
 set ::clock_tree_built 1
 read_constraints $released
 
-# Each clock arrival that the helper took is read back from the variable
-# that the SDC kept it in.
+# Each clock arrival that at_mean_arrival gave is read back from the
+# variable that the SDC kept it in.
 set resolved {}
 foreach step $plan {
     if {[lindex $step 0] ne "arrival"} continue
@@ -165,7 +165,7 @@ foreach step $plan {
         text - command {
             lappend lines [lindex $step 1]
         }
-        helper {
+        arrival_procs {
             # nothing left to source
         }
         tree {
