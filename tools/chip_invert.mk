@@ -34,9 +34,12 @@ INVERT_CHIP_ENV := CHIP_RELEASE_DIR=$(abspath $(CHIP_BUILD)) \
 # -----------------------------------------------------------------------------
 
 # As in chip.mk: the SHA-256 of a stage's inputs and the tool's version.
-# The scripts are the copies in the ECO root.
+# The scripts are the copies in the ECO root. The ECO lane's GDS and views
+# are made by its own rules first.
+INVERT_CHIP_LANE_MADE := $(INVERT_CHIP_LANE)/final.gds $(INVERT_CHIP_LANE_VIEWS)/dsm_lane_fast.lib
+
 define invert_chip_stamp
-$(INVERT_CHIP)/$(1).sum: $(filter $(INVERT_ROOT)/build/%,$(2)) $(INVERT_ROOT)/.patched invert-chip-stamps
+$(INVERT_CHIP)/$(1).sum: $(filter $(INVERT_CHIP)/%,$(2)) $(INVERT_CHIP_LANE_MADE) $(INVERT_ROOT)/.patched invert-chip-stamps
 	@{ sha256sum $(2); $(3) --version 2>&1 | head -1; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "chip invert $(1): inputs changed"; fi
 endef
@@ -47,7 +50,7 @@ invert-chip-stamps: $(INVERT_ROOT)/.patched
 invert_flow = $(addprefix $(INVERT_ROOT)/,$(1))
 
 INVERT_CHIP_TCL        := $(call invert_flow,$(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL))
-INVERT_CHIP_ECO_INPUTS := $(CHIP_BUILD)/eco.def $(CHIP_BUILD)/scan_chains.txt $(INVERT_RELEASE_LANE_LEF) \
+INVERT_CHIP_ECO_INPUTS := $(CHIP_BUILD)/eco.def $(CHIP_BUILD)/synth.v $(CHIP_BUILD)/scan_chains.txt $(INVERT_RELEASE_LANE_LEF) \
                           $(addprefix $(INVERT_CHIP_LANE_VIEWS)/,dsm_lane.lef dsm_lane_slow.lib dsm_lane_fast.lib) \
                           $(call invert_flow,flow/chip/invert.tcl flow/chip/timing.tcl flow/chip/latency.tcl \
                           $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)) $(INVERT_CHIP_TCL)
@@ -71,7 +74,8 @@ chip-invert-views: $(INVERT_CHIP)/views/hawksbill_chip_fast.lib
 
 # The released top read with the new lane abstract and checked against
 # release 1.0, then extracted timing at each corner and mode with the new
-# lane views. The chains of the top are those of release 1.0.
+# lane views. The top's synthesis netlist and chains are those of release
+# 1.0, since the patches leave the top's RTL as it is.
 $(INVERT_CHIP)/eco.def: $(INVERT_CHIP)/eco.sum
 	@rm -f $@
 	@test -s $(CHIP_BUILD)/eco.def || { echo "chip invert: no released chip layout in $(CHIP_BUILD)"; exit 1; }
@@ -84,7 +88,7 @@ $(INVERT_CHIP)/eco.def: $(INVERT_CHIP)/eco.sum
 	        || { rm -f $@; tail -30 $(INVERT_CHIP_LOGS)/eco_$${corner}_$$mode.log; exit 1; }; \
 	done; done
 	@grep -H -E "setup_slack|hold_slack" $(INVERT_CHIP)/reports/eco_slow*_figures.rpt $(INVERT_CHIP)/reports/eco_fast*_figures.rpt
-	cp $(CHIP_BUILD)/scan_chains.txt $(INVERT_CHIP)/scan_chains.txt
+	cp $(CHIP_BUILD)/synth.v $(CHIP_BUILD)/scan_chains.txt $(INVERT_CHIP)/
 
 # The release's finish stage, seal ring, GDS merge with the ECO lane's GDS
 # and picture. Metal fill is made again over the whole die, clear of the
