@@ -29,7 +29,7 @@ set wires_before [eco_wire_snapshot]
 # their shapes, mapped into this frame, are obstructions while the lane's
 # new connections are routed.
 set overlay [eco_read_overlay $eco_dir/chip_overlay.txt]
-set obstructions [eco_obstruct_overlay $overlay [eco_dbu 0.5]]
+set obstructions [eco_obstruct_overlay $overlay]
 puts "eco: [llength $obstructions] of [llength $overlay] chip shapes are obstructions"
 
 set_routing_layers -signal $lane_route_bottom-$lane_signal_top -clock $lane_route_bottom-$lane_signal_top
@@ -333,6 +333,7 @@ if {$markers} { stage_fault "$markers router markers, see $report_dir/invert_drc
 lassign [eco_new_shapes $wires_before $eco_dir/invert_new_shapes.txt] changed shapes
 puts "eco: [llength $changed] nets rerouted, $shapes new shapes"
 eco_remove_obstructions $obstructions
+eco_port_faults $wires_before
 
 set antennas [check_antennas -report_file $report_dir/invert_antennas.rpt]
 if {$antennas} { stage_fault "$antennas antenna violations, see $report_dir/invert_antennas.rpt" }

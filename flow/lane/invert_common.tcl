@@ -51,35 +51,33 @@ proc eco_read_overlay {file} {
     return $shapes
 }
 
-# Every chip shape becomes a routing obstruction of the lane, except within
-# margin (database units) of a lane pin, where the chip's wire of that pin
-# lands. The ECO reroutes no pin's net, and the check of new shapes still
-# reads every chip shape.
-proc eco_obstruct_overlay {shapes margin} {
+# Every chip shape becomes a routing obstruction of the lane, except the
+# shapes of chip nets that join a lane pin. Those are the pin's own net, and
+# the lane's wires of that net may meet them, as they do in the released
+# layout; the ECO must not reroute a pin's net at all.
+proc eco_obstruct_overlay {shapes} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
-    set pins {}
-    foreach bterm [$block getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
     set made {}
     foreach shape $shapes {
-        lassign $shape layer xlo ylo xhi yhi
-        set on_pin 0
-        foreach pin $pins {
-            lassign $pin pin_layer pxlo pylo pxhi pyhi
-            if {$xlo <= $pxhi + $margin && $xhi >= $pxlo - $margin && $ylo <= $pyhi + $margin && $yhi >= $pylo - $margin} {
-                set on_pin 1
-            }
-        }
-        if {$on_pin} continue
+        lassign $shape layer xlo ylo xhi yhi net lane pin
+        if {$pin ne "-"} continue
         lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] $xlo $ylo $xhi $yhi]
     }
     return $made
+}
+
+# The nets of the lane's pins keep their released wiring.
+proc eco_port_faults {before} {
+    set changed {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set name [$net getName]
+        set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+        if {[eco_net_shapes $net] ne $old} { lappend changed $name }
+    }
+    if {[llength $changed]} { stage_fault "pin nets rerouted: [join [lsort -unique $changed] {, }]" }
 }
 
 proc eco_remove_obstructions {obstructions} {

@@ -56,7 +56,7 @@ set snapshot [cell_snapshot]
 set wires_before [eco_wire_snapshot]
 foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
 
-set obstructions [eco_obstruct_overlay [eco_read_overlay $eco_dir/chip_overlay.txt] [eco_dbu 0.5]]
+set obstructions [eco_obstruct_overlay [eco_read_overlay $eco_dir/chip_overlay.txt]]
 set_routing_layers -signal $lane_route_bottom-$lane_signal_top -clock $lane_route_bottom-$lane_signal_top
 foreach {layer adjustment} $lane_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -119,6 +119,7 @@ if {[llength $open_nets]} { stage_fault "[llength $open_nets] nets without wires
 lassign [eco_new_shapes $wires_before $eco_dir/${step}_new_shapes.txt] changed shapes
 puts "eco: $step [llength $changed] nets rerouted, $shapes new shapes"
 eco_remove_obstructions $obstructions
+eco_port_faults $wires_before
 
 set antennas [check_antennas -report_file $report_dir/${step}_antennas.rpt]
 if {$antennas} { stage_fault "$antennas antenna violations, see $report_dir/${step}_antennas.rpt" }

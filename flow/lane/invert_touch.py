@@ -56,17 +56,18 @@ def main():
                 sys.exit(f"invert_touch: FAIL  no spacing for {layer} in {path}")
             for box, net, port in shapes:
                 count += 1
+                # the ECO reroutes no net of a lane pin
+                if port != "-":
+                    touches.append(f"{layer} {box} of {net}, the net of pin {port}")
+                    continue
                 for chip_box, chip_net, pin in chip.get(layer, []):
-                    # a chip wire that lands on a lane pin is that port's own net
-                    if pin != "-" and pin == port:
-                        continue
                     if gap(box, chip_box) < spacing[layer]:
                         touches.append(f"{layer} {box} of {net} against {chip_box} of chip net {chip_net}")
 
     for touch in touches[:20]:
         print(f"  touch: {touch}")
     if touches:
-        print(f"invert_touch: FAIL  {len(touches)} of {count} new lane shapes touch or come within spacing of a chip wire")
+        print(f"invert_touch: FAIL  {len(touches)} of {count} new lane shapes lie on a pin's net or within spacing of a chip wire")
         return 1
     print(f"invert_touch: PASS  {count} new lane shapes, none within spacing of the "
           f"{sum(len(shapes) for shapes in chip.values())} chip shapes over the lanes")
