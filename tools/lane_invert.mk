@@ -10,7 +10,7 @@ INVERT_LANE_LOGS  := $(INVERT_LANE)/logs
 INVERT_LAYPNR     := laypnr -threads $(LANE_THREADS) -no_splash -exit
 INVERT_OPENROAD   := openroad -threads $(LANE_THREADS) -no_splash -exit
 INVERT_LANE_START := $(ROOT)/build/lane/final.odb
-INVERT_CHIP_START := $(ROOT)/build/chip/final.odb
+INVERT_CHIP_START := $(ROOT)/build/chip/eco.odb
 
 INVERT_LANE_TCL   := $(addprefix flow/lane/,invert.tcl invert_common.tcl invert_overlay.tcl invert_extract.tcl \
                      invert_repair.tcl invert_limits.tcl invert_touch.py finish.tcl settings.tcl) \
