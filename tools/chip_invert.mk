@@ -27,7 +27,7 @@ INVERT_CHIP_ENV := CHIP_RELEASE_DIR=$(abspath $(CHIP_BUILD)) \
                    CHIP_LANE_FAST_LIB=build/lane/views/dsm_lane_fast.lib \
                    CHIP_LANE_GDS=build/lane/final.gds
 
-.PHONY: chip-invert chip-invert-eco chip-invert-views invert-chip-stamps
+.PHONY: chip-invert chip-invert-eco chip-invert-views chip-invert-signoff invert-chip-stamps
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -117,3 +117,14 @@ $(INVERT_CHIP)/views/hawksbill_chip_fast.lib: $(INVERT_CHIP)/views.sum
 	    tail -1 $(INVERT_CHIP_LOGS)/views_$$corner.log; \
 	done
 	@ls $(INVERT_CHIP)/views
+
+# -----------------------------------------------------------------------------
+# Sign-off of the ECO chip
+# -----------------------------------------------------------------------------
+
+# After the ECO lane's own run, which the levels check reads
+.PHONY: chip-invert-signoff
+chip-invert-signoff: $(INVERT_CHIP)/final.gds $(INVERT_CHIP)/views/hawksbill_chip_fast.lib
+	signoff run signoff/chip_invert.toml -j $(CHIP_THREADS) --out build/signoff/chip_invert \
+	    > $(INVERT_CHIP_LOGS)/signoff.log 2>&1 || { grep -v "^ *note" $(INVERT_CHIP_LOGS)/signoff.log | tail -40; exit 1; }
+	@grep -v "^PASS\|^N/A\|^ *note" $(INVERT_CHIP_LOGS)/signoff.log
