@@ -14,7 +14,7 @@ gds   = "build/invert/build/chip/final.gds"
 # Against the released chip. Only the lane's views and layout change, so
 # the top keeps every cell, connection, clock-tree cell, place and wire.
 [frozen]
-start  = "build/chip/final.def"
+start  = "build/chip/eco.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
