@@ -36,3 +36,21 @@ lane,setup_slack_ns,1.1994
 lane,synth_cells,19366
 lane,timed_endpoints,18765
 lane,wire_length_um,786448
+lane_invert,bench_idle_end_ns,35819
+lane_invert,bench_idle_start_ns,403
+lane_invert,bench_lane_bits_per_cycle,1
+lane_invert,bench_load_end_ns,62341
+lane_invert,bench_load_start_ns,29016
+lane_invert,cell_area_um2,360322
+lane_invert,core_area_um2,840289
+lane_invert,die_area_um2,840289
+lane_invert,excepted_endpoints,4
+lane_invert,exceptions,5
+lane_invert,hold_slack_ns,0.136429
+lane_invert,multicycles,3
+lane_invert,period_ns,8.138
+lane_invert,power_mw,23.7502
+lane_invert,setup_slack_ns,1.1994
+lane_invert,synth_cells,19297
+lane_invert,timed_endpoints,18779
+lane_invert,wire_length_um,787998
