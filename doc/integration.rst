@@ -543,3 +543,83 @@ near the same mean, such as ``u_cic.delay2_i[13]$_DFFE_PN0P_/CLK`` at the
 slow corner. On that extraction the pins above arrive within 8 ps of
 sign-off's own, so the handed-off budgets differ from those that the
 sign-off command judged by no more than that.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds transmit polarity to every lane as an ECO on the layouts
+of release 1.0. The lane's outline, pins, pin order, clock port and port
+budgets are those of release 1.0, so the chip reads the new lane views in
+place of the old ones and its top is unchanged. ``make`` builds release
+1.1 and ``make release-1.0`` builds release 1.0 alone.
+
+8.1 New register
+----------------
+
+Each lane has one new register, listed below (Interface specification of
+release 1.1, sections 5.3 and 6.1). Host software of release 1.0 never
+writes it, so such software drives every lane with the release 1.0
+polarity.
+
+=========  =============  ======  ========  ========================================
+Address    Name           Bits    Reset     Function
+=========  =============  ======  ========  ========================================
+0x03       TX_CTRL        [0]     0         INVERT: 1 complements every bit that the
+                                            lane sends, the zeros at RUN 0 included
+=========  =============  ======  ========  ========================================
+
+8.2 Chains
+----------
+
+The two INVERT flops of each lane are scan flops in lane chain 0, so that
+chain and chip chains 0, 2, 4 and 6 are two bits longer. The chains of
+release 1.1 are listed below, from the ECO's chain table of the lane
+(``build/invert/build/lane/scan_chains.txt``) and the chip's table, which
+the ECO leaves as it is.
+
+=====  ==================  =================  ===========================  ===================  ======
+Chain  Scan in             Top flops,         Lane chain, flops            Scan out             Length
+                           lockup latches
+=====  ==================  =================  ===========================  ===================  ======
+0      ``host_data[0]``    217, 1             ``u_lane0`` chain 0, 1,328   ``tx0_data[0]``      1,545
+1      ``host_data[1]``    226, 1             ``u_lane0`` chain 1, 1,326   ``tx0_data[1]``      1,552
+2      ``host_data[2]``    226, 1             ``u_lane1`` chain 0, 1,328   ``tx1_data[0]``      1,554
+3      ``host_data[3]``    226, 1             ``u_lane1`` chain 1, 1,326   ``tx1_data[1]``      1,552
+4      ``host_data[4]``    226, 1             ``u_lane2`` chain 0, 1,328   ``tx2_data[0]``      1,554
+5      ``host_data[5]``    226, 1             ``u_lane2`` chain 1, 1,326   ``tx2_data[1]``      1,552
+6      ``host_data[6]``    226, 1             ``u_lane3`` chain 0, 1,328   ``tx3_data[0]``      1,554
+7      ``host_data[7]``    227, 1             ``u_lane3`` chain 1, 1,326   ``tx3_data[1]``      1,553
+=====  ==================  =================  ===========================  ===================  ======
+
+The longest chain now takes 1,554 x 40 ns = 62.2 us to load. The test-mode
+entry and exit of section 6.2 are unchanged.
+
+8.3 Views of release 1.1
+------------------------
+
+``make`` (or ``make invert-hand-off`` once both ECO levels are built)
+copies the views of release 1.1 into ``build/invert/build/hand_off/lane``
+and ``build/invert/build/hand_off/chip``, with a ``MANIFEST`` in each
+folder as in section 7. The files have the names of section 7 and come
+from the ECO's own build folder, ``build/invert/build``, as listed below.
+The stand-alone SDCs are written and checked on the ECO layouts as in
+section 7.1. At release 1.1 the lane's reference pins are
+``u_nco_mix.phase[30]$_DFFE_PN0P_/CLK`` (slow),
+``u_hb2.read_valid$_DFF_PN0_/CLK`` (typical) and
+``u_lane_regs.shadow[13]$_DFFE_PN1P_/CLK`` (fast), since the new cells
+move the lane's mean clock arrival.
+
+=====  ========================================  =============================================
+Level  View                                      Built by
+=====  ========================================  =============================================
+lane   GDS                                       ``lane-invert-gds``, from the ECO's DEF
+lane   abstract, netlist                         ``lane-invert``, the release's finish stage
+lane   Liberty, SPEF (slow, typical, fast)       ``lane-invert-views``, one session a corner
+chip   GDS                                       ``chip-invert``, merged with the ECO lane's GDS
+chip   abstract, netlist, Liberty, SPEF          ``chip-invert-views``
+both   SDC of each mode and corner               ``invert-hand-off``, section 7.1
+chip   idle and full-load power reports          ``invert-power``
+=====  ========================================  =============================================
+
+The chip's abstract, pins and timing arcs at its pads are those of
+release 1.0, since its top is unchanged.
