@@ -44,7 +44,26 @@
          return index;
      return -1;
    endfunction
-@@ -1347,6 +1350,13 @@
+@@ -1296,6 +1299,8 @@
+     join_none
+   endtask
+ 
++  realtime dsm_released;
++
+   // Both resets fall 1 ps after time zero, so the asynchronous resets see an
+   // edge whatever value the simulator starts them with. rst_host_n rises just
+   // before the first case word is driven, so line 0 of host.hex is sampled in
+@@ -1315,7 +1320,8 @@
+     pins_armed = 1'b1;
+     fork
+       begin
+-        wait_until(away_from_edges(dsm_release));
++        dsm_released = away_from_edges(dsm_release);
++        wait_until(dsm_released);
+         rst_dsm_n = 1'b1;
+       end
+     join_none
+@@ -1347,6 +1353,13 @@
      power_up(1'b1);
      expect_running(4'hF, case_enable_cycles(), "workload lane enable");
  
@@ -58,7 +77,7 @@
      for (int lane = 0; lane < 4; lane++) begin
        bit  found;
        int  agree;
-@@ -1368,12 +1378,18 @@
+@@ -1368,12 +1381,18 @@
          cycles = span_cycles(lane, found_at[lane], window);
          check_window(lane, window, "workload");
          check_distance(lane, "workload", 1'b1);
@@ -78,7 +97,52 @@
        if (real'(agree) / cycles < lowest) begin
          lowest = real'(agree) / cycles;
          lowest_lane = lane;
-@@ -1908,6 +1924,201 @@
+@@ -1540,6 +1559,13 @@
+     expect_running(4'hF, case_enable_cycles(), "reset_host lane enable");
+     expect_playout(4'hF, 0.0, 1024, 60_000.0, "reset_host first start", 1'b1);
+ 
++    // INVERT on lanes 1 and 3, which rst_host_n must leave set
++    for (int lane = 0; lane < 4; lane++)
++      stream_origin[lane] = found_at[lane];
++    expect_invert_change(4'hA, 1'b1, SOURCE_CASE, "reset_host: INVERT set before rst_host_n");
++    case_inverted[1] = 1'b1;
++    case_inverted[3] = 1'b1;
++
+     // reset in mid-traffic, host_sof in the first cycle after it
+     wait_frames(random_range(1, 4));
+     replay_after_host_reset("reset_host", random_real(RESET_MIN_NS, 2.0 * RESET_MIN_NS), released, ignored);
+@@ -1557,16 +1583,24 @@
+       fail($sformatf("reset_host: lane clocks %b after rst_host_n; LANE_EN was lost or the first-cycle frame was taken",
+                      running_mask));
+ 
+-    // running lanes keep RUN and send zero-input bits until playout restarts
+-    for (int lane = 0; lane < 3; lane++)
+-      if (ones_between(lane, bit_at(lane, released), bit_at(lane, witness_sent)) == 0)
+-        fail($sformatf("reset_host: lane %0d sends only zeros after rst_host_n; RUN was lost", lane));
++    // Running lanes keep RUN and INVERT and send zero-input bits until
++    // playout restarts. Lane 3 at RUN 0 with INVERT kept sends only ones.
++    for (int lane = 0; lane < 3; lane++) begin
++      int from = bit_at(lane, released);
++      int to = bit_at(lane, witness_sent);
++      int ones = ones_between(lane, from, to);
++      if (ones == (case_inverted[lane] ? to - from : 0))
++        fail($sformatf("reset_host: lane %0d sends only %0ds after rst_host_n; RUN was lost", lane,
++                       case_inverted[lane]));
++    end
+     begin
+       int from = bit_at(3, witness_sent + 2.0 * FRAME_CYCLES * dsm_period);
++      int zeros = (capture_count[3] - from) - ones_between(3, from, capture_count[3]);
+       if (capture_count[3] - from < 3 * FRAME_CYCLES)
+         fail("reset_host: lane 3 clock stopped after rst_host_n");
+-      else if (ones_between(3, from, capture_count[3]) != 0)
+-        fail("reset_host: the CTRL write after rst_host_n did not land on lane 3");
++      else if (zeros != 0)
++        fail($sformatf("reset_host: lane 3 sends %0d zeros in %0d bits at RUN 0 after rst_host_n; INVERT was lost or the CTRL write did not land",
++                       zeros, capture_count[3] - from));
+     end
+ 
+     expect_playout(4'h7, released, 1024, 60_000.0, "reset_host restart", 1'b0);
+@@ -1908,6 +1942,246 @@
    endtask
  
    // ===========================================================================
@@ -95,10 +159,29 @@
 +  localparam int  INVERT_OFFSET = LANE_LATENCY - 2;
 +  localparam int  INVERT_WINDOW = 256;
 +  localparam int  APPLY_CYCLES  = 16;
++  localparam int  LOAD_CYCLES   = 4;
 +
 +  int          lane_packet [4];
 +  int          stream_origin [4];
 +  int          invert_change [4];
++  realtime     invert_taken [4];
++  int          low_straddled = 0;
++  int          low_between = 0;
++
++  // TX_CTRL writes at the lane ports, used as a time reference only
++  logic [3:0]  tx_ctrl_write;
++  realtime     tx_ctrl_taken [4] = '{-1.0, -1.0, -1.0, -1.0};
++
++  assign tx_ctrl_write[0] = dut.u_lane0.cfg_wr && dut.u_lane0.cfg_addr == 8'(REG_TX_CTRL);
++  assign tx_ctrl_write[1] = dut.u_lane1.cfg_wr && dut.u_lane1.cfg_addr == 8'(REG_TX_CTRL);
++  assign tx_ctrl_write[2] = dut.u_lane2.cfg_wr && dut.u_lane2.cfg_addr == 8'(REG_TX_CTRL);
++  assign tx_ctrl_write[3] = dut.u_lane3.cfg_wr && dut.u_lane3.cfg_addr == 8'(REG_TX_CTRL);
++
++  // rising edge at which the lane's input register takes the write
++  always @(negedge clk_dsm)
++    for (int lane = 0; lane < 4; lane++)
++      if (tx_ctrl_write[lane] === 1'b1)
++        tx_ctrl_taken[lane] = $realtime + dsm_period / 2.0;
 +
 +  function automatic bit source_bit(int lane, int source, int index);
 +    case (source)
@@ -133,18 +216,30 @@
 +    return packet_crc_time[packet] + real'(2 * APPLY_CYCLES) * host_period + real'(FRAME_CYCLES + 4) * dsm_period;
 +  endfunction
 +
-+  // A change loaded at boundary k of a stream applies from b[64k - 105].
-+  function automatic void check_invert_phase(int lane, int change, string what);
-+    int position = change - stream_origin[lane] + INVERT_OFFSET;
-+    int phase = position % FRAME_CYCLES;
++  // A write that the lane's input register takes at edge w reaches the
++  // shadow at w + 1, so it loads at the first boundary that the lane's input
++  // register takes at w + 1 or later. The output registers take b[64k - 105]
++  // of that boundary two edges after it, and the capture times each bit one
++  // cycle after the output registers take it. The change is therefore the
++  // first b[64k - 105] timed LOAD_CYCLES or more cycles after w.
++  function automatic int invert_expected(int lane, realtime taken);
++    int index = bit_index(lane, taken + (real'(LOAD_CYCLES) - 0.5) * dsm_period);
++    int phase = (index - stream_origin[lane] + INVERT_OFFSET) % FRAME_CYCLES;
 +    if (phase < 0)
 +      phase += FRAME_CYCLES;
-+    if (phase != 0)
-+      fail($sformatf("%s: lane %0d changes polarity at b[%0d], %0d bits after b[64k - %0d]", what, lane,
-+                     change - stream_origin[lane], phase, INVERT_OFFSET));
++    return (phase == 0) ? index : index + FRAME_CYCLES - phase;
++  endfunction
++
++  function automatic void check_invert_bit(int lane, int change, realtime taken, string what);
++    int expected = invert_expected(lane, taken);
++    int cycles = int'((bit_time(lane, change) - taken) / dsm_period);
++    int boundary = (expected - stream_origin[lane] + INVERT_OFFSET) / FRAME_CYCLES;
++    if (change != expected)
++      fail($sformatf("%s: lane %0d changes polarity at b[%0d], %0d cycles after the write reached the lane, not at b[%0d] (k = %0d)",
++                     what, lane, change - stream_origin[lane], cycles, expected - stream_origin[lane], boundary));
 +    else
-+      note($sformatf("%s: lane %0d changes polarity at b[%0d], k = %0d", what, lane, change - stream_origin[lane],
-+                     position / FRAME_CYCLES));
++      note($sformatf("%s: lane %0d changes polarity at b[%0d], k = %0d, %0d cycles after the write reached the lane",
++                     what, lane, change - stream_origin[lane], boundary, cycles));
 +  endfunction
 +
 +  // one register written on each lane of a mask, in lane order
@@ -170,12 +265,20 @@
 +
 +  // INVERT written on the lanes of a mask. Each lane must follow the source
 +  // with the old polarity up to one bit and with the new one from that bit
-+  // on. The bit must leave after the write and by invert_latest, and where
-+  // the origin is known it must be b[64k - 105] for some boundary k.
-+  task automatic expect_invert_change(logic [3:0] lanes, bit value, int source, string what);
++  // on. Where the origin is known, that bit must be the one derived from
++  // the write's edge at the lane port. An enable mask is written to LANE_EN
++  // in the gap of the first write, which then waits for that lane to be
++  // ready.
++  task automatic expect_invert_change(logic [3:0] lanes, bit value, int source, string what,
++                                     logic [3:0] enable = 4'h0);
 +    int first [4];
-+    for (int lane = 0; lane < 4; lane++)
++    for (int lane = 0; lane < 4; lane++) begin
 +      first[lane] = capture_count[lane];
++      if (lanes[lane])
++        tx_ctrl_taken[lane] = -1.0;
++    end
++    if (enable != 4'h0)
++      void'(send(TARGET_SPINE, REG_LANE_EN, enable));
 +    write_lanes(lanes, REG_TX_CTRL, value);
 +    for (int lane = 0; lane < 4; lane++) begin
 +      realtime sent;
@@ -191,6 +294,11 @@
 +      sent = packet_crc_time[lane_packet[lane]];
 +      latest = invert_latest(lane_packet[lane]);
 +      wait_until(latest);
++      invert_taken[lane] = tx_ctrl_taken[lane];
++      if (invert_taken[lane] < sent) begin
++        fail($sformatf("%s: lane %0d port never saw the TX_CTRL write sent at %0.1f ns", what, lane, sent));
++        continue;
++      end
 +      last = bit_at(lane, latest) + INVERT_WINDOW;
 +      if (source != SOURCE_LOW && last - stream_origin[lane] > source_length(lane, source)) begin
 +        fail($sformatf("%s: lane %0d is past the end of its reference stream", what, lane));
@@ -212,11 +320,12 @@
 +      if (miss >= 0)
 +        fail($sformatf("%s: lane %0d follows INVERT = %0d from bit %0d, then leaves it at bit %0d",
 +                       what, lane, value, change, miss));
-+      if (bit_time(lane, change) <= sent || bit_time(lane, change) > latest)
-+        fail($sformatf("%s: lane %0d changes polarity %0.1f ns after the write, outside 0 to %0.1f ns",
-+                       what, lane, bit_time(lane, change) - sent, latest - sent));
-+      if (source != SOURCE_LOW && stream_origin[lane] >= 0)
-+        check_invert_phase(lane, change, what);
++      if (source == SOURCE_LOW && change % 2 != 0)
++        low_straddled++;
++      else if (source == SOURCE_LOW)
++        low_between++;
++      if (stream_origin[lane] >= 0)
++        check_invert_bit(lane, change, invert_taken[lane], what);
 +    end
 +  endtask
 +
@@ -280,7 +389,7 @@
    // Run: writes to disabled lanes, enable, and writes right after ready
    // ===========================================================================
  
-@@ -1963,6 +2174,7 @@
+@@ -1963,6 +2237,7 @@
        void'(send(lane, REG_NS_B + random_range(0, 7), random_range(1, 12'hFFF)));
        void'(send(lane, REG_OVL_LIMIT, random_range(1, 255)));
        void'(send(lane, REG_CARRIER_EN, random_range(0, 15)));
@@ -288,7 +397,7 @@
        void'(send(lane, REG_CTRL, 1));
      end
      last = send(TARGET_SPINE, REG_LANE_EN, 0);
-@@ -1985,6 +2197,7 @@
+@@ -1985,6 +2260,7 @@
        realtime sent;
        enabled[lane] = 1'b1;
        unsettle_lanes(4'h1 << lane);
@@ -296,7 +405,7 @@
        void'(send(lane, REG_CTRL, 1));
        last = new_packet(TARGET_SPINE, REG_LANE_EN, enabled);
        if (index == 0)
-@@ -1994,7 +2207,7 @@
+@@ -1994,7 +2270,7 @@
        sent = $realtime;
        expect_running(enabled, 2 * FRAME_CYCLES, $sformatf("disabled_lane: enable lane %0d behind its write", lane));
        wait_frames(3);
@@ -305,24 +414,26 @@
      end
  
      // disable, then enable and write RUN in the same gap, so the write
-@@ -2035,6 +2248,54 @@
+@@ -2035,6 +2311,53 @@
        expect_zero_stream(second, quiet_from, 512, "disabled_lane: second of two packets in a gap");
      end
  
 +    // INVERT set and cleared on every lane with RUN at 0 and at 1. The
 +    // first change at RUN 0 is placed on the grid once RUN starts a stream.
 +    begin
-+      int changed [4];
++      int      changed [4];
++      realtime taken [4];
 +      write_lanes(4'hF, REG_CTRL, 0);
 +      wait_frames(3);
 +      for (int lane = 0; lane < 4; lane++)
 +        stream_origin[lane] = -1;
 +      expect_invert_change(4'hF, 1'b1, SOURCE_LOW, "disabled_lane: INVERT set with RUN at 0");
 +      changed = invert_change;
++      taken = invert_taken;
 +      expect_run_stream(4'hF, 1'b1, "disabled_lane: RUN written after INVERT");
 +      for (int lane = 0; lane < 4; lane++)
 +        if (changed[lane] >= 0)
-+          check_invert_phase(lane, changed[lane], "disabled_lane: INVERT set with RUN at 0");
++          check_invert_bit(lane, changed[lane], taken[lane], "disabled_lane: INVERT set with RUN at 0");
 +      expect_invert_change(4'hF, 1'b0, SOURCE_ZERO, "disabled_lane: INVERT cleared with RUN at 1");
 +      expect_invert_change(4'hF, 1'b1, SOURCE_ZERO, "disabled_lane: INVERT set with RUN at 1");
 +
@@ -352,28 +463,56 @@
 +      wait_frames(3);
 +      expect_pins_level(4'hF, $realtime, INVERT_WINDOW, 1'b1, "disabled_lane: RUN at 0 with INVERT set");
 +      expect_invert_change(4'hF, 1'b0, SOURCE_LOW, "disabled_lane: INVERT cleared with RUN at 0");
-+      for (int lane = 0; lane < 4; lane++)
-+        if (invert_change[lane] >= 0)
-+          check_invert_phase(lane, invert_change[lane], "disabled_lane: INVERT cleared with RUN at 0");
 +    end
 +
      // OVL_LIMIT = 0 on every lane. With the reset codes and zero input the
      // loop never clamps, so a lane whose overload reset stays off sends
      // stream 0, and one that treats 0 as a limit resets in every cycle.
-@@ -2186,6 +2447,40 @@
+@@ -2186,6 +2509,71 @@
        expect_zero_stream(lane, quiet_from, 512,
                           $sformatf("disabled_lane: lane %0d written in the enable's gap after rst_dsm_n", lane));
      end
 +
-+    // INVERT set on every lane at RUN 0, then every lane disabled and
++    // rst_dsm_n released an odd number of clk_dsm cycles after its release
++    // at power-up starts the divider in the other phase against clk_host,
++    // and so against the sample grid of every lane enabled after it. A
++    // change of INVERT at RUN 0 then falls inside a pair where the first
++    // ones fell between two, or the other way round. The write to lane 0
++    // shares the gap of the enable and reaches the lane a few cycles before
++    // its first boundary.
++    begin
++      realtime released = dsm_released + $ceil(($realtime + 2.0 * RESET_MIN_NS - dsm_released) / host_period)
++                          * host_period + dsm_period;
++      int      changed [4];
++      realtime taken [4];
++      schedule_reset(1'b0, 1'b1, released - RESET_MIN_NS, RESET_MIN_NS);
++      wait_until(released);
++      expect_running(4'h0, 2 * FRAME_CYCLES, "disabled_lane: lanes after rst_dsm_n in the other divider phase");
++      for (int lane = 0; lane < 4; lane++)
++        stream_origin[lane] = -1;
++      unsettle_lanes(enabled);
++      expect_invert_change(4'hF, 1'b1, SOURCE_LOW, "disabled_lane: INVERT set at RUN 0 in the other divider phase",
++                           enabled);
++      expect_running(enabled, 2 * FRAME_CYCLES, "disabled_lane: enable in the other divider phase");
++      changed = invert_change;
++      taken = invert_taken;
++      expect_run_stream(4'hF, 1'b1, "disabled_lane: RUN written in the other divider phase");
++      for (int lane = 0; lane < 4; lane++)
++        if (changed[lane] >= 0)
++          check_invert_bit(lane, changed[lane], taken[lane],
++                           "disabled_lane: INVERT set at RUN 0 in the other divider phase");
++      if (low_straddled == 0 || low_between == 0)
++        fail($sformatf("disabled_lane: of the changes at RUN 0, %0d fell inside a pair and %0d between two; both are needed",
++                       low_straddled, low_between));
++    end
++
++    // INVERT kept at RUN 0 on every lane, then every lane disabled and
 +    // enabled again, which must clear it
 +    begin
 +      realtime stopped;
 +      realtime quiet_from;
 +      write_lanes(4'hF, REG_CTRL, 0);
-+      write_lanes(4'hF, REG_TX_CTRL, 1);
-+      wait_until(invert_latest(lane_packet[3]));
-+      wait_frames(1);
++      wait_frames(3);
 +      expect_pins_level(4'hF, $realtime, INVERT_WINDOW, 1'b1, "disabled_lane: INVERT set before a disable");
 +      enabled = 4'h0;
 +      unsettle_lanes(4'hF);
@@ -401,7 +540,7 @@
    endtask
  
    // ===========================================================================
-@@ -2207,12 +2502,26 @@
+@@ -2207,12 +2595,26 @@
      expect_running(4'hF, case_enable_cycles(), "lane_restart lane enable");
      expect_playout(4'hF, 0.0, 1024, 60_000.0, "lane_restart first start", 1'b1);
  
@@ -430,7 +569,7 @@
  
      // again from the LANE_EN frame, lane 2's own packets only
      @(host_drive_event);
-@@ -2225,6 +2534,20 @@
+@@ -2225,6 +2627,20 @@
      enable_sent = $realtime;
      expect_running(4'hF, 2 * FRAME_CYCLES, "lane_restart enable");
  
@@ -451,7 +590,7 @@
      // zeros until RUN, then the zero-input stream until playout
      expect_playout(4'h4, enable_sent, 1024, 60_000.0, "lane_restart restart", 1'b0);
      begin
-@@ -2705,8 +3028,10 @@
+@@ -2705,8 +3121,10 @@
        plan_zero[id] = 0;
        built_zero[id] = 0;
      end
