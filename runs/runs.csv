@@ -23,3 +23,10 @@ eco_1d,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,88d209e layout after
 lane_9,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF PASS lane (29 passed); record eco_1
 chip_9,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF OPEN chip (29 passed; mutants open, 24 of 30); record eco_1
 release_2,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,497e8c0 (release 1.0) clean checkout, make signoff in 64 min: SIGNOFF PASS lane (30), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass; --release: lane PASS, chip FAIL on mutants
+invert_1a,2026-12-25,lane,eco,0.830,0.000,0.130,0,0,360322,5cc8ed5 transmit-polarity ECO on the released lane (flow's timing): 13 cells added; chip ECO then found the lane's clk_dsm pin wire rerouted beside the chip clock branch (3 Metal4 markers at lanes 1 and 2); record invert_1
+lane_invert_1,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,58cb4b7 layout of invert_1a: SIGNOFF PASS lane_invert (30), before the chip found the pin-wire fault; record invert_1
+invert_1b,2026-12-25,lane,eco,0.830,0.000,0.130,0,0,360322,54a207d chip wires of pin nets no longer obstructions; pin nets keep their wiring; 13 cells added, 47 nets rerouted, 1027 new shapes clear of chip wires; record invert_1
+lane_invert_2,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,99523e4 whole sign-off with --record: SIGNOFF PASS lane_invert (30); frozen 4 of 4, cells added 13; record invert_1
+invert_1c,2026-12-25,chip,eco,1.370,0.000,0.120,0,0,253357,aab7c9a chip read with the ECO lane's abstract: top DEF equal to the release's, timing equal at every corner and mode; own scripts pass; record invert_1
+chip_invert_1,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,6df80db whole sign-off with --record: SIGNOFF OPEN chip_invert (30 passed; mutants open, 24 of 30); frozen 21 of 21; record invert_1
+chip_invert_2,2026-12-25,chip,signoff,,,,,,,50de72e --only bench coverage mutants gatesim: gatesim and mutants could not build the bench (it read dut.u_lane0 inside the design); bench reworked; record invert_1

@@ -18,6 +18,25 @@ chip,setup_slack_ns,1.39883
 chip,synth_cells,8406
 chip,timed_endpoints,11858
 chip,wire_length_um,906253
+chip_invert,bench_idle_end_ns,35819
+chip_invert,bench_idle_start_ns,403
+chip_invert,bench_lane_bits_per_cycle,1
+chip_invert,bench_load_end_ns,62341
+chip_invert,bench_load_start_ns,29016
+chip_invert,cell_area_um2,253357
+chip_invert,core_area_um2,4.64512e+06
+chip_invert,die_area_um2,8.29892e+06
+chip_invert,excepted_endpoints,2222
+chip_invert,exceptions,13
+chip_invert,hold_slack_ns,0.115861
+chip_invert,max_delays_ns,16.138
+chip_invert,multicycles,3
+chip_invert,period_ns,8.138
+chip_invert,power_mw,143.311
+chip_invert,setup_slack_ns,1.39883
+chip_invert,synth_cells,8406
+chip_invert,timed_endpoints,11858
+chip_invert,wire_length_um,906253
 lane,bench_idle_end_ns,35819
 lane,bench_idle_start_ns,403
 lane,bench_lane_bits_per_cycle,1
