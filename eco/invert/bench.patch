@@ -142,7 +142,7 @@
      end
  
      expect_playout(4'h7, released, 1024, 60_000.0, "reset_host restart", 1'b0);
-@@ -1908,6 +1942,246 @@
+@@ -1908,6 +1942,276 @@
    endtask
  
    // ===========================================================================
@@ -164,24 +164,22 @@
 +  int          lane_packet [4];
 +  int          stream_origin [4];
 +  int          invert_change [4];
-+  realtime     invert_taken [4];
++  realtime     invert_first [4];
++  realtime     invert_last [4];
 +  int          low_straddled = 0;
 +  int          low_between = 0;
++  realtime     dsm_rise = 0.0;
 +
-+  // TX_CTRL writes at the lane ports, used as a time reference only
-+  logic [3:0]  tx_ctrl_write;
-+  realtime     tx_ctrl_taken [4] = '{-1.0, -1.0, -1.0, -1.0};
++  always @(posedge clk_dsm)
++    dsm_rise = $realtime;
 +
-+  assign tx_ctrl_write[0] = dut.u_lane0.cfg_wr && dut.u_lane0.cfg_addr == 8'(REG_TX_CTRL);
-+  assign tx_ctrl_write[1] = dut.u_lane1.cfg_wr && dut.u_lane1.cfg_addr == 8'(REG_TX_CTRL);
-+  assign tx_ctrl_write[2] = dut.u_lane2.cfg_wr && dut.u_lane2.cfg_addr == 8'(REG_TX_CTRL);
-+  assign tx_ctrl_write[3] = dut.u_lane3.cfg_wr && dut.u_lane3.cfg_addr == 8'(REG_TX_CTRL);
++  function automatic realtime dsm_rise_after(realtime when);
++    return dsm_rise + dsm_period * ($floor((when - dsm_rise) / dsm_period + 0.001) + 1.0);
++  endfunction
 +
-+  // rising edge at which the lane's input register takes the write
-+  always @(negedge clk_dsm)
-+    for (int lane = 0; lane < 4; lane++)
-+      if (tx_ctrl_write[lane] === 1'b1)
-+        tx_ctrl_taken[lane] = $realtime + dsm_period / 2.0;
++  function automatic realtime dsm_rise_before(realtime when);
++    return dsm_rise + dsm_period * $floor((when - dsm_rise) / dsm_period - 0.001);
++  endfunction
 +
 +  function automatic bit source_bit(int lane, int source, int index);
 +    case (source)
@@ -208,12 +206,37 @@
 +    return -1;
 +  endfunction
 +
-+  // A lane write waits behind at most one other write of its gap, and each
-+  // is applied within 16 clk_host cycles of reaching the head of the queue.
++  // Latest time at which a lane write can be applied. The queue is empty
++  // before each gap, and a bench packet shares its gap with at most one
++  // other, so a write reaches the head at its CRC word or when the packet
++  // ahead of it in the gap is applied, and is applied 16 clk_host cycles
++  // after that at most.
++  function automatic realtime write_applied_by(int packet);
++    realtime sent = packet_crc_time[packet];
++    realtime head = sent;
++    for (int other = 0; other < next_packet_id; other++) begin
++      realtime ahead = packet_crc_time[other];
++      if (other == packet || ahead < 0.0 || ahead >= sent || ahead < sent - real'(FRAME_SLOTS) * host_period)
++        continue;
++      if (packet_broken[other] != BROKEN_NONE || packet_header[other][11:8] == 4'(TARGET_HOST))
++        continue;
++      if (ahead + real'(APPLY_CYCLES) * host_period > head)
++        head = ahead + real'(APPLY_CYCLES) * host_period;
++    end
++    return head + real'(APPLY_CYCLES) * host_period;
++  endfunction
++
 +  // The next sample boundary hands INVERT to tx_pack, so the first bit that
 +  // the write changes leaves a sample period and a few cycles after that.
 +  function automatic realtime invert_latest(int packet);
-+    return packet_crc_time[packet] + real'(2 * APPLY_CYCLES) * host_period + real'(FRAME_CYCLES + 4) * dsm_period;
++    return write_applied_by(packet) + real'(FRAME_CYCLES + LOAD_CYCLES) * dsm_period;
++  endfunction
++
++  // The lane's input register takes a write at a clk_dsm edge after its CRC
++  // word and no later than its delivery bound
++  function automatic void write_edges(int packet, output realtime first, output realtime last);
++    first = dsm_rise_after(packet_crc_time[packet]);
++    last = dsm_rise_before(write_applied_by(packet));
 +  endfunction
 +
 +  // A write that the lane's input register takes at edge w reaches the
@@ -230,16 +253,30 @@
 +    return (phase == 0) ? index : index + FRAME_CYCLES - phase;
 +  endfunction
 +
-+  function automatic void check_invert_bit(int lane, int change, realtime taken, string what);
-+    int expected = invert_expected(lane, taken);
-+    int cycles = int'((bit_time(lane, change) - taken) / dsm_period);
-+    int boundary = (expected - stream_origin[lane] + INVERT_OFFSET) / FRAME_CYCLES;
-+    if (change != expected)
-+      fail($sformatf("%s: lane %0d changes polarity at b[%0d], %0d cycles after the write reached the lane, not at b[%0d] (k = %0d)",
-+                     what, lane, change - stream_origin[lane], cycles, expected - stream_origin[lane], boundary));
++  // The change must come at the b[64k - 105] of a boundary that a write
++  // taken at some edge from first to last can load. That window spans 32 to
++  // 58 clk_dsm cycles, so it can contain one edge after which the write
++  // would load at the next boundary. Then both k are accepted, and a lane
++  // that loads one boundary late passes where the earlier k was due.
++  function automatic void check_invert_bit(int lane, int change, realtime first, realtime last, string what);
++    int early = invert_expected(lane, first);
++    int late = invert_expected(lane, last);
++    int boundary = (change - stream_origin[lane] + INVERT_OFFSET) / FRAME_CYCLES;
++    int cycles = int'((bit_time(lane, change) - first) / dsm_period);
++    if (late > early + FRAME_CYCLES)
++      fail($sformatf("%s: lane %0d write window spans %0d boundaries", what, lane, (late - early) / FRAME_CYCLES + 1));
++    else if (change != early && change != late)
++      fail($sformatf("%s: lane %0d changes polarity at b[%0d], %0d cycles after the write's first possible edge, not at %s",
++                     what, lane, change - stream_origin[lane], cycles,
++                     (early == late) ? $sformatf("b[%0d]", early - stream_origin[lane])
++                                     : $sformatf("b[%0d] or b[%0d]", early - stream_origin[lane],
++                                                 late - stream_origin[lane])));
 +    else
-+      note($sformatf("%s: lane %0d changes polarity at b[%0d], k = %0d, %0d cycles after the write reached the lane",
-+                     what, lane, change - stream_origin[lane], boundary, cycles));
++      note($sformatf("%s: lane %0d changes polarity at b[%0d], k = %0d, the %s", what, lane,
++                     change - stream_origin[lane], boundary,
++                     (early == late) ? "only k that the write window allows"
++                                     : (change == early) ? "earlier of two k that the write window allows"
++                                                         : "later of two k that the write window allows"));
 +  endfunction
 +
 +  // one register written on each lane of a mask, in lane order
@@ -265,18 +302,15 @@
 +
 +  // INVERT written on the lanes of a mask. Each lane must follow the source
 +  // with the old polarity up to one bit and with the new one from that bit
-+  // on. Where the origin is known, that bit must be the one derived from
-+  // the write's edge at the lane port. An enable mask is written to LANE_EN
++  // on. Where the origin is known, that bit must be one that the write's
++  // delivery window allows. An enable mask is written to LANE_EN
 +  // in the gap of the first write, which then waits for that lane to be
 +  // ready.
 +  task automatic expect_invert_change(logic [3:0] lanes, bit value, int source, string what,
 +                                     logic [3:0] enable = 4'h0);
 +    int first [4];
-+    for (int lane = 0; lane < 4; lane++) begin
++    for (int lane = 0; lane < 4; lane++)
 +      first[lane] = capture_count[lane];
-+      if (lanes[lane])
-+        tx_ctrl_taken[lane] = -1.0;
-+    end
 +    if (enable != 4'h0)
 +      void'(send(TARGET_SPINE, REG_LANE_EN, enable));
 +    write_lanes(lanes, REG_TX_CTRL, value);
@@ -294,11 +328,7 @@
 +      sent = packet_crc_time[lane_packet[lane]];
 +      latest = invert_latest(lane_packet[lane]);
 +      wait_until(latest);
-+      invert_taken[lane] = tx_ctrl_taken[lane];
-+      if (invert_taken[lane] < sent) begin
-+        fail($sformatf("%s: lane %0d port never saw the TX_CTRL write sent at %0.1f ns", what, lane, sent));
-+        continue;
-+      end
++      write_edges(lane_packet[lane], invert_first[lane], invert_last[lane]);
 +      last = bit_at(lane, latest) + INVERT_WINDOW;
 +      if (source != SOURCE_LOW && last - stream_origin[lane] > source_length(lane, source)) begin
 +        fail($sformatf("%s: lane %0d is past the end of its reference stream", what, lane));
@@ -325,7 +355,7 @@
 +      else if (source == SOURCE_LOW)
 +        low_between++;
 +      if (stream_origin[lane] >= 0)
-+        check_invert_bit(lane, change, invert_taken[lane], what);
++        check_invert_bit(lane, change, invert_first[lane], invert_last[lane], what);
 +    end
 +  endtask
 +
@@ -389,7 +419,7 @@
    // Run: writes to disabled lanes, enable, and writes right after ready
    // ===========================================================================
  
-@@ -1963,6 +2237,7 @@
+@@ -1963,6 +2267,7 @@
        void'(send(lane, REG_NS_B + random_range(0, 7), random_range(1, 12'hFFF)));
        void'(send(lane, REG_OVL_LIMIT, random_range(1, 255)));
        void'(send(lane, REG_CARRIER_EN, random_range(0, 15)));
@@ -397,7 +427,7 @@
        void'(send(lane, REG_CTRL, 1));
      end
      last = send(TARGET_SPINE, REG_LANE_EN, 0);
-@@ -1985,6 +2260,7 @@
+@@ -1985,6 +2290,7 @@
        realtime sent;
        enabled[lane] = 1'b1;
        unsettle_lanes(4'h1 << lane);
@@ -405,7 +435,7 @@
        void'(send(lane, REG_CTRL, 1));
        last = new_packet(TARGET_SPINE, REG_LANE_EN, enabled);
        if (index == 0)
-@@ -1994,7 +2270,7 @@
+@@ -1994,7 +2300,7 @@
        sent = $realtime;
        expect_running(enabled, 2 * FRAME_CYCLES, $sformatf("disabled_lane: enable lane %0d behind its write", lane));
        wait_frames(3);
@@ -414,7 +444,7 @@
      end
  
      // disable, then enable and write RUN in the same gap, so the write
-@@ -2035,6 +2311,53 @@
+@@ -2035,6 +2341,56 @@
        expect_zero_stream(second, quiet_from, 512, "disabled_lane: second of two packets in a gap");
      end
  
@@ -422,18 +452,21 @@
 +    // first change at RUN 0 is placed on the grid once RUN starts a stream.
 +    begin
 +      int      changed [4];
-+      realtime taken [4];
++      realtime window_first [4];
++      realtime window_last [4];
 +      write_lanes(4'hF, REG_CTRL, 0);
 +      wait_frames(3);
 +      for (int lane = 0; lane < 4; lane++)
 +        stream_origin[lane] = -1;
 +      expect_invert_change(4'hF, 1'b1, SOURCE_LOW, "disabled_lane: INVERT set with RUN at 0");
 +      changed = invert_change;
-+      taken = invert_taken;
++      window_first = invert_first;
++      window_last = invert_last;
 +      expect_run_stream(4'hF, 1'b1, "disabled_lane: RUN written after INVERT");
 +      for (int lane = 0; lane < 4; lane++)
 +        if (changed[lane] >= 0)
-+          check_invert_bit(lane, changed[lane], taken[lane], "disabled_lane: INVERT set with RUN at 0");
++          check_invert_bit(lane, changed[lane], window_first[lane], window_last[lane],
++                           "disabled_lane: INVERT set with RUN at 0");
 +      expect_invert_change(4'hF, 1'b0, SOURCE_ZERO, "disabled_lane: INVERT cleared with RUN at 1");
 +      expect_invert_change(4'hF, 1'b1, SOURCE_ZERO, "disabled_lane: INVERT set with RUN at 1");
 +
@@ -468,7 +501,7 @@
      // OVL_LIMIT = 0 on every lane. With the reset codes and zero input the
      // loop never clamps, so a lane whose overload reset stays off sends
      // stream 0, and one that treats 0 as a limit resets in every cycle.
-@@ -2186,6 +2509,71 @@
+@@ -2186,6 +2542,73 @@
        expect_zero_stream(lane, quiet_from, 512,
                           $sformatf("disabled_lane: lane %0d written in the enable's gap after rst_dsm_n", lane));
      end
@@ -484,7 +517,8 @@
 +      realtime released = dsm_released + $ceil(($realtime + 2.0 * RESET_MIN_NS - dsm_released) / host_period)
 +                          * host_period + dsm_period;
 +      int      changed [4];
-+      realtime taken [4];
++      realtime window_first [4];
++      realtime window_last [4];
 +      schedule_reset(1'b0, 1'b1, released - RESET_MIN_NS, RESET_MIN_NS);
 +      wait_until(released);
 +      expect_running(4'h0, 2 * FRAME_CYCLES, "disabled_lane: lanes after rst_dsm_n in the other divider phase");
@@ -495,11 +529,12 @@
 +                           enabled);
 +      expect_running(enabled, 2 * FRAME_CYCLES, "disabled_lane: enable in the other divider phase");
 +      changed = invert_change;
-+      taken = invert_taken;
++      window_first = invert_first;
++      window_last = invert_last;
 +      expect_run_stream(4'hF, 1'b1, "disabled_lane: RUN written in the other divider phase");
 +      for (int lane = 0; lane < 4; lane++)
 +        if (changed[lane] >= 0)
-+          check_invert_bit(lane, changed[lane], taken[lane],
++          check_invert_bit(lane, changed[lane], window_first[lane], window_last[lane],
 +                           "disabled_lane: INVERT set at RUN 0 in the other divider phase");
 +      if (low_straddled == 0 || low_between == 0)
 +        fail($sformatf("disabled_lane: of the changes at RUN 0, %0d fell inside a pair and %0d between two; both are needed",
@@ -540,7 +575,7 @@
    endtask
  
    // ===========================================================================
-@@ -2207,12 +2595,26 @@
+@@ -2207,12 +2630,26 @@
      expect_running(4'hF, case_enable_cycles(), "lane_restart lane enable");
      expect_playout(4'hF, 0.0, 1024, 60_000.0, "lane_restart first start", 1'b1);
  
@@ -569,7 +604,7 @@
  
      // again from the LANE_EN frame, lane 2's own packets only
      @(host_drive_event);
-@@ -2225,6 +2627,20 @@
+@@ -2225,6 +2662,20 @@
      enable_sent = $realtime;
      expect_running(4'hF, 2 * FRAME_CYCLES, "lane_restart enable");
  
@@ -590,7 +625,7 @@
      // zeros until RUN, then the zero-input stream until playout
      expect_playout(4'h4, enable_sent, 1024, 60_000.0, "lane_restart restart", 1'b0);
      begin
-@@ -2705,8 +3121,10 @@
+@@ -2705,8 +3156,10 @@
        plan_zero[id] = 0;
        built_zero[id] = 0;
      end
