@@ -1,6 +1,6 @@
 --- a/doc/verification.rst
 +++ b/doc/verification.rst
-@@ -290,6 +290,76 @@
+@@ -290,6 +290,87 @@
                            phase of the sample period
  ========================  ====================================================
  
@@ -8,13 +8,19 @@
 +---------------------
 +
 +INVERT of register TX_CTRL is checked at the pins inside four of the
-+existing runs, so the sign-off bench keeps its twelve runs. The checks are
-+listed below. The testbench notes the clock edge at which each lane's
-+input register takes a TX_CTRL write, from the lane's configuration port,
-+and uses it as a time reference only. The shadow loads one edge later, the
-+write reaches the active copy at the first boundary taken at that edge or
-+later, and the change must then appear at the pins exactly at bit
-+b[64k - 105] of that boundary k (Interface specification, section 6.1).
++existing runs, so the sign-off bench keeps its twelve runs. The testbench
++takes its time reference from the host pins alone. A TX_CTRL write can
++reach the lane no earlier than the first ``clk_dsm`` edge after the
++``clk_host`` edge that samples its CRC word, and no later than 16
++``clk_host`` cycles after it reaches the head of the write queue
++(Interface specification, section 4.2), that is 16 cycles after its CRC
++word or after the delivery bound of the packet ahead of it in the same
++gap. The shadow takes the write one edge after the lane's input register,
++and the active copy loads at the next boundary (sections 5.3 and 6.1). The
++change must appear at b[64k - 105] of a boundary k that some edge in this
++window allows. The window spans 32 to 58 ``clk_dsm`` cycles, so either one
++k is allowed and is matched exactly, or two neighbouring k are allowed and
++either is accepted. The checks are listed below.
 +
 +=============  ===============================================================
 +Run            Checks
@@ -23,15 +29,15 @@
 +               streams must equal the complement of the model's, and
 +               ``lane_bits_per_cycle`` counts the complemented bits that
 +               agree.
-+reset_host     INVERT is set on lanes 1 and 3 while they play, at its exact
-+               bit. After ``rst_host_n`` alone, lane 1's stream must restart
++reset_host     INVERT is set on lanes 1 and 3 while they play, at its bit.
++               After ``rst_host_n`` alone, lane 1's stream must restart
 +               complemented, and lane 3, at RUN 0, must send only ones.
-+lane_restart   INVERT is set while lane 2 plays, at its exact bit. The pins
++lane_restart   INVERT is set while lane 2 plays, at its bit. The pins
 +               stay at 0 while the lane is off, and the first 107 bits after
 +               the enable must be 0, since the enable clears INVERT.
 +disabled_lane  TX_CTRL writes to disabled lanes, and those queued ahead of
 +               an enable, are discarded. On every lane INVERT is set and
-+               cleared at RUN 0 and at RUN 1, each at its exact bit. A CTRL
++               cleared at RUN 0 and at RUN 1, each at its bit. A CTRL
 +               write must leave it set, RUN 0 with INVERT set must send 1 on
 +               both pins, and a disable and enable must clear it. A
 +               ``rst_dsm_n`` released in the other phase of the divider then
@@ -54,10 +60,9 @@
 +==============================================  ==================================================
 +Bad input                                       Failure
 +==============================================  ==================================================
-+active INVERT loaded one boundary late          ``lane 2 changes polarity at b[1367], 83 cycles
-+                                                after the write reached the lane, not at b[1303]
-+                                                (k = 22)``, in disabled_lane, lane_restart and
-+                                                reset_host
++active INVERT loaded two boundaries late        ``lane 2 changes polarity at b[1431], 159 cycles
++                                                after the write's first possible edge, not at
++                                                b[1303] or b[1367]``, in lane_restart
 +``rst_host_n`` clears both INVERT copies        ``lane 3 sends 256 zeros in 256 bits at RUN 0
 +                                                after rst_host_n``
 +``rst_dsm_n`` released in the same phase        ``of the changes at RUN 0, 0 fell inside a pair
@@ -67,17 +72,23 @@
 +XOR on the later bit of a pair only             the workload stream is not found
 +==============================================  ==================================================
 +
-+A design that loads INVERT one boundary early can differ only for a write
-+that reaches the lane in the boundary cycle itself. No write of the
-+testbench does, since writes reach a lane 3, 8 or 16 cycles before a
-+boundary, offsets that the host link's gaps and the lane enable fix, so
-+such a design passes. The workload run checks the complemented stream
-+but not the bit at which its change took effect.
++The rows other than the first come from an earlier version of these
++checks, which took its time reference inside the design, and were not run
++again with this one. Each lane's sample boundaries keep a fixed phase to
++the host link's gaps, so in every run of the sign-off seeds the window of
++every write crosses a boundary and two k are accepted. The patched RTL
++changes at the earlier k in all of them. A design that loads the active
++INVERT one boundary late therefore changes at the later k and passes
++every run; it would fail only for a write whose window holds no boundary,
++and the host link's gaps give no such write. A design that loads one
++boundary early can differ only for a write taken in the boundary cycle
++itself, and no write of the testbench is. The workload run checks the
++complemented stream but not the bit at which the change took effect.
 +
  4. Seen to fail
  ===============
  
-@@ -687,3 +757,22 @@
+@@ -687,3 +768,22 @@
  synchroniser, and the specification gives no cycle for the pins' clear
  after it, so no test at the pins within the specification tells the two
  apart.
