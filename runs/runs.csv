@@ -30,3 +30,4 @@ lane_invert_2,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,99523e4 whole
 invert_1c,2026-12-25,chip,eco,1.370,0.000,0.120,0,0,253357,aab7c9a chip read with the ECO lane's abstract: top DEF equal to the release's, timing equal at every corner and mode; own scripts pass; record invert_1
 chip_invert_1,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,6df80db whole sign-off with --record: SIGNOFF OPEN chip_invert (30 passed; mutants open, 24 of 30); frozen 21 of 21; record invert_1
 chip_invert_2,2026-12-25,chip,signoff,,,,,,,50de72e --only bench coverage mutants gatesim: gatesim and mutants could not build the bench (it read dut.u_lane0 inside the design); bench reworked; record invert_1
+release_3,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,61089ab (release 1.1) clean checkout, make signoff in 61 min: SIGNOFF PASS lane_invert (31), SIGNOFF OPEN chip_invert (31 passed; mutants open, 24 of 30), own scripts pass on the ECO layouts; record release_3
