@@ -75,7 +75,7 @@ cells_added     13      goal at most 40
 cells_removed   0       fill cells taken out are not counted
 cells_moved     0       goal 0
 cells_resized   0
-nets_rerouted   47
+nets_rerouted   46
 ==============  ======  ============================================
 
 2. What failed on the way
@@ -100,6 +100,16 @@ global router takes the wires off every net that a repair edits, also
 where the repair then undoes the edit, and detailed routing ran only when
 a cell had been added. It now runs in every step, and the step stops on
 any net of two or more pins without wires.
+
+The first rework of the testbench took its time reference from the
+lane's configuration port inside the design. The chip configuration's
+gate simulation and mutation checks then could not build the bench
+(``Can't find definition of 'u_lane0' in dotted scope/variable:
+'dut.u_lane0'``, run chip_invert_2), since their netlists and mutated
+designs have no such scope, and the sign-off command does not allow a
+bench to reach inside the design. The reference now comes from the host
+pins and the write queue's delivery bound (verification document, section
+3.1), and both checks build and pass again.
 
 The touch check was seen to fail on a chip overlay with one new lane
 shape copied into it (``make lane-invert-touch-test``). The chip ECO's
@@ -135,3 +145,15 @@ port spread 0.017 ns, skew 0.242 / 0.262 ns, flat setup +0.390 ns and hold
 0.138 ns, idle power 4.869%, TopMetal2 spacing 5.000 um, and no scan
 mismatch in chains of 1,545 to 1,554 flops. Full load draws 230.6 mW at
 the typical corner (159.0 mW in standard cells), and idle 7.8 mW.
+
+4. Sign-off
+===========
+
+The whole sign-off of the ECO lane (run lane_invert_2) gave ``SIGNOFF
+PASS`` with 30 checks, and that of the chip with the ECO lane (run
+chip_invert_1) gave ``SIGNOFF OPEN`` with 30 checks passed and the whole
+design's mutation bar open (24 of 30). Both were recorded in
+runs/signoff.csv. The frozen table of the chip passed all of its 21
+items, with no cell added, removed, moved or resized and no net rerouted.
+The clean-checkout run release_3 repeated both with the final testbench.
+
