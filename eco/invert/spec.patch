@@ -12,7 +12,7 @@
  1. Findings
  ===========
  
-@@ -170,3 +175,66 @@
+@@ -170,3 +175,67 @@
         instance (``reset_mux``), in the reset synchronisers of both
         levels and on the lanes' resets.
       - crossings check, both modes.
@@ -77,8 +77,9 @@
 +     - medium
 +     - INVERT is bit 0 of a register of its own, TX_CTRL at the free
 +       address 0x03, so a CTRL write never touches it.
-+     - Testbench check that sets INVERT, writes CTRL and checks that the
-+       pins stay complemented.
++     - The workload run (INVERT on lanes 1 and 3, then CTRL = 0x0001) and
++       the disabled_lane run (a CTRL write with INVERT set), which check
++       that the pins stay complemented.
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -236,6 +236,7 @@
