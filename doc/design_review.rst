@@ -18,6 +18,11 @@ called for it. Every
 finding is listed below with its failing case, its severity, the fix now
 in the plan or the specification, and the test or run that covers it.
 
+The transmit-polarity change, made after release 1.0 as an ECO on the
+released layouts, was reviewed once in the same way. Its plan (the plan's
+section on the transmit-polarity change) was read against the released
+design and its documents, which gave five more cases (E1 to E5).
+
 1. Findings
 ===========
 
@@ -170,3 +175,67 @@ a script, or a sign-off check.
        instance (``reset_mux``), in the reset synchronisers of both
        levels and on the lanes' resets.
      - crossings check, both modes.
+   * - E1
+     - The lane's abstract blocks Metal2 to Metal5 only where the lane has
+       shapes, and the chip routes its signals on the free tracks over the
+       lanes. An ECO that routes every net of a new cell afresh can put
+       lane wires on those tracks, near the pin edge where chip wires reach
+       the Metal4 pins. Under a frozen chip wire that is a short or spacing
+       fault in any of the four copies, which only chip DRC and LVS show,
+       at the end.
+     - high
+     - The lane ECO reads the chip's released wires over all four lane
+       instances, mapped into the lane's frame (two of them mirrored), and
+       routes only new and changed connections around them. It stops if a
+       new lane shape touches one.
+     - The lane ECO script's own stop on a touched chip wire, seen to fail
+       once; DRC and LVS of the chip's ECO layout.
+   * - E2
+     - The equivalence check compares the final netlist with the
+       synthesised one, and gate simulation runs the testbench on it.
+       Against the release 1.0 netlist the two new flops have no
+       counterpart and the earlier-bit register of ``tx_pack`` takes a
+       different next state, so both checks fail.
+     - high
+     - The patched RTL is synthesised by the release synthesis script, and
+       both ECO configurations name that netlist.
+     - Equivalence, RTL and gate-simulation checks of both ECO
+       configurations (``signoff/lane_invert.toml``,
+       ``signoff/chip_invert.toml``).
+   * - E3
+     - Nearly every leaf of the lane's scan-enable tree (381 buffers for
+       2,652 scan enables and 6 gate test pins) drives 8 loads, the kit's
+       fanout limit, and the clock leaves stand at 8 as well. Two new scan
+       flops on the nearest leaves give a fanout of 9 or 10, which the
+       timing repair does not check and the sign-off electrical check
+       fails.
+     - high
+     - The ECO finds drivers with spare fanout by query and adds a leaf
+       buffer where none has room. It stops on any fanout, slew or
+       capacitance violation. The new flops are clocked from the ungated
+       lane clock of the other lane registers.
+     - Electrical and clock checks of the lane's sign-off on the ECO
+       layout; the ECO script's own stop on fanout, slew or capacitance
+       violations.
+   * - E4
+     - The pending file lists the whole-design mutation bar under the chip
+       configuration's name. The ECO changes none of the six survivors'
+       logic, so the chip's ECO configuration fails on that bar and
+       ``make signoff`` fails.
+     - medium
+     - The pending file lists the bar under the chip ECO configuration's
+       name too, with its figure and reasons. New survivors of a changed
+       draw get better tests.
+     - The pending row under the chip ECO configuration's name, run in the
+       clean-checkout ``make signoff``.
+   * - E5
+     - With INVERT as bit 1 of CTRL, every CTRL write would set it. Host
+       software that configures a lane and then writes CTRL = 0x0001 to
+       set RUN would load INVERT = 0 at the same boundary, so a board with
+       a swapped pair would get the whole stream uninverted.
+     - medium
+     - INVERT is bit 0 of a register of its own, TX_CTRL at the free
+       address 0x03, so a CTRL write never touches it.
+     - The workload run (INVERT on lanes 1 and 3, then CTRL = 0x0001) and
+       the disabled_lane run (a CTRL write with INVERT set), which check
+       that the pins stay complemented.

@@ -949,3 +949,80 @@ checked between the two clocks. The crossings and their schemes are these.
        (``u_clock_ctrl.u_dsm_reset_sync``,
        ``u_clock_ctrl.u_host_reset_sync``,
        ``u_laneN.u_lane_clocks.u_reset_sync``)
+
+12. Transmit polarity change (release 1.1)
+==========================================
+
+Boards that wire a lane's laser-driver data pair with swapped polarity
+need that lane's bits complemented at the chip. The change is made as an
+ECO on the layouts of release 1.0. The released RTL, constraints and
+layout scripts are kept, so that release 1.0 still builds, and the change
+is a set of patches in ``eco/invert`` that make applies to a copy, with a
+script on each level's released routed database.
+
+12.1 Function
+-------------
+
+Each lane gains the register TX_CTRL at the free address 0x03, whose bit 0
+is INVERT (Interface specification, section 6.1). It is a register of its
+own, so that host software of release 1.0, which writes CTRL to set RUN,
+never clears it. Like every lane register it has a shadow and an active
+copy, the active copy loads at a sample boundary, and both return to 0
+while the lane is disabled. The active INVERT is XORed with the bit where
+it enters ``tx_pack``, ahead of both the earlier-bit register and the data
+registers, so the data pins stay on registers and the output relations of
+section 5 are unchanged.
+
+12.2 Lane ECO
+-------------
+
+The lane gains two scan flops (shadow and active INVERT), the decode of
+address 0x03 with the write strobe, the boundary select, two multiplexers
+and the XOR, 11 cells in all. The ECO script finds the registers that these
+read by name in the released database and places each new cell in place of
+fill cells whose widths add up to its own, beside the registers that it
+reads, so no released cell moves. The two flops are clocked from the
+ungated lane clock of the register slave, never from a stage gate, so the
+active copy loads while RUN is 0.
+
+The lane's clock leaves and its scan-enable tree were built to the kit's
+fanout limit of 8, so the script takes each new clock, scan-enable, reset
+and data load from a driver that has room for it, found by query, and adds
+a leaf buffer on the parent net where no leaf within 60 um has room. The
+two flops join chain 0 of the lane after the register-slave flop nearest
+to them, which makes that chain two bits longer, and the chain table is
+written again.
+
+The chip routes its own signals on free Metal2 to Metal5 tracks over the
+lanes. The script reads the chip's released wires over all four lane
+instances, maps them into the lane's frame (lanes 0 and 1 are mirrored
+about the x axis) and makes them routing obstructions while only the new
+and changed nets are routed. A check then compares every lane shape that
+the ECO added with those chip wires and stops on any that comes within the
+layer's spacing of one, unless the chip wire lands on a pin of that same
+net. Timing is repaired on extracted parasitics, in functional mode at the
+slow and fast corners and in scan shift at the fast corner, with the 0.1 ns
+hold margin of the release's repair stage. Repair may only add buffers,
+which also take the place of fill. The script stops on router markers,
+antennas, open nets and any slew, capacitance or fanout violation.
+
+12.3 Chip ECO
+-------------
+
+The chip's top is not touched. Its released routed layout is read with the
+ECO lane's abstract, and the top keeps its netlist, clock tree, placement,
+wiring, pins and outline. The lane's pins, pin order and outline are kept,
+so the chip's routes to them are unchanged. The GDS is merged again with
+the new lane GDS, which carries its own fill.
+
+12.4 Sign-off
+-------------
+
+Each level's ECO has a sign-off configuration of its own, which includes
+the level's locked limits and names the patched RTL, the netlist that the
+release synthesis script gives for it, and the ECO layout. Its frozen
+table compares the ECO layout with the released one. The lane keeps every
+released cell in place, with its pins, pin order and outline, and adds at
+most 40 cells, buffers included. The chip keeps its whole top. The lane
+must give ``SIGNOFF PASS``, and the chip must pass or stay open only on the
+whole design's mutation bar, which the ECO does not touch.

@@ -16,6 +16,7 @@ SAMPLE_CYCLES = 64
 CTRL = 0x00
 CARRIER_EN = 0x01
 OVL_LIMIT = 0x02
+TX_CTRL = 0x03
 NCO_FREQ = 0x08
 NS_B = 0x10
 NS_A1 = 0x11
@@ -27,11 +28,14 @@ NOISE_SHAPER_ADDRESSES = {
     "NS_C1": NS_C1, "NS_C2": NS_C1 + 1, "NS_C3": NS_C1 + 2,
 }
 
-FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF}
+FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF, TX_CTRL: 0x1}
+
+# INVERT loaded at boundary k reaches bits from 64k - INVERT_OFFSET on
+INVERT_OFFSET = 105 - 16 * (4 - LANE_CARRIERS)
 
 
 def reset_registers():
-    registers = {CTRL: 0, CARRIER_EN: 0xF, OVL_LIMIT: 0x20}
+    registers = {CTRL: 0, CARRIER_EN: 0xF, OVL_LIMIT: 0x20, TX_CTRL: 0}
     for c in range(LANE_CARRIERS):
         registers[NCO_FREQ + c] = 0
     for name, address in NOISE_SHAPER_ADDRESSES.items():
@@ -72,5 +76,22 @@ def lane_bits(carrier_samples, registers, count, clamps=None, record=None):
     composite = carrier_composite(carrier_samples, registers, clamps)
     w = cic.interpolate(composite, count)
     r = upmix.upmix(w)
-    return noise_shaper.run(r, noise_shaper_codes(registers), registers[OVL_LIMIT], record)
+    bits = noise_shaper.run(r, noise_shaper_codes(registers), registers[OVL_LIMIT], record)
+    return invert_bits(bits, [], registers[TX_CTRL])
+
+
+def first_inverted_bit(boundary):
+    # boundary k counts from the stream start's own boundary, k = 0
+    return SAMPLE_CYCLES * boundary - INVERT_OFFSET
+
+
+def invert_bits(bits, changes, invert=0):
+    # changes: (boundary, INVERT) in boundary order; invert holds before them
+    sent = []
+    pending = list(changes)
+    for n, bit in enumerate(bits):
+        while pending and first_inverted_bit(pending[0][0]) <= n:
+            invert = pending.pop(0)[1] & 1
+        sent.append(bit ^ invert)
+    return sent
 

@@ -183,6 +183,41 @@ def test_package_matches_model():
     assert lane.reset_registers()[lane.NS_B] == coefficients.NOISE_SHAPER_RESET["NS_B"]
 
 
+def test_invert_register():
+    registers = lane.reset_registers()
+    assert registers[lane.TX_CTRL] == 0
+    lane.write_register(registers, lane.TX_CTRL, 0xFFFF)
+    assert registers[lane.TX_CTRL] == 1
+    lane.write_register(registers, lane.CTRL, 0x0001)
+    lane.write_register(registers, lane.CTRL, 0x0000)
+    assert registers[lane.TX_CTRL] == 1 and registers[lane.CTRL] == 0
+    lane.write_register(registers, lane.TX_CTRL, 0x0002)
+    assert registers[lane.TX_CTRL] == 0
+    assert lane.reset_registers()[lane.TX_CTRL] == 0
+
+
+def test_invert_stream():
+    registers = lane.reset_registers()
+    registers[lane.CARRIER_EN] = 0x1
+    samples = [[(700, -300)] * 64] + [[(0, 0)] * 64] * 3
+    plain = lane.lane_bits(samples, registers, 1024)
+    lane.write_register(registers, lane.TX_CTRL, 1)
+    assert lane.lane_bits(samples, registers, 1024) == [1 - bit for bit in plain]
+
+
+def test_invert_boundary():
+    bits = [int(n % 3 == 0) for n in range(600)]
+    assert lane.first_inverted_bit(2) == 23
+    sent = lane.invert_bits(bits, [(2, 1), (5, 0), (6, 1)])
+    changed = [n for n in range(len(bits)) if sent[n] != bits[n]]
+    assert changed == list(range(23, 215)) + list(range(279, 600))
+    assert all(lane.first_inverted_bit(k) % 64 == 23 for k in range(1, 8))
+
+    # a change at the start's own boundary covers the whole stream
+    assert lane.invert_bits(bits, [(0, 1)]) == [1 - bit for bit in bits]
+    assert lane.invert_bits(bits, [(3, 1)], invert=1) == [1 - bit for bit in bits]
+
+
 def commit_times(period, frames, offset=10):
     return [offset + math.floor(period * n) for n in range(frames)]
 

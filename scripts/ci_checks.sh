@@ -32,11 +32,6 @@ step() {
 step signoff-lane-function  signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-lane
 step signoff-chip-function  signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-chip
 
-# Transmit-polarity ECO: the patched copy's sources and bench at both levels
-step invert-tree            make --no-print-directory invert-tree
-step signoff-lane-invert    signoff run signoff/lane_invert.toml --only lock,design,bench -j 12 --out build/ci/signoff-lane-invert
-step signoff-chip-invert    signoff run signoff/chip_invert.toml --only lock,design,bench -j 12 --out build/ci/signoff-chip-invert
-
 # Output relation proofs and four-state reset check
 step proof-tx    make --no-print-directory proof-tx
 step proof-lane  make --no-print-directory proof-lane

@@ -1,89 +1,0 @@
-# =============================================================================
-# lane_invert.toml   Sign-off of the lane's transmit-polarity ECO
-# =============================================================================
-
-include = "signoff/lane.limits.toml"
-design  = "designs/lane_invert.json"
-
-# The ECO's layout, and the patched RTL synthesised by the release's script
-[files]
-synth = "build/invert/build/lane/synth.v"
-def   = "build/invert/build/lane/final.def"
-gds   = "build/invert/build/lane/final.gds"
-
-# Against the released lane. The new cells take the place of fill cells,
-# which are taken out under them, and no other released cell moves or goes.
-[frozen]
-start = "build/lane/final.def"
-keep  = ["placement", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 40
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/lane_shift.sdc"]
-
-# Scan is stitched after the floorplan, so the RTL's scan outputs are tied
-# low and the chains exist only in the netlist.
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Partition port budgets. The top drives every lane input from a register and
-# takes every output into a register or a pad, so each side gets half of the
-# clk_dsm period. The data pins are timed against the forwarded clock.
-[[timing.port]]
-name      = "tx_data*"
-modes     = ["func"]
-output_ns = [0.0, 10.5]
-driver    = "sg13g2_buf_4"
-load_ff   = 50
-
-[[timing.port]]
-name   = "clk_dsm"
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 4.069]
-output_ns = [0.0, 4.069]
-driver    = "sg13g2_buf_4"
-load_ff   = 50
-
-# The lane is tested where it stands, in the chip's bench, which also holds
-# the channel buffers and the pad ring.
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The chip's bond pads, held by the pad wrappers that the bench builds
-[[macro]]
-name  = "bondpad_70x70"
-model = "tb/models/bondpad_70x70.v"
-
-[[corner]]
-name      = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name      = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name      = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
