@@ -3,9 +3,7 @@
 # =============================================================================
 
 # The layouts, the released SDCs and the output folder can each be pointed
-# elsewhere on the command line, as for the ECO's own build folder:
-#   make hand-off-sdc HAND_OFF_SDC_BUILD=build/invert/build \
-#        HAND_OFF_SDC_SOURCE=build/invert/constraints HAND_OFF_SDC=build/invert/build/hand_off_sdc
+# elsewhere on the command line.
 HAND_OFF_SDC_BUILD   := build
 HAND_OFF_SDC_SOURCE  := constraints
 HAND_OFF_SDC_LAYPNR  := laypnr -threads 4 -no_splash -exit
