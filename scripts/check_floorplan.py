@@ -19,6 +19,8 @@ SCAN_CHAINS = 2
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 EAST_END_SHARE = 0.10
 SUPPLY_LAYER = "TopMetal1"
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 
 # ---------------------------------------------------------------------------
@@ -230,8 +232,20 @@ def main():
         counted = SCAN_FLOP if master.startswith("sg13g2_dfrbp") else master
         cell_area += count * sizes[counted][0] * sizes[counted][1]
     utilisation = cell_area / (width * height)
-    checks.report("start utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
-                  f"{utilisation:.4f} of {width:.2f} x {height:.2f} um, target {UTILISATION} +/- {UTILISATION_TOLERANCE}")
+    frozen = settings.get("lane_frozen_outline") or []
+    if frozen:
+        # An outline frozen at RTL freeze is kept exactly, and a later netlist
+        # may start below the target in it but never above.
+        sites, rows = (int(value) for value in frozen)
+        frozen_width = sites * SITE_WIDTH
+        frozen_height = rows * ROW_HEIGHT
+        checks.report("frozen outline", abs(width - frozen_width) < 0.005 and abs(height - frozen_height) < 0.005,
+                      f"{width:.2f} x {height:.2f} um, frozen {frozen_width:.2f} x {frozen_height:.2f} um")
+        checks.report("start utilisation", utilisation <= UTILISATION + UTILISATION_TOLERANCE,
+                      f"{utilisation:.4f} of the frozen outline, at most {UTILISATION} + {UTILISATION_TOLERANCE}")
+    else:
+        checks.report("start utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
+                      f"{utilisation:.4f} of {width:.2f} x {height:.2f} um, target {UTILISATION} +/- {UTILISATION_TOLERANCE}")
     aspect = width / height
     checks.report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                   f"{aspect:.4f}, target {ASPECT} +/- {ASPECT_TOLERANCE:.0%}")

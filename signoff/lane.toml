@@ -10,6 +10,12 @@ synth = "build/lane/synth.v"
 def   = "build/lane/final.def"
 gds   = "build/lane/final.gds"
 
+# Release 1.2: lane power on the workload run at the typical corner at
+# least 20% below release 1.1's 23.75 mW
+[[goal]]
+figure = "power_mw"
+max    = 19.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/lane_func.sdc"]

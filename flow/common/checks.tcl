@@ -33,6 +33,19 @@ proc read_constraints {file} {
     }
 }
 
+# Shift mode holds test_mode at 1 and leaves scan_en free. Freeing scan_en
+# in the functional constraints times the chains' hops on the same clock
+# tree, so one hold repair covers both modes. The port then takes input
+# delays as the shift constraints give it, a share of the period from the
+# registers' mean clock arrival.
+proc free_scan_enable {port clock share} {
+    unset_case_analysis [get_ports $port]
+    set period [get_property [get_clocks $clock] period]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max [expr {$share * $period}] [get_ports $port]
+    set_input_delay {*}$outside -min 0.0 [get_ports $port]
+}
+
 proc check_constraints {report} {
     check_setup -verbose > $report
     set file [open $report]

@@ -38,6 +38,34 @@ proc clock_gate_enables {gates} {
     return $found
 }
 
+# Centre of the clock pins that a gate drives, through buffers and
+# inverters, in microns.
+proc clock_gate_sink_centre {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set xs {}
+    set ys {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next eq "NULL"} { set next [[$inst findITerm Y] getNet] }
+                if {$next ne "NULL"} { lappend nets $next }
+                continue
+            }
+            set box [$inst getBBox]
+            lappend xs [um_of [$box xCenter]]
+            lappend ys [um_of [$box yCenter]]
+        }
+    }
+    if {![llength $xs]} { error "clock gate [$gate getName] drives no clock pin" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
 proc interleave {middle sides} {
     set order $middle
     set west 1
@@ -179,4 +207,33 @@ proc report_stage_timing {stage corners report} {
         }
     }
     close $file
+}
+
+# ---------------------------------------------------------------------------
+# Routed clock transitions
+# ---------------------------------------------------------------------------
+
+# Worst transition at every pin on a clock's network, buffers, gates and
+# sinks alike, against a limit. Writes the ten worst pins and stops the stage
+# where one is over.
+proc check_clock_slew {clock limit report} {
+    set rows {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin is_hierarchical]} continue
+        set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+        if {$clock ni $clocks} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lappend rows [list [get_full_name $pin] $slew]
+    }
+    if {![llength $rows]} { stage_fault "no pin on the network of clock $clock" }
+    set rows [lsort -real -decreasing -index 1 $rows]
+    set over 0
+    foreach row $rows { if {[lindex $row 1] > $limit} { incr over } }
+    set file [open $report w]
+    puts $file [format "clock %s, %d pins, limit %.3f ns, %d over" $clock [llength $rows] $limit $over]
+    foreach row [lrange $rows 0 9] { puts $file [format "%8.3f  %s" [lindex $row 1] [lindex $row 0]] }
+    close $file
+    lassign [lindex $rows 0] pin worst
+    puts [format "clock slew: %s worst %.3f ns at %s, limit %.3f ns, %d of %d pins over" $clock $worst $pin $limit $over [llength $rows]]
+    if {$over} { stage_fault "$over clock pins over the $limit ns transition limit, worst [format %.3f $worst] ns at $pin" }
 }

@@ -87,6 +87,56 @@ proc scan::clock_root {net} {
     return $root
 }
 
+# The clock gate that feeds a net, found through buffers and inverters, or
+# the root when no gate lies between them.
+proc scan::clock_branch {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "undriven:[$net getName]" }
+        set inst [$driver getInst]
+        switch -glob -- [[$inst getMaster] getName] {
+            sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+            sg13g2_*lgcp_*              { return [$inst getName] }
+            default                     { return "[$inst getName]/[[$driver getMTerm] getName]" }
+        }
+        if {$net eq "NULL"} { return "undriven" }
+    }
+}
+
+# Flops in groups under one clock gate. The groups follow each other in
+# the serpentine order of their centres, and each group is in serpentine
+# order itself, so that a chain crosses between gated branches only where
+# one group ends.
+proc scan::grouped {flops column_width} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [clock_branch [[$flop findITerm CLK] getNet]] $flop
+    }
+    set centres {}
+    dict for {branch members} $groups {
+        set xs [lmap flop $members { lindex [centre $flop] 0 }]
+        set ys [lmap flop $members { lindex [centre $flop] 1 }]
+        lappend centres [list $branch [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    set block [ord::get_db_block]
+    set die_width [um [[$block getDieArea] dx]]
+    set columns [expr {max(2, 2 * int(round($die_width / (2.0 * $column_width))))}]
+    set width [expr {$die_width / $columns}]
+    set keyed {}
+    foreach entry $centres {
+        lassign $entry branch x y
+        set column [expr {min($columns - 1, int($x / $width))}]
+        lappend keyed [list $column [expr {$column % 2 ? $y : -$y}] $x $branch]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $keyed]]] {
+        lappend order {*}[serpentine [dict get $groups [lindex $entry 3]] $column_width]
+    }
+    return $order
+}
+
 # A flop whose only load is the data pin of another flop may be the first
 # stage of a synchroniser, so no chain ends on it.
 proc scan::may_be_synchroniser {inst} {
@@ -199,7 +249,7 @@ proc scan_stitch {args} {
     array set option {
         -heads {} -tails {} -enable scan_en -order_file scan_chains.txt
         -lockup sg13g2_dllrq_1 -tie_high sg13g2_tiehi -buffer sg13g2_buf_4
-        -fanout 8 -column_width 40.0
+        -fanout 8 -column_width 40.0 -gate_groups 0
     }
     array set option $args
     set db [ord::get_db]
@@ -218,7 +268,12 @@ proc scan_stitch {args} {
     set ranked [lsort -integer -decreasing -index 1 [lmap {root flops} $domains { list $root [llength $flops] }]]
     set order {}
     foreach entry $ranked {
-        lappend order {*}[scan::serpentine [dict get $domains [lindex $entry 0]] $option(-column_width)]
+        set flops [dict get $domains [lindex $entry 0]]
+        if {$option(-gate_groups)} {
+            lappend order {*}[scan::grouped $flops $option(-column_width)]
+        } else {
+            lappend order {*}[scan::serpentine $flops $option(-column_width)]
+        }
     }
     set total [llength $order]
     if {$total < $chain_count} { error "scan_stitch: $total flops for $chain_count chains" }

@@ -30,23 +30,42 @@ set block [ord::get_db_block]
 buffer_bare_ports $block $buffer_cell [list $lane_clock_port]
 
 # ---------------------------------------------------------------------------
-# Clock gates at the clock port
+# Stage gates at the clock port
 # ---------------------------------------------------------------------------
 
 set gates [clock_gate_instances $block $clock_gate_masters]
-set enables [clock_gate_enables $gates]
-if {![llength $gates]} { stage_fault "no clock gate found among $clock_gate_masters" }
-puts "cts: [llength $gates] clock gates, enable registers [lmap inst $enables { $inst getName }]"
+set stage_gates {}
+set group_gates {}
+foreach gate $gates {
+    if {[string match $lane_stage_gates [$gate getName]]} { lappend stage_gates $gate } else { lappend group_gates $gate }
+}
+if {![llength $stage_gates]} { stage_fault "no stage clock gate matches $lane_stage_gates" }
+set enables [clock_gate_enables $stage_gates]
+puts "cts: [llength $stage_gates] stage gates, enable registers [lmap inst $enables { $inst getName }]"
 
 # The register sits in the middle, right under the port, and the gates
 # alternate west and east of it, so that every gate is one short wire from
 # the port and from the enable.
 set port [$block findBTerm $lane_clock_port]
 set port_x [lindex [bterm_centre $port] 0]
-place_at_edge $block [interleave $enables $gates] $port_x $lane_gate_rows
+place_at_edge $block [interleave $enables $stage_gates] $port_x $lane_gate_rows
+
+# ---------------------------------------------------------------------------
+# Load-enable gates beside their registers
+# ---------------------------------------------------------------------------
+
+# Each gate goes to the centre of the registers that it clocks, so that its
+# branch of the tree is short and most of the tree sits below a gate.
+puts "cts: [llength $group_gates] load-enable gates"
+foreach gate $group_gates {
+    lassign [clock_gate_sink_centre $gate] x y
+    set dbu [$block getDbUnitsPerMicron]
+    $gate setPlacementStatus PLACED
+    $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+}
 detailed_placement
 connect_supplies
-report_gate_places [concat $enables $gates] $port_x $report_dir/cts_gates.rpt
+report_gate_places [concat $enables $stage_gates] $port_x $report_dir/cts_gates.rpt
 
 # ---------------------------------------------------------------------------
 # Clock tree
@@ -72,6 +91,7 @@ connect_supplies
 # built tree gives, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $lane_func_sdc
+free_scan_enable $lane_scan_enable clk_dsm $lane_scan_enable_share
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

@@ -23,6 +23,7 @@ foreach corner $lane_repair_corners {
 }
 set ::clock_tree_built 1
 read_constraints $lane_func_sdc
+free_scan_enable $lane_scan_enable clk_dsm $lane_scan_enable_share
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 

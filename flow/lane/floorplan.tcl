@@ -60,6 +60,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $lane_utilisation}]
 set rows  [expr {int(round(sqrt($core_area / $lane_aspect) / $row_height))}]
 set sites [expr {int(round($rows * $row_height * $lane_aspect / $site_width))}]
+
+# The outline was sized once, at RTL freeze, and later netlists keep it.
+if {[llength $lane_frozen_outline]} {
+    lassign $lane_frozen_outline sites rows
+}
 set width  [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 

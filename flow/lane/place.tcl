@@ -33,7 +33,7 @@ global_placement -timing_driven -density $lane_place_density
 
 scan_stitch -heads $lane_scan_heads -tails $lane_scan_tails -enable $lane_scan_enable \
     -order_file $build_dir/scan_chains.txt -lockup $lockup_cell -tie_high $tie_high_cell \
-    -buffer $buffer_cell
+    -buffer $buffer_cell -gate_groups $lane_scan_gate_groups
 connect_supplies
 
 # ---------------------------------------------------------------------------

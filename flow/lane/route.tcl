@@ -18,6 +18,7 @@ read_db $build_dir/cts.odb
 read_platform_rc
 set ::clock_tree_built 1
 read_constraints $lane_func_sdc
+free_scan_enable $lane_scan_enable clk_dsm $lane_scan_enable_share
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
@@ -61,6 +62,8 @@ report_stage_timing global_route $lane_repair_corners $report_dir/route_global_t
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $lane_setup_margin
+repair_timing -recover_power $lane_recover_power -setup_margin $lane_recover_margin
+repair_design
 repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin
 detailed_placement
 connect_supplies

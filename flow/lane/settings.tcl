@@ -14,6 +14,11 @@ set lane_shift_sdc            constraints/lane_shift.sdc
 set lane_utilisation          0.52
 set lane_aspect               1.5
 
+# Sites and rows of the outline sized at RTL freeze (1,122.72 x 748.44 um).
+# Chip integration depends on it, so a smaller netlist starts below the
+# utilisation target in it.
+set lane_frozen_outline       {2339 198}
+
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
@@ -69,6 +74,11 @@ set lane_scan_keep            {u_tx_pack.tx_clk*}
 set lane_scan_heads           {scan_in[0] scan_in[1]}
 set lane_scan_tails           {scan_out[0] scan_out[1]}
 
+# Neighbours in a chain stay under one clock gate where they can, since a
+# gate's delay is skew between the two ends of a hop in shift mode.
+set lane_scan_gate_groups     1
+set lane_scan_enable_share    0.50
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
@@ -81,6 +91,7 @@ set lane_place_density        0.60
 
 set lane_repair_corners       {slow fast}
 set lane_gate_rows            1
+set lane_stage_gates          u_lane_clocks.*
 set lane_clock_fanout         8
 set lane_cts_args             [expr {[info exists ::env(LANE_CTS_ARGS)] ? $::env(LANE_CTS_ARGS) : {}}]
 set lane_clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -89,6 +100,15 @@ set lane_setup_margin         0.05
 set lane_hold_margin          0.10
 set lane_skew_limit           0.60
 set lane_insertion_limit      2.40
+
+# The routed tree is held to the SDC's clock-path limit at every corner
+# before the views are written.
+set lane_clock_slew_limit     0.20
+
+# After setup repair on global routes, cells with slack to spare are made
+# smaller, keeping this much setup slack.
+set lane_recover_power        100
+set lane_recover_margin       0.20
 
 # ---------------------------------------------------------------------------
 # Global and detailed route
