@@ -31,9 +31,10 @@ LANE_PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
 LANE_GDS_ALLOW  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # The tree builder trades skew for slack unless bounded, so skew is held to
-# half of the lane's 0.6 ns limit, and the sinks' slew to the SDC's 0.20 ns
-# on clock paths.
-LANE_CTS_ARGS   := -max_skew 0.30 -max_sink_slew 0.20
+# half of the lane's 0.6 ns limit. The tree aims at 0.15 ns of transition,
+# a margin under the SDC's 0.20 ns on clock paths for the routed wires and
+# the load-enable gates' single drive strength.
+LANE_CTS_ARGS   := -max_skew 0.30 -max_slew 0.15 -max_sink_slew 0.15
 
 # Detailed routing takes 8 threads only while the machine is lightly loaded.
 LANE_ROUTE_THREADS ?= $(shell awk '{ print ($$1 < 7) ? 8 : 4 }' /proc/loadavg)
