@@ -23,6 +23,10 @@ released layouts, was reviewed once in the same way. Its plan (the plan's
 section on the transmit-polarity change) was read against the released
 design and its documents, which gave five more cases (E1 to E5).
 
+The lane power recovery of release 1.2 (the plan's section on lane power
+recovery) was reviewed once more against the requirements, the released
+design and its documents, which gave cases P1 to P5.
+
 1. Findings
 ===========
 
@@ -239,3 +243,57 @@ a script, or a sign-off check.
      - The workload run (INVERT on lanes 1 and 3, then CTRL = 0x0001) and
        the disabled_lane run (a CTRL write with INVERT set), which check
        that the pins stay complemented.
+   * - P1
+     - The bench is frozen with release 1.1's expected data. A group or
+       stage enable that also appears in its registers' next-state logic
+       changes no pin when it is stuck open, so a mutant there survives,
+       and three such survivors fail the lane's mutation bars (26 and 14).
+     - high
+     - Every new group loads only through its clock gate: the registers'
+       next state holds no copy of the enable. Checks at the pins may be
+       added in bench files of their own, with no force and no change to
+       the runs or their data.
+     - The lane's and chip's mutation checks on release 1.2.
+   * - P2
+     - Suppressing a halfband SRAM read for a disabled carrier would leave
+       the next stage's history wrong, so the first samples after CARRIER_EN
+       returns to 0xF would differ from release 1.1. The bench never changes
+       CARRIER_EN on a running lane, so it would pass.
+     - high
+     - No SRAM access changes. Only the write-data register beside each
+       SRAM is gated, and it loads in exactly the cycle of its write.
+     - Equivalence of the netlists to the RTL, and the bench on RTL and
+       netlists, of release 1.2.
+   * - P3
+     - A chain hop from an ungated register to a neighbour under a new gate
+       sees the gate's delay as skew in shift mode. The flow's repair steps
+       timed only the functional constraints, so a shift hold miss would
+       first show at sign-off.
+     - high
+     - The chains are ordered gate group by gate group, and every repair
+       step (clock tree, global route, post-route) times the scan paths
+       with scan_en free, so hold is repaired in both modes at the fast
+       corner.
+     - The flow's timing reports in both modes at the fast corner, the scan
+       shift check, and the lane's sign-off timing in shift mode.
+   * - P4
+     - Sign-off gives the lane 23.75 mW over the whole workload run, and the
+       project's full-load report 41.6 mW on the load window (SRAMs 3.7 and
+       5.6 mW). A target on one figure alone could not show that the chip's
+       power fell in the hand-off report.
+     - high
+     - Both methods are reconciled on release 1.1, and the target is 20%
+       below release 1.1 by both, each measured the same way on both
+       releases.
+     - The Power document's tables of release 1.1 and 1.2 from both
+       methods.
+   * - P5
+     - The kit's clock gate has one drive strength. A new gate driving
+       several buffers or a long wire exceeds the 0.20 ns clock-path limit,
+       which sign-off leaves to the project's own script.
+     - medium
+     - Each new gate is placed at the centre of its registers, the tree
+       aims at 0.15 ns, and the views stage stops on any clock pin over
+       0.20 ns at each corner.
+     - The flow's clock transition check at every corner and the own
+       clock-slew script on release 1.2.

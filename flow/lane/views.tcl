@@ -47,6 +47,7 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_d
 report_clock_tree clk_dsm $corner $report_dir/views_clock_$corner.rpt
 report_stage_timing views $corner $report_dir/views_timing_$corner.rpt
 check_clock_slew clk_dsm $lane_clock_slew_limit $report_dir/views_clock_slew_$corner.rpt
+if {[llength $::stage_faults]} { end_stage views_$corner }
 
 # ---------------------------------------------------------------------------
 # Liberty view
