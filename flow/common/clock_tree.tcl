@@ -237,3 +237,53 @@ proc check_clock_slew {clock limit report} {
     puts [format "clock slew: %s worst %.3f ns at %s, limit %.3f ns, %d of %d pins over" $clock $worst $pin $limit $over [llength $rows]]
     if {$over} { stage_fault "$over clock pins over the $limit ns transition limit, worst [format %.3f $worst] ns at $pin" }
 }
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Latest rising arrival at a pin, at one corner.
+proc late_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 6 $pin }
+    if {[regexp {\(\S+ \^\) r \S+:(\S+)} $text -> late]} { return $late }
+    return ""
+}
+
+# Each clock gate with its place, the registers below it and the clock
+# arrival at its clock pin and at the registers below it.
+proc report_clock_gates {clock corner report} {
+    set block [ord::get_db_block]
+    set arrivals [clock_arrivals $clock $corner]
+    set file [open $report w]
+    puts $file [format "%-48s %9s %9s %6s %9s %9s %9s" gate x_um y_um sinks gate_ns sink_min sink_max]
+    foreach gate [clock_gate_instances $block $::clock_gate_masters] {
+        set name [$gate getName]
+        set box [$gate getBBox]
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        set sinks {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                    foreach pin {X Y} {
+                        set out [$inst findITerm $pin]
+                        if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                    }
+                    continue
+                }
+                set key "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+                if {[dict exists $arrivals $key]} { lappend sinks [lindex [dict get $arrivals $key] 1] }
+            }
+        }
+        set gate_ns [late_arrival [get_pins $name/CLK] $corner]
+        set low [expr {[llength $sinks] ? [format %.3f [tcl::mathfunc::min {*}$sinks]] : "-"}]
+        set high [expr {[llength $sinks] ? [format %.3f [tcl::mathfunc::max {*}$sinks]] : "-"}]
+        puts $file [format "%-48s %9.2f %9.2f %6d %9s %9s %9s" [string map {\\ {}} $name] [um_of [$box xCenter]] [um_of [$box yCenter]] \
+            [llength $sinks] [expr {$gate_ns eq "" ? "-" : [format %.3f $gate_ns]}] $low $high]
+    }
+    close $file
+}

@@ -45,6 +45,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 > $report_dir/views_hold_$corner.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $report_dir/views_violators_$corner.rpt
 report_clock_tree clk_dsm $corner $report_dir/views_clock_$corner.rpt
+report_clock_gates clk_dsm $corner $report_dir/views_gates_$corner.rpt
 report_stage_timing views $corner $report_dir/views_timing_$corner.rpt
 check_clock_slew clk_dsm $lane_clock_slew_limit $report_dir/views_clock_slew_$corner.rpt
 if {[llength $::stage_faults]} { end_stage views_$corner }
