@@ -62,7 +62,36 @@ report_stage_timing global_route $lane_repair_corners $report_dir/route_global_t
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $lane_setup_margin
+
+set block [ord::get_db_block]
+
+# The reset and scan-enable trees keep their sizes while cells are made
+# smaller. The chip times them from its own pins in shift mode, against a
+# budget that the lane's constraints do not carry.
+set kept {}
+foreach root $lane_kept_trees {
+    set net [expr {[llength $root] == 1 ? [[$block findBTerm $root] getNet] : [[[$block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet]}]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+            lappend kept [string map {\\ {}} [$inst getName]]
+            foreach pin {X Y} {
+                set out [$inst findITerm $pin]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+}
+puts "route: [llength $kept] buffers of the reset and scan-enable trees kept at their sizes"
+set_dont_touch [get_cells $kept]
 repair_timing -recover_power $lane_recover_power -setup_margin $lane_recover_margin
+unset_dont_touch [get_cells $kept]
 repair_design
 repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin
 detailed_placement
