@@ -550,8 +550,13 @@ sign-off command judged by no more than that.
 Release 1.1 adds transmit polarity to every lane as an ECO on the layouts
 of release 1.0. The lane's outline, pins, pin order, clock port and port
 budgets are those of release 1.0, so the chip reads the new lane views in
-place of the old ones and its top is unchanged. ``make`` builds release
-1.1 and ``make release-1.0`` builds release 1.0 alone.
+place of the old ones and its top is unchanged. The trunk now holds the
+register in its RTL (section 9). ``make release-1.1`` builds release 1.1
+from its release commit (61089ab) in ``build/release-1.1``, and
+``make release-1.0`` builds release 1.0 from 497e8c0 in
+``build/release-1.0``. Each target checks out its commit there and runs
+that commit's own make. ``make release-compare`` then checks the routed
+databases of both against the checksums of runs release_2 and release_3.
 
 8.1 New register
 ----------------
@@ -574,8 +579,8 @@ Address    Name           Bits    Reset     Function
 The two INVERT flops of each lane are scan flops in lane chain 0, so that
 chain and chip chains 0, 2, 4 and 6 are two bits longer. The chains of
 release 1.1 are listed below, from the ECO's chain table of the lane
-(``build/invert/build/lane/scan_chains.txt``) and the chip's table, which
-the ECO leaves as it is.
+(``build/release-1.1/build/invert/build/lane/scan_chains.txt``) and the
+chip's table, which the ECO leaves as it is.
 
 =====  ==================  =================  ===========================  ===================  ======
 Chain  Scan in             Top flops,         Lane chain, flops            Scan out             Length
@@ -597,17 +602,20 @@ entry and exit of section 6.2 are unchanged.
 8.3 Views of release 1.1
 ------------------------
 
-``make`` (or ``make invert-hand-off`` once both ECO levels are built)
-copies the views of release 1.1 into ``build/invert/build/hand_off/lane``
-and ``build/invert/build/hand_off/chip``, with a ``MANIFEST`` in each
-folder as in section 7. The files have the names of section 7 and come
-from the ECO's own build folder, ``build/invert/build``, as listed below.
-The stand-alone SDCs are written and checked on the ECO layouts as in
-section 7.1. At release 1.1 the lane's reference pins are
+``make release-1.1`` writes the views of release 1.1 into
+``build/release-1.1/build/invert/build/hand_off/lane`` and
+``build/release-1.1/build/invert/build/hand_off/chip``, with a
+``MANIFEST`` in each folder as in section 7. The files have the names of
+section 7 and come from the ECO's own build folder in that checkout. The
+stand-alone SDCs are written and checked on the ECO layouts as in section
+7.1. At release 1.1 the lane's reference pins are
 ``u_nco_mix.phase[30]$_DFFE_PN0P_/CLK`` (slow),
 ``u_hb2.read_valid$_DFF_PN0_/CLK`` (typical) and
 ``u_lane_regs.shadow[13]$_DFFE_PN1P_/CLK`` (fast), since the new cells
-move the lane's mean clock arrival.
+move the lane's mean clock arrival. The targets that build each view are
+listed below. They belong to the make of commit 61089ab, which
+``make release-1.1`` runs in its checkout, and the trunk no longer has
+them.
 
 =====  ========================================  =============================================
 Level  View                                      Built by
@@ -623,3 +631,106 @@ chip   idle and full-load power reports          ``invert-power``
 
 The chip's abstract, pins and timing arcs at its pads are those of
 release 1.0, since its top is unchanged.
+
+9. Release 1.2
+==============
+
+Release 1.2 lowers the lane's power with 41 load-enable clock gates
+(Implementation Plan, section 13) and keeps release 1.1's function at the
+lane's pins. The chip reads the new lane views in place of the old ones,
+and ``make all`` builds both levels and the hand-off views as in section
+7. The lane figures below come from run lane_10.
+
+9.1 What stays
+--------------
+
+The items below are those of release 1.1.
+
+=========================================  ================================================
+Item                                       Release 1.2
+=========================================  ================================================
+lane outline                               1,122.72 x 748.44 um, frozen in the lane's
+                                           settings
+pins, pin layers and pin order             equal to release 1.1's abstract, all 67 pins
+                                           compared shape by shape, supply pins included
+registers and function at the pins         those of release 1.1, TX_CTRL included
+port budgets and SDCs in ``constraints/``  unchanged since release 1.0
+top RTL, constraints and floorplan         unchanged
+test-mode entry and exit (section 6.2)     unchanged
+=========================================  ================================================
+
+9.2 Timing views and power
+--------------------------
+
+The lane's Liberty views carry timing alone and hold no power figures.
+Their clock-tree arcs (section 4) grow, because the lane's tree is deeper
+below the new gates. The arcs at an ideal edge are compared below.
+
+=======  ====================  ====================
+Corner   Release 1.1 (ns)      Release 1.2 (ns)
+=======  ====================  ====================
+slow     0.832 to 1.089        0.988 to 1.328
+typical  0.530 to 0.690        0.623 to 0.848
+fast     0.358 to 0.465        0.418 to 0.567
+=======  ====================  ====================
+
+The chip's clock tree stage reads these arcs to find the mean arrival at
+the lanes' registers, and lengthens the delay chain at the root until the
+top's ``clk_dsm`` registers meet it (section 4). The top's registers
+therefore move later with the lanes', and the port budgets keep counting
+from the same mean. The lane's own insertion from its clock port, with
+the port driven as the constraints model it, is listed below (reports
+``final_clock_CORNER.rpt``).
+
+=======  ==========  ==========  ==========  ===========  ================
+Corner   Least (ns)  Mean (ns)   Most (ns)   Spread (ns)  SRAM clocks (ns)
+=======  ==========  ==========  ==========  ===========  ================
+slow     1.113       1.368       1.436       0.323        1.113, 1.130
+typical  0.708       0.868       0.917       0.209        0.708, 0.715
+fast     0.476       0.578       0.612       0.136        0.476, 0.477
+=======  ==========  ==========  ==========  ===========  ================
+
+The stand-alone SDCs of section 7.1 name the register nearest each
+corner's mean arrival, so those of release 1.2 name other pins than the
+ones listed there, which belong to release 1.0.
+
+The lane's power at sign-off falls from 23.750 mW to 17.611 mW at the
+typical corner over the whole workload run (Implementation Plan, section
+13.7). The chip's power reports read the lane's netlist and parasitics
+(Chip Power document), so the saving of the four lanes reaches the chip's
+figures through them.
+
+9.3 Scan chains and gated registers
+-----------------------------------
+
+Each lane chain holds 1,327 flops, within one flop of the other, and the
+two INVERT flops are stitched by place like every other flop. The chains
+of the lane are ordered gate group by gate group (Lane Implementation,
+section 15.3). The top's segments are those of section 6.1, so the chip's
+chains are as listed below.
+
+=====  ==================  =================  ===========================  ===================  ======
+Chain  Scan in             Top flops,         Lane chain, flops            Scan out             Length
+                           lockup latches
+=====  ==================  =================  ===========================  ===================  ======
+0      ``host_data[0]``    217, 1             ``u_lane0`` chain 0, 1,327   ``tx0_data[0]``      1,544
+1      ``host_data[1]``    226, 1             ``u_lane0`` chain 1, 1,327   ``tx0_data[1]``      1,553
+2      ``host_data[2]``    226, 1             ``u_lane1`` chain 0, 1,327   ``tx1_data[0]``      1,553
+3      ``host_data[3]``    226, 1             ``u_lane1`` chain 1, 1,327   ``tx1_data[1]``      1,553
+4      ``host_data[4]``    226, 1             ``u_lane2`` chain 0, 1,327   ``tx2_data[0]``      1,553
+5      ``host_data[5]``    226, 1             ``u_lane2`` chain 1, 1,327   ``tx2_data[1]``      1,553
+6      ``host_data[6]``    226, 1             ``u_lane3`` chain 0, 1,327   ``tx3_data[0]``      1,553
+7      ``host_data[7]``    227, 1             ``u_lane3`` chain 1, 1,327   ``tx3_data[1]``      1,554
+=====  ==================  =================  ===========================  ===================  ======
+
+The longest chain still takes 1,554 x 40 ns = 62.2 us to load. The chain
+files name each flop's clock root (``clk_dsm``) and not the gate above
+it. The gated groups are listed in the Implementation Plan (section
+13.2).
+
+Of the lane's 2,655 registers, 1,542 sit below the load-enable gates. In
+shift every gate passes the clock, since ``scan_en`` drives its test
+enable. With ``scan_en`` at 0 in test mode a load-enable gate follows its
+enable, which is a register on the chains or a short decode of such
+registers. A capture cycle therefore loads a gated group only when the
+state shifted in opens its gate.

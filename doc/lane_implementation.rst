@@ -46,8 +46,9 @@ aspect reached                      1.5001
 ==================================  ====================
 
 The floorplan stage writes the same figures to
-``build/lane/reports/outline.rpt`` at every run, so the outline follows the
-netlist as the RTL grows.
+``build/lane/reports/outline.rpt`` at every run. Since release 1.2 it keeps
+the outline derived above for every later netlist, because the chip's
+floorplan and the lane's abstract depend on it (section 15.1).
 
 2. Macros
 =========
@@ -159,7 +160,9 @@ chains shift. After the first global placement the flops are ordered by
 location in columns of about 40 um, running north to south and back from
 the west edge, so that the order ends at the north edge. The order is cut
 into two equal pieces, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The results of run ``lane-place`` b309434d5608 are below.
+``scan_out[k]``. Since release 1.2 the flops are first grouped by the
+clock gate above them (section 15.3). The results of run ``lane-place``
+b309434d5608, made before that change, are below.
 
 ===========================  ================================
 Item                         Value
@@ -225,11 +228,13 @@ and late in both modes.
 8. Clock tree
 =============
 
-The six stage gates (``sg13g2_slgcp_1`` in ``u_lane_clocks``) and the
-register that drives their enable are found by master name and by tracing
-the gates' ``GATE`` pins back through buffers. They are placed in the top
-row, centred under the clock port, with the register in the middle and the
-gates alternating west and east of it, and are then fixed. Their places
+The six stage gates (``sg13g2_slgcp_1`` in ``u_lane_clocks``) are found
+by master name and told from the load-enable gates of release 1.2 by their
+instance names (``u_lane_clocks.*``). The register that drives their
+enable is found by tracing the gates' ``GATE`` pins back through buffers.
+They are placed in the top row, centred under the clock port, with the
+register in the middle and the gates alternating west and east of it, and
+are then fixed. Their places
 in run ``lane-cts`` be86b8af6cfc are listed below (cell centres).
 
 ============================================  ===========  ==============
@@ -252,9 +257,10 @@ The tree below the port and the gates is built of ``sg13g2_buf_2`` to
 ``sg13g2_buf_16``. The kit's cells allow 8 loads on any output, clock pins
 included, so sink clusters hold at most 8 pins. The skew bound given to the
 tree builder is 0.30 ns, half the 0.6 ns limit, because the builder
-otherwise trades skew for slack. The slew at the sinks is bounded to
-0.20 ns, the transition limit that the lane's constraints set on the
-``clk_dsm`` clock paths. A sink with a slower edge acts later, and the
+otherwise trades skew for slack. In release 1.0 the slew at the sinks was
+bounded to 0.20 ns, the transition limit that the lane's constraints set
+on the ``clk_dsm`` clock paths, and release 1.2 aims at 0.15 ns
+(section 15.2). A sink with a slower edge acts later, and the
 SRAMs' hold time grows by about 0.9 ns per ns of clock edge, so the limit
 holds the spread of edges to the share of the skew limit left for it
 (Implementation Plan, section 6.5). The tree has 437 buffers in at most
@@ -287,7 +293,8 @@ Setup and then hold are repaired with both the slow and the fast corner
 loaded, to a setup margin of 0.05 ns and a hold margin of 0.10 ns. The hold
 margin covers the difference between the repair's estimated wires and the
 extracted layout at the fast corner. The post-route repair (section 10)
-mends the endpoints that it leaves under the margin.
+mends the endpoints that it leaves under the margin. Since release 1.2
+every repair step also times the scan paths (section 15.4).
 
 Every port whose net reaches logic directly is given an ``sg13g2_buf_4``
 beside its pin before the tree is built, so that the chip sees a known cell
@@ -421,18 +428,18 @@ with ``tx_clk`` misspelt, on a copy without the output delays of
 ``scan_out`` and ``tx_clk``, on the placed lane with ``hb2`` moved into the
 rows, and on the placed lane with one SRAM's ``VDD!`` pins cut.
 
-The clock tree stage stops when it finds no clock gate, and on the
-placement, constraint and supply checks above. The routing stage stops when
-the global router's congestion report counts any overflowed gcell edge
-against the real tracks, before and after repair, and when setup on the
-repaired global routes misses by more than 0.16 ns (2% of the period) at
-either corner. The router can take off-grid tracks on the upper layers
-rather than fail, so its congestion report, not its exit, decides. After
-detailed routing the stage stops on any marker of the router and on any
-antenna violation. The GDS step stops on any cell without a layout other
-than the SRAMs' empty bit-cell placeholders. The timing stage of each
-corner and mode stops on any setup or hold violation, and where the lane's
-insertion exceeds 2.40 ns or its skew 0.60 ns.
+The clock tree stage stops when no clock gate matches the stage gates'
+names, and on the placement, constraint and supply checks above. The
+routing stage stops when the global router's congestion report counts any
+overflowed gcell edge against the real tracks, before and after repair, and
+when setup on the repaired global routes misses by more than 0.16 ns (2% of
+the period) at either corner. The router can take off-grid tracks on the
+upper layers rather than fail, so its congestion report, not its exit,
+decides. After detailed routing the stage stops on any marker of the router
+and on any antenna violation. The GDS step stops on any cell without a
+layout other than the SRAMs' empty bit-cell placeholders. The timing stage
+of each corner and mode stops on any setup or hold violation, and where the
+lane's insertion exceeds 2.40 ns or its skew 0.60 ns.
 
 Each of these was seen to stop a stage once with exit 1. The first route
 ended with one marker (run lane_2). A copy of the settings with every
@@ -456,19 +463,30 @@ were not damaged again.
 The placed lane is also held to the targets of this document by
 ``scripts/check_floorplan.py``, which reads the placed DEF, the synthesized
 netlist, ``flow/lane/settings.tcl`` and the chain order. It checks the
-starting utilisation (52% within 1 point), the aspect (1.5 within 1%), the
-macros' edge, order and orientation, the keep-outs around the macros, the
-pin sides, the clock pin's place (within one track of the middle), the
-outputs at the east end, the supply pins on TopMetal1, the signal layers
-and tracks, and both scan chains traced pin to pin through the DEF. It
-passed all 20 checks on the placed lane of run ``lane-place`` b309434d5608.
-On a copy of the DEF with ``tx_clk`` moved to the east edge it ended with
-these lines and exit 1:
+outline and its starting utilisation. Where the settings freeze the
+outline, the placed outline must equal it exactly and start at most at 53%,
+and otherwise the utilisation must be 52% within 1 point. It also checks
+the aspect (1.5 within 1%), the macros' edge, order and orientation, the
+keep-outs around the macros, the pin sides, the clock pin's place (within
+one track of the middle), the outputs at the east end, the supply pins on
+TopMetal1, the signal layers and tracks, and both scan chains traced pin to
+pin through the DEF. It passed all 20 checks on the placed lane of run
+``lane-place`` b309434d5608. On a copy of the DEF with ``tx_clk`` moved to
+the east edge it ended with these lines and exit 1:
 
 .. code-block:: text
 
    FAIL  pins on north edge             64 of 65 signal pins ['tx_clk']
    19 passed, 1 failed
+
+With the frozen outline it makes 21 checks, and all of them passed on the
+placed lane of run lane_10. On a copy of the settings that froze the
+outline at 2,340 sites it ended with these lines and exit 1:
+
+.. code-block:: text
+
+   FAIL  frozen outline                 1122.72 x 748.44 um, frozen 1123.20 x 748.44 um
+   20 passed, 1 failed
 
 13. Results
 ===========
@@ -573,3 +591,175 @@ The lane is tested through the chip testbench, which also holds the
 channel buffers' two-port SRAM and the pad ring. The lane's sign-off
 configuration therefore names ``RM_IHPSG13_2P_256x32_c2_bm_bist`` as a
 macro and adds the I/O cells' Liberty files to each corner.
+
+15. Release 1.2
+===============
+
+Release 1.2 clocks 1,542 of the lane's registers through 41 load-enable
+clock gates (Implementation Plan, section 13). The layout keeps release
+1.0's outline, macros, pins and power grid, and the stages change as
+described below. The figures are those of run lane_10, from synthesis to
+the views.
+
+15.1 Outline
+------------
+
+The outline is frozen at the size that section 1 derived, 2,339 sites by
+198 rows (``lane_frozen_outline``), because the chip's floorplan and the
+lane's abstract depend on it. The gated netlist is smaller than release
+1.0's, so it starts below the 52% target in that outline, as derived
+below.
+
+==================================  ====================
+Quantity                            Value
+==================================  ====================
+standard cells                      16,736
+of them flops, at scan size         2,655
+standard cell area                  315,366.3 um2
+macro area                          98,977.0 um2
+outline                             1,122.72 x 748.44 um
+utilisation in the outline          49.31%
+==================================  ====================
+
+The floorplan check of section 12 holds the placed lane to this outline
+exactly and to a starting utilisation of at most 53%.
+
+15.2 Clock gates and tree
+-------------------------
+
+The stage gates and their enable register stay in the top row at the
+clock port, placed as in section 8. Each load-enable gate is moved, before
+the tree is built, to the centre of the clock pins that it drives through
+buffers, and legalised there, so the clock it gates travels a short way
+to its registers. The tree builder then builds a tree below every gate.
+It aims at a transition of 0.15 ns at every buffer and sink, 0.05 ns under
+the 0.20 ns limit of the constraints, which leaves room for the routed
+wires and for the single drive strength of the kit's gate. The skew bound
+stays at 0.30 ns. The tree has 503 buffers in at most 8 levels, 266 of
+them below the load-enable gates. The places of all 47 gates and their
+clock arrivals are given in the Trunk Plan (section 6).
+
+The lane's insertion from its clock port to every flop and SRAM clock pin
+is listed below, with the port driven by ``sg13g2_buf_8`` and the 5%
+derates, as in section 8.
+
+========  ============  ============  ============  ===========  ==========
+Corner    Min (ns)      Mean (ns)     Max (ns)      Spread (ns)  Skew (ns)
+========  ============  ============  ============  ===========  ==========
+slow      1.113         1.368         1.436         0.323        0.462
+typical   0.708         0.868         0.917         0.209        0.302
+fast      0.476         0.578         0.612         0.136        0.201
+========  ============  ============  ============  ===========  ==========
+
+The tree is about 0.25 ns deeper than release 1.0's at the slow corner,
+and its skew 0.10 ns larger, both inside the lane's 2.40 ns and 0.60 ns.
+The earliest pins are still the two SRAMs (1.113 and 1.130 ns at the slow
+corner).
+
+15.3 Scan chains
+----------------
+
+In shift mode a gate's delay is skew between the two ends of a hop. The
+stitch therefore groups the flops by the clock gate whose output reaches
+their clock pin through buffers, with the flops on the ungated lane clock
+as one more group. The groups follow each other in the serpentine order of
+their centres, and each group is in serpentine order itself
+(``lane_scan_gate_groups``). The order is then cut into two chains as
+before.
+
+Run lane_10 has two chains of 1,327 flops, no lockup latch and 387
+``scan_en`` buffers in 3 levels. Each of the 48 groups is one unbroken
+stretch of the order, and one of them is split where the order is cut.
+Chain 0 passes from one gated branch to another 19 times and chain 1 28
+times.
+
+15.4 Hold in both modes
+-----------------------
+
+Every repair step after placement (the clock tree, the global route and
+the post-route repair) reads the functional constraints and then frees
+``scan_en``. Its constant is removed and it takes an input delay of half
+the ``clk_dsm`` period from the registers' mean clock arrival, the same
+share of the period that the shift constraints give it, with a minimum of
+0 ns. The chains' hops are then timed on the same tree as the functional
+paths. Hold does not depend on the period, so one hold repair at the fast
+corner covers both modes. The final layout keeps +0.118 ns of hold at the
+fast corner in both modes (section 15.7).
+
+15.5 Downsizing
+---------------
+
+After setup repair on the global routes, every cell with setup slack to
+spare is made smaller where it keeps 0.20 ns of setup slack
+(``lane_recover_power`` 100, ``lane_recover_margin``). Design rules are
+then repaired again, and hold last. In run lane_10 the step took the slow
+corner's setup slack from +0.846 ns to +0.298 ns and the standard cell
+area from 339,971.4 to 338,590.6 um2, with 33 cells more from the repairs
+around it. The extracted routed layout came out 0.067 ns slower than that
+estimate, at +0.231 ns.
+
+15.6 Routed clock transitions
+-----------------------------
+
+The views stage measures the worst transition at every pin of the
+``clk_dsm`` network, buffers, gates and sinks alike, at each corner. It
+writes the ten worst pins to ``views_clock_slew_CORNER.rpt`` and stops
+before the Liberty view of that corner when any pin is over the 0.20 ns
+limit (``lane_clock_slew_limit``). The results of run lane_10 are listed
+below.
+
+========  ======  ==========  ==========
+Corner    Pins    Worst (ns)  Over 0.20
+========  ======  ==========  ==========
+slow      3,757   0.179       0
+typical   3,757   0.112       0
+fast      3,757   0.071       0
+========  ======  ==========  ==========
+
+The worst pins at the slow corner are the inputs of six leaf buffers that
+one ``sg13g2_buf_2`` drives in the tree below the ``hb2`` stage gate. With
+the limit set to 0.15 ns the stage stopped with 43 pins over, the worst at
+0.179 ns, and wrote no Liberty view.
+
+The views stage also writes ``views_gates_CORNER.rpt``, which lists every
+clock gate with its place, the flop and SRAM clock pins below it and the
+arrivals at the gate and at those pins.
+
+15.7 Results
+------------
+
+The stages after placement are listed below. Setup slack is at the slow
+corner and hold slack at the fast corner, with both corners in one session
+up to the post-route repair. Areas are of the standard cells alone,
+without fill.
+
+=========================  ==========  ===========  ===========  ===========
+Stage                      Cells       Area (um2)   WNS (ns)     Hold (ns)
+=========================  ==========  ===========  ===========  ===========
+clock tree                 18,958      339,971.4    +0.851       +0.100
+global route               18,958      339,971.4    +0.846       +0.069
+route, repaired            18,991      338,590.6    +0.298       +0.100
+route, extracted           18,991      338,590.6    +0.231       +0.074
+post-route repair, final   19,230      340,368.7    +0.231       +0.118
+=========================  ==========  ===========  ===========  ===========
+
+The extracted routed lane had 39 hold endpoints under the 0.10 ns margin
+at the fast corner. The post-route repair added 239 hold buffers, resized
+12 cells and routed 24 nets again, with no router marker. Its own estimate
+gave +0.111 ns at the fast corner and +0.288 ns of setup at the slow
+corner. The final layout is timed at each corner in both modes, one corner
+to a session, as listed below.
+
+=========  ======  ============  ===========
+Corner     Mode    Setup (ns)    Hold (ns)
+=========  ======  ============  ===========
+slow       func    +0.231        +0.288
+slow       shift   +13.701       +0.288
+typical    func    +2.914        +0.187
+typical    shift   +16.045       +0.187
+fast       func    +3.258        +0.118
+fast       shift   +17.394       +0.118
+=========  ======  ============  ===========
+
+Setup at the slow corner is 0.60 ns below release 1.0's, mostly given up
+to the downsizing, and hold at the fast corner is 0.013 ns above it.

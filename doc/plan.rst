@@ -315,19 +315,19 @@ Kit cells are reached only through wrappers, each of which holds one
 instance named ``u_cell`` (``u_macro`` for the SRAMs). The wrappers are
 listed below.
 
-====================  ===================================  ==========================
+====================  ===================================  =================================
 Wrapper               Kit cell                             Used for
-====================  ===================================  ==========================
+====================  ===================================  =================================
 ``pad_in``            ``sg13g2_IOPadIn``                   every input pin
 ``pad_out``           ``sg13g2_IOPadOut30mA``              every ``tx`` pin
 ``pad_vdd`` and 3     ``sg13g2_IOPadVdd`` and others       supply pads
-``clock_gate``        ``sg13g2_slgcp_1``                   lane and stage gates
+``clock_gate``        ``sg13g2_slgcp_1``                   lane, stage and load-enable gates
 ``clock_mux``         ``sg13g2_mux2_2``                    test clock at ``clk_host``
 ``sram_1p_256x32``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  ``hb1``, ``hb2`` histories
 ``sram_2p_256x32``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  channel buffers
 ``sync_bit``          flops                                two-stage synchroniser
 ``reset_sync``        flops                                reset release, test bypass
-====================  ===================================  ==========================
+====================  ===================================  =================================
 
 4. Clocks and modes
 ===================
@@ -456,7 +456,8 @@ The gates and their places are listed below.
      - ``test_mode`` pin, static
 
 ``lane_regs``, ``tx_pack`` and the lane's reset synchroniser run on the
-ungated lane clock. The top's ``clk_dsm`` registers, including the
+ungated lane clock, and since release 1.2 so do the three load-enable
+gates of ``lane_regs`` (section 13.2). The top's ``clk_dsm`` registers, including the
 read ports of the channel buffers, hang from a delayed branch of the root,
 so that they land in the lanes' window and the port budgets of the lane
 hold on both sides.
@@ -776,9 +777,9 @@ Scan is mux-D with ``sg13g2_sdfrbp_1``, swapped in after the floorplan and
 stitched after global placement. There are eight chains, shifted at 25 MHz.
 Chain k enters on ``host_data[k]``, passes a segment of top flops, then
 lane k/2 chain k mod 2, and leaves on ``tx(k/2)_data[k mod 2]``. Each
-lane chain holds 1,326 flops. The chains of the present layout (runs
-``chip-place`` e1a98f259c8a and ``lane-place`` b309434d5608) are listed
-below.
+lane chain held 1,326 flops in release 1.0 and holds 1,327 in release 1.2
+(section 13.6). The chains of release 1.0 (runs ``chip-place``
+e1a98f259c8a and ``lane-place`` b309434d5608) are listed below.
 
 =====  ==================  ============  ====================  ===================  =====
 Chain  Scan in             Top flops     Lane chain            Scan out             Flops
@@ -793,7 +794,8 @@ Chain  Scan in             Top flops     Lane chain            Scan out         
 7      ``host_data[7]``    227           ``u_lane3`` chain 1   ``tx3_data[1]``      1,553
 =====  ==================  ============  ====================  ===================  =====
 
-The longest chain takes 1,553 x 40 ns = 62.1 us to load. Each top segment
+The longest chain takes 1,553 x 40 ns = 62.1 us to load in release 1.0
+and 1,554 x 40 ns = 62.2 us in release 1.2. Each top segment
 runs through the ``clk_host`` flops first and the ``clk_dsm`` flops last,
 so that it enters its lane from the same clock root. A lockup latch
 (``sg13g2_dllrq_1``, open while the earlier clock is low) joins the two
@@ -954,75 +956,350 @@ checked between the two clocks. The crossings and their schemes are these.
 ==========================================
 
 Boards that wire a lane's laser-driver data pair with swapped polarity
-need that lane's bits complemented at the chip. The change is made as an
-ECO on the layouts of release 1.0. The released RTL, constraints and
-layout scripts are kept, so that release 1.0 still builds, and the change
-is a set of patches in ``eco/invert`` that make applies to a copy, with a
-script on each level's released routed database.
+need that lane's bits complemented at the chip. Each lane has the register
+TX_CTRL at address 0x03, whose bit 0 is INVERT (Interface specification,
+section 6.1). It is a register of its own, so host software of release
+1.0, which writes CTRL to set RUN, never clears it. Like every lane
+register it has a shadow and an active copy, the active copy loads at a
+sample boundary, and both return to 0 while the lane is disabled. The
+active INVERT is XORed with the bit where it enters ``tx_pack``, ahead of
+both the earlier-bit register and the data registers, so the data pins
+stay on registers and the output relations of section 5 are unchanged.
 
-12.1 Function
--------------
+Release 1.1 made the change as an ECO on the routed layouts of release
+1.0. Patches were applied to a copy of the tree, and a script on each
+level's released database added 13 cells to the lane and left the chip's
+top as it was. The register is now part of the RTL, and the lane is laid
+out with it from synthesis on. Release 1.1 is rebuilt from its release
+commit (61089ab) by ``make release-1.1``, and release 1.0 from 497e8c0 by
+``make release-1.0``, each in a folder of ``build/`` of its own.
 
-Each lane gains the register TX_CTRL at the free address 0x03, whose bit 0
-is INVERT (Interface specification, section 6.1). It is a register of its
-own, so that host software of release 1.0, which writes CTRL to set RUN,
-never clears it. Like every lane register it has a shadow and an active
-copy, the active copy loads at a sample boundary, and both return to 0
-while the lane is disabled. The active INVERT is XORed with the bit where
-it enters ``tx_pack``, ahead of both the earlier-bit register and the data
-registers, so the data pins stay on registers and the output relations of
-section 5 are unchanged.
+13. Lane power recovery (release 1.2)
+=====================================
 
-12.2 Lane ECO
--------------
+Release 1.2 lowers the lane's power at full load and keeps release 1.1's
+function bit for bit at the pins. The lane's outline, pins and pin order
+stay, and so do the top's RTL, constraints and floorplan. In release 1.1
+the six stage gates share one enable (RUN), so while a lane runs every
+register is clocked in every cycle whether it loads or not, and most of a
+register's power is drawn at its clock pin. Release 1.2 clocks 1,542 of
+the lane's 2,655 registers through 41 load-enable clock gates, each of
+which opens only in the cycles in which its registers load.
 
-The lane gains two scan flops (shadow and active INVERT), the decode of
-address 0x03 with the write strobe, the boundary select, two multiplexers
-and the XOR, 11 cells in all. The ECO script finds the registers that these
-read by name in the released database and places each new cell in place of
-fill cells whose widths add up to its own, beside the registers that it
-reads, so no released cell moves. The two flops are clocked from the
-ungated lane clock of the register slave, never from a stage gate, so the
-active copy loads while RUN is 0.
+13.1 Gating rule
+----------------
 
-The lane's clock leaves and its scan-enable tree were built to the kit's
-fanout limit of 8, so the script takes each new clock, scan-enable, reset
-and data load from a driver that has room for it, found by query, and adds
-a leaf buffer on the parent net where no leaf within 60 um has room. The
-two flops join chain 0 of the lane after the register-slave flop nearest
-to them, which makes that chain two bits longer, and the chain table is
-written again.
+A group of registers is gated only where the clock power that its
+registers save exceeds the gate's own power and its share of the clock
+tree. The figures below come from the instance report of the sign-off
+power check on the layout of run lane_10, at the typical corner and
+averaged over the whole workload run.
 
-The chip routes its own signals on free Metal2 to Metal5 tracks over the
-lanes. The script reads the chip's released wires over all four lane
-instances, maps them into the lane's frame (lanes 0 and 1 are mirrored
-about the x axis) and makes them routing obstructions while only the new
-and changed nets are routed. A check then compares every lane shape that
-the ECO added with those chip wires and stops on any that comes within the
-layer's spacing of one, unless the chip wire lands on a pin of that same
-net. Timing is repaired on extracted parasitics, in functional mode at the
-slow and fast corners and in scan shift at the fast corner, with the 0.1 ns
-hold margin of the release's repair stage. Repair may only add buffers,
-which also take the place of fill. The script stops on router markers,
-antennas, open nets and any slew, capacitance or fanout violation.
+===================================================  ==============
+Instance                                             Power
+===================================================  ==============
+register clocked in every cycle, data seldom         4.34 uW
+changing (``u_lane_regs.address``, mean of 8)
+register behind a gate that seldom opens             0.05 uW
+(``u_lane_regs.shadow``, mean of 174)
+load-enable gate ``sg13g2_slgcp_1``, 41 of them      1.6 to 5.4 uW
+===================================================  ==============
 
-12.3 Chip ECO
--------------
+A gate costs about as much as the clock pin of one register that it keeps
+idle. With its share of the tree added, a group is worth gating when it
+holds at least 10 registers that load in at most half of the cycles.
+Narrower groups, and registers that load in most cycles, are left as they
+were (section 13.3).
 
-The chip's top is not touched. Its released routed layout is read with the
-ECO lane's abstract, and the top keeps its netlist, clock tree, placement,
-wiring, pins and outline. The lane's pins, pin order and outline are kept,
-so the chip's routes to them are unchanged. The GDS is merged again with
-the new lane GDS, which carries its own fill.
+13.2 Gated groups
+-----------------
 
-12.4 Sign-off
--------------
+Each group takes its clock from a ``clock_gate`` wrapper (the kit's
+``sg13g2_slgcp_1``) below the stage gate of its unit, with ``scan_en`` on
+the gate's test enable. The gates of ``lane_regs`` hang from the ungated
+lane clock, which clocked those registers in release 1.1. A group's registers load
+only through their gate. Their feedback select is removed and no copy of
+the enable is left in their next-state logic, so an enable that is wrong
+changes what the lane sends. Where clear empties a group, the gate also
+opens on clear and the data path selects zero. Every enable is a register
+or a short decode of registers, because a gate's clock pin is reached
+about 0.5 ns before its registers' clock pins (Trunk Plan, section 6).
 
-Each level's ECO has a sign-off configuration of its own, which includes
-the level's locked limits and names the patched RTL, the netlist that the
-release synthesis script gives for it, and the ECO layout. Its frozen
-table compares the ECO layout with the released one. The lane keeps every
-released cell in place, with its pins, pin order and outline, and adds at
-most 40 cells, buffers included. The chip keeps its whole top. The lane
-must give ``SIGNOFF PASS``, and the chip must pass or stay open only on the
-whole design's mutation bar, which the ECO does not touch.
+The groups are listed below. The last column gives the share of cycles in
+which a group loads while the lane runs with four carriers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 36 16
+
+   * - Unit
+     - Gate, registers
+     - Registers
+     - Enable
+     - Loads
+   * - ``lane_regs``
+     - ``u_gate_shadow``, shadow copy
+     - 174
+     - a register write, or the lane in reset
+     - at most 2 in 64
+   * - ``lane_regs``
+     - ``u_gate_active``, active copy
+     - 174
+     - the sample boundary, or the lane in reset
+     - 1 in 64
+   * - ``lane_regs``
+     - ``u_gate_sample``, sample stage
+     - 26
+     - an input sample
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_index``, frame index and depth
+     - 10
+     - an accepted sample, or clear
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_job``, job carrier, index, depth and sample
+     - 36
+     - an accepted sample
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_write``, SRAM write data
+     - 32
+     - the first step of a job, its write
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_delay``, centre tap
+     - 24
+     - the read of tap 6
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_info``, tags
+     - 11
+     - step 14 of a job
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_result``, output tags and held centre tap
+     - 35
+     - the end of a sum
+     - 1 in 16
+   * - ``hb1``
+     - ``u_gate_output``, output sample and phase
+     - 25
+     - the end of a sum, and the centre tap 8 cycles later
+     - 2 in 16
+   * - ``hb2``
+     - ``u_gate_job``, job tags and sample
+     - 38
+     - an input sample
+     - 1 in 8
+   * - ``hb2``
+     - ``u_gate_write``, SRAM write data
+     - 32
+     - the first step of a job, its write
+     - 1 in 8
+   * - ``hb2``
+     - ``u_gate_delay``, centre tap
+     - 24
+     - the read of tap 2
+     - 1 in 8
+   * - ``hb2``
+     - ``u_gate_result``, output tags and held centre tap
+     - 27
+     - the end of a sum
+     - 1 in 8
+   * - ``hb2``
+     - ``u_gate_output``, output sample and phase
+     - 26
+     - the end of a sum, and the centre tap 4 cycles later
+     - 2 in 8
+   * - ``nco_mix``
+     - ``g_phase[0]`` to ``[3]``, phase accumulator of each carrier
+     - 4 x 16
+     - a sample of that carrier, or clear
+     - 1 in 16 each
+   * - ``nco_mix``
+     - ``u_gate_angle``, frequency word and angle
+     - 26
+     - an input sample
+     - 1 in 4
+   * - ``nco_mix``
+     - ``u_gate_sine``, sine and input sample
+     - 36
+     - stage 1 of a sample
+     - 1 in 4
+   * - ``nco_mix``
+     - ``u_gate_cosine``, cosine
+     - 12
+     - stage 2
+     - 1 in 4
+   * - ``nco_mix``
+     - ``u_gate_sum_i``, in-phase sum
+     - 25
+     - stages 5 and 6
+     - 2 in 4
+   * - ``nco_mix``
+     - ``u_gate_sum_q``, quadrature sum
+     - 25
+     - stages 4 and 7
+     - 2 in 4
+   * - ``nco_mix``
+     - ``u_gate_mix``, mixer output and tags
+     - 33
+     - stage 8
+     - 1 in 4
+   * - ``nco_mix``
+     - ``g_partial[0]`` to ``[3]``, partial sum of each output phase
+     - 4 x 32
+     - carriers 0 to 2 of that phase
+     - 3 in 64 each
+   * - ``nco_mix``
+     - ``u_gate_composite``, composite output
+     - 35
+     - the last carrier of a phase
+     - 1 in 16
+   * - ``cic``
+     - ``g_slot[0]`` to ``[3]``, composite slot of each phase
+     - 4 x 32
+     - a composite sample of that phase, or clear
+     - 1 in 64 each
+   * - ``cic``
+     - ``u_gate_comb_in``, comb input
+     - 48
+     - the read strobe
+     - 1 in 16
+   * - ``cic``
+     - ``u_gate_comb1`` to ``3``, comb outputs
+     - 3 x 48
+     - the comb's step
+     - 1 in 16
+   * - ``cic``
+     - ``u_gate_delay0`` to ``2``, comb delays
+     - 3 x 48
+     - the comb's step, or clear
+     - 1 in 16
+
+The gates of the shadow and active copies also open while the lane is
+held in reset. These registers have reset values that are not zero, and
+two-state simulation starts with the reset already asserted, so it sees
+no falling reset edge and sets them only at a clock edge. With the gates
+closed in reset the copies stayed at 0 and the testbench failed in
+Verilator (Chip Testbench, section 6.2). In silicon the asynchronous reset
+sets them at once in either case.
+
+The registers of each unit and the share that the new gates clock are
+listed below.
+
+================  =========  ============  =====
+Unit              Registers  Under gates   Gates
+================  =========  ============  =====
+``lane_regs``     430        374           3
+``hb1``           400        173           7
+``hb2``           373        147           5
+``nco_mix``       452        384           15
+``cic``           626        464           11
+``noise_shaper``  347        0             0
+``upmix``         20         0             0
+``tx_pack``       4          0             0
+``lane_clocks``   3          0             0
+total             2,655      1,542         41
+================  =========  ============  =====
+
+With the six stage gates the lane holds 47 clock gates.
+
+13.3 Registers left as they were
+--------------------------------
+
+The registers below load in most cycles or form groups of fewer than 10,
+so they stay on their stage clock, and those with a feedback select keep
+it.
+
+- The multiplier operands, products and sums of both halfband filters,
+  which load in 14 of 16 and 6 of 8 cycles of a job, or in every cycle.
+- The oscillator's multiplier operands and product, which load in every
+  cycle while samples arrive every 4 cycles.
+- The CIC integrators, the upmix and the noise shaper's states, which
+  change in every cycle.
+- The sequencer counters and valid flags of every unit, and the input
+  registers of ``lane_regs``, which follow the ports in every cycle.
+- Narrow groups such as the tags of ``hb2`` (4 registers), the two tag
+  stages of the oscillator (5 each) and the data pair of ``tx_pack``.
+
+The noise shaper reads its coefficient codes from the active copy of
+``lane_regs``, which is gated, so it holds no copies of its own to gate.
+
+13.4 Stage schedules
+--------------------
+
+A stage gate could also close where its stage idles for a known part of
+each sample frame. No stage does. ``hb1`` takes all 16 cycles of its
+16-cycle input slot, ``hb2`` all 8 of its 8, the oscillator takes a sample
+every 4 cycles into a 10-stage pipeline, and the CIC integrators, the
+upmix and the noise shaper work in every cycle. The stage gates keep RUN
+as their only enable.
+
+13.5 SRAM accesses
+------------------
+
+The SRAM accesses are unchanged. A halfband read whose carrier is
+disabled is dropped only at the composite sum, and ``hb1``'s output for
+that carrier still enters ``hb2``'s history. Suppressing the read would
+leave that history wrong, and the first samples after the carrier is
+enabled again would differ from release 1.1. With all four carriers on the
+step would save nothing. Only the write-data register beside each SRAM is
+gated, and it loads in exactly the cycle that presents its write to the
+macro.
+
+13.6 Invariants
+---------------
+
+The lane's latency and output timing relations are those of release 1.1,
+since the locked testbench checks exact bits at the pins. Every gate takes
+``scan_en`` on its test enable, so shift mode clocks every register. The
+lane's two chains keep their ends and hold 1,327 flops each, within one
+flop of balance. In shift mode a gate's delay is skew between the two
+ends of a hop, so the chains run gate group by gate group, and every
+repair step of the layout repairs hold in both modes at the fast corner
+(Lane Implementation, section 15). The lane's insertion and skew limits
+count the new gates on their paths.
+
+13.7 Results
+------------
+
+The synthesized netlists of both releases are compared below. Release
+1.1's figures are those of its lane synthesis in ``make release-1.1``,
+which synthesizes release 1.0's RTL, so its netlist lacks the two INVERT
+registers that the ECO adds in layout. Logic and inverters fall as the
+feedback selects go.
+
+==============  ===========  ===========
+Class           Release 1.1  Release 1.2
+==============  ===========  ===========
+registers       2,653        2,655
+clock gates     6            47
+buffers         669          360
+inverters       1,889        1,241
+logic           14,147       12,431
+macros, ties    4            4
+total cells     19,368       16,738
+area            392,025.6    370,922.6
+==============  ===========  ===========
+
+Areas are in um2 and include the two SRAMs. Sign-off's lane power at the
+typical corner over the whole workload run is compared below, from run
+release_3 for release 1.1 and from the sign-off power check on the layout
+of run lane_10 for release 1.2. The target is 19.0 mW, 20% below release
+1.1, and the project's own full-load report must show the same 20% (Chip
+Power document).
+
+==================================  ===========  ===========
+Part (mW)                           Release 1.1  Release 1.2
+==================================  ===========  ===========
+registers                           12.984       8.398
+clock tree and gates                3.890        2.653
+other logic                         3.157        2.842
+SRAMs                               3.719        3.718
+lane                                23.750       17.611
+==================================  ===========  ===========
+
+The lane's power falls by 25.8%, almost all of it in the registers and the
+clock tree.

@@ -362,3 +362,85 @@ The trunk is faster than the plan, since its long runs lie on TopMetal1
 and Metal5, so the lane clock ports arrive well ahead of their 2.2 ns
 plan. The delayed branch then follows the lanes' window, which sits about
 2 ns from the pad with the lane's own views in place of the plan's 4.4 ns.
+
+6. Clock gates inside a lane
+============================
+
+Inside each lane the clock port feeds the six stage gates, one for each
+stage from ``hb1`` to the noise shaper, and the registers of
+``lane_regs``, ``tx_pack`` and the lane's reset synchroniser. The stage
+gates and the register that drives their enable sit in the top row beside
+the port. Release 1.2 adds 41 load-enable gates (Implementation Plan,
+section 13). Three of them, in ``lane_regs``, hang from the ungated lane
+clock, and the others from their unit's stage gate. Each is placed at the
+centre of the registers that it clocks, and the lane's tree is built below
+it (Lane Implementation, section 15.2).
+
+All 47 gates are listed below from ``views_gates_slow.rpt`` of run
+lane_10, written by the lane's views stage on its final layout. Places
+are cell centres in the lane's R0 frame. Sinks are the flop and SRAM
+clock pins that a gate reaches through buffers, so a stage gate's count
+leaves out the registers below the load-enable gates that it feeds, and
+those of ``hb1`` and ``hb2`` include their SRAM. Arrivals are the latest
+rising arrivals at the slow corner with the 5% late derate, from the lane
+clock port with an ideal edge, as the lane's timing views count them. The
+chip adds its own arrival at the port (section 4).
+
+============================================  =========  ========  ======  ==========  ===============
+Gate                                          x (um)     y (um)    Sinks   Gate (ns)   Sinks (ns)
+============================================  =========  ========  ======  ==========  ===============
+``u_lane_clocks.u_gate_shaper``               531.12     746.55    347     0.346       1.291 to 1.323
+``u_lane_clocks.u_gate_hb2``                  539.28     746.55    227     0.093       1.089 to 1.321
+``u_lane_clocks.u_gate_cic``                  547.44     746.55    162     0.093       1.292 to 1.335
+``u_lane_clocks.u_gate_hb1``                  575.76     746.55    228     0.211       1.071 to 1.336
+``u_lane_clocks.u_gate_nco``                  583.92     746.55    68      0.093       1.271 to 1.324
+``u_lane_clocks.u_gate_upmix``                592.08     746.55    20      0.621       1.345 to 1.362
+``u_lane_regs.u_gate_active``                 342.00     512.19    174     0.592       1.295 to 1.367
+``u_lane_regs.u_gate_sample``                 244.56     383.67    26      0.779       1.326 to 1.340
+``u_lane_regs.u_gate_shadow``                 335.76     523.53    174     0.576       1.294 to 1.343
+``u_hb1.u_gate_delay``                        339.60     179.55    24      0.771       1.321 to 1.337
+``u_hb1.u_gate_index``                        504.72     240.03    10      0.930       1.303 to 1.310
+``u_hb1.u_gate_info``                         554.64     213.57    11      0.930       1.298 to 1.304
+``u_hb1.u_gate_job``                          332.88     315.63    36      0.770       1.321 to 1.338
+``u_hb1.u_gate_output``                       524.40     179.55    25      0.772       1.324 to 1.337
+``u_hb1.u_gate_result``                       462.96     190.89    35      0.772       1.328 to 1.344
+``u_hb1.u_gate_write``                        331.92     149.31    32      0.771       1.342 to 1.347
+``u_hb2.u_gate_delay``                        786.48     228.69    24      0.797       1.343 to 1.360
+``u_hb2.u_gate_job``                          610.80     183.33    38      0.798       1.309 to 1.358
+``u_hb2.u_gate_output``                       760.08     311.85    26      0.798       1.320 to 1.323
+``u_hb2.u_gate_result``                       785.52     258.93    27      0.797       1.312 to 1.326
+``u_hb2.u_gate_write``                        748.08     145.53    32      0.799       1.335 to 1.338
+``u_nco_mix.g_partial[0].u_gate_partial``     1,024.56   429.03    32      0.832       1.376 to 1.379
+``u_nco_mix.g_partial[1].u_gate_partial``     1,019.28   425.25    32      0.832       1.366 to 1.372
+``u_nco_mix.g_partial[2].u_gate_partial``     1,021.68   436.59    32      0.832       1.377 to 1.379
+``u_nco_mix.g_partial[3].u_gate_partial``     1,027.44   425.25    32      0.832       1.371 to 1.376
+``u_nco_mix.g_phase[0].u_gate_phase``         597.36     429.03    16      0.831       1.351 to 1.355
+``u_nco_mix.g_phase[1].u_gate_phase``         584.40     429.03    16      0.831       1.343 to 1.344
+``u_nco_mix.g_phase[2].u_gate_phase``         588.24     432.81    16      0.831       1.308 to 1.311
+``u_nco_mix.g_phase[3].u_gate_phase``         587.28     421.47    16      0.831       1.347 to 1.351
+``u_nco_mix.u_gate_angle``                    568.56     425.25    26      0.831       1.364 to 1.370
+``u_nco_mix.u_gate_composite``                1,014.96   474.39    35      0.832       1.361 to 1.365
+``u_nco_mix.u_gate_cosine``                   693.36     372.33    12      0.953       1.341 to 1.341
+``u_nco_mix.u_gate_mix``                      930.00     425.25    33      0.832       1.364 to 1.367
+``u_nco_mix.u_gate_sine``                     741.84     315.63    36      0.825       1.362 to 1.365
+``u_nco_mix.u_gate_sum_i``                    848.40     429.03    25      0.825       1.347 to 1.350
+``u_nco_mix.u_gate_sum_q``                    873.36     436.59    25      0.832       1.355 to 1.356
+``u_cic.g_slot[0].u_gate_slot``               1,037.52   546.21    32      0.773       1.375 to 1.380
+``u_cic.g_slot[1].u_gate_slot``               1,042.80   549.99    32      0.773       1.341 to 1.347
+``u_cic.g_slot[2].u_gate_slot``               1,039.44   531.09    32      0.773       1.335 to 1.394
+``u_cic.g_slot[3].u_gate_slot``               1,034.16   538.65    32      0.773       1.340 to 1.346
+``u_cic.u_gate_comb1``                        961.20     648.27    48      0.770       1.343 to 1.347
+``u_cic.u_gate_comb2``                        863.28     648.27    48      0.770       1.340 to 1.345
+``u_cic.u_gate_comb3``                        782.64     636.93    48      0.769       1.331 to 1.337
+``u_cic.u_gate_comb_in``                      1,011.12   633.15    48      0.773       1.348 to 1.362
+``u_cic.u_gate_delay0``                       1,000.08   644.49    48      0.773       1.358 to 1.372
+``u_cic.u_gate_delay1``                       902.16     652.05    48      0.770       1.331 to 1.340
+``u_cic.u_gate_delay2``                       827.76     640.71    48      0.769       1.346 to 1.352
+============================================  =========  ========  ======  ==========  ===============
+
+The stage gates' clock pins are reached in 0.09 to 0.62 ns, since the
+tree builder puts delay ahead of some of them to balance their trees. The
+load-enable gates' clock pins are reached in 0.58 to 0.95 ns, and every
+one of them 0.35 ns or more ahead of its registers, which the setup of its
+enable at the slow corner loses from its cycle. All flop and SRAM clock
+pins lie between 1.071 ns (the ``hb1`` SRAM) and 1.394 ns.

@@ -787,3 +787,102 @@ on the patched lane, and section 5.3 gives why no pin shows it. No mutant
 in the new logic survived at either level. Coverage of ``lane_regs`` and
 ``tx_pack`` is full at both levels.
 
+
+6. Release 1.2
+==============
+
+6.1 Runs on the gated RTL
+-------------------------
+
+The testbench and stored cases of release 1.1, with their expected data,
+were locked before the lane power recovery began (Implementation Plan,
+section 13), and release 1.2 keeps them as they are. ``tb/chip_tb.sv`` and
+``tests/cases`` equal the locked copy, ``tb/tx_checker.sv`` is that of
+release 1.1, and no bench file was added. On the gated RTL all fourteen
+runs of section 2 pass unchanged in both simulators, 14 in Verilator and
+14 in the four-state simulator (``make bench`` with
+``BENCH_BUILD=build/b12``). In the workload run every lane starts 2,190
+cycles after its frame's commit and agrees on 4,096 of 4,096 bits, lanes 1
+and 3 complemented.
+
+6.2 Reset in two-state simulation
+---------------------------------
+
+The first runs on the gated RTL failed in Verilator with the shadow
+registers of ``lane_regs`` at 0. Verilator starts with ``rst_n`` already
+low and sees no falling edge, so a register with an asynchronous reset
+takes its reset value only at its first clock edge. A register behind a
+gate that stays closed during reset keeps its start value, and the shadow
+and active copies have reset values that are not zero (CARRIER_EN,
+OVL_LIMIT and the loop coefficient codes). Both gates of ``lane_regs``
+therefore also open while the lane's reset is asserted, so the copies take
+their reset values on the first clock edge in reset. The other gated
+groups reset to 0, which is also Verilator's start value for a register.
+In silicon the asynchronous reset acts at once whether the gate is open or
+not.
+
+6.3 Sign-off of the gated lane
+------------------------------
+
+The lane's sign-off run lane_11 (``signoff run signoff/lane.toml
+--record``) read the gated RTL and the layout of run lane_11. Its function
+checks gave the results below.
+
+==============================  ===========================================
+Check                           Result
+==============================  ===========================================
+bench                           15 of 15 items, through the chip bench
+coverage                        99.55% of lines, 99.26% of branches
+gatesim                         24 of 24 runs on the synthesised and final
+                                netlists
+equiv, rtl                      passed; 105 of 8,293 compare points (the
+                                filters' multipliers) rest on 20,000 random
+                                cycles
+mutants, control draw           18 of 20 caught (bar 14)
+mutants, whole lane             25 of 30 caught (bar 26), open
+==============================  ===========================================
+
+The synthesised and placed netlists were also proved equal to the RTL by
+``make lane-equiv`` (both EQUIVALENT), and the lane's output proofs
+(``make proof-lane``) and the four-state reset check (``make xcheck``)
+passed on the gated RTL.
+
+6.4 Mutation survivors of release 1.2
+-------------------------------------
+
+Five mutants of the lane's draw survive, and the bar of 26 is missed by
+one. The locked bench takes no new stimulus, and each survivor changes
+only registers whose value no pin can show in an operation that the
+specification defines, so no check at the pins can catch it. The row
+stands in ``signoff/pending`` under ``lane``. Each argument follows.
+
+Survivor 5, the test enable of CIC slot 3's gate inverted. The gate then
+passes every clock in functional mode, and slot 3 takes the oscillator's
+composite output register in every cycle. That register changes only when
+a composite sample is taken, in phase order 0 to 3 within each 64-cycle
+frame, and slot 3 is read 48 cycles after phase 0's sample, after phase
+3's sample and before the next frame's phase 0. Both designs then hold
+phase 3's sample in the slot, and a clear empties it in both.
+
+Survivor 8, the stage gates' enable register without a reset. The register
+loads ``run_next || run`` at every edge of the lane clock, and the lane
+reset clears RUN, so it is 0 from the first edge after the clock starts.
+While the reset is held, every stage register is held by its asynchronous
+reset, so the extra stage clock edge in that cycle changes nothing.
+
+Survivors 23 and 34, hb1's ``read_valid`` and ``access_mask`` loading
+while ``clear`` is set. Clear is set for at least one sample frame once
+RUN falls, and the next stages take ``read_valid`` only through
+``operand_valid``, which is itself cleared. A stale read or mask left in
+those cycles reaches only the operand and centre-tap registers, which the
+next job reloads before its sum is taken.
+
+Survivor 35, an oscillator partial sum also loading on the last carrier.
+The last carrier's total leaves as the composite sample, and the partial
+sum of that phase is next read by carrier 1 of the next frame, after
+carrier 0 has written it without reading it. The carriers of a phase
+always arrive in order 0 to 3, as the lane's input interface defines.
+
+The control draw's two survivors, 97 (the lane reset synchroniser's second
+stage without a reset) and 106 (hb2's ``job_active`` held), are within
+that draw's bar.
