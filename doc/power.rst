@@ -53,6 +53,43 @@ dumped, when fewer than 95% of the registers are matched, when a loaded
 net lacks parasitics, and when a report figure is missing or does not add
 up.
 
+1.3 Lane units and classes
+--------------------------
+
+Sections 5 to 7 of each report give the window, the share of each lane's
+cell outputs whose activity came from the simulation, and every lane's
+power by unit and by cell class. The same rules read sign-off's
+per-instance table of a lane run, and
+``scripts/power/signoff_lane_power.py`` prints that table in the same
+layout, so both methods give the same blocks. A cell's class is taken
+from the lane netlist and the kit's Liberty views as below.
+
+======  ====================================================================
+Class   Cells
+======  ====================================================================
+Enable  registers with a load enable, whose names carry an enable type
+        (``$_DFFE_PN0P_``, ``$_SDFFE_PP0P_``)
+Plain   registers without a load enable
+Gated   registers clocked from a clock gate outside ``u_lane_clocks``
+Gates   clock gates, the six stage gates included
+Tree    single-input cells on the way back from a clock pin to the port
+SRAMs   the two single-port memories
+Other   every other cell
+======  ====================================================================
+
+Gated goes before Enable, since a register under a load-enable gate keeps
+no feedback select. A cell whose instance name begins with a unit
+(``u_hb1.sum_q[9]$_DFFE_PN0P_``) belongs to that unit, and every tree
+buffer to the clock tree row. Cells named afresh by synthesis and the
+router (``_18252_``, ``rebuffer12``) take the unit of the nearest named
+cell that they feed, counted in cells, and a tie goes to the unit that
+comes first in data-flow order. A cell that feeds no named cell takes the
+unit of the nearest named cell that feeds it, and what is left stays in
+the lane top row. The ECO cells of release 1.1 are named at the lane top,
+so they fall to ``u_lane_regs`` and ``u_tx_pack``. Each lane's cells must
+add up to its row in section 4 within 0.1%. Fill, tap and antenna cells,
+which the netlist lacks, are summed apart in sign-off's table.
+
 2. Activity
 ===========
 
@@ -217,3 +254,224 @@ view and count nothing.
 The timer's propagation counts no glitches, and the activity of the
 propagated 82% of the cell outputs assumes independent inputs at each
 gate. The power grid's drop is not taken into the supply voltage.
+
+5. Release 1.1 against sign-off
+===============================
+
+Release 1.2 must lower the lane's full-load power by 20% by two methods
+(Architecture, section 14). On release 1.1 sign-off gives the lane
+23.750 mW, 3.719 mW of it in the SRAMs (run release_3), and the own report
+gives 41.856 mW, 5.594 mW of it in the SRAMs (run power_1a). Sign-off
+takes its activity from ``u_lane0``, so every own figure in this section
+is that lane's. The other lanes of power_1a draw 41.670 to 42.122 mW.
+
+5.1 Methods
+-----------
+
+The two methods differ as listed below. Both run the bench's ``workload``
+run with seed 1 at the typical corner (1.20 V, 25 C), so the corner gives
+no step.
+
+==============  ===================================  ===================================
+Item            Own report (power_1a)                Sign-off (release_3)
+==============  ===================================  ===================================
+lane            ``u_lane0`` in the flat chip         ``dsm_lane`` alone
+window          29,016 to 63,893 ns (load window)    0 to 63,893 ns (whole run)
+activity        RTL simulation of 4,244 of 23,838    gate-level simulation of the routed
+                cell outputs (17.80%), the rest      netlist, all 81,035 connected pins
+                propagated
+parasitics      the lane's views                     sign-off's own extraction
+Liberty         kit, revision 0.1.4                  flow platform, revision 0.1.3
+timer           the project's timer                  OpenROAD 26Q2
+==============  ===================================  ===================================
+
+5.2 Reconciliation
+------------------
+
+Each step below is a run of ``scripts/power/chip_power.py`` on release
+1.1's views that changes one respect of the run in the row above. The
+last row is sign-off itself. All figures are in mW and belong to
+``u_lane0``. Registers are the Enable, Plain and Gated classes, and the
+clock network is the Gates and Tree classes.
+
+====  ====================================  =========  ======  ======  =========  =======  ======
+Step  Change from the row above             Run        Lane    SRAMs   Registers  Clock    Other
+====  ====================================  =========  ======  ======  =========  =======  ======
+0     own report as ``make chip-power``     power_1a   41.856  5.594   17.009     4.842    14.412
+1     whole bench run as window             power_1b   26.075  3.719   11.168     3.962    7.226
+2     every lane pin from sign-off's        power_1c   20.371  3.719   9.524      3.962    3.167
+      gate-level annotation
+3     sign-off's parasitics of the lane     power_1d   20.241  3.719   9.507      3.890    3.126
+4     the platform's standard-cell Liberty  power_1e   20.251  3.719   9.515      3.890    3.128
+5     sign-off's timer                      release_3  23.750  3.719   12.984     3.890    3.157
+====  ====================================  =========  ======  ======  =========  =======  ======
+
+The window takes 15.781 mW. The load window is 55% of the run, but the
+stage clocks of ``u_lane0`` run from about 12 us, 81% of the run, while the
+lane plays only from 29 us. The whole-run average is therefore 62% of the
+load-window figure. The SRAMs fall from 5.594 to 3.719 mW in this step
+alone, to sign-off's figure within 1 uW. Both methods read the same
+energies per access (sign-off's copies of the memory views differ from
+the kit's only in the timing type of the read-data arcs), and the enable
+pins take their duty from simulated registers in both, so the SRAM gap of
+1.9 mW is all window. The clock network falls from 4.842 to 3.962 mW with
+the window and to sign-off's 3.890 mW with its parasitics.
+
+The activity source takes 5.704 mW, most of it in the other logic
+(7.226 to 3.167 mW) and in the registers' data and output switching.
+Propagation takes the inputs of every gate as independent, which gives
+the halfband and NCO data paths far more transitions than the gate-level
+simulation finds (``u_hb1`` other logic 2.561 mW against 0.687 mW). The
+parasitics take 0.130 mW and the Liberty revision adds 0.010 mW.
+
+The timer adds 3.499 mW, of which 3.469 mW are registers (Enable
++2.251 mW, Plain +1.218 mW) and 0.029 mW other logic. For the same
+register, netlist, parasitics, Liberty and pin activity, sign-off's timer
+gives the values of sign-off's table and the project's timer about 1.1 to
+2.2 uW less (run power_1g).
+
+==========================================  ===================  =================
+Register (``u_lane0``)                      Project's timer      Sign-off's timer
+==========================================  ===================  =================
+``u_cic.buffer[0][0]$_DFFE_PN0P_``          2.174 uW             3.311 uW
+``u_lane_regs.shadow[77]$_DFFE_PN1P_``      2.179 uW             4.385 uW
+``u_noise_shaper.state[3][9]$_DFF_PN0_``    6.757 uW             7.809 uW
+``u_cic.buffer[0][0]``, data held at 0      2.090 uW             4.207 uW
+==========================================  ===================  =================
+
+With the data held the ratio is exactly 2. Sign-off's timer adds the
+clock pin's unconditional internal-power group to the state-dependent
+group that holds. The usual reading of Liberty, which the project's timer
+follows, takes the unconditional group only for states that no condition
+covers. Sign-off's
+register power is thus about 1.4 times the own figure for the same
+activity, and its lane figure holds about 3.5 mW of it. This step was not
+run as the own script under sign-off's timer. The open timer ran the
+script in run power_1f, through a wrapper that drops the ``-hier`` of
+``link_design``, but stopped at the script's annotation count (102,163
+pins set against 102,213 that this timer counts), so the step rests on
+power_1g and on the class figures of power_1e.
+
+The runs were made on release 1.1's views, bench sources and
+constraints with the arguments of ``make chip-power`` and the options
+below (``--corners typ`` alone from power_1b on). Run
+power_1d sets ``CHECK_LANE_SPEF`` to sign-off's typical parasitics, and
+power_1e also points ``PDK_ROOT`` to a copy of the kit whose typical
+standard-cell Liberty is the platform's.
+
+=========  ====================================================================
+Run        Options
+=========  ====================================================================
+power_1a   ``--corners typ slow``
+power_1b   ``--full-window run``
+power_1c   ``--full-window run --lane-activity ACTIVITY --activity-lane u_lane0``,
+           where ACTIVITY is sign-off's activity annotation of release_3
+power_1d   as power_1c
+power_1e   as power_1c
+=========  ====================================================================
+
+5.3 Breakdown by unit and class
+-------------------------------
+
+Both methods place the cells of release 1.1's lane in the blocks below,
+which hold no register under a load-enable gate.
+
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+Unit                    Enable     Plain     Gated     Gates      Tree     SRAMs     Other     Total
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+``u_lane_regs``            347        83         0         0         0         0     1,202     1,632
+``u_hb1``                  297       103         0         0         0         1     3,268     3,669
+``u_hb2``                  272       101         0         0         0         1     3,117     3,491
+``u_nco_mix``              418        34         0         0         0         0     3,080     3,532
+``u_cic``                  465       161         0         0         0         0     3,088     3,714
+``u_upmix``                  0        20         0         0         0         0       130       150
+``u_noise_shaper``           3       344         0         0         0         0     5,251     5,598
+``u_tx_pack``                2         2         0         0         0         0        10        14
+``u_lane_clocks``            0         3         0         6         0         0         9        18
+clock tree                   0         0         0         0       439         0         0       439
+lane top                     0         0         0         0         0         0         1         1
+lane                     1,804       851         0         6       439         2    19,156    22,258
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+
+The own report gives ``u_lane0`` the power below in mW (run power_1a,
+load window).
+
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+Unit                    Enable     Plain     Gated     Gates      Tree     SRAMs     Other     Total
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+``u_lane_regs``          0.929     0.274     0.000     0.000     0.000     0.000     0.029     1.232
+``u_hb1``                1.788     2.539     0.000     0.000     0.000     2.921     5.670    12.918
+``u_hb2``                1.636     2.164     0.000     0.000     0.000     2.673     4.620    11.093
+``u_nco_mix``            1.959     0.856     0.000     0.000     0.000     0.000     2.195     5.010
+``u_cic``                1.392     0.861     0.000     0.000     0.000     0.000     0.242     2.496
+``u_upmix``              0.000     0.185     0.000     0.000     0.000     0.000     0.011     0.196
+``u_noise_shaper``       0.010     2.369     0.000     0.000     0.000     0.000     1.631     4.010
+``u_tx_pack``            0.014     0.024     0.000     0.000     0.000     0.000     0.014     0.053
+``u_lane_clocks``        0.000     0.008     0.000     0.044     0.000     0.000     0.000     0.052
+clock tree               0.000     0.000     0.000     0.000     4.798     0.000     0.000     4.798
+lane                     7.728     9.281     0.000     0.044     4.798     5.594    14.412    41.856
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+
+Sign-off gives the lane the power below in mW (run release_3, whole
+run), as printed by ``scripts/power/signoff_lane_power.py`` from the
+run's output folder with ``--netlist`` naming release 1.1's lane netlist.
+
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+Unit                    Enable     Plain     Gated     Gates      Tree     SRAMs     Other     Total
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+``u_lane_regs``          1.501     0.384     0.000     0.000     0.000     0.000     0.019     1.904
+``u_hb1``                1.474     0.693     0.000     0.000     0.000     1.942     0.683     4.793
+``u_hb2``                1.357     0.659     0.000     0.000     0.000     1.777     0.585     4.378
+``u_nco_mix``            1.725     0.305     0.000     0.000     0.000     0.000     0.580     2.611
+``u_cic``                1.530     0.811     0.000     0.000     0.000     0.000     0.194     2.535
+``u_upmix``              0.000     0.159     0.000     0.000     0.000     0.000     0.037     0.196
+``u_noise_shaper``       0.013     2.331     0.000     0.000     0.000     0.000     1.043     3.387
+``u_tx_pack``            0.010     0.022     0.000     0.000     0.000     0.000     0.015     0.047
+``u_lane_clocks``        0.000     0.010     0.000     0.036     0.000     0.000     0.000     0.046
+clock tree               0.000     0.000     0.000     0.000     3.854     0.000     0.000     3.854
+lane                     7.610     5.374     0.000     0.036     3.854     3.719     3.157    23.750
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+
+Registers draw 17.009 mW (40.6%) of the own figure and 12.984 mW (54.7%)
+of sign-off's. Registers with a load enable draw nearly the same in both
+(7.728 and 7.610 mW), because the shorter window and the higher clock
+pin energy of sign-off's timer offset each other. The lane top row holds
+only the antenna diode, with no power at three decimals, and is left out.
+The idle ratio is still judged by ``check-power-ratio`` (Project Sign-off
+Checks, section 3.4).
+
+5.4 Candidates for load-enable clock gating
+-------------------------------------------
+
+A register whose clock comes from a gate closed by its load enable saves
+its clock-pin power in every cycle in which it does not load. Registers
+that sit near the clock-only floor (about 2.7 uW each in power_1a and
+3.1 to 4.4 uW in release_3) load seldom, so a gate saves nearly all of
+their power. Registers at 5 to 15 uW load in most cycles and save little.
+The groups of registers are ranked below by that measure, in mW.
+
+===============================================  =========  ========  =========  ============
+Group                                            Registers  power_1a  release_3  uW each (1a)
+===============================================  =========  ========  =========  ============
+CIC comb section and the samples it holds        465        1.392     1.530      2.99
+between comb updates
+lane registers, shadow and active copies         344        0.921     1.488      2.68
+halfband SRAM write data, delay, job and         256        0.897     0.931      3.50
+output registers (both stages)
+NCO phase accumulators and partial sums          192        0.554     0.658      2.88
+noise shaper feedback terms (``feedback_pos``,   144        0.391     0.597      2.72
+``feedback_neg``), no load enable
+NCO output                                       32         0.100     0.108      3.12
+halfband accumulators and operands               204        2.019     1.389      9.90
+NCO accumulators, multiplier and mixer operands  150        1.126     0.771      7.51
+===============================================  =========  ========  =========  ============
+
+The first six groups are the best candidates. They hold 1,433 registers
+and 4.26 mW in power_1a (5.31 mW in release_3). The CIC, the lane
+registers and the halfband storage give the largest savings. The noise
+shaper's feedback terms are registered from the active coefficient copies
+in every cycle, so they are Plain registers in release 1.1 and need an
+enable from the active copies' load before a gate can stop them. Apart
+from them the noise shaper holds three registers with a load enable and
+offers nothing to gate. The last two groups load in most cycles and keep
+their feedback select.

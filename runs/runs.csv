@@ -31,3 +31,10 @@ invert_1c,2026-12-25,chip,eco,1.370,0.000,0.120,0,0,253357,aab7c9a chip read wit
 chip_invert_1,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,6df80db whole sign-off with --record: SIGNOFF OPEN chip_invert (30 passed; mutants open, 24 of 30); frozen 21 of 21; record invert_1
 chip_invert_2,2026-12-25,chip,signoff,,,,,,,50de72e --only bench coverage mutants gatesim: gatesim and mutants could not build the bench (it read dut.u_lane0 inside the design); bench reworked; record invert_1
 release_3,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,61089ab (release 1.1) clean checkout, make signoff in 61 min: SIGNOFF PASS lane_invert (31), SIGNOFF OPEN chip_invert (31 passed; mutants open, 24 of 30), own scripts pass on the ECO layouts; record release_3
+power_1a,2026-12-26,chip,power,,,,,,,119bdaa working tree on release 1.1 views: own report as make chip-power at typ and slow; u_lane0 41.856 mW with SRAMs 5.594 mW; chip 230.621 mW typ; Power section 5
+power_1b,2026-12-26,chip,power,,,,,,,as power_1a at typ with the whole bench run as window (0 to 63893 ns); u_lane0 26.075 mW with SRAMs 3.719 mW
+power_1c,2026-12-26,chip,power,,,,,,,as power_1b with every pin of u_lane0 from sign-off's gate-level annotation of release_3; u_lane0 20.371 mW
+power_1d,2026-12-26,chip,power,,,,,,,as power_1c with sign-off's parasitics of the lane; u_lane0 20.241 mW
+power_1e,2026-12-26,chip,power,,,,,,,as power_1d with the flow platform's standard-cell Liberty; u_lane0 20.251 mW against 23.750 mW in release_3
+power_1f,2026-12-26,chip,power,,,,,,,FAIL: as power_1e under the open timer; stopped at the script's annotation count (102163 pins set against 102213)
+power_1g,2026-12-26,lane,power,,,,,,,one register under both timers with the inputs of power_1e: u_cic.buffer[0][0] 2.174 uW against 3.311 uW (release_3 3.311 uW)

@@ -154,8 +154,12 @@ class Run:
         self.source = source
 
 
-def run_digest(bench, compiler, test, seed, period_ns):
+# A table of the whole run ("run") differs from one of the measured window
+# ("load") only in its digest.
+def run_digest(bench, compiler, test, seed, period_ns, window="load"):
     text = f"{bench_stamp(bench, compiler)} {test} {seed} {period_ns}"
+    if window != "load":
+        text += f" {window}"
     return hashlib.sha256(text.encode()).hexdigest()
 
 
@@ -177,9 +181,11 @@ def read_window(folder, role):
         return None
 
 
-def simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout):
+def simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout, window="load"):
     if test not in START_FIGURES:
         raise ActivityError(f"bench run {test} has no measured window")
+    if window not in ("load", "run"):
+        raise ActivityError(f"unknown window {window}")
     binary = build(folder, bench, compiler)
     output = os.path.join(folder, role)
     os.makedirs(output, exist_ok=True)
@@ -187,8 +193,10 @@ def simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout):
     if os.path.exists(window_path):
         os.remove(window_path)
 
-    lines = simulate(binary, test, seed, period_ns, timeout, [])
-    start_ns = figure(lines, START_FIGURES[test])
+    start_ns = 0.0
+    if window == "load":
+        lines = simulate(binary, test, seed, period_ns, timeout, [])
+        start_ns = figure(lines, START_FIGURES[test])
     dump = os.path.join(output, f"{role}.saif")
     simulate(binary, test, seed, period_ns, timeout, [f"+dump={dump}", f"+dump_from_ns={start_ns}"])
     activity, window_ns = read_activity(dump, start_ns, DUMP_SCOPE)
@@ -200,7 +208,7 @@ def simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout):
         for key in sorted(activity):
             density, duty = activity[key]
             stream.write(f"{key} {density:.6g} {duty:.6g}\n")
-    digest = run_digest(bench, compiler, test, seed, period_ns)
+    digest = run_digest(bench, compiler, test, seed, period_ns, window)
     with open(window_path, "w") as stream:
         stream.write(f"test {test}\nseed {seed}\nperiod_ns {period_ns}\nstart_ns {start_ns:.0f}\n"
                      f"window_ns {window_ns:.0f}\nsignals {len(activity)}\ndigest {digest}\n")
@@ -209,10 +217,10 @@ def simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout):
 
 # A table is taken from one of the reuse folders when its digest matches;
 # otherwise the run is simulated into folder.
-def activity_run(folder, role, test, bench, compiler, seed, period_ns, timeout, reuse=()):
-    digest = run_digest(bench, compiler, test, seed, period_ns)
+def activity_run(folder, role, test, bench, compiler, seed, period_ns, timeout, reuse=(), window="load"):
+    digest = run_digest(bench, compiler, test, seed, period_ns, window)
     for candidate in reuse:
         found = read_window(candidate, role)
         if found and found.test == test and found.digest == digest:
             return found
-    return simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout)
+    return simulate_run(folder, role, test, bench, compiler, seed, period_ns, timeout, window)

@@ -14,6 +14,61 @@ if {[dict size $toggles] != $::env(POWER_SIGNALS)} {
 }
 
 # -----------------------------------------------------------------------------
+# Lane activity from a gate-level simulation
+# -----------------------------------------------------------------------------
+
+# One lane can take the activity of every pin from a table of its own pins
+# (cell/pin, transitions per ns, share of time high), as sign-off annotates
+# it. The other lanes keep the simulated and propagated activity.
+set activity_lane ""
+set annotated_outputs $annotated_pins
+if {[info exists ::env(POWER_LANE_ACTIVITY)] && $::env(POWER_LANE_ACTIVITY) ne ""} {
+    set activity_lane $::env(POWER_ACTIVITY_LANE)
+    if {$activity_lane ni $lanes} { error "no lane $activity_lane in the chip" }
+    need_file $::env(POWER_LANE_ACTIVITY) "lane activity"
+    set pin_toggles [dict create]
+    set channel [open $::env(POWER_LANE_ACTIVITY)]
+    while {[gets $channel line] >= 0} {
+        if {[scan $line "%s %f %f" name density duty] != 3} { error "unparsed lane activity line: $line" }
+        dict set pin_toggles $name [list $density $duty]
+    }
+    close $channel
+
+    # Every pin is looked up before the first one is set and after the last,
+    # because each setting makes the next activity query propagate the chip
+    # again.
+    set lane_pins 0
+    set matched_pins {}
+    set new_pins {}
+    set prefix_length [string length $activity_lane/]
+    foreach cell [get_cells $activity_lane/*] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input || direction == output"] {
+            if {![llength [get_nets -quiet -of_objects $pin]]} continue
+            incr lane_pins
+            set key [string range [get_full_name $pin] $prefix_length end]
+            if {![dict exists $pin_toggles $key]} continue
+            lappend matched_pins $pin $key
+            if {[lindex [get_property $pin activity] 2] ne "user"} { lappend new_pins $pin }
+        }
+    }
+    foreach {pin key} $matched_pins {
+        lassign [dict get $pin_toggles $key] density duty
+        set_power_activity -pins $pin -density $density -duty $duty
+    }
+    foreach pin $new_pins {
+        if {[lindex [get_property $pin activity] 2] ne "user"} continue
+        incr annotated_pins
+        if {[get_property $pin direction] eq "output"} { incr annotated_outputs }
+    }
+    set lane_matched [expr {[llength $matched_pins] / 2}]
+    info_figure ${run}_lane_pins_matched_pct [expr {100.0 * $lane_matched / max(1, $lane_pins)}] % \
+        "$lane_matched of $lane_pins pins of $activity_lane"
+    if {$lane_matched < 0.95 * $lane_pins} {
+        error "$activity_lane: only $lane_matched of $lane_pins pins found in $::env(POWER_LANE_ACTIVITY)"
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Activity annotation
 # -----------------------------------------------------------------------------
 
@@ -156,10 +211,10 @@ lappend lines [format "%-44s %7d of %7d  %6.2f %%" "Registers matched to the sim
                    $matched $registers $matched_pct]
 lappend lines [format "%-44s %7d" "Pads, gates, muxes and SRAMs annotated" $placed_cells]
 lappend lines [format "%-44s %7d of %7d  %6.2f %%" "Cell outputs set from the simulation" \
-                   $annotated_pins $output_pins [expr {100.0 * $annotated_pins / $output_pins}]]
+                   $annotated_outputs $output_pins [expr {100.0 * $annotated_outputs / $output_pins}]]
 lappend lines [format "%-44s %7d of %7d  %6.2f %%" "Cell outputs left to propagation" \
-                   [expr {$output_pins - $annotated_pins}] $output_pins \
-                   [expr {100.0 * ($output_pins - $annotated_pins) / $output_pins}]]
+                   [expr {$output_pins - $annotated_outputs}] $output_pins \
+                   [expr {100.0 * ($output_pins - $annotated_outputs) / $output_pins}]]
 lappend lines [format "%-44s %s" "All pins by source" \
                    [join [lmap {source count} $sources { string cat $source " " $count }] ", "]] ""
 
@@ -193,6 +248,41 @@ foreach lane $lanes {
 set channel [open $report w]
 puts $channel [join $lines "\n"]
 close $channel
+
+# -----------------------------------------------------------------------------
+# Lane cells
+# -----------------------------------------------------------------------------
+
+# Every leaf cell of each lane goes to a table in the columns of sign-off's
+# instance table, for the breakdown by unit and class. Each table must add
+# up to its lane in section 4.
+set lane_tables $::env(POWER_LANE_TABLES)
+foreach lane $lanes {
+    set path ${lane_tables}_$lane.tsv
+    set channel [open $path w]
+    puts $channel [join {instance cell internal_w switching_w leakage_w total_w} \t]
+    set lane_sum 0.0
+    set outputs 0
+    set simulated 0
+    set prefix_length [string length $lane/]
+    foreach cell [get_cells $lane/*] {
+        if {[get_property $cell is_hierarchical]} { error "[get_full_name $cell] is no leaf cell" }
+        set power [sta::instance_power $cell $scene]
+        puts $channel [join [list [string range [get_full_name $cell] $prefix_length end] \
+                                 [get_property $cell ref_name] {*}$power] \t]
+        set lane_sum [expr {$lane_sum + 1000.0 * [lindex $power 3]}]
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {![llength [get_nets -quiet -of_objects $pin]]} continue
+            incr outputs
+            if {[lindex [get_property $pin activity] 2] eq "user"} { incr simulated }
+        }
+    }
+    close $channel
+    lassign [dict get $lane_parts $lane] srams clock_tree
+    agree "$lane cells" $lane_sum [expr {[lindex [dict get $block_power "$lane logic"] 3] + $srams + $clock_tree}]
+    puts [format "lane %s %s outputs %d simulated %d total_mw %.6f table %s" $run $lane $outputs $simulated \
+              $lane_sum $path]
+}
 
 # -----------------------------------------------------------------------------
 # Figures
