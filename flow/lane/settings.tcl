@@ -95,7 +95,7 @@ set lane_stage_gates          u_lane_clocks.*
 set lane_clock_fanout         8
 set lane_cts_args             [expr {[info exists ::env(LANE_CTS_ARGS)] ? $::env(LANE_CTS_ARGS) : {}}]
 set lane_clock_buffers        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set lane_clock_root_buffer    sg13g2_buf_16
+set lane_clock_root_buffer    sg13g2_buf_8
 set lane_setup_margin         0.05
 set lane_hold_margin          0.10
 set lane_skew_limit           0.60
@@ -108,7 +108,7 @@ set lane_clock_slew_limit     0.20
 # After setup repair on global routes, cells with slack to spare are made
 # smaller, keeping this much setup slack.
 set lane_recover_power        100
-set lane_recover_margin       0.20
+set lane_recover_margin       0.05
 set lane_kept_trees           {{u_lane_clocks.u_reset_sync.u_select.u_cell X} scan_en}
 
 # ---------------------------------------------------------------------------
