@@ -107,3 +107,33 @@ proc sdc_without_drivers {source target} {
     puts $file [join $kept "\n"]
     close $file
 }
+
+# Buffers and nets of the tree below a driver, given as a port name or as
+# {instance pin}. Returns {instances nets}, names without escapes.
+proc tree_below {block root} {
+    if {[llength $root] == 1} {
+        set net [[$block findBTerm $root] getNet]
+    } else {
+        set net [[[$block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet]
+    }
+    set insts {}
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets [string map {\\ {}} [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+            lappend insts [string map {\\ {}} [$inst getName]]
+            foreach pin {X Y} {
+                set out [$inst findITerm $pin]
+                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+            }
+        }
+    }
+    list $insts $nets
+}

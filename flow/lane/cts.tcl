@@ -100,8 +100,14 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
+# Timing repair leaves the reset tree's nets alone, so that it strings no
+# buffers along them. The chip times the reset from its own pin in shift
+# mode within 8 ns, a budget that the lane's constraints do not carry.
+set reset_nets [get_nets [lindex [tree_below $block $lane_reset_root] 1]]
+set_dont_touch $reset_nets
 repair_timing -setup -setup_margin $lane_setup_margin
 repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin
+unset_dont_touch $reset_nets
 detailed_placement
 connect_supplies
 

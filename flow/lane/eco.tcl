@@ -51,8 +51,11 @@ foreach {layer adjustment} $lane_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+set reset_nets [get_nets [lindex [tree_below [ord::get_db_block] $lane_reset_root] 1]]
+set_dont_touch $reset_nets
 repair_timing -setup -setup_margin $lane_setup_margin
 repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin
+unset_dont_touch $reset_nets
 
 set locked [lock_unchanged_cells $snapshot]
 detailed_placement

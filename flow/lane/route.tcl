@@ -61,32 +61,21 @@ report_stage_timing global_route $lane_repair_corners $report_dir/route_global_t
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $lane_setup_margin
-
 set block [ord::get_db_block]
+
+# Timing repair leaves the reset tree's nets alone, so that it strings no
+# buffers along them. The chip times the reset from its own pin in shift
+# mode within 8 ns, a budget that the lane's constraints do not carry.
+set reset_nets [get_nets [lindex [tree_below $block $lane_reset_root] 1]]
+set_dont_touch $reset_nets
+repair_timing -setup -setup_margin $lane_setup_margin
 
 # The reset and scan-enable trees keep their sizes while cells are made
 # smaller. The chip times them from its own pins in shift mode, against a
 # budget that the lane's constraints do not carry.
 set kept {}
 foreach root $lane_kept_trees {
-    set net [expr {[llength $root] == 1 ? [[$block findBTerm $root] getNet] : [[[$block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet]}]
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
-            lappend kept [string map {\\ {}} [$inst getName]]
-            foreach pin {X Y} {
-                set out [$inst findITerm $pin]
-                if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-            }
-        }
-    }
+    lappend kept {*}[lindex [tree_below $block $root] 0]
 }
 puts "route: [llength $kept] buffers of the reset and scan-enable trees kept at their sizes"
 set_dont_touch [get_cells $kept]
@@ -94,6 +83,7 @@ repair_timing -recover_power $lane_recover_power -setup_margin $lane_recover_mar
 unset_dont_touch [get_cells $kept]
 repair_design
 repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin
+unset_dont_touch $reset_nets
 detailed_placement
 connect_supplies
 global_route_checked $report_dir/route_congestion_repair.rpt -end_incremental

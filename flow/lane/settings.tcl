@@ -109,7 +109,8 @@ set lane_clock_slew_limit     0.20
 # smaller, keeping this much setup slack.
 set lane_recover_power        100
 set lane_recover_margin       0.05
-set lane_kept_trees           {{u_lane_clocks.u_reset_sync.u_select.u_cell X} scan_en}
+set lane_reset_root           {u_lane_clocks.u_reset_sync.u_select.u_cell X}
+set lane_kept_trees           [list $lane_reset_root scan_en]
 
 # ---------------------------------------------------------------------------
 # Global and detailed route
