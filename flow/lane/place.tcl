@@ -34,6 +34,43 @@ global_placement -timing_driven -density $lane_place_density
 scan_stitch -heads $lane_scan_heads -tails $lane_scan_tails -enable $lane_scan_enable \
     -order_file $build_dir/scan_chains.txt -lockup $lockup_cell -tie_high $tie_high_cell \
     -buffer $buffer_cell -gate_groups $lane_scan_gate_groups
+
+# The reset tree is built the same way, at the kit's fanout of 8, in place
+# of the buffers that synthesis put behind the reset select. The chip times
+# the reset from its own pin in shift mode within 8 ns, which the lane's
+# constraints do not carry, so it is not left to timing repair.
+set reset_inst [[ord::get_db_block] findInst [lindex $lane_reset_root 0]]
+set reset_net [[$reset_inst findITerm [lindex $lane_reset_root 1]] getNet]
+set sinks {}
+set buffers {}
+set queue [list $reset_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} { stage_fault "inverter [$inst getName] in the reset tree" }
+        if {[string match sg13g2_buf_* $master]} {
+            lappend buffers $inst
+            lappend queue [[$inst findITerm X] getNet]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+}
+foreach inst $buffers {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $reset_net
+}
+puts "place: reset tree of [llength $sinks] pins, [llength $buffers] synthesis buffers taken out"
+scan::buffer_tree $reset_net [[ord::get_db] findMaster $buffer_cell] $lane_clock_fanout
 connect_supplies
 
 # ---------------------------------------------------------------------------
