@@ -635,11 +635,12 @@ release 1.0, since its top is unchanged.
 9. Release 1.2
 ==============
 
-Release 1.2 lowers the lane's power with 41 load-enable clock gates
+Release 1.2 lowers the lane's power with 49 load-enable clock gates
 (Implementation Plan, section 13) and keeps release 1.1's function at the
 lane's pins. The chip reads the new lane views in place of the old ones,
 and ``make all`` builds both levels and the hand-off views as in section
-7. The lane figures below come from run lane_10.
+7. The lane figures below come from run lane_12 (commit 12b1093), the
+final layout of release 1.2.
 
 9.1 What stays
 --------------
@@ -655,7 +656,8 @@ pins, pin layers and pin order             equal to release 1.1's abstract, all 
                                            compared shape by shape, supply pins included
 registers and function at the pins         those of release 1.1, TX_CTRL included
 port budgets and SDCs in ``constraints/``  unchanged since release 1.0
-top RTL, constraints and floorplan         unchanged
+top RTL, constraints and floorplan         unchanged (the chip's clock tree settings
+                                           change, section 9.2)
 test-mode entry and exit (section 6.2)     unchanged
 =========================================  ================================================
 
@@ -669,9 +671,9 @@ below the new gates. The arcs at an ideal edge are compared below.
 =======  ====================  ====================
 Corner   Release 1.1 (ns)      Release 1.2 (ns)
 =======  ====================  ====================
-slow     0.832 to 1.089        0.988 to 1.328
-typical  0.530 to 0.690        0.623 to 0.848
-fast     0.358 to 0.465        0.418 to 0.567
+slow     0.832 to 1.089        1.139 to 1.495
+typical  0.530 to 0.690        0.703 to 0.942
+fast     0.358 to 0.465        0.462 to 0.628
 =======  ====================  ====================
 
 The chip's clock tree stage reads these arcs to find the mean arrival at
@@ -685,16 +687,23 @@ the port driven as the constraints model it, is listed below (reports
 =======  ==========  ==========  ==========  ===========  ================
 Corner   Least (ns)  Mean (ns)   Most (ns)   Spread (ns)  SRAM clocks (ns)
 =======  ==========  ==========  ==========  ===========  ================
-slow     1.113       1.368       1.436       0.323        1.113, 1.130
-typical  0.708       0.868       0.917       0.209        0.708, 0.715
-fast     0.476       0.578       0.612       0.136        0.476, 0.477
+slow     1.253       1.531       1.599       0.347        1.253, 1.289
+typical  0.778       0.960       1.008       0.230        0.778, 0.806
+fast     0.512       0.636       0.672       0.160        0.512, 0.533
 =======  ==========  ==========  ==========  ===========  ================
 
 The stand-alone SDCs of section 7.1 name the register nearest each
 corner's mean arrival, so those of release 1.2 name other pins than the
 ones listed there, which belong to release 1.0.
 
-The lane's power at sign-off falls from 23.750 mW to 17.611 mW at the
+The chip's tree builder now works to a skew bound of 0.05 ns in place of
+0.15 ns. With the deeper lane of release 1.2 the looser bound let the host
+domain's tree take seven levels, and chip sign-off found its port
+registers 0.566 ns from the domain's mean arrival, over the 0.5 ns limit
+(Trunk Plan, section 5). The tighter bound gave six levels and brought
+them within the limit, and the clocks check passed in trial runs.
+
+The lane's power at sign-off falls from 23.750 mW to 17.294 mW at the
 typical corner over the whole workload run (Implementation Plan, section
 13.7). The chip's power reports read the lane's netlist and parasitics
 (Chip Power document), so the saving of the four lanes reaches the chip's
@@ -728,7 +737,7 @@ files name each flop's clock root (``clk_dsm``) and not the gate above
 it. The gated groups are listed in the Implementation Plan (section
 13.2).
 
-Of the lane's 2,655 registers, 1,542 sit below the load-enable gates. In
+Of the lane's 2,655 registers, 1,906 sit below the load-enable gates. In
 shift every gate passes the clock, since ``scan_en`` drives its test
 enable. With ``scan_en`` at 0 in test mode a load-enable gate follows its
 enable, which is a register on the chains or a short decode of such

@@ -595,11 +595,11 @@ macro and adds the I/O cells' Liberty files to each corner.
 15. Release 1.2
 ===============
 
-Release 1.2 clocks 1,542 of the lane's registers through 41 load-enable
+Release 1.2 clocks 1,906 of the lane's registers through 49 load-enable
 clock gates (Implementation Plan, section 13). The layout keeps release
 1.0's outline, macros, pins and power grid, and the stages change as
-described below. The figures are those of run lane_10, from synthesis to
-the views.
+described below. The figures are those of run lane_12 (commit 12b1093),
+the final layout of release 1.2, from synthesis to the views.
 
 15.1 Outline
 ------------
@@ -613,12 +613,12 @@ below.
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
-standard cells                      16,736
+standard cells                      16,352
 of them flops, at scan size         2,655
-standard cell area                  315,366.3 um2
+standard cell area                  312,131.2 um2
 macro area                          98,977.0 um2
 outline                             1,122.72 x 748.44 um
-utilisation in the outline          49.31%
+utilisation in the outline          48.92%
 ==================================  ====================
 
 The floorplan check of section 12 holds the placed lane to this outline
@@ -635,9 +635,14 @@ to its registers. The tree builder then builds a tree below every gate.
 It aims at a transition of 0.15 ns at every buffer and sink, 0.05 ns under
 the 0.20 ns limit of the constraints, which leaves room for the routed
 wires and for the single drive strength of the kit's gate. The skew bound
-stays at 0.30 ns. The tree has 503 buffers in at most 8 levels, 266 of
-them below the load-enable gates. The places of all 47 gates and their
-clock arrivals are given in the Trunk Plan (section 6).
+stays at 0.30 ns.
+
+The root buffer of each clock net is ``sg13g2_buf_8``
+(``lane_clock_root_buffer``). The first two attempts used
+``sg13g2_buf_16``, but most roots now sit below a gate that seldom opens.
+The tree has 523 buffers in at most 10 levels, 333 of them below the
+load-enable gates. The places of all 55 gates and their clock arrivals are
+given in the Trunk Plan (section 6).
 
 The lane's insertion from its clock port to every flop and SRAM clock pin
 is listed below, with the port driven by ``sg13g2_buf_8`` and the 5%
@@ -646,15 +651,15 @@ derates, as in section 8.
 ========  ============  ============  ============  ===========  ==========
 Corner    Min (ns)      Mean (ns)     Max (ns)      Spread (ns)  Skew (ns)
 ========  ============  ============  ============  ===========  ==========
-slow      1.113         1.368         1.436         0.323        0.462
-typical   0.708         0.868         0.917         0.209        0.302
-fast      0.476         0.578         0.612         0.136        0.201
+slow      1.253         1.531         1.599         0.347        0.492
+typical   0.778         0.960         1.008         0.230        0.324
+fast      0.512         0.636         0.672         0.160        0.223
 ========  ============  ============  ============  ===========  ==========
 
-The tree is about 0.25 ns deeper than release 1.0's at the slow corner,
-and its skew 0.10 ns larger, both inside the lane's 2.40 ns and 0.60 ns.
-The earliest pins are still the two SRAMs (1.113 and 1.130 ns at the slow
-corner).
+With the smaller roots the tree is 0.16 ns deeper at the slow corner than
+in run lane_10 (1.436 ns), and its skew 0.03 ns larger, both inside the
+lane's 2.40 ns and 0.60 ns. The earliest pins are still the two SRAMs
+(1.253 and 1.289 ns at the slow corner).
 
 15.3 Scan chains
 ----------------
@@ -667,11 +672,11 @@ their centres, and each group is in serpentine order itself
 (``lane_scan_gate_groups``). The order is then cut into two chains as
 before.
 
-Run lane_10 has two chains of 1,327 flops, no lockup latch and 387
-``scan_en`` buffers in 3 levels. Each of the 48 groups is one unbroken
-stretch of the order, and one of them is split where the order is cut.
-Chain 0 passes from one gated branch to another 19 times and chain 1 28
-times.
+Run lane_12 has two chains of 1,327 flops, no lockup latch and 388
+``scan_en`` buffers in 3 levels. Each of the 56 groups is one unbroken
+stretch of the order, and one of them (below ``u_hb2.u_gate_job``) is
+split where the order is cut. Chain 0 passes from one gated branch to
+another 23 times and chain 1 32 times.
 
 15.4 Hold in both modes
 -----------------------
@@ -683,20 +688,28 @@ the ``clk_dsm`` period from the registers' mean clock arrival, the same
 share of the period that the shift constraints give it, with a minimum of
 0 ns. The chains' hops are then timed on the same tree as the functional
 paths. Hold does not depend on the period, so one hold repair at the fast
-corner covers both modes. The final layout keeps +0.118 ns of hold at the
+corner covers both modes. The final layout keeps +0.112 ns of hold at the
 fast corner in both modes (section 15.7).
 
 15.5 Downsizing
 ---------------
 
 After setup repair on the global routes, every cell with setup slack to
-spare is made smaller where it keeps 0.20 ns of setup slack
-(``lane_recover_power`` 100, ``lane_recover_margin``). Design rules are
-then repaired again, and hold last. In run lane_10 the step took the slow
-corner's setup slack from +0.846 ns to +0.298 ns and the standard cell
-area from 339,971.4 to 338,590.6 um2, with 33 cells more from the repairs
-around it. The extracted routed layout came out 0.067 ns slower than that
-estimate, at +0.231 ns.
+spare is made smaller where it keeps 0.05 ns of setup slack
+(``lane_recover_power`` 100, ``lane_recover_margin``). The first two
+attempts kept 0.20 ns. Design rules are then repaired again, and hold
+last. In run lane_12 the step took the slow corner's setup slack from
++0.941 ns to +0.230 ns and the standard cell area from 335,667.6 to
+334,633.4 um2, with 38 cells more from the repairs around it. The
+extracted routed layout came out 0.075 ns slower than that estimate, at
++0.155 ns.
+
+The buffers of the reset tree and of the ``scan_en`` tree keep their sizes
+through the step (``lane_kept_trees``), 1,040 of them in run lane_12. The
+chip times the lane's reset from its reset pin in shift mode against an
+8 ns budget that the lane's own constraints do not carry. In run lane_10
+the downsized reset tree became a chain of ``sg13g2_buf_1`` 5.1 ns long,
+and flat chip setup in shift mode was -1.032 ns.
 
 15.6 Routed clock transitions
 -----------------------------
@@ -705,21 +718,22 @@ The views stage measures the worst transition at every pin of the
 ``clk_dsm`` network, buffers, gates and sinks alike, at each corner. It
 writes the ten worst pins to ``views_clock_slew_CORNER.rpt`` and stops
 before the Liberty view of that corner when any pin is over the 0.20 ns
-limit (``lane_clock_slew_limit``). The results of run lane_10 are listed
+limit (``lane_clock_slew_limit``). The results of run lane_12 are listed
 below.
 
 ========  ======  ==========  ==========
 Corner    Pins    Worst (ns)  Over 0.20
 ========  ======  ==========  ==========
-slow      3,757   0.179       0
-typical   3,757   0.112       0
-fast      3,757   0.071       0
+slow      3,813   0.141       0
+typical   3,813   0.089       0
+fast      3,813   0.058       0
 ========  ======  ==========  ==========
 
-The worst pins at the slow corner are the inputs of six leaf buffers that
-one ``sg13g2_buf_2`` drives in the tree below the ``hb2`` stage gate. With
-the limit set to 0.15 ns the stage stopped with 43 pins over, the worst at
-0.179 ns, and wrote no Liberty view.
+The worst pins at the slow corner are the inputs of the buffers that one
+``sg13g2_buf_8`` drives in the tree below the noise shaper's stage gate.
+In run lane_10, with ``sg13g2_buf_16`` roots, the worst pin was 0.179 ns.
+With the limit set to 0.15 ns on that layout the stage stopped with 43
+pins over and wrote no Liberty view.
 
 The views stage also writes ``views_gates_CORNER.rpt``, which lists every
 clock gate with its place, the flop and SRAM clock pins below it and the
@@ -736,30 +750,30 @@ without fill.
 =========================  ==========  ===========  ===========  ===========
 Stage                      Cells       Area (um2)   WNS (ns)     Hold (ns)
 =========================  ==========  ===========  ===========  ===========
-clock tree                 18,958      339,971.4    +0.851       +0.100
-global route               18,958      339,971.4    +0.846       +0.069
-route, repaired            18,991      338,590.6    +0.298       +0.100
-route, extracted           18,991      338,590.6    +0.231       +0.074
-post-route repair, final   19,230      340,368.7    +0.231       +0.118
+clock tree                 18,623      335,667.6    +0.969       +0.100
+global route               18,623      335,667.6    +0.941       +0.052
+route, repaired            18,661      334,633.4    +0.230       +0.100
+route, extracted           18,661      334,633.4    +0.155       +0.077
+post-route repair, final   18,906      336,444.2    +0.160       +0.112
 =========================  ==========  ===========  ===========  ===========
 
 The extracted routed lane had 39 hold endpoints under the 0.10 ns margin
-at the fast corner. The post-route repair added 239 hold buffers, resized
-12 cells and routed 24 nets again, with no router marker. Its own estimate
-gave +0.111 ns at the fast corner and +0.288 ns of setup at the slow
+at the fast corner. The post-route repair added 245 hold buffers, resized
+48 cells and routed 95 nets again, with no router marker. Its own estimate
+gave +0.107 ns at the fast corner and +0.235 ns of setup at the slow
 corner. The final layout is timed at each corner in both modes, one corner
 to a session, as listed below.
 
 =========  ======  ============  ===========
 Corner     Mode    Setup (ns)    Hold (ns)
 =========  ======  ============  ===========
-slow       func    +0.231        +0.288
-slow       shift   +13.701       +0.288
-typical    func    +2.914        +0.187
-typical    shift   +16.045       +0.187
-fast       func    +3.258        +0.118
-fast       shift   +17.394       +0.118
+slow       func    +0.160        +0.309
+slow       shift   +14.807       +0.309
+typical    func    +2.896        +0.193
+typical    shift   +16.728       +0.193
+fast       func    +3.256        +0.112
+fast       shift   +17.819       +0.112
 =========  ======  ============  ===========
 
-Setup at the slow corner is 0.60 ns below release 1.0's, mostly given up
-to the downsizing, and hold at the fast corner is 0.013 ns above it.
+Setup at the slow corner is 0.67 ns below release 1.0's, mostly given up
+to the downsizing, and hold at the fast corner is 0.007 ns above it.

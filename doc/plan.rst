@@ -982,9 +982,11 @@ function bit for bit at the pins. The lane's outline, pins and pin order
 stay, and so do the top's RTL, constraints and floorplan. In release 1.1
 the six stage gates share one enable (RUN), so while a lane runs every
 register is clocked in every cycle whether it loads or not, and most of a
-register's power is drawn at its clock pin. Release 1.2 clocks 1,542 of
-the lane's 2,655 registers through 41 load-enable clock gates, each of
-which opens only in the cycles in which its registers load.
+register's power is drawn at its clock pin. Release 1.2 clocks 1,906 of
+the lane's 2,655 registers through 49 load-enable clock gates, each of
+which opens only in the cycles in which its registers load. The first
+attempt added 41 of them, and the second added 8 in the halfband
+pipelines.
 
 13.1 Gating rule
 ----------------
@@ -1011,6 +1013,14 @@ holds at least 10 registers that load in at most half of the cycles.
 Narrower groups, and registers that load in most cycles, are left as they
 were (section 13.3).
 
+The second attempt (run gating_2, commit 0db05ff) also gated the halfband
+filters' read data, operands, products and sums, which idle in only 2 of
+16 cycles in ``hb1`` and 2 of 8 in ``hb2``. It was tried because the
+multipliers and adders then stay still between jobs. Sign-off's lane
+power fell by 0.20 mW and the own full-load figure by 0.04 mW. These
+registers take new data in nearly every cycle in which they load, so their
+power is data toggling, which a gate does not remove.
+
 13.2 Gated groups
 -----------------
 
@@ -1026,7 +1036,8 @@ or a short decode of registers, because a gate's clock pin is reached
 about 0.5 ns before its registers' clock pins (Trunk Plan, section 6).
 
 The groups are listed below. The last column gives the share of cycles in
-which a group loads while the lane runs with four carriers.
+which a group loads while the lane runs with four carriers. The rows marked
+"second attempt" are the halfband pipeline gates of run gating_2.
 
 .. list-table::
    :header-rows: 1
@@ -1087,6 +1098,26 @@ which a group loads while the lane runs with four carriers.
      - 25
      - the end of a sum, and the centre tap 8 cycles later
      - 2 in 16
+   * - ``hb1``
+     - ``u_gate_read``, SRAM read data (second attempt)
+     - 24
+     - a read returning from the SRAM (``fetch_read``)
+     - 14 in 16
+   * - ``hb1``
+     - ``u_gate_operand``, operands and coefficient (second attempt)
+     - 40
+     - a valid read (``read_valid``)
+     - 14 in 16
+   * - ``hb1``
+     - ``u_gate_product``, products (second attempt)
+     - 56
+     - valid operands (``operand_valid``)
+     - 14 in 16
+   * - ``hb1``
+     - ``u_gate_sum``, sums (second attempt)
+     - 62
+     - a valid product (``product_valid``)
+     - 14 in 16
    * - ``hb2``
      - ``u_gate_job``, job tags and sample
      - 38
@@ -1112,6 +1143,26 @@ which a group loads while the lane runs with four carriers.
      - 26
      - the end of a sum, and the centre tap 4 cycles later
      - 2 in 8
+   * - ``hb2``
+     - ``u_gate_read``, SRAM read data (second attempt)
+     - 24
+     - a read returning from the SRAM (``fetch_read``)
+     - 6 in 8
+   * - ``hb2``
+     - ``u_gate_operand``, operands and coefficient (second attempt)
+     - 40
+     - a valid read (``read_valid``)
+     - 6 in 8
+   * - ``hb2``
+     - ``u_gate_product``, products (second attempt)
+     - 56
+     - valid operands (``operand_valid``)
+     - 6 in 8
+   * - ``hb2``
+     - ``u_gate_sum``, sums (second attempt)
+     - 62
+     - a valid product (``product_valid``)
+     - 6 in 8
    * - ``nco_mix``
      - ``g_phase[0]`` to ``[3]``, phase accumulator of each carrier
      - 4 x 16
@@ -1187,24 +1238,24 @@ Verilator (Chip Testbench, section 6.2). In silicon the asynchronous reset
 sets them at once in either case.
 
 The registers of each unit and the share that the new gates clock are
-listed below.
+listed below, as counted in the synthesized netlist of run lane_12.
 
 ================  =========  ============  =====
 Unit              Registers  Under gates   Gates
 ================  =========  ============  =====
 ``lane_regs``     430        374           3
-``hb1``           400        173           7
-``hb2``           373        147           5
+``hb1``           400        355           11
+``hb2``           373        329           9
 ``nco_mix``       452        384           15
 ``cic``           626        464           11
 ``noise_shaper``  347        0             0
 ``upmix``         20         0             0
 ``tx_pack``       4          0             0
 ``lane_clocks``   3          0             0
-total             2,655      1,542         41
+total             2,655      1,906         49
 ================  =========  ============  =====
 
-With the six stage gates the lane holds 47 clock gates.
+With the six stage gates the lane holds 55 clock gates.
 
 13.3 Registers left as they were
 --------------------------------
@@ -1213,8 +1264,6 @@ The registers below load in most cycles or form groups of fewer than 10,
 so they stay on their stage clock, and those with a feedback select keep
 it.
 
-- The multiplier operands, products and sums of both halfband filters,
-  which load in 14 of 16 and 6 of 8 cycles of a job, or in every cycle.
 - The oscillator's multiplier operands and product, which load in every
   cycle while samples arrive every 4 cycles.
 - The CIC integrators, the upmix and the noise shaper's states, which
@@ -1268,38 +1317,56 @@ count the new gates on their paths.
 The synthesized netlists of both releases are compared below. Release
 1.1's figures are those of its lane synthesis in ``make release-1.1``,
 which synthesizes release 1.0's RTL, so its netlist lacks the two INVERT
-registers that the ECO adds in layout. Logic and inverters fall as the
-feedback selects go.
+registers that the ECO adds in layout. Release 1.2's are those of run
+lane_12. Logic and inverters fall as the feedback selects go.
 
 ==============  ===========  ===========
 Class           Release 1.1  Release 1.2
 ==============  ===========  ===========
 registers       2,653        2,655
-clock gates     6            47
-buffers         669          360
-inverters       1,889        1,241
-logic           14,147       12,431
+clock gates     6            55
+buffers         669          289
+inverters       1,889        1,223
+logic           14,147       12,128
 macros, ties    4            4
-total cells     19,368       16,738
-area            392,025.6    370,922.6
+total cells     19,368       16,354
+area            392,025.6    367,691.5
 ==============  ===========  ===========
 
 Areas are in um2 and include the two SRAMs. Sign-off's lane power at the
 typical corner over the whole workload run is compared below, from run
 release_3 for release 1.1 and from the sign-off power check on the layout
-of run lane_10 for release 1.2. The target is 19.0 mW, 20% below release
-1.1, and the project's own full-load report must show the same 20% (Chip
-Power document).
+of run lane_12 (run gating_3) for release 1.2. The target is 19.0 mW, 20%
+below release 1.1, and the project's own full-load report must show the
+same 20% (Chip Power document).
 
 ==================================  ===========  ===========
 Part (mW)                           Release 1.1  Release 1.2
 ==================================  ===========  ===========
-registers                           12.984       8.398
-clock tree and gates                3.890        2.653
-other logic                         3.157        2.842
-SRAMs                               3.719        3.718
-lane                                23.750       17.611
+registers                           12.984       8.214
+clock tree and gates                3.890        2.609
+other logic                         3.157        2.751
+SRAMs                               3.719        3.719
+lane                                23.750       17.294
 ==================================  ===========  ===========
 
-The lane's power falls by 25.8%, almost all of it in the registers and the
-clock tree.
+Sign-off's lane power falls by 27.2%, almost all of it in the registers
+and the clock tree. The own full-load figure is that of ``u_lane0`` in the
+project's power report on the load window, against 41.856 mW for release
+1.1 (run power_1a). Each attempt is listed below with both figures.
+
+===========================  ========  =====  ==============  ==============
+Layout                       Commit    Gates  Sign-off (mW)   Own (mW)
+===========================  ========  =====  ==============  ==============
+release 1.1                  61089ab   6      23.750          41.856
+attempt 1, run gating_1      4818117   47     17.611          35.826
+attempt 2, run gating_2      0db05ff   55     17.410          35.788
+attempt 3, run gating_3      12b1093   55     17.294          35.655
+===========================  ========  =====  ==============  ==============
+
+The own figure falls by 14.8%, and its target of 33.485 mW is missed by
+2.17 mW after three attempts (runs gating_1 to gating_3). On the load
+window every stage runs in every frame. What is left is data toggling in
+the filters, the oscillator and the noise shaper, the SRAM accesses and
+the noise shaper's state registers, none of which a clock gate or a
+smaller cell removes. The figure stands in the sign-off pending list.

@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 3c999cc1a946, the final layout after its
+timed by run ``chip-eco`` 440ec757976b, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -208,7 +208,7 @@ post-route repair.
      - 2.20
      - 3.40
      - 1.22
-     - 0.85
+     - 0.84
    * - lane 1 clock port
      - 921.72
      - 1,656.14
@@ -222,7 +222,7 @@ post-route repair.
      - 2.20
      - 3.40
      - 1.24
-     - 0.87
+     - 0.86
    * - lane 3 clock port
      - 2,074.44
      - 1,110.82
@@ -238,7 +238,7 @@ post-route repair.
      - 0.72
      - 0.46
    * - ``clk_dsm_delay0_buf``
-     - 1,492.80
+     - 1,493.04
      - 1,385.37
      - -
      - -
@@ -249,15 +249,15 @@ post-route repair.
      - 1,377.81
      - -
      - -
-     - 1.02
-     - 0.75
+     - 1.32
+     - 1.05
    * - ``clk_dsm_top_buf``
      - 1,507.92
      - 1,381.59
      - -
      - -
-     - 1.27
-     - 1.00
+     - 1.47
+     - 1.21
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -319,7 +319,7 @@ The insertion and skew figures of the same run are listed below.
      - 2.20
      - 3.40
      - 1.24
-     - 0.87
+     - 0.86
    * - spread of the lane clock ports
      - 0.10
      - 0.20
@@ -328,23 +328,23 @@ The insertion and skew figures of the same run are listed below.
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.18 to 2.46
-     - 1.75 to 2.03
+     - 2.34 to 2.70
+     - 1.90 to 2.26
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.27 to 2.36
-     - 1.92 to 2.08
+     - 2.48 to 2.57
+     - 2.14 to 2.27
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.46
-     - 2.08
+     - 2.70
+     - 2.27
    * - skew across ``clk_dsm``
      - -
      - 0.80
-     - 0.28
-     - 0.32
+     - 0.36
+     - 0.36
    * - latest host input register from ``clk_host``
      - -
      - 1.20
@@ -353,8 +353,8 @@ The insertion and skew figures of the same run are listed below.
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.61
-     - 0.46
+     - 0.72
+     - 0.60
 
 .. trunk summary table end
 
@@ -370,18 +370,20 @@ Inside each lane the clock port feeds the six stage gates, one for each
 stage from ``hb1`` to the noise shaper, and the registers of
 ``lane_regs``, ``tx_pack`` and the lane's reset synchroniser. The stage
 gates and the register that drives their enable sit in the top row beside
-the port. Release 1.2 adds 41 load-enable gates (Implementation Plan,
-section 13). Three of them, in ``lane_regs``, hang from the ungated lane
+the port. Release 1.2 adds 49 load-enable gates (Implementation Plan,
+section 13), 41 in its first attempt and 8 in the halfband pipelines in
+its second. Three of them, in ``lane_regs``, hang from the ungated lane
 clock, and the others from their unit's stage gate. Each is placed at the
 centre of the registers that it clocks, and the lane's tree is built below
 it (Lane Implementation, section 15.2).
 
-All 47 gates are listed below from ``views_gates_slow.rpt`` of run
-lane_10, written by the lane's views stage on its final layout. Places
-are cell centres in the lane's R0 frame. Sinks are the flop and SRAM
-clock pins that a gate reaches through buffers, so a stage gate's count
-leaves out the registers below the load-enable gates that it feeds, and
-those of ``hb1`` and ``hb2`` include their SRAM. Arrivals are the latest
+All 55 gates are listed below from ``views_gates_slow.rpt`` of run
+lane_12 (commit 12b1093), written by the lane's views stage on the final
+layout of release 1.2. Places are cell centres in the lane's R0 frame.
+Sinks are the flop and SRAM clock pins that a gate reaches through
+buffers, so a stage gate's count leaves out the registers below the
+load-enable gates that it feeds, and those of ``hb1`` and ``hb2`` include
+their SRAM. Arrivals are the latest
 rising arrivals at the slow corner with the 5% late derate, from the lane
 clock port with an ideal edge, as the lane's timing views count them. The
 chip adds its own arrival at the port (section 4).
@@ -389,58 +391,66 @@ chip adds its own arrival at the port (section 4).
 ============================================  =========  ========  ======  ==========  ===============
 Gate                                          x (um)     y (um)    Sinks   Gate (ns)   Sinks (ns)
 ============================================  =========  ========  ======  ==========  ===============
-``u_lane_clocks.u_gate_shaper``               531.12     746.55    347     0.346       1.291 to 1.323
-``u_lane_clocks.u_gate_hb2``                  539.28     746.55    227     0.093       1.089 to 1.321
-``u_lane_clocks.u_gate_cic``                  547.44     746.55    162     0.093       1.292 to 1.335
-``u_lane_clocks.u_gate_hb1``                  575.76     746.55    228     0.211       1.071 to 1.336
-``u_lane_clocks.u_gate_nco``                  583.92     746.55    68      0.093       1.271 to 1.324
-``u_lane_clocks.u_gate_upmix``                592.08     746.55    20      0.621       1.345 to 1.362
-``u_lane_regs.u_gate_active``                 342.00     512.19    174     0.592       1.295 to 1.367
-``u_lane_regs.u_gate_sample``                 244.56     383.67    26      0.779       1.326 to 1.340
-``u_lane_regs.u_gate_shadow``                 335.76     523.53    174     0.576       1.294 to 1.343
-``u_hb1.u_gate_delay``                        339.60     179.55    24      0.771       1.321 to 1.337
-``u_hb1.u_gate_index``                        504.72     240.03    10      0.930       1.303 to 1.310
-``u_hb1.u_gate_info``                         554.64     213.57    11      0.930       1.298 to 1.304
-``u_hb1.u_gate_job``                          332.88     315.63    36      0.770       1.321 to 1.338
-``u_hb1.u_gate_output``                       524.40     179.55    25      0.772       1.324 to 1.337
-``u_hb1.u_gate_result``                       462.96     190.89    35      0.772       1.328 to 1.344
-``u_hb1.u_gate_write``                        331.92     149.31    32      0.771       1.342 to 1.347
-``u_hb2.u_gate_delay``                        786.48     228.69    24      0.797       1.343 to 1.360
-``u_hb2.u_gate_job``                          610.80     183.33    38      0.798       1.309 to 1.358
-``u_hb2.u_gate_output``                       760.08     311.85    26      0.798       1.320 to 1.323
-``u_hb2.u_gate_result``                       785.52     258.93    27      0.797       1.312 to 1.326
-``u_hb2.u_gate_write``                        748.08     145.53    32      0.799       1.335 to 1.338
-``u_nco_mix.g_partial[0].u_gate_partial``     1,024.56   429.03    32      0.832       1.376 to 1.379
-``u_nco_mix.g_partial[1].u_gate_partial``     1,019.28   425.25    32      0.832       1.366 to 1.372
-``u_nco_mix.g_partial[2].u_gate_partial``     1,021.68   436.59    32      0.832       1.377 to 1.379
-``u_nco_mix.g_partial[3].u_gate_partial``     1,027.44   425.25    32      0.832       1.371 to 1.376
-``u_nco_mix.g_phase[0].u_gate_phase``         597.36     429.03    16      0.831       1.351 to 1.355
-``u_nco_mix.g_phase[1].u_gate_phase``         584.40     429.03    16      0.831       1.343 to 1.344
-``u_nco_mix.g_phase[2].u_gate_phase``         588.24     432.81    16      0.831       1.308 to 1.311
-``u_nco_mix.g_phase[3].u_gate_phase``         587.28     421.47    16      0.831       1.347 to 1.351
-``u_nco_mix.u_gate_angle``                    568.56     425.25    26      0.831       1.364 to 1.370
-``u_nco_mix.u_gate_composite``                1,014.96   474.39    35      0.832       1.361 to 1.365
-``u_nco_mix.u_gate_cosine``                   693.36     372.33    12      0.953       1.341 to 1.341
-``u_nco_mix.u_gate_mix``                      930.00     425.25    33      0.832       1.364 to 1.367
-``u_nco_mix.u_gate_sine``                     741.84     315.63    36      0.825       1.362 to 1.365
-``u_nco_mix.u_gate_sum_i``                    848.40     429.03    25      0.825       1.347 to 1.350
-``u_nco_mix.u_gate_sum_q``                    873.36     436.59    25      0.832       1.355 to 1.356
-``u_cic.g_slot[0].u_gate_slot``               1,037.52   546.21    32      0.773       1.375 to 1.380
-``u_cic.g_slot[1].u_gate_slot``               1,042.80   549.99    32      0.773       1.341 to 1.347
-``u_cic.g_slot[2].u_gate_slot``               1,039.44   531.09    32      0.773       1.335 to 1.394
-``u_cic.g_slot[3].u_gate_slot``               1,034.16   538.65    32      0.773       1.340 to 1.346
-``u_cic.u_gate_comb1``                        961.20     648.27    48      0.770       1.343 to 1.347
-``u_cic.u_gate_comb2``                        863.28     648.27    48      0.770       1.340 to 1.345
-``u_cic.u_gate_comb3``                        782.64     636.93    48      0.769       1.331 to 1.337
-``u_cic.u_gate_comb_in``                      1,011.12   633.15    48      0.773       1.348 to 1.362
-``u_cic.u_gate_delay0``                       1,000.08   644.49    48      0.773       1.358 to 1.372
-``u_cic.u_gate_delay1``                       902.16     652.05    48      0.770       1.331 to 1.340
-``u_cic.u_gate_delay2``                       827.76     640.71    48      0.769       1.346 to 1.352
+``u_lane_clocks.u_gate_shaper``               531.12     746.55    347     0.576       1.497 to 1.542
+``u_lane_clocks.u_gate_hb2``                  539.28     746.55    45      0.099       1.223 to 1.425
+``u_lane_clocks.u_gate_cic``                  547.44     746.55    162     0.411       1.445 to 1.534
+``u_lane_clocks.u_gate_hb1``                  575.76     746.55    46      0.271       1.259 to 1.483
+``u_lane_clocks.u_gate_nco``                  583.92     746.55    68      0.302       1.409 to 1.531
+``u_lane_clocks.u_gate_upmix``                592.08     746.55    20      0.898       1.531 to 1.538
+``u_lane_regs.u_gate_active``                 288.24     515.97    174     0.759       1.467 to 1.529
+``u_lane_regs.u_gate_sample``                 276.24     398.79    26      1.043       1.547 to 1.551
+``u_lane_regs.u_gate_shadow``                 317.52     493.29    174     0.742       1.460 to 1.517
+``u_hb1.u_gate_delay``                        327.12     168.21    24      0.992       1.492 to 1.501
+``u_hb1.u_gate_index``                        549.84     266.49    10      0.980       1.453 to 1.461
+``u_hb1.u_gate_info``                         597.84     224.91    11      0.998       1.479 to 1.487
+``u_hb1.u_gate_job``                          328.56     266.49    36      0.980       1.526 to 1.533
+``u_hb1.u_gate_operand``                      317.52     255.15    40      0.980       1.479 to 1.526
+``u_hb1.u_gate_output``                       561.84     171.99    25      0.982       1.476 to 1.481
+``u_hb1.u_gate_product``                      340.56     266.49    56      0.831       1.486 to 1.498
+``u_hb1.u_gate_read``                         297.84     137.97    24      0.992       1.493 to 1.502
+``u_hb1.u_gate_result``                       443.28     183.33    35      0.980       1.477 to 1.510
+``u_hb1.u_gate_sum``                          368.40     247.59    62      0.831       1.486 to 1.506
+``u_hb1.u_gate_write``                        310.32     156.87    32      0.992       1.501 to 1.503
+``u_hb2.u_gate_delay``                        814.80     240.03    24      0.964       1.463 to 1.478
+``u_hb2.u_gate_job``                          636.72     175.77    38      0.925       1.443 to 1.448
+``u_hb2.u_gate_operand``                      913.20     228.69    40      0.936       1.460 to 1.467
+``u_hb2.u_gate_output``                       797.04     308.07    26      0.914       1.424 to 1.461
+``u_hb2.u_gate_product``                      990.00     228.69    56      0.786       1.461 to 1.515
+``u_hb2.u_gate_read``                         780.72     153.09    24      0.916       1.438 to 1.443
+``u_hb2.u_gate_result``                       798.00     281.61    27      0.908       1.420 to 1.433
+``u_hb2.u_gate_sum``                          980.88     277.83    62      0.786       1.456 to 1.467
+``u_hb2.u_gate_write``                        747.12     145.53    32      0.911       1.455 to 1.464
+``u_nco_mix.g_partial[0].u_gate_partial``     1,049.52   565.11    32      0.971       1.481 to 1.488
+``u_nco_mix.g_partial[1].u_gate_partial``     1,045.68   549.99    32      0.971       1.481 to 1.486
+``u_nco_mix.g_partial[2].u_gate_partial``     1,040.88   553.77    32      0.971       1.507 to 1.515
+``u_nco_mix.g_partial[3].u_gate_partial``     1,044.24   557.55    32      0.971       1.500 to 1.506
+``u_nco_mix.g_phase[0].u_gate_phase``         575.28     440.37    16      1.001       1.493 to 1.499
+``u_nco_mix.g_phase[1].u_gate_phase``         590.16     444.15    16      1.001       1.508 to 1.509
+``u_nco_mix.g_phase[2].u_gate_phase``         579.60     436.59    16      1.001       1.494 to 1.499
+``u_nco_mix.g_phase[3].u_gate_phase``         587.76     436.59    16      1.001       1.497 to 1.500
+``u_nco_mix.u_gate_angle``                    569.52     429.03    26      1.001       1.507 to 1.513
+``u_nco_mix.u_gate_composite``                1,002.96   568.89    35      0.977       1.496 to 1.509
+``u_nco_mix.u_gate_cosine``                   754.80     387.45    12      1.002       1.468 to 1.474
+``u_nco_mix.u_gate_mix``                      981.36     455.49    33      0.977       1.457 to 1.501
+``u_nco_mix.u_gate_sine``                     796.08     349.65    36      0.988       1.492 to 1.496
+``u_nco_mix.u_gate_sum_i``                    919.92     432.81    25      0.988       1.492 to 1.502
+``u_nco_mix.u_gate_sum_q``                    935.28     451.71    25      0.977       1.484 to 1.489
+``u_cic.g_slot[0].u_gate_slot``               944.40     621.81    32      1.030       1.562 to 1.569
+``u_cic.g_slot[1].u_gate_slot``               956.40     621.81    32      1.030       1.531 to 1.533
+``u_cic.g_slot[2].u_gate_slot``               957.36     618.03    32      1.025       1.519 to 1.524
+``u_cic.g_slot[3].u_gate_slot``               965.52     614.25    32      1.026       1.519 to 1.569
+``u_cic.u_gate_comb1``                        827.76     636.93    48      1.011       1.516 to 1.523
+``u_cic.u_gate_comb2``                        748.56     636.93    48      1.040       1.545 to 1.547
+``u_cic.u_gate_comb3``                        678.96     625.59    48      1.041       1.542 to 1.545
+``u_cic.u_gate_comb_in``                      886.80     648.27    48      1.011       1.540 to 1.548
+``u_cic.u_gate_delay0``                       884.40     640.71    48      1.011       1.534 to 1.539
+``u_cic.u_gate_delay1``                       788.40     636.93    48      1.040       1.549 to 1.553
+``u_cic.u_gate_delay2``                       719.76     625.59    48      1.040       1.542 to 1.546
 ============================================  =========  ========  ======  ==========  ===============
 
-The stage gates' clock pins are reached in 0.09 to 0.62 ns, since the
+The stage gates' clock pins are reached in 0.10 to 0.90 ns, since the
 tree builder puts delay ahead of some of them to balance their trees. The
-load-enable gates' clock pins are reached in 0.58 to 0.95 ns, and every
-one of them 0.35 ns or more ahead of its registers, which the setup of its
+load-enable gates' clock pins are reached in 0.74 to 1.05 ns, and every
+one of them 0.46 ns or more ahead of its registers, which the setup of its
 enable at the slow corner loses from its cycle. All flop and SRAM clock
-pins lie between 1.071 ns (the ``hb1`` SRAM) and 1.394 ns.
+pins lie between 1.223 ns (the ``hb2`` SRAM) and 1.569 ns.

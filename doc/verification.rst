@@ -798,12 +798,14 @@ The testbench and stored cases of release 1.1, with their expected data,
 were locked before the lane power recovery began (Implementation Plan,
 section 13), and release 1.2 keeps them as they are. ``tb/chip_tb.sv`` and
 ``tests/cases`` equal the locked copy, ``tb/tx_checker.sv`` is that of
-release 1.1, and no bench file was added. On the gated RTL all fourteen
-runs of section 2 pass unchanged in both simulators, 14 in Verilator and
-14 in the four-state simulator (``make bench`` with
-``BENCH_BUILD=build/b12``). In the workload run every lane starts 2,190
-cycles after its frame's commit and agrees on 4,096 of 4,096 bits, lanes 1
-and 3 complemented.
+release 1.1, and no bench file was added. On the final gated RTL, with
+the halfband pipeline gates of the second attempt (commit 0db05ff), all
+fourteen runs of section 2 pass unchanged in both simulators, 14 in
+Verilator and 14 in the four-state simulator (``make bench`` with
+``BENCH_BUILD=build/b13``). The first attempt's RTL passed the same runs
+in ``build/b12``. In the workload run every lane starts 2,190 cycles after
+its frame's commit and agrees on 4,096 of 4,096 bits, lanes 1 and 3
+complemented.
 
 6.2 Reset in two-state simulation
 ---------------------------------
@@ -824,28 +826,34 @@ not.
 6.3 Sign-off of the gated lane
 ------------------------------
 
-The lane's sign-off run lane_11 (``signoff run signoff/lane.toml
---record``) read the gated RTL and the layout of run lane_11. Its function
-checks gave the results below.
+The lane's sign-off run lane_12 (``signoff run signoff/lane.toml
+--record``) read the final gated RTL and the layout of run lane_12
+(commit 12b1093). It passed 28 checks and left the mutant check open. Its
+function checks gave the results below.
 
 ==============================  ===========================================
 Check                           Result
 ==============================  ===========================================
 bench                           15 of 15 items, through the chip bench
-coverage                        99.55% of lines, 99.26% of branches
+coverage                        3 of 3 items
 gatesim                         24 of 24 runs on the synthesised and final
                                 netlists
 equiv, rtl                      passed; 105 of 8,293 compare points (the
                                 filters' multipliers) rest on 20,000 random
                                 cycles
-mutants, control draw           18 of 20 caught (bar 14)
+mutants, control draw           passed, survivors 91, 97 and 106
 mutants, whole lane             25 of 30 caught (bar 26), open
 ==============================  ===========================================
 
-The synthesised and placed netlists were also proved equal to the RTL by
-``make lane-equiv`` (both EQUIVALENT), and the lane's output proofs
-(``make proof-lane``) and the four-state reset check (``make xcheck``)
-passed on the gated RTL.
+The same run gave a lane power of 17.294 mW, setup slack of +0.592 ns and
+hold slack of +0.117 ns. The earlier run lane_11, on the first attempt's
+RTL and layout, gave 99.55% of lines and 99.26% of branches in coverage.
+The synthesised and placed netlists of that attempt were also proved
+equal to the RTL by ``make lane-equiv`` (both EQUIVALENT), and the lane's
+output proofs (``make proof-lane``) and the four-state reset check
+(``make xcheck``) passed on its RTL. These three were not run again on
+the second attempt's RTL, whose netlists only sign-off's own ``equiv``
+and ``rtl`` checks compared.
 
 6.4 Mutation survivors of release 1.2
 -------------------------------------
@@ -883,6 +891,6 @@ sum of that phase is next read by carrier 1 of the next frame, after
 carrier 0 has written it without reading it. The carriers of a phase
 always arrive in order 0 to 3, as the lane's input interface defines.
 
-The control draw's two survivors, 97 (the lane reset synchroniser's second
-stage without a reset) and 106 (hb2's ``job_active`` held), are within
-that draw's bar.
+The control draw's three survivors, 91 (the CIC's comb step ignoring
+clear), 97 (the lane reset synchroniser's second stage without a reset)
+and 106 (hb2's ``job_active`` held), are within that draw's bar.
