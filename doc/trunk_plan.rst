@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 440ec757976b, the final layout after its
+timed by run ``chip-eco`` 1f0bd9f3f021, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -207,29 +207,29 @@ post-route repair.
      - 1,656.14
      - 2.20
      - 3.40
-     - 1.22
+     - 1.21
      - 0.84
    * - lane 1 clock port
      - 921.72
      - 1,656.14
      - 2.20
      - 3.40
-     - 1.24
+     - 1.22
      - 0.86
    * - lane 2 clock port
      - 921.72
      - 1,110.82
      - 2.20
      - 3.40
-     - 1.24
+     - 1.22
      - 0.86
    * - lane 3 clock port
      - 2,074.44
      - 1,110.82
      - 2.20
      - 3.40
-     - 1.22
-     - 0.86
+     - 1.20
+     - 0.85
    * - ``clk_dsm_test_buf``
      - 1,487.76
      - 1,381.59
@@ -238,7 +238,7 @@ post-route repair.
      - 0.72
      - 0.46
    * - ``clk_dsm_delay0_buf``
-     - 1,493.04
+     - 1,492.80
      - 1,385.37
      - -
      - -
@@ -249,15 +249,15 @@ post-route repair.
      - 1,377.81
      - -
      - -
-     - 1.32
-     - 1.05
+     - 1.02
+     - 0.75
    * - ``clk_dsm_top_buf``
      - 1,507.92
      - 1,381.59
      - -
      - -
-     - 1.47
-     - 1.21
+     - 1.35
+     - 1.08
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -318,33 +318,33 @@ The insertion and skew figures of the same run are listed below.
    * - latest lane clock port
      - 2.20
      - 3.40
-     - 1.24
+     - 1.22
      - 0.86
    * - spread of the lane clock ports
      - 0.10
      - 0.20
      - 0.02
-     - 0.02
+     - 0.01
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.34 to 2.70
-     - 1.90 to 2.26
+     - 2.35 to 2.72
+     - 1.94 to 2.30
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.48 to 2.57
-     - 2.14 to 2.27
+     - 2.51 to 2.54
+     - 2.10 to 2.19
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.70
-     - 2.27
+     - 2.72
+     - 2.30
    * - skew across ``clk_dsm``
      - -
      - 0.80
-     - 0.36
-     - 0.36
+     - 0.37
+     - 0.37
    * - latest host input register from ``clk_host``
      - -
      - 1.20
@@ -353,8 +353,8 @@ The insertion and skew figures of the same run are listed below.
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.72
-     - 0.60
+     - 0.75
+     - 0.62
 
 .. trunk summary table end
 

@@ -885,11 +885,19 @@ RUN falls, and the next stages take ``read_valid`` only through
 those cycles reaches only the operand and centre-tap registers, which the
 next job reloads before its sum is taken.
 
-Survivor 35, an oscillator partial sum also loading on the last carrier.
-The last carrier's total leaves as the composite sample, and the partial
-sum of that phase is next read by carrier 1 of the next frame, after
-carrier 0 has written it without reading it. The carriers of a phase
-always arrive in order 0 to 3, as the lane's input interface defines.
+Survivor 35, an oscillator partial sum also loading on the last carrier,
+survived in run lane_11 and was caught or set aside in later draws. The
+last carrier's total leaves as the composite sample, and the partial sum
+of that phase is next read by carrier 1 of the next frame, after carrier 0
+has written it without reading it. The carriers of a phase always arrive
+in order 0 to 3, as the lane's input interface defines.
+
+Survivor 0, the oscillator's mix carrier tag without a reset, survived in
+the final run lane_13. The tag loads with the rest of the mixer output at
+stage 8 of each sample, and every use of it (the carrier enable, the
+partial sum select, the composite load and ``out_valid``) is qualified by
+stage 9, which the clear empties and which only stage 8 sets. After a
+reset the tag is therefore written before it is read.
 
 The control draw's three survivors, 91 (the CIC's comb step ignoring
 clear), 97 (the lane reset synchroniser's second stage without a reset)
