@@ -696,14 +696,15 @@ The stand-alone SDCs of section 7.1 name the register nearest each
 corner's mean arrival, so those of release 1.2 name other pins than the
 ones listed there, which belong to release 1.0.
 
-The chip's tree builder now works to a skew bound of 0.05 ns in place of
-0.15 ns. With the deeper lane of release 1.2 the looser bound let the host
-domain's tree take seven levels, and chip sign-off found its port
-registers 0.566 ns from the domain's mean arrival, over the 0.5 ns limit
-(Trunk Plan, section 5). The tighter bound gave six levels and brought
-them within the limit, and the clocks check passed in trial runs.
+The chip's own scripts are those of release 1.1. With the lane's new
+timing view the top is placed again, and its host clock tree follows the
+placement. With intermediate lanes of this release the host domain's
+registers came out up to 0.17 ns later, and chip sign-off found the host
+input registers 0.566 ns from the domain's mean arrival, over the 0.5 ns
+limit. With the final lane the host registers' routed mean is 1.538 ns
+and the inputs' 1.089 ns, as in release 1.1 (run record chip_10).
 
-The lane's power at sign-off falls from 23.750 mW to 17.294 mW at the
+The lane's power at sign-off falls from 23.750 mW to 17.303 mW at the
 typical corner over the whole workload run (Implementation Plan, section
 13.7). The chip's power reports read the lane's netlist and parasitics
 (Chip Power document), so the saving of the four lanes reaches the chip's

@@ -475,3 +475,85 @@ enable from the active copies' load before a gate can stop them. Apart
 from them the noise shaper holds three registers with a load enable and
 offers nothing to gate. The last two groups load in most cycles and keep
 their feedback select.
+
+6. Release 1.2 against release 1.1
+==================================
+
+Release 1.2 clocks the lane's registers that load under one enable
+through load-enable clock gates (Implementation Plan, section 13). Both
+methods are run on release 1.2 exactly as on release 1.1: sign-off's lane
+power on the whole workload run (run lane_13), and ``make chip-power`` on
+the load window (run chip_13, the final layouts).
+
+6.1 Lane
+--------
+
+The lane's power by class is listed below in mW for both releases and both
+methods.
+
+===============================  ==========  ==========  ==========  ==========
+Class                            Sign-off    Sign-off    Own 1.1     Own 1.2
+                                 1.1         1.2         (u_lane0)   (u_lane0)
+===============================  ==========  ==========  ==========  ==========
+registers with a load enable     7.610       0.582       7.728       0.682
+registers without one            5.374       4.251       9.281       4.859
+registers under a load gate      0           3.386       0           7.839
+clock gates                      0.036       0.165       0.044       0.177
+clock tree                       3.854       2.453       4.798       3.052
+SRAMs                            3.719       3.719       5.594       5.595
+other logic                      3.157       2.747       14.412      13.505
+lane                             23.750      17.303      41.856      35.708
+change                                       -27.1%                  -14.7%
+===============================  ==========  ==========  ==========  ==========
+
+The release 1.2 lane by unit is listed below in mW, sign-off's figure
+first and the own figure after it.
+
+====================  ===============  ===============
+Unit                  Sign-off 1.2     Own 1.2
+====================  ===============  ===============
+``u_lane_regs``       0.316            0.226
+``u_hb1``             4.231            12.279
+``u_hb2``             3.817            10.244
+``u_nco_mix``         1.634            4.217
+``u_cic``             1.175            1.386
+``u_upmix``           0.201            0.205
+``u_noise_shaper``    3.388            4.001
+``u_tx_pack``         0.051            0.059
+``u_lane_clocks``     0.037            0.040
+clock tree            2.453            3.052
+lane                  17.303           35.708
+====================  ===============  ===============
+
+Sign-off's figure meets its goal of 19.0 mW. The own figure is 14.7% below
+release 1.1's, short of the 20% target (33.485 mW), and stands open. On
+the load window every stage runs in every frame, and most of what is left
+is data toggling in the filters, the oscillator and the noise shaper, the
+SRAM accesses that stay as they are, and the shaper's state registers,
+which load in every cycle. Runs gating_1 to gating_3 record the three
+attempts.
+
+6.2 Chip
+--------
+
+The chip's own reports give the totals below in mW at the typical corner.
+
+=======================  ============  ============
+Figure                   Release 1.1   Release 1.2
+=======================  ============  ============
+full load, total         230.621       205.667
+full load, standard      158.989       134.033
+cells
+four lanes, whole        167.697       143.046
+idle, total              7.789         7.732
+idle against full load   4.88%         5.74%
+(standard cells)
+=======================  ============  ============
+
+The chip's full-load power falls by 24.954 mW, which is the four lanes'
+saving of 24.651 mW and 0.303 mW in the rest of the chip. Sign-off's
+power of the whole chip on its workload run at the typical corner falls
+from 143.311 mW (run release_3) to 117.386 mW (run chip_13), by 25.925
+mW, against four times the lane's sign-off saving, 25.788 mW.
+Idle power is unchanged within 0.06 mW, since disabled lanes are gated at
+the root, so the idle ratio rises from 4.9% to 5.7%.

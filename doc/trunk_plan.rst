@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 1f0bd9f3f021, the final layout after its
+timed by run ``chip-eco`` 3d391ee1c9d8, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -208,7 +208,7 @@ post-route repair.
      - 2.20
      - 3.40
      - 1.21
-     - 0.84
+     - 0.85
    * - lane 1 clock port
      - 921.72
      - 1,656.14
@@ -238,7 +238,7 @@ post-route repair.
      - 0.72
      - 0.46
    * - ``clk_dsm_delay0_buf``
-     - 1,492.80
+     - 1,493.04
      - 1,385.37
      - -
      - -
@@ -249,15 +249,15 @@ post-route repair.
      - 1,377.81
      - -
      - -
-     - 1.02
-     - 0.75
+     - 1.32
+     - 1.05
    * - ``clk_dsm_top_buf``
      - 1,507.92
      - 1,381.59
      - -
      - -
-     - 1.35
-     - 1.08
+     - 1.47
+     - 1.20
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -278,7 +278,7 @@ post-route repair.
      - -
      - -
      - 0.78
-     - 0.77
+     - 0.76
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -329,17 +329,17 @@ The insertion and skew figures of the same run are listed below.
      - 4.20 to 4.60
      - -
      - 2.35 to 2.72
-     - 1.94 to 2.30
+     - 1.94 to 2.31
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.51 to 2.54
-     - 2.10 to 2.19
+     - 2.53 to 2.59
+     - 2.14 to 2.26
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
      - 2.72
-     - 2.30
+     - 2.31
    * - skew across ``clk_dsm``
      - -
      - 0.80
@@ -353,8 +353,8 @@ The insertion and skew figures of the same run are listed below.
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.75
-     - 0.62
+     - 0.56
+     - 0.45
 
 .. trunk summary table end
 

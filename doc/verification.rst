@@ -902,3 +902,32 @@ reset the tag is therefore written before it is read.
 The control draw's three survivors, 91 (the CIC's comb step ignoring
 clear), 97 (the lane reset synchroniser's second stage without a reset)
 and 106 (hb2's ``job_active`` held), are within that draw's bar.
+
+6.5 Chip mutation survivors of release 1.2
+------------------------------------------
+
+The chip's sign-off run chip_13 caught 25 of 30 mutants of the whole
+design's draw (bar 26, open in ``signoff/pending``) and 16 of 20 of the
+control draw (bar 14). The five survivors of the whole draw are listed
+below. Four repeat survivors of release 1.0 at new numbers, with the
+reasons of section 5.2.
+
+=====  ===============================================  ==================
+No.    Mutant                                           Reason
+=====  ===============================================  ==================
+1      lane 0 ``hb1`` stage gate: enable held at 1      below
+6      lane 2 ``cic``: comb 1 ignores the first flag    as 30 in 5.2
+14     lane 0 ``lane_clocks``: ``clock_enable`` has no  as 13 in 5.2
+       reset
+15     ``clk_dsm`` inverted at input A1 of the host     as 14 in 5.2
+       clock multiplexer
+25     lane 2 ``hb2``: SRAM address bit 4 at 1          as 25 in 5.2
+=====  ===============================================  ==================
+
+Survivor 1 clocks ``hb1`` while RUN is 0. Clear then holds the job
+sequencer idle, every load-enable gate of the filter has clear or an idle
+job in its enable, and the SRAM's enable is held at 0, so only the read
+pipeline's tags and flags load. Each of them is qualified by a valid flag
+that clear holds at 0, and all of them are loaded again before the first
+job after RUN rises.
+

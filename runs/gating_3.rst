@@ -50,4 +50,14 @@ registers, none of which a clock gate or a smaller cell removes.
 The flow's post-route setup was +0.235 ns at the slow corner and hold
 +0.107 ns at the fast one. With the smaller roots the insertion rose to
 1.253 to 1.599 ns at the slow corner, with 0.492 ns of skew, and the worst
-clock pin fell to 0.141 ns. This layout is release 1.2's.
+clock pin fell to 0.141 ns. Release 1.2's layout is this one with the
+reset tree built at placement (run lane_13; runs/chip_10.rst, section 2).
+
+3. Not tried
+============
+
+The noise shaper's feedback terms (144 registers, 0.39 mW in the own
+report of release 1.1) are registered from the active coefficient copies
+in every cycle and would first need an enable from the copies' load. At
+most they would save 0.39 mW of the 2.17 mW still missing, so no fourth
+attempt was made on them.
