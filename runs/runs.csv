@@ -38,3 +38,14 @@ power_1d,2026-12-26,chip,power,,,,,,,as power_1c with sign-off's parasitics of t
 power_1e,2026-12-26,chip,power,,,,,,,as power_1d with the flow platform's standard-cell Liberty; u_lane0 20.251 mW against 23.750 mW in release_3
 power_1f,2026-12-26,chip,power,,,,,,,FAIL: as power_1e under the open timer; stopped at the script's annotation count (102163 pins set against 102213)
 power_1g,2026-12-26,lane,power,,,,,,,one register under both timers with the inputs of power_1e: u_cic.buffer[0][0] 2.174 uW against 3.311 uW (release_3 3.311 uW)
+rebuild_1,2026-12-26,chip,signoff,,,,,,,a702012 make release-1.0 (9.4 min) and release-1.1 (10.3 min) from their commits; release-compare 9 of 9 routed databases equal to runs release_2 and release_3; record rebuild_1
+lane_10,2026-12-26,lane,eco,0.231,0.000,0.111,0,0,338591,4818117 gating_1: 41 load-enable gates; sign-off lane power 17.611 mW (release 1.1 23.750); flat chip shift setup -1.032 ns on the downsized reset tree; records gating_1 and chip_10
+lane_11,2026-12-26,lane,signoff,0.697,0.000,0.125,0,0,340681,14ad26b gating_1 with the reset and scan-enable trees kept from downsizing: SIGNOFF FAIL on mutants (25 of 30, bar 26), then listed; lane power 17.611 mW; record gating_1
+chip_10,2026-12-26,chip,eco,1.940,0.000,0.110,0,0,,14ad26b chip rebuilt with the lane_11 views; own scripts pass (flat setup +0.223 ns); record chip_10
+chip_11,2026-12-26,chip,signoff,,,,,,,14ad26b sign-off of chip_10: clocks fail, host port registers 0.566 ns from the domain mean (at most 0.5); mutants open; record chip_10
+gating_2,2026-12-26,lane,eco,0.336,0.000,0.108,0,0,,0db05ff halfband read data, operands, products and sums gated (55 gates): sign-off lane power 17.410 mW, own u_lane0 35.788 mW; record gating_2
+gating_3,2026-12-26,lane,eco,0.235,0.000,0.107,0,0,,12b1093 downsizing to 0.05 ns of setup slack, buf_8 clock roots: sign-off lane power 17.294 mW, own u_lane0 35.655 mW (target 33.485, open); record gating_3
+lane_12,2026-12-26,lane,signoff,,,,,,,12b1093 sign-off of gating_3: SIGNOFF OPEN on mutants alone; flat chip shift setup -0.630 ns on a reset tree strung by repair; records gating_3 and chip_10
+chip_12,2026-12-26,chip,eco,,,,,,,b0643c5 chip with the gating_3 lane and a 0.05 ns tree skew bound: host inputs 1.022 ns, host mean 1.629 ns (flow), flat setup -0.630 ns; record chip_10
+lane_13,2026-12-26,lane,signoff,0.570,0.000,0.129,0,0,340681,d9d9f88 with the reset tree built at placement (release 1.2 layout): SIGNOFF OPEN on mutants alone (25 of 30); lane power 17.303 mW; IR 0.051%
+chip_13,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,e37a80a chip with the lane_13 views and the released 0.15 ns skew bound: SIGNOFF OPEN on mutants (25 of 30) and levels (the lane's open row); own scripts pass (flat +0.117/+0.110 ns); chip power 205.667 mW own, 117.386 mW sign-off
