@@ -3,9 +3,9 @@
    chip_10.rst   Chip rebuilt with the gated lane
    ===========================================================================
 
-================================================
+=====================================================
 Runs chip_10 to chip_13: the chip with the gated lane
-================================================
+=====================================================
 
 The chip's top keeps its RTL, constraints and floorplan, and is rebuilt
 from its scripts with each new lane's views and GDS. Four runs decided
@@ -49,9 +49,26 @@ gating_3 (chip_12). Inside the lane, synthesis's buffers behind the reset
 select had been strung by repair into chains of ``sg13g2_buf_1``, 5.1 and
 4.4 ns long, which the lane's own constraints allow. The lane now builds
 its reset tree at placement, like its scan-enable tree, and repair leaves
-it alone (commit {LANE_COMMIT}).
+it alone (commit 77eb444).
 
 3. Final chip (chip_13)
 =======================
 
-{FINAL}
+With the lane of run lane_13 and the released skew bound of 0.15 ns, the
+chip's sign-off gave ``SIGNOFF OPEN`` with 28 checks passed. The two open
+items are the whole design's mutation bar (25 of 30, bar 26) and the
+levels check, which reads the lane's own ``OPEN`` verdict.
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed
+   OPEN  mutants      1 of 2 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF OPEN chip (not signed off): 28 passed; open: mutants, levels
+
+The figures were setup +1.977 ns and hold +0.111 ns, static drop 0.833%,
+and chip power 117.386 mW on the workload run (release 1.1: 143.311 mW).
+Every own script passed: flat setup +0.117 ns and hold +0.110 ns, host
+input registers 1.093 ns from the pad, skew 0.343 ns in a lane and 0.358
+ns across ``clk_dsm``, worst clock pin 0.169 ns, idle power 5.68% of full
+load, and all 18 chains shifted without a mismatch.

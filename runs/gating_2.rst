@@ -3,9 +3,9 @@
    gating_2.rst   Power attempt 2: halfband pipeline gates
    ===========================================================================
 
-==================================================
+===================================================
 Run gating_2: halfband pipeline registers gated too
-==================================================
+===================================================
 
 After gating_1 the own report put 12.1 and 10.5 mW in the two halfband
 filters, of which 3.7 and 3.2 mW were registers that load on the tap

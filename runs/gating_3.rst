@@ -3,9 +3,9 @@
    gating_3.rst   Power attempt 3: downsizing and clock root cells
    ===========================================================================
 
-===============================================
+=================================================
 Run gating_3: more downsizing, smaller tree roots
-===============================================
+=================================================
 
 After gating_2 the own figure's remaining parts were logic that follows
 the data (13.4 mW), the SRAMs (5.6 mW, whose accesses stay as they are),

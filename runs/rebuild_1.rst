@@ -3,9 +3,9 @@
    rebuild_1.rst   Releases 1.0 and 1.1 rebuilt from their commits
    ===========================================================================
 
-=====================================================
+======================================================
 Run rebuild_1: releases 1.0 and 1.1 from their commits
-=====================================================
+======================================================
 
 Once the trunk took release 1.1's function, the two earlier releases are
 built from their release commits. ``make release-1.0`` clones the
