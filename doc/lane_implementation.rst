@@ -599,7 +599,8 @@ Release 1.2 clocks 1,906 of the lane's registers through 49 load-enable
 clock gates (Implementation Plan, section 13). The layout keeps release
 1.0's outline, macros, pins and power grid, and the stages change as
 described below. The figures are those of run lane_12 (commit 12b1093),
-the final layout of release 1.2, from synthesis to the views.
+from synthesis to the views. The final layout of release 1.2, run lane_13,
+differs from it in the reset tree alone (section 15.8).
 
 15.1 Outline
 ------------
@@ -777,3 +778,29 @@ fast       shift   +17.819       +0.112
 
 Setup at the slow corner is 0.67 ns below release 1.0's, mostly given up
 to the downsizing, and hold at the fast corner is 0.007 ns above it.
+
+15.8 Reset tree
+---------------
+
+With the layout of run lane_12, flat chip timing in shift mode failed
+again, at -0.630 ns: synthesis's buffers behind the reset select had been
+strung by repair into a chain of nine ``sg13g2_buf_1``, 4.35 ns from the
+select to the farthest reset pin at the slow corner. The placement stage
+now takes those buffers out and builds the reset tree the way it builds
+the ``scan_en`` tree, of ``sg13g2_buf_4`` at the kit's fanout of 8, and
+every timing repair step leaves the tree's nets alone
+(``lane_reset_root``). In run lane_13 the tree holds 380 buffers in three
+levels, 2.55 ns from the select to the farthest reset pin, and flat chip
+setup in shift mode is +0.117 ns.
+
+The final layout's figures are listed below.
+
+===================================  ====================
+Figure                               Run lane_13
+===================================  ====================
+post-route setup, slow (flow)        +0.151 ns
+post-route hold, fast (flow)         +0.116 ns
+worst clock pin, slow / typ / fast   0.169 / 0.111 / 0.074 ns
+sign-off setup / hold                +0.570 / +0.129 ns
+sign-off lane power                  17.303 mW
+===================================  ====================

@@ -846,14 +846,15 @@ mutants, whole lane             25 of 30 caught (bar 26), open
 ==============================  ===========================================
 
 The same run gave a lane power of 17.294 mW, setup slack of +0.592 ns and
-hold slack of +0.117 ns. The earlier run lane_11, on the first attempt's
-RTL and layout, gave 99.55% of lines and 99.26% of branches in coverage.
-The synthesised and placed netlists of that attempt were also proved
-equal to the RTL by ``make lane-equiv`` (both EQUIVALENT), and the lane's
-output proofs (``make proof-lane``) and the four-state reset check
-(``make xcheck``) passed on its RTL. These three were not run again on
-the second attempt's RTL, whose netlists only sign-off's own ``equiv``
-and ``rtl`` checks compared.
+hold slack of +0.117 ns. The release layout, run lane_13, has the same RTL
+and differs only in the reset tree (Lane Implementation, section 15.8). Its
+sign-off (run lane_13) also passed 28 checks and left the whole-lane
+mutation bar open at 25 of 30, with the control draw at 17 of 20 (bar 14),
+coverage at 99.56% of lines and 99.27% of branches, a lane power of
+17.303 mW, setup slack of +0.570 ns and hold slack of +0.129 ns. On the
+final RTL ``make lane-equiv`` proved the synthesised and placed netlists
+equal to the RTL (both EQUIVALENT), and ``make proof-lane`` and ``make
+xcheck`` passed.
 
 6.4 Mutation survivors of release 1.2
 -------------------------------------
