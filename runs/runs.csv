@@ -49,3 +49,4 @@ lane_12,2026-12-26,lane,signoff,,,,,,,12b1093 sign-off of gating_3: SIGNOFF OPEN
 chip_12,2026-12-26,chip,eco,,,,,,,b0643c5 chip with the gating_3 lane and a 0.05 ns tree skew bound: host inputs 1.022 ns, host mean 1.629 ns (flow), flat setup -0.630 ns; record chip_10
 lane_13,2026-12-26,lane,signoff,0.570,0.000,0.129,0,0,337103,d9d9f88 with the reset tree built at placement (release 1.2 layout): SIGNOFF OPEN on mutants alone (25 of 30); lane power 17.303 mW; IR 0.051%
 chip_13,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,e37a80a chip with the lane_13 views and the released 0.15 ns skew bound: SIGNOFF OPEN on mutants (25 of 30) and levels (the lane's open row); own scripts pass (flat +0.117/+0.110 ns); chip power 205.667 mW own, 117.386 mW sign-off
+release_4,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,8df8177 (release 1.2) clean checkout, make signoff in 62 min: SIGNOFF OPEN lane (29 passed; mutants open, 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels open), own scripts pass; layouts equal to lane_13 and chip_13; record release_4
