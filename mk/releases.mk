@@ -4,9 +4,10 @@
 
 RELEASE_1_0_COMMIT := 497e8c0
 RELEASE_1_1_COMMIT := 61089ab
+RELEASE_1_2_COMMIT := 8df8177
 RELEASE_SUMS       := runs/release_databases.sha256
 
-.PHONY: release-1.0 release-1.1 release-compare
+.PHONY: release-1.0 release-1.1 release-1.2 release-compare
 
 # -----------------------------------------------------------------------------
 # Release checkouts
@@ -38,12 +39,18 @@ release-1.1:
 	$(call release_checkout,1.1,$(RELEASE_1_1_COMMIT))
 	$(MAKE) --no-print-directory -C $(BUILD)/release-1.1 all
 
+# Release 1.2: the lane with load-enable clock gates and the chip rebuilt
+# around it, hand-off in build/release-1.2/build/hand_off.
+release-1.2:
+	$(call release_checkout,1.2,$(RELEASE_1_2_COMMIT))
+	$(MAKE) --no-print-directory -C $(BUILD)/release-1.2 all
+
 # -----------------------------------------------------------------------------
 # Comparison with the release runs
 # -----------------------------------------------------------------------------
 
-# The routed databases of both releases against the checksums of runs
-# release_2 and release_3. The chip's merged GDS is left out, since its
+# The routed databases of the releases against the checksums of runs
+# release_2, release_3 and release_4. The chip's merged GDS is left out, since its
 # bytes hold the time it was written.
 release-compare:
 	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SUMS)
