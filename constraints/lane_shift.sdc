@@ -45,9 +45,9 @@ set_timing_derate -late  1.05 -net_delay
 # Port environment
 # ---------------------------------------------------------------------------
 
-set data_inputs [get_ports {rst_n scan_en scan_in* tx_phase in_valid in_first in_carrier* in_data* cfg_wr cfg_addr* cfg_data*}]
+set data_inputs [get_ports {scan_en scan_in* tx_phase in_valid in_first in_carrier* in_data* cfg_wr cfg_addr* cfg_data*}]
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $data_inputs [get_ports rst_n]]
 set_load $output_load [all_outputs]
 
 # ---------------------------------------------------------------------------
@@ -65,3 +65,18 @@ set_input_delay {*}$outside -max $port_delay $data_inputs
 set_input_delay {*}$outside -min $port_hold $data_inputs
 set_output_delay {*}$outside -max $port_delay [all_outputs]
 set_output_delay {*}$outside -min $port_hold [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Reset
+# ---------------------------------------------------------------------------
+
+# The chip bounds reset assertion at 8 ns from its rst_dsm_n pin to every
+# reset pin in shift mode. The top takes up to 4.15 ns of it on the falling
+# edge, through the pad and the test-mode reset selects to this port, so the
+# lane keeps the rest for its reset tree.
+set chip_reset_bound 8.0
+set top_reset_share  4.15
+set_max_delay [expr {$chip_reset_bound - $top_reset_share}] -ignore_clock_latency -from [get_ports rst_n]
+# The reset pin is held inactive while the chains shift, so no hold check
+# applies.
+set_false_path -hold -from [get_ports rst_n]

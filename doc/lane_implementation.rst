@@ -210,7 +210,7 @@ Ports                                    Mode    Max delay (ns)  Min delay (ns)
 inputs but clock, test_mode, scan_en     func    4.069           0.0
 ``scan_out``, ``tx_clk``                 func    4.069           0.0
 ``tx_data`` against ``clk_tx``           func    10.50           0.0
-all inputs but the clock                 shift   20.0            0.0
+all inputs but the clock and ``rst_n``   shift   20.0            0.0
 all outputs                              shift   20.0            0.0
 =======================================  ======  ==============  =============
 
@@ -224,6 +224,31 @@ transition, and every output carries 50 fF. ``test_mode`` and ``scan_en``
 are held at 0 in ``func``, and ``test_mode`` at 1 in ``shift``, where
 ``scan_en`` is timed as an input. Cells and nets are derated by 5% early
 and late in both modes.
+
+In shift mode the chip bounds reset assertion at 8 ns from its
+``rst_dsm_n`` pin to every reset pin, and test mode takes every lane
+register's reset straight from the lane's ``rst_n``. The lane therefore
+bounds ``rst_n`` to every endpoint by a maximum delay of 8 ns less the
+top's share, with no hold check, in place of a port budget. The share is
+the falling arrival at each lane's ``rst_n`` from the ``rst_dsm_n`` pin,
+through the input pad and the test-mode reset selects of the spine, at the
+slow corner with the 5% late derate and the chip's 1.0 ns input
+transition, read on the flat chip of run chip_13 (check
+``reset_share``).
+
+========  ====================
+Lane      Falling arrival (ns)
+========  ====================
+u_lane0   3.972
+u_lane1   4.139
+u_lane2   2.523
+u_lane3   2.861
+========  ====================
+
+The lanes' spread follows the spine's reset buffers, which reach lanes 0
+and 1 through the longer branch. The share is rounded up to 4.15 ns, so
+the lane keeps 3.85 ns. The ``reset_share`` check of every sign-off run
+reads the four arrivals again on the final chip and fails above 4.15 ns.
 
 8. Clock tree
 =============
