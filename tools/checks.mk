@@ -19,7 +19,7 @@ CHECKS_CORNERS   := slow typ fast
 CHECKS_MODES     := func shift
 
 .PHONY: own-checks check-clock-insertion check-clock-skew check-flat-timing check-power-ratio \
-        check-tm2-spacing check-scan-shift check-clock-slew checks-views
+        check-tm2-spacing check-scan-shift check-clock-slew check-reset-share checks-views
 
 # -----------------------------------------------------------------------------
 # Views of both levels
@@ -112,6 +112,13 @@ check-clock-slew: $(CHECKS_VIEWS) $(CHECKS_FLAT_TCL) scripts/checks/clock_slew.t
 	    $(CHECKS_JUDGE) clock_slew --log $(CHECKS_BUILD)/clock_slew.log --timeout $(CHECKS_LIMIT) \
 	    $(addprefix --session ,$(CHECKS_SLEW_SESSIONS)) -- $(CHECKS_TIMER) scripts/checks/clock_slew.tcl
 
+# The top's share of the shift-mode reset bound, read on the flat chip
+# against the share that the lane's shift constraints leave to it.
+check-reset-share: $(CHECKS_VIEWS) $(CHECKS_FLAT_TCL) scripts/checks/reset_share.tcl $(CHECKS_LANE_SHIFT_SDC)
+	@$(CHECKS_FLAT_ENV) CHECK_LANE_SHIFT_SDC=$(CHECKS_LANE_SHIFT_SDC) \
+	    $(CHECKS_JUDGE) reset_share --log $(CHECKS_BUILD)/reset_share.log --timeout $(CHECKS_LIMIT) \
+	    --session slow/shift -- $(CHECKS_TIMER) scripts/checks/reset_share.tcl
+
 # -----------------------------------------------------------------------------
 # Idle against full-load power
 # -----------------------------------------------------------------------------
@@ -177,7 +184,7 @@ check-scan-shift: $(CHECKS_VIEWS) scripts/checks/scan_shift.py scripts/checks/sc
 
 # Every check runs, and each ends in one verdict line. A check that stops
 # before its verdict, on a missing input for one, is reported as failed.
-CHECKS_ALL := clock_insertion clock_skew flat_timing power_ratio tm2_spacing scan_shift clock_slew
+CHECKS_ALL := clock_insertion clock_skew flat_timing reset_share power_ratio tm2_spacing scan_shift clock_slew
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD); rm -f $(CHECKS_BUILD)/summary.txt; status=0; \
