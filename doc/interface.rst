@@ -189,6 +189,15 @@ for a lane that is still starting (section 7.2), so the queue is empty
 again before the next gap and never overflows. A packet that finds the
 queue full is dropped.
 
+A lane write that finds the queue empty and no write in flight, to a lane
+that is already ready, is delivered at a fixed time. Let h be the rising
+edge of ``clk_host`` at which the pins carry the packet's CRC word, and d
+the first rising edge of ``clk_dsm`` after the fourth rising edge of
+``clk_host`` that follows h. The lane's register port takes the write at
+the ``clk_dsm`` edge d + 4, or at d + 5, because the synchroniser of the
+crossing can take the request one edge later. Section 6.1 gives the
+sample boundary that such a write reaches.
+
 5. Registers
 ============
 
@@ -300,6 +309,15 @@ and every earlier bit keeps the old polarity. The polarity of a running
 stream therefore changes only between b[n - 1] and b[n] with
 n = 64k - 105, which is n = 23 modulo 64. A change loaded at the start's
 own boundary (k = 0) applies to b[0] and to every bit after it.
+
+A write of TX_CTRL delivered at a fixed time (section 4.2) loads at the
+first sample boundary whose sample the lane takes after the edge that
+takes the write. Counted from the packet's last word, it loads at the
+first boundary taken at edge d + 5 or later, or, when the crossing takes
+it one edge later, at d + 6 or later. The two differ only where a
+boundary sample is taken at edge d + 5, so a write whose packet is placed
+to keep the boundaries off that edge changes the polarity at one known
+bit.
 
 The offset of 105 bits holds for four carriers per lane and is 16 bits
 smaller for each carrier less. It is the lane's latency of 107 cycles from
