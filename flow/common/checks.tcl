@@ -46,12 +46,30 @@ proc free_scan_enable {port clock share} {
     set_input_delay {*}$outside -min 0.0 [get_ports $port]
 }
 
-proc check_constraints {report} {
+# Asynchronous inputs that a set_max_delay bounds carry no input delay, so
+# check_setup lists them. Only the ports named in unclocked may be listed so.
+proc check_constraints {report {unclocked {}}} {
     check_setup -verbose > $report
     set file [open $report]
-    set text [string trim [read $file]]
+    set lines [split [string trim [read $file]] "\n"]
     close $file
-    if {$text ne ""} { stage_fault "check_setup is not clean, see $report" }
+
+    set kept {}
+    set listing 0
+    foreach line $lines {
+        if {[regexp {input ports? missing set_input_delay} $line]} {
+            set listing 1
+            set header $line
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)\s*$} $line -> port]} {
+            if {$port ni $unclocked} { lappend kept $header $line }
+            continue
+        }
+        set listing 0
+        if {[string trim $line] ne ""} { lappend kept $line }
+    }
+    if {[llength $kept]} { stage_fault "check_setup is not clean, see $report" }
 }
 
 proc check_supplies {nets report_dir} {

@@ -7,6 +7,9 @@ set lane_build_dir            build/lane
 set lane_func_sdc             constraints/lane_func.sdc
 set lane_shift_sdc            constraints/lane_shift.sdc
 
+# Bounded by set_max_delay in shift mode, with no input delay
+set lane_shift_unclocked      {rst_n}
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------

@@ -25,5 +25,5 @@ puts $timing [format "%-24s %10.4f" worst_setup_slack [worst_slack -max]]
 puts $timing [format "%-24s %10.4f" worst_hold_slack [worst_slack -min]]
 close $timing
 
-check_constraints $report_dir/shift_check_setup.rpt
+check_constraints $report_dir/shift_check_setup.rpt $lane_shift_unclocked
 end_stage shift_check

@@ -54,5 +54,5 @@ foreach row [report_clock_tree clk_dsm $corner $report_dir/final_clock_$report.r
 }
 
 report_stage_timing final $corner $report_dir/final_timing_$report.rpt
-check_constraints $report_dir/final_check_setup_$report.rpt
+check_constraints $report_dir/final_check_setup_$report.rpt [expr {$mode eq "shift" ? $lane_shift_unclocked : {}}]
 end_stage timing_$report
