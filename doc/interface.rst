@@ -454,6 +454,10 @@ Reset              Effect
 both               everything, as at power-up
 =================  ==============================================================
 
+The fall of ``rst_dsm_n`` clears every lane's data pins and ``txN_clk``
+to 0 at once, through the lane's reset, without waiting for an edge of
+``clk_dsm``.
+
 A reset of one domain never drives the other domain's registers
 asynchronously. The bridge's held write data has no reset, and its
 request toggle is cleared one stage after the clear reaches the
