@@ -295,24 +295,44 @@ drift window              every lane plays 4,096 bits bit for bit in as many
 
 INVERT of register TX_CTRL is checked at the pins inside four of the
 existing runs, so the sign-off bench keeps its twelve runs. The testbench
-takes its time reference from the host pins alone. A TX_CTRL write can
-reach the lane no earlier than the first ``clk_dsm`` edge after the
-``clk_host`` edge that samples its CRC word, and no later than 16
-``clk_host`` cycles after it reaches the head of the write queue
-(Interface specification, section 4.2), that is 16 cycles after its CRC
-word or after the delivery bound of the packet ahead of it in the same
-gap. The shadow takes the write one edge after the lane's input register,
-and the active copy loads at the next boundary (sections 5.3 and 6.1). The
-change must appear at b[64k - 105] of a boundary k that some edge in this
-window allows. The window spans 32 to 58 ``clk_dsm`` cycles, so either one
-k is allowed and is matched exactly, or two neighbouring k are allowed and
-either is accepted. The checks are listed below.
+takes its time reference from the host pins alone. Every TX_CTRL write
+whose change is checked goes alone in a gap, to a lane that is ready and
+whose sample grid is known from an earlier stream since its enable. It
+therefore finds the write queue empty with no write in flight, and the
+lane takes it at ``clk_dsm`` edge d + 4 or d + 5 (Interface specification,
+section 4.2). The testbench places the boundaries from the stream's first
+bit b[0], which the output registers take 107 cycles after the sample of
+boundary 0 and which the capture times one cycle later. The packet's three
+words are moved later within the gap to the position that brings the next
+boundary soonest after d + 5 while keeping every boundary at least 4 edges
+away from d + 5. The five positions of the packet step by two edges, so
+one of them always qualifies. Both delivery edges then load the same
+boundary k, and the change must appear at exactly b[64k - 105] (section
+6.1). With the clocks of the sign-off runs the lanes' boundaries keep a
+fixed phase to the gaps. Every write then ends on slot 31, its boundary
+falls at edge d + 12, and a change at the expected bit shows that the
+write was taken between d - 52 and d + 11.
+
+One write cannot be placed so. In the disabled_lane run, after
+``rst_dsm_n`` released in the other divider phase, the write to lane 0
+shares the gap of the LANE_EN write and waits for the lane to be ready,
+and the specification gives no fixed time for it. Its change is judged
+against a window. The write reaches the lane no earlier than the first
+``clk_dsm`` edge after its CRC word, and no later than 16 ``clk_host``
+cycles after the delivery bound of the LANE_EN write ahead of it (section
+4.2). The shadow takes the write one edge after the lane's input
+register, and the active copy loads at the next boundary (sections 5.3 and
+6.1). The window spans 32 to 58 ``clk_dsm`` cycles, so a change at either
+of two neighbouring k is accepted for this write. The checks are listed
+below.
 
 =============  ===============================================================
 Run            Checks
 =============  ===============================================================
-workload       Lanes 1 and 3 get INVERT and then a CTRL write of 0x0001. Their
-               streams must equal the complement of the model's, and
+workload       INVERT is set on lanes 1 and 3, at its bit, while they send
+               the zero-input stream that the case's RUN starts, and a CTRL
+               write of 0x0001 follows before playout. Their streams must
+               equal the complement of the model's, and
                ``lane_bits_per_cycle`` counts the complemented bits that
                agree.
 reset_host     INVERT is set on lanes 1 and 3 while they play, at its bit.
@@ -323,13 +343,16 @@ lane_restart   INVERT is set while lane 2 plays, at its bit. The pins
                the enable must be 0, since the enable clears INVERT.
 disabled_lane  TX_CTRL writes to disabled lanes, and those queued ahead of
                an enable, are discarded. On every lane INVERT is set and
-               cleared at RUN 0 and at RUN 1, each at its bit. A CTRL
-               write must leave it set, RUN 0 with INVERT set must send 1 on
-               both pins, and a disable and enable must clear it. A
+               cleared at RUN 0 and at RUN 1, each at its bit. At RUN 0 the
+               grid is that of the lane's last zero-input stream. A CTRL
+               write must leave INVERT set, RUN 0 with INVERT set must send 1
+               on both pins, and a disable and enable must clear it. A
                ``rst_dsm_n`` released in the other phase of the divider then
-               moves the pairs against the sample grid, and the run fails
-               unless the changes at RUN 0 include one inside a pair and one
-               between two pairs.
+               moves the pairs against the sample grid. Lane 0 is written
+               in the gap of the enable, and lanes 1 to 3 at RUN 0 after a
+               zero-input stream of their own. The run fails unless the
+               changes at RUN 0 include one inside a pair and one between
+               two pairs.
 =============  ===============================================================
 
 On the released RTL with the patched testbench, the workload,
@@ -346,9 +369,9 @@ failing lines are listed below.
 ==============================================  ==================================================
 Bad input                                       Failure
 ==============================================  ==================================================
-active INVERT loaded two boundaries late        ``lane 2 changes polarity at b[1431], 159 cycles
-                                                after the write's first possible edge, not at
-                                                b[1303] or b[1367]``, in lane_restart
+active INVERT loaded two boundaries late        ``lane 2 changes polarity at b[1431], 128 bits
+                                                from b[1303] (k = 22), the only bit for a write
+                                                taken at edge d + 4 or d + 5``, in lane_restart
 ``rst_host_n`` clears both INVERT copies        ``lane 3 sends 256 zeros in 256 bits at RUN 0
                                                 after rst_host_n``
 ``rst_dsm_n`` released in the same phase        ``of the changes at RUN 0, 0 fell inside a pair
@@ -358,18 +381,15 @@ active INVERT loaded in every cycle             ``changes polarity at b[1288], 4
 XOR on the later bit of a pair only             the workload stream is not found
 ==============================================  ==================================================
 
-The rows other than the first come from an earlier version of these
-checks, which took its time reference inside the design, and were not run
-again with this one. Each lane's sample boundaries keep a fixed phase to
-the host link's gaps, so in every run of the sign-off seeds the window of
-every write crosses a boundary and two k are accepted. The patched RTL
-changes at the earlier k in all of them. A design that loads the active
-INVERT one boundary late therefore changes at the later k and passes
-every run; it would fail only for a write whose window holds no boundary,
-and the host link's gaps give no such write. A design that loads one
-boundary early can differ only for a write taken in the boundary cycle
-itself, and no write of the testbench is. The workload run checks the
-complemented stream but not the bit at which the change took effect.
+The rows other than the first come from earlier versions of these checks
+and were not run again with this one. A design that loads the active
+INVERT one boundary late fails every run with a timed write (section 4).
+It still passes the check of lane 0's write in the gap of the enable,
+which accepts the later k. A design that loads one boundary early can
+differ only for a write taken in the boundary cycle itself, and no write
+of the testbench is. The checks fix the boundary, not the delivery edge.
+With the boundary at d + 12, a delivery up to six edges later than d + 5
+loads the same boundary and passes.
 
 4. Seen to fail
 ===============
@@ -509,6 +529,34 @@ The read side of the reference model (``model/playout.py``) is checked by
 three tests in ``model/test_model.py``. One of them failed on each copy of
 the model with the upper bound at 57, the lower bound at 9, the playout
 distance at 33, or the sample of the slip cycle dropped.
+
+The exact checks of INVERT (section 3.1) were seen to fail on a copy of
+the RTL in ``build/`` in which ``lane_regs`` passes the shadow INVERT
+through a second register, loaded at each boundary, so that the active
+INVERT loads one boundary late. The workload, reset_host, lane_restart and
+disabled_lane runs fail on it in both simulators, disabled_lane at seeds 1
+and 2, and each passes on the clean RTL. Every failure there is a timed
+write that changes 64 bits late. The check that a packet was placed clear
+of edge d + 5 was seen to fail in Verilator on a copy of the testbench
+that compares edges d + 11 and d + 12 in its place. The first failing
+lines are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Change
+     - Run
+     - Message
+   * - active INVERT loaded one boundary late in ``lane_regs``
+     - workload, reset_host, lane_restart, disabled_lane
+     - workload: INVERT set before playout: lane 1 changes polarity at
+       b[727], 64 bits from b[663] (k = 12), the only bit for a write
+       taken at edge d + 4 or d + 5
+   * - placement check comparing edges d + 11 and d + 12 (testbench)
+     - lane_restart
+     - lane_restart: INVERT set while lane 2 plays: lane 2 write placed
+       with a sample boundary at edge d + 5
 
 5. Mutation results
 ===================
