@@ -2,6 +2,12 @@
 # chip.toml   Sign-off configuration of the chip
 # =============================================================================
 
+# Mutation proofs: the proofs of survivors 1, 6, 14, 25, 92, 95, 97 and
+# 100 ran out of their 27 s limit in two whole runs of the check. Three
+# times the limit is more than twice the slowest of them. In those runs the
+# command kept the limit at 27 s with patience 1 and 3.
+patience = 3
+
 include = "signoff/chip.limits.toml"
 design  = "designs/chip.json"
 

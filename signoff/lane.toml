@@ -2,6 +2,13 @@
 # lane.toml   Sign-off configuration of the lane partition
 # =============================================================================
 
+# Mutation proofs: the proof that sets mutant 0 aside took 10.79 and
+# 11.16 s of its 12 s limit in two whole runs of the check, and ran out in
+# two others, as did those of survivors 5, 8, 35 and 91. Three times the
+# limit is more than twice the slowest of them. In those runs the command
+# kept the limit at 12 s with patience 1, 3 and 10.
+patience = 3
+
 include = "signoff/lane.limits.toml"
 design  = "designs/lane.json"
 
