@@ -27,6 +27,10 @@ The lane power recovery of release 1.2 (the plan's section on lane power
 recovery) was reviewed once more against the requirements, the released
 design and its documents, which gave cases P1 to P5.
 
+The sign-off plan of release 1.3 (the plan's section on sign-off at every
+level) was reviewed against the requirements and the sign-off command's
+description of its mutation check, which gave cases V1 to V5.
+
 1. Findings
 ===========
 
@@ -297,3 +301,57 @@ a script, or a sign-off check.
        0.20 ns at each corner.
      - The flow's clock transition check at every corner and the own
        clock-slew script on release 1.2.
+   * - V1
+     - The sign-off bench already has twelve runs, the most that the bench
+       check allows, and a catch by an extra bench does not count at a
+       release, so stimulus that a survivor needs had no counted place.
+     - high
+     - New stimulus and checks go into existing runs, after their data and
+       checks, and the twelve runs stay within their 40 seconds. No extra
+       bench is counted.
+     - The bench check of run release_5 (twelve runs) and the mutation runs
+       of run record mutation_1, in which the new reset check catches the
+       lane's control mutant 97.
+   * - V2
+     - Which of lane mutants 0 and 35 survives changed between runs, since
+       the proof that sets mutant 0 aside ends close to its time limit.
+     - high
+     - The lane and chip configurations set ``patience`` to twice the
+       slowest proof time seen, with the times as the reason. The command
+       was seen not to apply it to the mutation proofs, so the row stays
+       open under the command (Verification, section 7.3).
+     - Run record mutation_1 (proof times at patience 1, 3 and 10) and the
+       CI run time.
+   * - V3
+     - The plan counted on proofs for mutants whose difference lies on an
+       SRAM's pins, which the proof cuts out, and misread the rule that sets
+       aside a mutant shown only by a clock gate's test pin.
+     - medium
+     - Each survivor is triaged from the check's own files: proof result,
+       where the difference appears and under which inputs. No proof time
+       is spent on a macro-pin mutant, and the inserted inputs stay as
+       they are.
+     - The triage table of Verification, section 7.1.
+   * - V4
+     - The top's share of the shift-mode reset bound was to be read on the
+       rising edge, while the chip bounds the assertion, whose pad delay is
+       up to 1.7 ns longer, so a lane tree could pass its own check and miss
+       the chip's 8 ns.
+     - medium
+     - The lane bounds ``rst_n`` at 8 ns less the top's falling share, read
+       through the pad and the reset selects at the slow corner with OCV as
+       the largest of the four lanes (4.139 ns, rounded to 4.15 ns), and
+       the flat chip check stays.
+     - Lane sign-off timing in shift mode, the ``reset_share`` check and
+       the flat chip timing in shift mode, in run release_5.
+   * - V5
+     - An INVERT write crosses the configuration bridge, whose synchroniser
+       can take it one ``clk_dsm`` cycle later, so an exact check of a write
+       whose window covers a sample boundary would fail a correct design.
+     - medium
+     - The specification states the boundary from the packet's last word
+       with that spread, and the bench places each INVERT write so that its
+       window lies clear of a boundary before it checks the exact bit.
+     - The INVERT checks of workload, lane_restart and disabled_lane, each
+       seen to fail on a design that loads INVERT one boundary late
+       (Verification, section 4).

@@ -104,6 +104,9 @@ verdict lines in ``build/checks/summary.txt``. The targets are listed below.
    * - ``check-flat-timing``
      - ``flat_timing.tcl``
      - ``slow`` and ``fast``, ``func`` and ``shift``
+   * - ``check-reset-share``
+     - ``reset_share.tcl``
+     - ``slow``, ``shift``, on the flat chip
    * - ``check-power-ratio``
      - ``power_ratio.py``, ``power_ratio.tcl``, ``power_top.sv``
      - ``slow``, ``func``, two bench runs
@@ -207,6 +210,17 @@ launch edge, must be 16.276 ns and the hold relation 0 ns, launched by
 ``clk_dsm`` and captured by that lane's ``clk_txN``, both on the rising
 edge. The relations are read off the clock edge lines of the path report,
 and a report without exactly two such lines fails the check.
+
+3.3.1 Top's share of the reset bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode the chip bounds reset assertion at 8 ns from its reset pins
+to every reset pin, and the lane's shift constraints keep 8 ns less the
+top's share for the lane's own tree (Lane Implementation, section 7). The
+check reads the falling arrival at each lane's ``rst_n`` from the
+``rst_dsm_n`` pin on the flat chip at the slow corner in shift mode, and
+fails if the largest exceeds the share written in the lane's shift
+constraints (``top_reset_share``).
 
 3.4 Idle against full-load power
 --------------------------------
@@ -553,6 +567,11 @@ checks' build folder.
        (``CHECKS_FUNC_SDC``)
      - ``hold_relation_ns 8.138 ns against == 0.000 at slow/func
        tx0_data[0]``
+   * - reset share
+     - a copy of ``lane_shift.sdc`` with a share of 4.00 ns
+       (``CHECKS_LANE_SHIFT_SDC``)
+     - ``top_reset_share_ns 4.139 ns against <= 4.000 at slow/shift
+       u_lane1/rst_n``
    * - power ratio
      - the ``workload`` run in place of the idle run
        (``CHECKS_IDLE_RUN=workload``)

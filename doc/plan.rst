@@ -1370,3 +1370,36 @@ window every stage runs in every frame. What is left is data toggling in
 the filters, the oscillator and the noise shaper, the SRAM accesses and
 the noise shaper's state registers, none of which a clock gate or a
 smaller cell removes. The figure stands in the sign-off pending list.
+
+14. Sign-off at every level (release 1.3)
+=========================================
+
+Release 1.3 signs release 1.2's design off at both levels. Its RTL,
+layouts and top scripts are those of release 1.2. Three things change
+around them.
+
+The lane's shift constraints bound ``rst_n`` to every endpoint, so the
+lane's own sign-off holds its reset tree to the chip's bound of 8 ns on
+reset assertion. The lane keeps 8 ns less the top's share, which is the
+falling arrival at the lane's ``rst_n`` from the ``rst_dsm_n`` pin
+through its pad and the test-mode reset selects, at the slow corner with
+OCV, the largest of the four lanes (Lane Implementation, section 7). The
+flat chip check stays.
+
+The testbench checks INVERT at its exact bit. The interface specification
+states the delivery of a lane write counted from the packet's last word,
+with the crossing's spread of one ``clk_dsm`` cycle, and the bench places
+each INVERT write so that both delivery edges load the same boundary.
+
+Every survivor of the mutation check at both levels is triaged from the
+check's files. A difference that an allowed input can show gets a check
+in an existing run, after its data, so the bench keeps its twelve runs
+within their 40 seconds and counts no extra bench. A survivor whose proof
+ran out of time and that no allowed input shows gets the proof time it
+needs, through the configuration's ``patience``. A mutant on an SRAM's
+pins takes no such attempt, since the proof cuts the SRAMs out.
+
+The release is one clean-checkout ``make signoff`` that gives SIGNOFF PASS
+at both levels. A bar still missed after three attempts stands in
+``signoff/pending`` with its best figure, and the README then says that
+the design is not signed off.

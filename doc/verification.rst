@@ -133,30 +133,31 @@ with ``clk_host`` 2% slow.
 
 The fourteen runs are listed below with their simulated time and the
 wall time that Verilator gives for each in ``make bench-verilator`` on
-this machine, 7.3 s for all fourteen. Each run has a watchdog that fails
-it when it runs past its limit.
+the testbench of release 1.3, 20.3 s for all fourteen on this machine
+while mutation runs shared it. Each run has a watchdog that fails it when
+it runs past its limit.
 
 =================  =========  ========  =========  ============================================
 Run                Simulated  Run time  Watchdog   Checks
 =================  =========  ========  =========  ============================================
-workload           63 us      0.11 s    120 us     All four lanes play the workload case bit for
+workload           64 us      0.31 s    120 us     All four lanes play the workload case bit for
                                                    bit over 4,096 bits, one agreeing bit per
                                                    ``clk_dsm`` cycle (``lane_bits_per_cycle``),
                                                    at a latency inside the window.
-idle               36 us      0.07 s    60 us      With the host link up and every lane
+idle               36 us      0.13 s    60 us      With the host link up and every lane
                                                    disabled, no ``txN_clk`` edge is seen and
                                                    every ``tx`` pin stays low.
-reset_host         77 us      0.13 s    200 us     ``rst_host_n`` alone in mid-traffic ends just
+reset_host         83 us      0.40 s    200 us     ``rst_host_n`` alone in mid-traffic ends just
                                                    before a ``host_sof``, whose frame is
                                                    ignored. LANE_EN and RUN are kept, the lanes
                                                    send zero-input bits, the first CTRL write
                                                    lands and playout restarts at the same
                                                    latency.
-reset_dsm          69 us      0.11 s    200 us     ``rst_dsm_n`` alone in mid-traffic holds
-                                                   every pin low. A LANE_EN header sampled in
+reset_dsm          69 us      0.32 s    200 us     ``rst_dsm_n`` alone in mid-traffic clears
+                                                   every pin at its fall and holds it low. A LANE_EN header sampled in
                                                    the first cycle after the release lands, and
                                                    playout restarts at the same latency.
-reset_sweep        607 us     0.80 s    1.5 ms     81 resets of 200 ns, of one domain or both,
+reset_sweep        607 us     2.48 s    1.5 ms     81 resets of 200 ns, of one domain or both,
                                                    start in each ``clk_dsm`` cycle of a LANE_EN
                                                    transfer, the first from the simulator's
                                                    start state. LANE_EN then holds the old or
@@ -170,11 +171,11 @@ reset_sweep        607 us     0.80 s    1.5 ms     81 resets of 200 ns, of one d
                                                    on both times, and every ``tx`` pin must
                                                    be known. Both resets then return the
                                                    chip to ``func`` with every lane off.
-pointer_sweep      2.10 ms    3.42 s    3 ms       64 resets of 200 ns start in each of the 48
+pointer_sweep      2.10 ms    9.34 s    3 ms       64 resets of 200 ns start in each of the 48
                                                    ``clk_dsm`` cycles after a frame's last
                                                    sample while every lane plays. Playout
                                                    restarts on new frames at the same latency.
-link_loss          106 us     0.17 s    250 us     15 packets with a bad CRC, header or data,
+link_loss          106 us     0.46 s    250 us     15 packets with a bad CRC, header or data,
                                                    cut short, behind a junk word, or to an
                                                    unknown target or address change nothing.
                                                    The link is then lost for 3 to 8 frames, and
@@ -182,7 +183,7 @@ link_loss          106 us     0.17 s    250 us     15 packets with a bad CRC, he
                                                    ``host_sof`` early. Each time playout
                                                    restarts at the same latency and never on a
                                                    frame that lost a sample.
-disabled_lane      252 us     0.62 s    400 us     Writes to disabled lanes are discarded. The
+disabled_lane      358 us     1.46 s    400 us     Writes to disabled lanes are discarded. The
                                                    run covers an enable behind a queued write,
                                                    RUN in the enable's gap, two lane writes in
                                                    one gap, OVL_LIMIT 0 on every lane, random
@@ -194,14 +195,14 @@ disabled_lane      252 us     0.62 s    400 us     Writes to disabled lanes are 
                                                    lane, ``rst_dsm_n`` falls while every lane
                                                    is ready, and LANE_EN and a write to that
                                                    lane follow in one gap.
-lane_restart       72 us      0.12 s    250 us     Lane 2 is disabled while it plays and enabled
+lane_restart       76 us      0.33 s    250 us     Lane 2 is disabled while it plays and enabled
                                                    again. It sends 0 until RUN, the zero-input
                                                    stream until playout, and then new frames
                                                    only.
-overload           57 us      0.08 s    150 us     Lane 2 plays the overload case, with the
+overload           57 us      0.24 s    150 us     Lane 2 plays the overload case, with the
                                                    saturation and overload resets that the model
                                                    gives over 4,096 bits.
-slip               340 us     0.83 s    1 ms       ``clk_host`` runs 48% fast for three slips
+slip               340 us     1.43 s    1 ms       ``clk_host`` runs 48% fast for three slips
                                                    above 56, then 48% slow for three below 8.
                                                    Each playout restarts on the frame that the
                                                    interface specification gives for its slip,
@@ -211,14 +212,14 @@ slip               340 us     0.83 s    1 ms       ``clk_host`` runs 48% fast fo
                                                    before the slip bit for bit, and lanes 2 and 3
                                                    follow the zero-input stream through FILL
                                                    while the buffer holds case samples.
-drift              118 us     0.21 s    400 us     ``clk_host`` runs 2% fast, and after a link
+drift              118 us     0.51 s    400 us     ``clk_host`` runs 2% fast, and after a link
                                                    loss 2% slow. Each time every lane plays
                                                    4,096 bits bit for bit without a slip, while
                                                    the commits meet every two-cycle phase of the
                                                    sample period.
-disabled_lane      253 us     0.44 s    400 us     As above, with another lane order, other
+disabled_lane      358 us     1.51 s    400 us     As above, with another lane order, other
 ``+seed=2``                                        codes and another ``clk_host`` phase.
-link_loss          106 us     0.18 s    250 us     As above, with another outage length and
+link_loss          106 us     0.48 s    250 us     As above, with another outage length and
 ``+seed=2``                                        another ``clk_host`` phase.
 =================  =========  ========  =========  ============================================
 
@@ -980,3 +981,216 @@ pipeline's tags and flags load. Each of them is qualified by a valid flag
 that clear holds at 0, and all of them are loaded again before the first
 job after RUN rises.
 
+
+7. Release 1.3
+==============
+
+Release 1.3 keeps the design of release 1.2 and aims to sign it off at both
+levels. The testbench gains exact INVERT checks (section 3.1) and a check
+that the fall of ``rst_dsm_n`` clears every lane's pins at once (Interface
+specification, section 8). The figures of this section come from the
+mutation runs of run record mutation_1 (``signoff run CONFIG --only
+mutants``) on the RTL of release 1.2, before and after those checks.
+
+7.1 Survivor triage
+-------------------
+
+The mutation check first screens a mutant by a short bounded search from a
+start of zeros, then tries to prove that the mutant changes at most a RAM's
+pins while it is idle, reads that no output uses, or scan-mode behaviour
+(the set-aside proof), and at last that it changes nothing (the
+equivalence proof). The SRAMs are cut out of these proofs, so their pins
+count as outputs, while the clock gates are kept. Each survivor of both
+draws at both levels is listed below from the check's own logs (the
+mutant list, each mutant's repeatable run, and the proof logs of the runs
+lane_a, lane_b, lane_p3, lane_p10, chip_a, chip_b and chip_p3). "Ran out"
+means that the set-aside proof was stopped at its CPU limit (12 s at the
+lane, 27 s at the chip) in every run. "Differs" gives the frame at which
+that proof found a difference beyond the set-aside rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 14 30 25
+
+   * - Mutant
+     - Change
+     - Proof
+     - Where the difference appears, and under which inputs
+     - Next step
+   * - lane 0
+     - ``nco_mix``: ``mix_carrier`` has no reset
+     - set aside in 10.79 and 11.16 s, ran out in three runs
+     - Where its proof ends, only where the set-aside rule allows: every
+       use of the tag waits for stage 9, which only stage 8 sets, so it is
+       written before it is read (section 6.4).
+     - proof time (section 7.3); mutant 35 is drawn in its place
+   * - lane 5
+     - CIC slot 3's gate, test enable inverted
+     - ran out
+     - With ``scan_en`` at 0 slot 3 loads in every cycle. A lane input
+       that changes the composite register between slot 3's load and its
+       read (samples out of carrier order or off the 16-cycle grid) shows
+       it at the lane pins. The chip never gives such inputs.
+     - proof time; no test, since no allowed input shows it
+   * - lane 8
+     - stage gates' enable register without reset
+     - ran out (screen differs at frame 3)
+     - One more stage clock edge after ``rst_n`` falls while RUN is 1. It
+       reaches the SRAM clock pins while their enables are held inactive,
+       and registers held in reset.
+     - proof time; no test (section 6.4)
+   * - lane 23
+     - ``hb1``: ``read_valid`` ignores clear
+     - differs at frame 27
+     - Lane pins, after a clear shorter than one job, which needs sample
+       boundaries closer than 64 cycles. The chip gives a boundary every
+       64 cycles, so clear lasts at least 64.
+     - none; argued in section 6.4
+   * - lane 34
+     - ``hb1``: ``access_mask`` ignores clear
+     - differs at frame 5
+     - Lane pins, under the same short clear as mutant 23.
+     - none; argued in section 6.4
+   * - lane 35
+     - ``nco_mix``: partial sum 2 also loads on the last carrier
+     - ran out (screen differs at frame 54)
+     - Lane pins, when carriers 1 to 3 of a phase arrive without carrier 0
+       ahead of them. The chip always sends carrier 0 first.
+     - proof time; no test
+   * - lane 91 (control)
+     - CIC ``comb_step`` ignores clear
+     - ran out (screen differs at frame 3)
+     - Lane pins after a clear of fewer than 4 cycles, which the chip
+       never gives.
+     - none
+   * - lane 97 (control)
+     - lane reset synchroniser's second stage without reset
+     - differs at frame 2
+     - The lane pins clear one ``clk_dsm`` edge after ``rst_n`` falls
+       instead of at once. Any fall of ``rst_dsm_n`` while a lane sends
+       shows it.
+     - new check: caught by reset_dsm (section 7.2)
+   * - lane 106 (control)
+     - ``hb2``: a job never ends
+     - differs at frame 43
+     - Lane pins when an input misses a job's last step, which the chip
+       never gives while RUN is 1.
+     - none
+   * - chip 1
+     - lane 0 ``hb1`` stage gate held open
+     - ran out
+     - ``hb1`` of lane 0 is clocked while RUN is 0. The SRAM clock pin
+       toggles while its enable is held at 0, and every register it loads
+       is qualified by a flag that clear holds (section 6.5).
+     - proof time
+   * - chip 6
+     - lane 2 CIC: comb 1 ignores its first flag
+     - ran out
+     - Comb 1's first output after a start takes the delay register in
+       place of 0. The delay holds 0 at every start that the chip's pins
+       can cause (section 5.2, survivor 30).
+     - proof time
+   * - chip 14
+     - lane 0 stage gates' enable register without reset
+     - ran out
+     - as lane 8
+     - proof time
+   * - chip 15
+     - ``clk_dsm`` inverted at the host clock multiplexer's test input
+     - differs at frame 0
+     - The multiplexer's input pin A1, so the host domain is clocked on
+       the falling edge of ``clk_dsm`` in test mode. The pins show no
+       difference within the specification (section 5.2, survivor 14).
+     - none
+   * - chip 25
+     - lane 2 ``hb2``: SRAM address bit 4 at 1
+     - ran out
+     - SRAM pin ``A_ADDR[4]`` of lane 2's ``hb2`` at every access whose
+       index has bit 4 at 0. The six taps read are never 16 apart, so the
+       lane pins never show it (section 5.2, survivor 25).
+     - none: a macro pin, which no proof can reach, and a stuck bit, which
+       the set-aside rule does not cover
+   * - chip 92 (control)
+     - channel buffer 0: ``access_valid`` has no reset
+     - ran out
+     - The buffer's read port in the first ``clk_dsm`` cycle of a reset,
+       while the lane behind it is held in reset (section 5.2,
+       survivor 93).
+     - proof time
+   * - chip 95 (control)
+     - lane 3 ``hb1``: ``depth`` cleared to 1
+     - ran out
+     - None reaches a pin: the first sample after every clear is a
+       restart, which sets the depth to 0 before any read.
+     - proof time
+   * - chip 97 (control)
+     - lane 3 ``hb2``: ``result_load`` ignores clear
+     - ran out
+     - The result register loads in the first cycle of a clear and is
+       loaded again before the output uses it.
+     - proof time
+   * - chip 100 (control)
+     - lane 3 ``hb2``: a job never ends
+     - ran out
+     - as lane 106
+     - proof time
+
+7.2 New checks
+--------------
+
+Two checks were added to existing runs, after their data, and no check
+was removed. The twelve sign-off runs keep their stimulus apart from the
+placement of the INVERT writes.
+
+==============================  ==============================================
+Check                           Runs, and what it catches
+==============================  ==============================================
+every ``tx`` pin 0, 1 ps after  every run that pulses ``rst_dsm_n`` in mid
+each fall of ``rst_dsm_n``      traffic (reset_dsm, reset_sweep,
+                                disabled_lane). It catches the lane's control
+                                mutant 97 in reset_dsm (run lane_b), where the
+                                pins clear one edge late.
+the exact bit of each INVERT    workload, reset_host, lane_restart and
+change (section 3.1)            disabled_lane. A design that loads INVERT one
+                                boundary late fails all of them. No drawn
+                                mutant delays the load, so the draws do not
+                                change.
+==============================  ==============================================
+
+7.3 Proof time
+--------------
+
+The configurations of both levels set ``patience = 3`` for the mutation
+proofs, more than twice the slowest proof time seen, with the times as
+their reason. In every run the command kept the CPU limits of those
+proofs at 12 s for the lane and 27 s for the chip, with patience 1, 3 and
+10 (run record mutation_1). Lane mutant 0 is set aside only when its
+proof ends inside the limit (10.79 and 11.16 s in two runs, stopped in
+three), and mutant 35 survives in its place, so the lane's figure is 25
+of 30 either way. The survivors whose proofs stop at the limit (lane 5, 8,
+35 and 91, and every chip survivor but 15) might be set aside with more
+time, and their replacements would then have to be caught. The CI run
+time does not change with the setting.
+
+7.4 Results
+-----------
+
+The runs on the final testbench (lane_c and chip_c) gave the figures
+below, against release 1.2's run release_4. Every mutant caught in
+release_4's draws is caught again.
+
+=====================  ==============  ==============  =====
+Draw                   release_4       release 1.3     Bar
+=====================  ==============  ==============  =====
+lane, all              25 of 30        25 of 30        26
+lane, control          17 of 20        18 of 20        14
+chip, all              25 of 30        25 of 30        26
+chip, control          16 of 20        16 of 20        14
+=====================  ==============  ==============  =====
+
+Both whole-design draws miss their bar by one. No input that the
+interface specification allows shows any of their survivors at the pins
+(section 7.1), so no test can catch them, and the proofs that could
+replace some of them are cut short by the command, which does not apply
+the configured patience. Both rows stand in ``signoff/pending``, and
+neither level is signed off.

@@ -50,3 +50,14 @@ chip_12,2026-12-26,chip,eco,,,,,,,b0643c5 chip with the gating_3 lane and a 0.05
 lane_13,2026-12-26,lane,signoff,0.570,0.000,0.129,0,0,337103,d9d9f88 with the reset tree built at placement (release 1.2 layout): SIGNOFF OPEN on mutants alone (25 of 30); lane power 17.303 mW; IR 0.051%
 chip_13,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,e37a80a chip with the lane_13 views and the released 0.15 ns skew bound: SIGNOFF OPEN on mutants (25 of 30) and levels (the lane's open row); own scripts pass (flat +0.117/+0.110 ns); chip power 205.667 mW own, 117.386 mW sign-off
 release_4,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,8df8177 (release 1.2) clean checkout, make signoff in 62 min: SIGNOFF OPEN lane (29 passed; mutants open, 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels open), own scripts pass; layouts equal to lane_13 and chip_13; record release_4
+rebuild_2,2026-12-26,chip,signoff,,,,,,,ade246c make release-1.2 from a clean clone of 8df8177 in 11.6 min; release-compare 12 of 12 equal (record rebuild_2)
+reset_budget_1,2026-12-26,lane,signoff,0.325,0.000,0.129,0,0,337103,476c2a7 lane shift constraints bound rst_n at 3.85 ns (top share 4.139 ns): lane timing check passes (shift setup +0.325 ns on the bound); lane and chip rebuilt byte-equal to release 1.2 (record reset_budget_1)
+lane_a,2026-12-26,lane,mutants,,,,,,,69074af bench of release 1.2: 25 of 30 (survivors 0 5 8 23 34), control 17 of 20 (record mutation_1)
+lane_p3,2026-12-26,lane,mutants,,,,,,,ade246c patience 3: 25 of 30 (0 set aside in 10.79 s; 35 survives), proof limits unchanged at 12 s (record mutation_1)
+lane_p10,2026-12-26,lane,mutants,,,,,,,ade246c patience 10: 25 of 30, proof limits unchanged (record mutation_1)
+lane_b,2026-12-26,lane,mutants,,,,,,,f0ca5fd reset check at each rst_dsm_n fall: 25 of 30, control 18 of 20 (97 caught by reset_dsm) (record mutation_1)
+lane_c,2026-12-26,lane,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30 (0 5 8 23 34), control 18 of 20; every mutant caught in release_4 caught (record mutation_1)
+chip_a,2026-12-26,chip,mutants,,,,,,,69074af bench of release 1.2: 25 of 30 (1 6 14 15 25), control 16 of 20 (record mutation_1)
+chip_p3,2026-12-26,chip,mutants,,,,,,,ade246c patience 3: same figures, proof limits unchanged at 27 s (record mutation_1)
+chip_b,2026-12-26,chip,mutants,,,,,,,f0ca5fd reset check: same figures (record mutation_1)
+chip_c,2026-12-26,chip,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30, control 16 of 20; every mutant caught in release_4 caught (record mutation_1)
