@@ -262,11 +262,16 @@ the chip keeps the remainder of the period on its side.
      - 10.50
      - 0.0
      - 50 fF, multicycle 2 setup and 1 hold from the start
-   * - every input but the clock
+   * - every input but the clock and ``rst_n``
      - shift
      - 20.0
      - 0.0
      - driven by ``sg13g2_buf_4``
+   * - ``rst_n`` to every endpoint
+     - shift
+     - 3.85
+     - none
+     - driven by ``sg13g2_buf_4``; maximum delay, no hold check
    * - every output
      - shift
      - 20.0
@@ -282,6 +287,12 @@ slow corner, and 0.5 ns of route and pad mismatch. In ``func``,
 ``test_mode`` and ``scan_en`` are held at 0. In ``shift``, ``test_mode``
 is held at 1 and ``scan_en`` is timed as an input. Cells and nets are
 derated by 5% early and late in both modes.
+
+In ``shift`` the chip bounds reset assertion at 8 ns from its reset pins
+to every reset pin, and the lane keeps 3.85 ns of it for its own tree, so
+a chip that holds the lane must bring the fall of its reset pin to each
+lane's ``rst_n`` within 4.15 ns at the slow corner with OCV. This chip
+takes 4.139 ns at ``u_lane1`` (check ``reset_share``).
 
 6. Scan hookup and test mode
 ============================

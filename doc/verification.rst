@@ -559,6 +559,12 @@ lines are listed below.
      - lane_restart: INVERT set while lane 2 plays: lane 2 write placed
        with a sample boundary at edge d + 5
 
+The check that every pin is 0 at the fall of ``rst_dsm_n`` was seen to
+fail on the lane's control mutant 97, whose reset synchroniser's second
+stage has no reset, in the mutation run lane_b (reset_dsm, ``lane 0 pins
+01, clock 1, 1 ps after rst_dsm_n fell at 40714.441 ns``). Every run
+passes without the mutant.
+
 5. Mutation results
 ===================
 
