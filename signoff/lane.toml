@@ -60,6 +60,14 @@ output_ns = [0.0, 4.069]
 driver    = "sg13g2_buf_4"
 load_ff   = 50
 
+# Reset in shift mode. The shift constraints bound rst_n by a maximum delay
+# and no clock, so the check takes it as asynchronous there.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode every lane register takes its reset straight from rst_n, which the chip holds inactive while the chains shift and bounds on assertion"
+
 # The lane is tested where it stands, in the chip's bench, which also holds
 # the channel buffers and the pad ring.
 [[macro]]
