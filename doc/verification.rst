@@ -1009,7 +1009,8 @@ equivalence proof). The SRAMs are cut out of these proofs, so their pins
 count as outputs, while the clock gates are kept. Each survivor of both
 draws at both levels is listed below from the check's own logs (the
 mutant list, each mutant's repeatable run, and the proof logs of the runs
-lane_a, lane_b, lane_p3, lane_p10, chip_a, chip_b and chip_p3). "Ran out"
+lane_a, lane_b, lane_c, lane_p3, lane_p10, lane_q, chip_a, chip_b, chip_c
+and chip_p3). "Ran out"
 means that the set-aside proof was stopped at its CPU limit (12 s at the
 lane, 27 s at the chip) in every run. "Differs" gives the frame at which
 that proof found a difference beyond the set-aside rule.
@@ -1025,7 +1026,7 @@ that proof found a difference beyond the set-aside rule.
      - Next step
    * - lane 0
      - ``nco_mix``: ``mix_carrier`` has no reset
-     - set aside in 10.79 and 11.16 s, ran out in three runs
+     - set aside in 10.79, 10.90 and 11.16 s, ran out in three runs
      - Where its proof ends, only where the set-aside rule allows: every
        use of the tag waits for stage 9, which only stage 8 sets, so it is
        written before it is read (section 6.4).
@@ -1171,8 +1172,8 @@ proofs, more than twice the slowest proof time seen, with the times as
 their reason. In every run the command kept the CPU limits of those
 proofs at 12 s for the lane and 27 s for the chip, with patience 1, 3 and
 10 (run record mutation_1). Lane mutant 0 is set aside only when its
-proof ends inside the limit (10.79 and 11.16 s in two runs, stopped in
-three), and mutant 35 survives in its place, so the lane's figure is 25
+proof ends inside the limit (10.79, 10.90 and 11.16 s in three runs,
+stopped in three), and mutant 35 survives in its place, so the lane's figure is 25
 of 30 either way. The survivors whose proofs stop at the limit (lane 5, 8,
 35 and 91, and every chip survivor but 15) might be set aside with more
 time, and their replacements would then have to be caught. The CI run

@@ -31,6 +31,7 @@ lane_p3     1.2        3         5      25 of 30      5 8 23 34 35     17 of 20 
 lane_p10    1.2        10        5      25 of 30      5 8 23 34 35     17 of 20   372 s
 lane_b      reset      1         4      25 of 30      0 5 8 23 34      18 of 20   373 s
 lane_c      INVERT     3         4      25 of 30      0 5 8 23 34      18 of 20   420 s
+lane_q      INVERT     3         2      25 of 30      5 8 23 34 35     18 of 20   684 s
 chip_a      1.2        1         15     25 of 30      1 6 14 15 25     16 of 20   373 s
 chip_p3     1.2        3         5      25 of 30      1 6 14 15 25     16 of 20   442 s
 chip_b      reset      1         4      25 of 30      1 6 14 15 25     16 of 20   523 s
@@ -59,6 +60,7 @@ lane_p3     proved in 10.79 s                      set aside
 lane_p10    proved in 11.16 s                      set aside
 lane_b      stopped at 11.22 s                     survived
 lane_c      stopped at 11.17 s                     survived
+lane_q      proved in 10.90 s                      set aside
 ==========  =====================================  ========
 
 Mutant 0 is set aside when its proof ends inside the 12 s, and mutant 35
@@ -97,10 +99,11 @@ can catch them.
 The triage points at the proofs' time, and the limits are of CPU time,
 which a loaded machine stretches. The check was therefore run with fewer
 cores and a lighter load on the machine (runs lane_p3 and lane_p10 with 5
-cores, lane_q with 2 cores and nothing else running). In lane_p3 and
-lane_p10 the set-aside proof of mutant 0 ended inside its limit, and the
-proofs of survivors 5, 8 and 35 still stopped at it. The chip's proofs
-stopped at theirs in run chip_p3 as well.
+cores, lane_q with 2 cores beside one sign-off run of 4). In all three
+the set-aside proof of mutant 0 ended inside its limit, and mutant 35,
+drawn in its place, survived. The proofs of survivors 5, 8, 35 and 91
+still stopped at theirs, between 8.85 and 11.62 s, and the chip's stopped
+at theirs in run chip_p3 as well.
 
 5. Result
 =========

@@ -61,3 +61,4 @@ chip_a,2026-12-26,chip,mutants,,,,,,,69074af bench of release 1.2: 25 of 30 (1 6
 chip_p3,2026-12-26,chip,mutants,,,,,,,ade246c patience 3: same figures, proof limits unchanged at 27 s (record mutation_1)
 chip_b,2026-12-26,chip,mutants,,,,,,,f0ca5fd reset check: same figures (record mutation_1)
 chip_c,2026-12-26,chip,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30, control 16 of 20; every mutant caught in release_4 caught (record mutation_1)
+lane_q,2026-12-26,lane,mutants,,,,,,,9cea5c0 2 cores, lighter load: 25 of 30 (0 set aside in 10.90 s; 35 survives), control 18 of 20 (record mutation_1)

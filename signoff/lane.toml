@@ -2,11 +2,11 @@
 # lane.toml   Sign-off configuration of the lane partition
 # =============================================================================
 
-# Mutation proofs: the proof that sets mutant 0 aside took 10.79 and
-# 11.16 s of its 12 s limit in two whole runs of the check, and ran out in
-# two others, as did those of survivors 5, 8, 35 and 91. Three times the
-# limit is more than twice the slowest of them. In those runs the command
-# kept the limit at 12 s with patience 1, 3 and 10.
+# Mutation proofs: the proof that sets mutant 0 aside took 10.79, 10.90
+# and 11.16 s of its 12 s limit in three whole runs of the check, and ran
+# out in three others, as did those of survivors 5, 8, 35 and 91 in all
+# six. Three times the limit is more than twice the slowest of them. In
+# those runs the command kept the limit at 12 s with patience 1, 3 and 10.
 patience = 3
 
 include = "signoff/lane.limits.toml"
