@@ -563,7 +563,13 @@ The check that every pin is 0 at the fall of ``rst_dsm_n`` was seen to
 fail on the lane's control mutant 97, whose reset synchroniser's second
 stage has no reset, in the mutation run lane_b (reset_dsm, ``lane 0 pins
 01, clock 1, 1 ps after rst_dsm_n fell at 40714.441 ns``). Every run
-passes without the mutant.
+passes without the mutant. The check leaves out the first fall, from the
+simulator's start state: on the chip's netlist the lanes' derived reset
+nets start low there and see no falling edge in two-state simulation,
+and the gate-level runs reset_sweep with seeds 2 and 3 failed on it
+(``lane 3 pins 00, clock 1, 1 ps after rst_dsm_n fell at 0.001 ns``)
+until it was left out. Every later fall is checked, in every run that
+resets in mid traffic.
 
 5. Mutation results
 ===================
@@ -1156,7 +1162,8 @@ every ``tx`` pin 0, 1 ps after  every run that pulses ``rst_dsm_n`` in mid
 each fall of ``rst_dsm_n``      traffic (reset_dsm, reset_sweep,
                                 disabled_lane). It catches the lane's control
                                 mutant 97 in reset_dsm (run lane_b), where the
-                                pins clear one edge late.
+                                pins clear one edge late. The fall at the
+                                simulator's start is left out (section 4).
 the exact bit of each INVERT    workload, reset_host, lane_restart and
 change (section 3.1)            disabled_lane. A design that loads INVERT one
                                 boundary late fails all of them. No drawn
