@@ -13,7 +13,7 @@ chip,hold_slack_ns,0.110943
 chip,max_delays_ns,16.138
 chip,multicycles,3
 chip,period_ns,8.138
-chip,power_mw,117.386
+chip,power_mw,117.376
 chip,setup_slack_ns,1.97718
 chip,synth_cells,8421
 chip,timed_endpoints,11858
@@ -45,13 +45,14 @@ lane,bench_load_start_ns,29016
 lane,cell_area_um2,337103
 lane,core_area_um2,840289
 lane,die_area_um2,840289
-lane,excepted_endpoints,4
-lane,exceptions,5
+lane,excepted_endpoints,5318
+lane,exceptions,7
 lane,hold_slack_ns,0.12861
+lane,max_delays_ns,3.85
 lane,multicycles,3
 lane,period_ns,8.138
-lane,power_mw,17.3025
-lane,setup_slack_ns,0.570339
+lane,power_mw,17.3019
+lane,setup_slack_ns,0.324859
 lane,synth_cells,16352
 lane,timed_endpoints,18888
 lane,wire_length_um,765350
