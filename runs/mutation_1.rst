@@ -113,3 +113,30 @@ both rows stand in ``signoff/pending`` with the reason that the command
 does not give the proofs the patience set. The lane's control draw rose
 from 17 to 18 of 20 and the chip's stays at 16 of 20, both above their bar
 of 14.
+
+6. Repeat on sign-off command 1.6d
+==================================
+
+The command's description now says that a proof still undecided after
+about a minute leaves a survivor. Both levels were run again with the
+final testbench (the reset check leaving out the fall at the simulator's
+start, Verification, section 4) and version 1.6d of the command, 4
+cores each, side by side with a rebuild of both layouts (runs lane_d and
+chip_d, folders ``build/m19/lane_mut`` and ``build/m19/chip_mut``).
+
+==========  =========  ========  =====  ============  ===============  =========  ======
+Run         Bench      Patience  Cores  All draw      Survivors        Control    Time
+==========  =========  ========  =====  ============  ===============  =========  ======
+lane_d      final      3         4      25 of 30      0 5 8 23 34      18 of 20   499 s
+chip_d      final      3         4      25 of 30      1 6 14 15 25     16 of 20   646 s
+==========  =========  ========  =====  ============  ===============  =========  ======
+
+The proofs' command lines still read ``prlimit --cpu=20`` for the screen
+and ``--cpu=12`` (lane) and ``--cpu=27`` (chip) for the set-aside proofs,
+with patience 3 in both configurations. The set-aside proofs of lane
+survivors 0, 5 and 8 and control survivor 91 stopped at 10.98, 10.98,
+9.97 and 11.04 s; those of chip survivors 1, 6, 14 and 25 and control
+survivors 92, 95, 97 and 100 between 19.62 and 23.84 s. Survivors 23 and
+34 at the lane and 15 at the chip were shown to differ, as before. The
+survivors and counts are those of runs lane_c and chip_c, and both rows
+stay open under the command.

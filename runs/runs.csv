@@ -62,3 +62,5 @@ chip_p3,2026-12-26,chip,mutants,,,,,,,ade246c patience 3: same figures, proof li
 chip_b,2026-12-26,chip,mutants,,,,,,,f0ca5fd reset check: same figures (record mutation_1)
 chip_c,2026-12-26,chip,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30, control 16 of 20; every mutant caught in release_4 caught (record mutation_1)
 lane_q,2026-12-26,lane,mutants,,,,,,,9cea5c0 2 cores, lighter load: 25 of 30 (0 set aside in 10.90 s; 35 survives), control 18 of 20 (record mutation_1)
+lane_d,2026-12-26,lane,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (0 5 8 23 34; proof limits 20 and 12 s CPU unchanged), control 18 of 20 (record mutation_1)
+chip_d,2026-12-26,chip,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (1 6 14 15 25; proof limits 20 and 27 s CPU unchanged), control 16 of 20 (record mutation_1)
