@@ -299,7 +299,10 @@ all, before the global route. The
 router's own antenna repair then follows with a 10% margin. Fill cells
 without decaps fill the rows ahead of the detailed route, and the trunk's
 nets are routed first. The stage fails on any router marker, antenna
-violation or wiring fault.
+violation or wiring fault. Neither the router nor the sign-off command
+sees a lane's own wire on these nets, so the own check ``antenna_strict``
+runs a stricter copy of the kit's antenna deck on the merged GDS (Project
+Sign-off Checks, section 3.8).
 
 Timing of the routed design is taken from extraction with the slow and
 fast corners' capacitance, in both modes. The nets of the chip pins join
