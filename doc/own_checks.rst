@@ -572,6 +572,11 @@ workload window ran from 29,016 ns for 34,031 ns and the idle window from
 their RTL signal. The scan chains are 1,326 cells each in the lane and
 1,543 to 1,553 at the chip.
 
+``make check-antenna-strict`` on the layouts of release 1.3 (run
+antenna_1, the layouts of release 1.2) found no marker: 0 on the lane's
+GDS (31 rules, 279 s) and 0 on the chip's merged GDS (39 rules, 2,690 s).
+The README's table gives the other checks' figures for release 1.3.
+
 An earlier run, on the chip's routed database before its final database
 was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
 corner, at ``u_cfg_bridge.u_clear_sync.first_stage``. Run release_1,
@@ -648,6 +653,23 @@ checks' build folder.
      - lane parasitics that do not exist (``CHECKS_LANE_SPEF``)
      - ``could not run: slow/func: exit 1``, with every flat and lane
        session stopped on the missing file
+   * - antenna
+     - the chip's merged GDS with its 261 antenna diodes taken out
+       (``CHECKS_CHIP_GDS``, run antenna_1)
+     - ``antenna_markers 8.000 count against <= 0.000 at hawksbill_chip``:
+       one net across a lane's edge at (1562.4, 1656.2) um, a Metal4
+       ratio of 324.8 against 200, flagged on Metal4 to TopMetal2 at its
+       two gates. The kit's own deck passed the same GDS.
+   * - antenna
+     - a deck of one comment line in place of the kit's
+       (``CHECKS_ANTENNA_DECK``)
+     - ``could not run: lane: exit 1``, each session stopped on ``the
+       kit's deck holds 0 of ...`` before running the deck
+   * - antenna
+     - a report path relative to the working folder, which the deck
+       reads from the layout's folder
+     - ``could not run: lane: exit 1`` (``the deck wrote no report``),
+       before the script gave the deck absolute paths
 
 6. Power reports
 ================

@@ -1180,7 +1180,8 @@ their reason. In every run the command kept the CPU limits of those
 proofs at 12 s for the lane and 27 s for the chip, with patience 1, 3 and
 10 (run record mutation_1). Lane mutant 0 is set aside only when its
 proof ends inside the limit (10.79, 10.90 and 11.16 s in three runs,
-stopped in three), and mutant 35 survives in its place, so the lane's figure is 25
+stopped in three, and in a fourth, run lane_d on version 1.6d of the
+command), and mutant 35 survives in its place, so the lane's figure is 25
 of 30 either way. The survivors whose proofs stop at the limit (lane 5, 8,
 35 and 91, and every chip survivor but 15) might be set aside with more
 time, and their replacements would then have to be caught. The CI run
@@ -1191,7 +1192,9 @@ time does not change with the setting.
 
 The runs on the final testbench (lane_c and chip_c) gave the figures
 below, against release 1.2's run release_4. Every mutant caught in
-release_4's draws is caught again.
+release_4's draws is caught again. Runs lane_d and chip_d, with the
+reset-pin check of section 4 in its final form and version 1.6d of the
+command, gave the same figures and survivors, with the same CPU limits.
 
 =====================  ==============  ==============  =====
 Draw                   release_4       release 1.3     Bar

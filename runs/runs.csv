@@ -64,3 +64,4 @@ chip_c,2026-12-26,chip,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3:
 lane_q,2026-12-26,lane,mutants,,,,,,,9cea5c0 2 cores, lighter load: 25 of 30 (0 set aside in 10.90 s; 35 survives), control 18 of 20 (record mutation_1)
 lane_d,2026-12-26,lane,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (0 5 8 23 34; proof limits 20 and 12 s CPU unchanged), control 18 of 20 (record mutation_1)
 chip_d,2026-12-26,chip,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (1 6 14 15 25; proof limits 20 and 27 s CPU unchanged), control 16 of 20 (record mutation_1)
+antenna_1,2026-12-26,chip,antenna,,,,,,,5178ac5 check-antenna-strict on the layouts of release 1.3: 0 markers on the lane (279 s) and on the chip (2690 s); 8 markers (one net; Metal4 ratio 324.8 against 200) with the chip's 261 diodes taken out while the kit's deck found 0 (record antenna_1)
