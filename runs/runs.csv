@@ -15,22 +15,22 @@ chip_6,2026-12-25,chip,signoff,1.961,0.000,0.034,0,0,250270,54a42b2 layout; SIGN
 chip_7,2026-12-25,chip,route,1.130,0.000,0.030,0,0,248063,1aca89f working tree (host input registers at 1.10 ns within 0.29 ns of the host mean; strong buffers in the trees; crossing bound on the lanes' scan inputs)
 lane_8,2026-12-25,lane,signoff,1.205,0.000,0.092,0,0,360095,27b75c0 + 2ebdd27 (test-mode reset selects as kit multiplexers): SIGNOFF PASS lane (29 passed)
 chip_8,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,64d287f layout: 28 passed; levels (lane run older than the top RTL) and record (its pending row) failed; mutants open
-release_1,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,0b18c69 clean checkout, make signoff in 68 min: SIGNOFF PASS lane (29), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass
+release_1,2026-12-25,chip,signoff,1.916,0.000,0.011,0,0,250855,"0b18c69 clean checkout, make signoff in 68 min: SIGNOFF PASS lane (29), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass"
 eco_1a,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,231c250..88d209e layout after post-route repair: 25 layout/timing/deck checks passed (bench items not run); record eco_1
 eco_1b,2026-12-25,chip,signoff,1.945,0.000,0.111,0,0,,231c250 first repair (slow setup + fast hold only): electrical failed on u_chan_buf2 B_REN/B_MEN slew 0.715 ns at slow; record eco_1
 eco_1c,2026-12-25,chip,signoff,,,,0,,,4d61682 clock-path limits: electrical failed on fanout 18 at clk_host_input_buf (tree builder left 18 host inputs on one tap); record eco_1
 eco_1d,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,88d209e layout after five-step repair: 24 layout/timing/deck checks passed incl. DRC and LVS (bench items not run); record eco_1
 lane_9,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360057,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF PASS lane (29 passed); record eco_1
-chip_9,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF OPEN chip (29 passed; mutants open, 24 of 30); record eco_1
-release_2,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,497e8c0 (release 1.0) clean checkout, make signoff in 64 min: SIGNOFF PASS lane (30), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass; --release: lane PASS, chip FAIL on mutants
+chip_9,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,"0817ccd..cf6b7b4 layouts after post-route repair; whole sign-off with --record: SIGNOFF OPEN chip (29 passed; mutants open, 24 of 30); record eco_1"
+release_2,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253360,"497e8c0 (release 1.0) clean checkout, make signoff in 64 min: SIGNOFF PASS lane (30), SIGNOFF OPEN chip (30 passed; mutants open), own scripts pass; --release: lane PASS, chip FAIL on mutants"
 invert_1a,2026-12-25,lane,eco,0.830,0.000,0.130,0,0,360322,5cc8ed5 transmit-polarity ECO on the released lane (flow's timing): 13 cells added; chip ECO then found the lane's clk_dsm pin wire rerouted beside the chip clock branch (3 Metal4 markers at lanes 1 and 2); record invert_1
-lane_invert_1,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,58cb4b7 layout of invert_1a: SIGNOFF PASS lane_invert (30), before the chip found the pin-wire fault; record invert_1
-invert_1b,2026-12-25,lane,eco,0.830,0.000,0.130,0,0,360322,54a207d chip wires of pin nets no longer obstructions; pin nets keep their wiring; 13 cells added, 47 nets rerouted, 1027 new shapes clear of chip wires; record invert_1
-lane_invert_2,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,99523e4 whole sign-off with --record: SIGNOFF PASS lane_invert (30); frozen 4 of 4, cells added 13; record invert_1
-invert_1c,2026-12-25,chip,eco,1.370,0.000,0.120,0,0,253357,aab7c9a chip read with the ECO lane's abstract: top DEF equal to the release's, timing equal at every corner and mode; own scripts pass; record invert_1
-chip_invert_1,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,6df80db whole sign-off with --record: SIGNOFF OPEN chip_invert (30 passed; mutants open, 24 of 30); frozen 21 of 21; record invert_1
+lane_invert_1,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,"58cb4b7 layout of invert_1a: SIGNOFF PASS lane_invert (30), before the chip found the pin-wire fault; record invert_1"
+invert_1b,2026-12-25,lane,eco,0.830,0.000,0.130,0,0,360322,"54a207d chip wires of pin nets no longer obstructions; pin nets keep their wiring; 13 cells added, 47 nets rerouted, 1027 new shapes clear of chip wires; record invert_1"
+lane_invert_2,2026-12-25,lane,signoff,1.199,0.000,0.136,0,0,360322,"99523e4 whole sign-off with --record: SIGNOFF PASS lane_invert (30); frozen 4 of 4, cells added 13; record invert_1"
+invert_1c,2026-12-25,chip,eco,1.370,0.000,0.120,0,0,253357,"aab7c9a chip read with the ECO lane's abstract: top DEF equal to the release's, timing equal at every corner and mode; own scripts pass; record invert_1"
+chip_invert_1,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,"6df80db whole sign-off with --record: SIGNOFF OPEN chip_invert (30 passed; mutants open, 24 of 30); frozen 21 of 21; record invert_1"
 chip_invert_2,2026-12-25,chip,signoff,,,,,,,50de72e --only bench coverage mutants gatesim: gatesim and mutants could not build the bench (it read dut.u_lane0 inside the design); bench reworked; record invert_1
-release_3,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,61089ab (release 1.1) clean checkout, make signoff in 61 min: SIGNOFF PASS lane_invert (31), SIGNOFF OPEN chip_invert (31 passed; mutants open, 24 of 30), own scripts pass on the ECO layouts; record release_3
+release_3,2026-12-25,chip,signoff,1.399,0.000,0.116,0,0,253357,"61089ab (release 1.1) clean checkout, make signoff in 61 min: SIGNOFF PASS lane_invert (31), SIGNOFF OPEN chip_invert (31 passed; mutants open, 24 of 30), own scripts pass on the ECO layouts; record release_3"
 power_1a,2026-12-26,chip,power,,,,,,,119bdaa working tree on release 1.1 views: own report as make chip-power at typ and slow; u_lane0 41.856 mW with SRAMs 5.594 mW; chip 230.621 mW typ; Power section 5
 power_1b,2026-12-26,chip,power,,,,,,,as power_1a at typ with the whole bench run as window (0 to 63893 ns); u_lane0 26.075 mW with SRAMs 3.719 mW
 power_1c,2026-12-26,chip,power,,,,,,,as power_1b with every pin of u_lane0 from sign-off's gate-level annotation of release_3; u_lane0 20.371 mW
@@ -40,28 +40,30 @@ power_1f,2026-12-26,chip,power,,,,,,,FAIL: as power_1e under the open timer; sto
 power_1g,2026-12-26,lane,power,,,,,,,one register under both timers with the inputs of power_1e: u_cic.buffer[0][0] 2.174 uW against 3.311 uW (release_3 3.311 uW)
 rebuild_1,2026-12-26,chip,signoff,,,,,,,a702012 make release-1.0 (9.4 min) and release-1.1 (10.3 min) from their commits; release-compare 9 of 9 routed databases equal to runs release_2 and release_3; record rebuild_1
 lane_10,2026-12-26,lane,eco,0.231,0.000,0.111,0,0,338591,4818117 gating_1: 41 load-enable gates; sign-off lane power 17.611 mW (release 1.1 23.750); flat chip shift setup -1.032 ns on the downsized reset tree; records gating_1 and chip_10
-lane_11,2026-12-26,lane,signoff,0.697,0.000,0.125,0,0,340681,14ad26b gating_1 with the reset and scan-enable trees kept from downsizing: SIGNOFF FAIL on mutants (25 of 30, bar 26), then listed; lane power 17.611 mW; record gating_1
+lane_11,2026-12-26,lane,signoff,0.697,0.000,0.125,0,0,340681,"14ad26b gating_1 with the reset and scan-enable trees kept from downsizing: SIGNOFF FAIL on mutants (25 of 30, bar 26), then listed; lane power 17.611 mW; record gating_1"
 chip_10,2026-12-26,chip,eco,1.940,0.000,0.110,0,0,,14ad26b chip rebuilt with the lane_11 views; own scripts pass (flat setup +0.223 ns); record chip_10
-chip_11,2026-12-26,chip,signoff,,,,,,,14ad26b sign-off of chip_10: clocks fail, host port registers 0.566 ns from the domain mean (at most 0.5); mutants open; record chip_10
-gating_2,2026-12-26,lane,eco,0.336,0.000,0.108,0,0,,0db05ff halfband read data, operands, products and sums gated (55 gates): sign-off lane power 17.410 mW, own u_lane0 35.788 mW; record gating_2
-gating_3,2026-12-26,lane,eco,0.235,0.000,0.107,0,0,,12b1093 downsizing to 0.05 ns of setup slack, buf_8 clock roots: sign-off lane power 17.294 mW, own u_lane0 35.655 mW (target 33.485, open); record gating_3
+chip_11,2026-12-26,chip,signoff,,,,,,,"14ad26b sign-off of chip_10: clocks fail, host port registers 0.566 ns from the domain mean (at most 0.5); mutants open; record chip_10"
+gating_2,2026-12-26,lane,eco,0.336,0.000,0.108,0,0,,"0db05ff halfband read data, operands, products and sums gated (55 gates): sign-off lane power 17.410 mW, own u_lane0 35.788 mW; record gating_2"
+gating_3,2026-12-26,lane,eco,0.235,0.000,0.107,0,0,,"12b1093 downsizing to 0.05 ns of setup slack, buf_8 clock roots: sign-off lane power 17.294 mW, own u_lane0 35.655 mW (target 33.485, open); record gating_3"
 lane_12,2026-12-26,lane,signoff,,,,,,,12b1093 sign-off of gating_3: SIGNOFF OPEN on mutants alone; flat chip shift setup -0.630 ns on a reset tree strung by repair; records gating_3 and chip_10
-chip_12,2026-12-26,chip,eco,,,,,,,b0643c5 chip with the gating_3 lane and a 0.05 ns tree skew bound: host inputs 1.022 ns, host mean 1.629 ns (flow), flat setup -0.630 ns; record chip_10
+chip_12,2026-12-26,chip,eco,,,,,,,"b0643c5 chip with the gating_3 lane and a 0.05 ns tree skew bound: host inputs 1.022 ns, host mean 1.629 ns (flow), flat setup -0.630 ns; record chip_10"
 lane_13,2026-12-26,lane,signoff,0.570,0.000,0.129,0,0,337103,d9d9f88 with the reset tree built at placement (release 1.2 layout): SIGNOFF OPEN on mutants alone (25 of 30); lane power 17.303 mW; IR 0.051%
-chip_13,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,e37a80a chip with the lane_13 views and the released 0.15 ns skew bound: SIGNOFF OPEN on mutants (25 of 30) and levels (the lane's open row); own scripts pass (flat +0.117/+0.110 ns); chip power 205.667 mW own, 117.386 mW sign-off
-release_4,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,8df8177 (release 1.2) clean checkout, make signoff in 62 min: SIGNOFF OPEN lane (29 passed; mutants open, 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels open), own scripts pass; layouts equal to lane_13 and chip_13; record release_4
+chip_13,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"e37a80a chip with the lane_13 views and the released 0.15 ns skew bound: SIGNOFF OPEN on mutants (25 of 30) and levels (the lane's open row); own scripts pass (flat +0.117/+0.110 ns); chip power 205.667 mW own, 117.386 mW sign-off"
+release_4,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"8df8177 (release 1.2) clean checkout, make signoff in 62 min: SIGNOFF OPEN lane (29 passed; mutants open, 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels open), own scripts pass; layouts equal to lane_13 and chip_13; record release_4"
 rebuild_2,2026-12-26,chip,signoff,,,,,,,ade246c make release-1.2 from a clean clone of 8df8177 in 11.6 min; release-compare 12 of 12 equal (record rebuild_2)
 reset_budget_1,2026-12-26,lane,signoff,0.325,0.000,0.129,0,0,337103,476c2a7 lane shift constraints bound rst_n at 3.85 ns (top share 4.139 ns): lane timing check passes (shift setup +0.325 ns on the bound); lane and chip rebuilt byte-equal to release 1.2 (record reset_budget_1)
-lane_a,2026-12-26,lane,mutants,,,,,,,69074af bench of release 1.2: 25 of 30 (survivors 0 5 8 23 34), control 17 of 20 (record mutation_1)
-lane_p3,2026-12-26,lane,mutants,,,,,,,ade246c patience 3: 25 of 30 (0 set aside in 10.79 s; 35 survives), proof limits unchanged at 12 s (record mutation_1)
-lane_p10,2026-12-26,lane,mutants,,,,,,,ade246c patience 10: 25 of 30, proof limits unchanged (record mutation_1)
-lane_b,2026-12-26,lane,mutants,,,,,,,f0ca5fd reset check at each rst_dsm_n fall: 25 of 30, control 18 of 20 (97 caught by reset_dsm) (record mutation_1)
-lane_c,2026-12-26,lane,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30 (0 5 8 23 34), control 18 of 20; every mutant caught in release_4 caught (record mutation_1)
-chip_a,2026-12-26,chip,mutants,,,,,,,69074af bench of release 1.2: 25 of 30 (1 6 14 15 25), control 16 of 20 (record mutation_1)
-chip_p3,2026-12-26,chip,mutants,,,,,,,ade246c patience 3: same figures, proof limits unchanged at 27 s (record mutation_1)
+lane_a,2026-12-26,lane,mutants,,,,,,,"69074af bench of release 1.2: 25 of 30 (survivors 0 5 8 23 34), control 17 of 20 (record mutation_1)"
+lane_p3,2026-12-26,lane,mutants,,,,,,,"ade246c patience 3: 25 of 30 (0 set aside in 10.79 s; 35 survives), proof limits unchanged at 12 s (record mutation_1)"
+lane_p10,2026-12-26,lane,mutants,,,,,,,"ade246c patience 10: 25 of 30, proof limits unchanged (record mutation_1)"
+lane_b,2026-12-26,lane,mutants,,,,,,,"f0ca5fd reset check at each rst_dsm_n fall: 25 of 30, control 18 of 20 (97 caught by reset_dsm) (record mutation_1)"
+lane_c,2026-12-26,lane,mutants,,,,,,,"a0bb33c exact INVERT checks and patience 3: 25 of 30 (0 5 8 23 34), control 18 of 20; every mutant caught in release_4 caught (record mutation_1)"
+chip_a,2026-12-26,chip,mutants,,,,,,,"69074af bench of release 1.2: 25 of 30 (1 6 14 15 25), control 16 of 20 (record mutation_1)"
+chip_p3,2026-12-26,chip,mutants,,,,,,,"ade246c patience 3: same figures, proof limits unchanged at 27 s (record mutation_1)"
 chip_b,2026-12-26,chip,mutants,,,,,,,f0ca5fd reset check: same figures (record mutation_1)
-chip_c,2026-12-26,chip,mutants,,,,,,,a0bb33c exact INVERT checks and patience 3: 25 of 30, control 16 of 20; every mutant caught in release_4 caught (record mutation_1)
-lane_q,2026-12-26,lane,mutants,,,,,,,9cea5c0 2 cores, lighter load: 25 of 30 (0 set aside in 10.90 s; 35 survives), control 18 of 20 (record mutation_1)
-lane_d,2026-12-26,lane,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (0 5 8 23 34; proof limits 20 and 12 s CPU unchanged), control 18 of 20 (record mutation_1)
-chip_d,2026-12-26,chip,mutants,,,,,,,ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (1 6 14 15 25; proof limits 20 and 27 s CPU unchanged), control 16 of 20 (record mutation_1)
+chip_c,2026-12-26,chip,mutants,,,,,,,"a0bb33c exact INVERT checks and patience 3: 25 of 30, control 16 of 20; every mutant caught in release_4 caught (record mutation_1)"
+lane_q,2026-12-26,lane,mutants,,,,,,,"9cea5c0 2 cores, lighter load: 25 of 30 (0 set aside in 10.90 s; 35 survives), control 18 of 20 (record mutation_1)"
+lane_d,2026-12-26,lane,mutants,,,,,,,"ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (0 5 8 23 34; proof limits 20 and 12 s CPU unchanged), control 18 of 20 (record mutation_1)"
+chip_d,2026-12-26,chip,mutants,,,,,,,"ebc6ca5 with the final testbench; command 1.6d with patience 3: 25 of 30 (1 6 14 15 25; proof limits 20 and 27 s CPU unchanged), control 16 of 20 (record mutation_1)"
 antenna_1,2026-12-26,chip,antenna,,,,,,,5178ac5 check-antenna-strict on the layouts of release 1.3: 0 markers on the lane (279 s) and on the chip (2690 s); 8 markers (one net; Metal4 ratio 324.8 against 200) with the chip's 261 diodes taken out while the kit's deck found 0 (record antenna_1)
+release_5_pre,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"b399f46 clean checkout make signoff before the antenna check, 103 min: SIGNOFF OPEN lane (mutants), SIGNOFF OPEN chip (mutants and levels), eight own scripts pass (record release_5)"
+release_5,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"e240d51 (release 1.3) clean checkout make signoff in 144 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), nine own scripts pass; layouts equal to release 1.2's (record release_5)"
