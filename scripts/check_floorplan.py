@@ -4,13 +4,14 @@
 # ===========================================================================
 
 import argparse
-import math
 import os
 import re
 import sys
 
+import spares
+
 UTILISATION = 0.52
-UTILISATION_TOLERANCE = 0.01
+UTILISATION_TOLERANCE = 0.005
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -218,6 +219,7 @@ def main():
     sizes, pin_edges = read_lef_sizes([
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_sram", "lef", macro_master + ".lef")])
+    _, pins = spares.read_lef(spares.kit_lefs())
     design = read_def(arguments.def_file)
     checks = Checks()
 
@@ -226,26 +228,25 @@ def main():
     height = y1 - y0
 
     # Outline
+    # The starting utilisation counts the synthesised cells and SRAMs, flops
+    # at the size of their scan twin, and the spare cells of the placed
+    # lane. The buffers, ties and latches that placement adds come later.
     cells = read_netlist_cells(arguments.netlist)
     cell_area = 0.0
     for master, count in cells.items():
         counted = SCAN_FLOP if master.startswith("sg13g2_dfrbp") else master
         cell_area += count * sizes[counted][0] * sizes[counted][1]
-    utilisation = cell_area / (width * height)
-    frozen = settings.get("lane_frozen_outline") or []
-    if frozen:
-        # An outline frozen at RTL freeze is kept exactly, and a later netlist
-        # may start below the target in it but never above.
-        sites, rows = (int(value) for value in frozen)
-        frozen_width = sites * SITE_WIDTH
-        frozen_height = rows * ROW_HEIGHT
-        checks.report("frozen outline", abs(width - frozen_width) < 0.005 and abs(height - frozen_height) < 0.005,
-                      f"{width:.2f} x {height:.2f} um, frozen {frozen_width:.2f} x {frozen_height:.2f} um")
-        checks.report("start utilisation", utilisation <= UTILISATION + UTILISATION_TOLERANCE,
-                      f"{utilisation:.4f} of the frozen outline, at most {UTILISATION} + {UTILISATION_TOLERANCE}")
-    else:
-        checks.report("start utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
-                      f"{utilisation:.4f} of {width:.2f} x {height:.2f} um, target {UTILISATION} +/- {UTILISATION_TOLERANCE}")
+    spare_area = sum(sizes[entry["master"]][0] * sizes[entry["master"]][1]
+                     for members in spares.groups_of(design).values() for _, entry in members)
+    utilisation = (cell_area + spare_area) / (width * height)
+    sites, rows = (int(value) for value in settings["lane_frozen_outline"])
+    frozen_width = sites * SITE_WIDTH
+    frozen_height = rows * ROW_HEIGHT
+    checks.report("frozen outline", abs(width - frozen_width) < 0.005 and abs(height - frozen_height) < 0.005,
+                  f"{width:.2f} x {height:.2f} um, frozen {frozen_width:.2f} x {frozen_height:.2f} um")
+    checks.report("start utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
+                  f"{utilisation:.4f} of {width:.2f} x {height:.2f} um with {spare_area:.1f} um2 of spares, "
+                  f"target {UTILISATION} +/- {UTILISATION_TOLERANCE}")
     aspect = width / height
     checks.report("aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                   f"{aspect:.4f}, target {ASPECT} +/- {ASPECT_TOLERANCE:.0%}")
@@ -352,6 +353,15 @@ def main():
                   f"{complete} complete of {SCAN_CHAINS}")
     checks.report("scan flops stitched", stitched == scan_flops,
                   f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
+
+    # Spare cells
+    halo = float(settings["lane_macro_halo"])
+    keepouts = spares.macro_keepouts(design, sizes, {macro_master}, halo)
+    points = spares.grid((x0, y0, x1, y1), float(settings["lane_spare_pitch"]),
+                         spares.group_width(sizes, pins, settings["lane_spare_cells"]), ROW_HEIGHT, keepouts)
+    spare_design = spares.read_def(arguments.def_file)
+    spares.check_spares(spare_design, sizes, pins, points, settings["lane_spare_cells"],
+                        {settings["lane_clock_port"]}, checks)
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

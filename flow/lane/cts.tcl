@@ -9,6 +9,7 @@ source flow/common/rc.tcl
 source flow/common/checks.tcl
 source flow/common/clock_tree.tcl
 source flow/common/ports.tcl
+source flow/common/spares.tcl
 
 set build_dir  $lane_build_dir
 set report_dir $build_dir/reports
@@ -79,6 +80,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $lane_clock_fanout \
     -buf_list $lane_clock_buffers -root_buf $lane_clock_root_buffer {*}$lane_cts_args
 set_propagated_clock [all_clocks]
+puts "cts: [spares::hold_flops] spare flip-flops on the tree, now dont_touch"
 
 detailed_placement
 connect_supplies

@@ -8,6 +8,7 @@ source flow/common/corners.tcl
 source flow/common/rc.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
+source flow/common/spares.tcl
 
 set build_dir  $lane_build_dir
 set report_dir $build_dir/reports
@@ -57,16 +58,46 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $lane_utilisation}]
-set rows  [expr {int(round(sqrt($core_area / $lane_aspect) / $row_height))}]
-set sites [expr {int(round($rows * $row_height * $lane_aspect / $site_width))}]
+# The spare groups stand on a grid over the outline, off the SRAM strip,
+# so their count follows the outline. A few rounds settle it.
+set spare_masters [spares::group_masters $lane_spare_cells $tie_low_cell $tie_high_cell]
+set spare_width   [spares::group_width $spare_masters]
+set spare_area    [spares::group_area $spare_masters]
+set sram_master   [$db findMaster $lane_macro_master]
+set sram_width    [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height   [expr {double([$sram_master getHeight]) / $dbu}]
+set strip_width   [expr {[llength $lane_macro_order] * $sram_width + ([llength $lane_macro_order] - 1) * $lane_macro_gap}]
 
-# The outline was sized once, at RTL freeze, and later netlists keep it.
+proc strip_keepout {width} {
+    set x0 [expr {round(($width - $::strip_width) / 2 / $::site_width) * $::site_width}]
+    list [expr {$x0 - $::lane_macro_halo}] 0.0 \
+         [expr {$x0 + $::strip_width + $::lane_macro_halo}] [expr {$::sram_height + $::lane_macro_halo}]
+}
+
+set spare_groups 0
+for {set round 0} {$round < 5} {incr round} {
+    set core_area [expr {($cell_area + $macro_area + $spare_groups * $spare_area) / $lane_utilisation}]
+    set rows  [expr {int(round(sqrt($core_area / $lane_aspect) / $row_height))}]
+    set sites [expr {int(round($rows * $row_height * $lane_aspect / $site_width))}]
+    set width  [expr {$sites * $site_width}]
+    set height [expr {$rows * $row_height}]
+    set points [spares::grid [list 0 0 $width $height] $lane_spare_pitch $spare_width $row_height \
+                    [list [strip_keepout $width]]]
+    if {[llength $points] == $spare_groups} break
+    set spare_groups [llength $points]
+}
+set derived [list $sites $rows]
+
+# The frozen outline stands, since the chip is built around it.
 if {[llength $lane_frozen_outline]} {
     lassign $lane_frozen_outline sites rows
 }
 set width  [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
+set spare_groups [llength [spares::grid [list 0 0 $width $height] $lane_spare_pitch $spare_width $row_height \
+                               [list [strip_keepout $width]]]]
+set spare_total [expr {$spare_groups * $spare_area}]
+set start_area  [expr {$cell_area + $macro_area + $spare_total}]
 
 set outline [open $report_dir/outline.rpt w]
 foreach {label value} [list \
@@ -75,13 +106,21 @@ foreach {label value} [list \
     "standard cell area (um2)"       [format %.1f $cell_area] \
     "macros"                         [llength $macros] \
     "macro area (um2)"               [format %.1f $macro_area] \
+    "spare groups"                   $spare_groups \
+    "spare cells a group"            [llength $spare_masters] \
+    "spare area a group (um2)"       [format %.1f $spare_area] \
+    "spare area (um2)"               [format %.1f $spare_total] \
     "utilisation target"             $lane_utilisation \
-    "core area needed (um2)"         [format %.1f $core_area] \
+    "core area needed (um2)"         [format %.1f [expr {$start_area / $lane_utilisation}]] \
     "aspect target (width:height)"   $lane_aspect \
+    "derived sites and rows"         $derived \
+    "frozen sites and rows"          [expr {[llength $lane_frozen_outline] ? $lane_frozen_outline : "none"}] \
     "rows of $row_height um"         $rows \
     "sites of $site_width um"        $sites \
     "outline (um)"                   [format "%.2f x %.2f" $width $height] \
-    "utilisation reached"            [format %.4f [expr {($cell_area + $macro_area) / ($width * $height)}]] \
+    "die area (um2)"                 [format %.1f [expr {$width * $height}]] \
+    "utilisation reached"            [format %.4f [expr {$start_area / ($width * $height)}]] \
+    "without spares"                 [format %.4f [expr {($cell_area + $macro_area) / ($width * $height)}]] \
     "aspect reached"                 [format %.4f [expr {$width / $height}]]] {
     set line [format "%-32s %s" $label $value]
     puts $line

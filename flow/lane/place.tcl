@@ -9,6 +9,7 @@ source flow/common/rc.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 set build_dir  $lane_build_dir
 set report_dir $build_dir/reports
@@ -20,6 +21,33 @@ read_platform_rc
 read_constraints $lane_func_sdc
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_routing_layers -signal $lane_signal_bottom-$lane_signal_top -clock $lane_signal_bottom-$lane_signal_top
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups go in fixed ahead of placement, clear of the SRAMs and their halo,
+# and repair and scan leave them alone.
+set block [ord::get_db_block]
+set spare_masters [spares::group_masters $lane_spare_cells $tie_low_cell $tie_high_cell]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[spares::um [$box xMin]] - $lane_macro_halo}] [expr {[spares::um [$box yMin]] - $lane_macro_halo}] \
+                           [expr {[spares::um [$box xMax]] + $lane_macro_halo}] [expr {[spares::um [$box yMax]] + $lane_macro_halo}]]
+}
+set die [$block getDieArea]
+set points [spares::grid [list 0 0 [spares::um [$die xMax]] [spares::um [$die yMax]]] $lane_spare_pitch \
+                [spares::group_width $spare_masters] $row_height $keepouts]
+set clock_net [[$block findBTerm $lane_clock_port] getNet]
+set index 0
+foreach point $points {
+    spares::insert_group $index {*}$point $spare_masters $clock_net
+    incr index
+}
+connect_supplies
+puts "place: [llength $points] spare groups of [llength $spare_masters] cells"
 
 # ---------------------------------------------------------------------------
 # Global placement

@@ -17,10 +17,19 @@ set lane_shift_unclocked      {rst_n}
 set lane_utilisation          0.52
 set lane_aspect               1.5
 
-# Sites and rows of the outline sized at RTL freeze (1,122.72 x 748.44 um).
-# Chip integration depends on it, so a smaller netlist starts below the
-# utilisation target in it.
-set lane_frozen_outline       {2339 198}
+# Sites and rows that the floorplan derived for release 1.4 with the spare
+# cells counted (1,094.40 x 729.54 um). Chip integration depends on it, so
+# it stays while the netlist does.
+set lane_frozen_outline       {2280 193}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# One group at each point of a grid over the core, off the SRAM strip and
+# its halo. The flip-flop is clocked from the clock port.
+set lane_spare_cells          {sg13g2_dfrbp_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1}
+set lane_spare_pitch          150.0
 
 # ---------------------------------------------------------------------------
 # Macros
