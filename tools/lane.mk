@@ -22,7 +22,7 @@ LANE_RTL        ?= $(LANE_PACKAGES) $(filter-out $(LANE_PACKAGES),$(sort $(wildc
 
 LANE_FUNC_SDC   := constraints/lane_func.sdc
 LANE_SHIFT_SDC  := constraints/lane_shift.sdc
-LANE_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl)
+LANE_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
 
 LANE_LAYOUT_TCL := flow/common/clock_tree.tcl flow/common/ports.tcl
 LANE_CORNERS    := slow typ fast
