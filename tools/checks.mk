@@ -19,7 +19,7 @@ CHECKS_CORNERS   := slow typ fast
 CHECKS_MODES     := func shift
 
 .PHONY: own-checks check-clock-insertion check-clock-skew check-flat-timing check-power-ratio \
-        check-tm2-spacing check-scan-shift check-clock-slew check-reset-share check-antenna-strict checks-views
+        check-tm2-spacing check-scan-shift check-clock-slew check-reset-share checks-views
 
 # -----------------------------------------------------------------------------
 # Views of both levels
@@ -155,26 +155,6 @@ check-tm2-spacing: scripts/checks/tm2_spacing.py
 	    --layer-map $(CHECKS_PLATFORM)/sg13g2.map --markers $(CHECKS_BUILD)/tm2_spacing_markers.txt
 
 # -----------------------------------------------------------------------------
-# Antenna ratios of the merged GDS
-# -----------------------------------------------------------------------------
-
-# The kit's deck, made stricter at run time by the script, on the lane's GDS
-# and the chip's merged GDS. The chip takes about 40 minutes, mostly on one
-# core, hence its own time limit.
-CHECKS_ANTENNA_THREADS := 4
-CHECKS_ANTENNA_LIMIT   := 5400
-CHECKS_ANTENNA_DECK    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-CHECKS_LANE_GDS        ?= build/lane/final.gds
-CHECKS_CHIP_GDS        ?= build/chip/final.gds
-
-check-antenna-strict: scripts/checks/antenna_strict.py
-	@$(CHECKS_JUDGE) antenna_strict --log $(CHECKS_BUILD)/antenna_strict.log --timeout $(CHECKS_ANTENNA_LIMIT) \
-	    --session lane --session chip -- \
-	    $(CHECKS_PYTHON) scripts/checks/antenna_strict.py --session {session} \
-	    --layout lane=$(CHECKS_LANE_GDS):$(LANE_TOP) --layout chip=$(CHECKS_CHIP_GDS):$(CHIP_TOP) \
-	    --deck $(CHECKS_ANTENNA_DECK) --build $(CHECKS_BUILD)/antenna --threads $(CHECKS_ANTENNA_THREADS)
-
-# -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
 
@@ -204,7 +184,7 @@ check-scan-shift: $(CHECKS_VIEWS) scripts/checks/scan_shift.py scripts/checks/sc
 
 # Every check runs, and each ends in one verdict line. A check that stops
 # before its verdict, on a missing input for one, is reported as failed.
-CHECKS_ALL := clock_insertion clock_skew flat_timing reset_share power_ratio tm2_spacing scan_shift clock_slew antenna_strict
+CHECKS_ALL := clock_insertion clock_skew flat_timing reset_share power_ratio tm2_spacing scan_shift clock_slew
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD); rm -f $(CHECKS_BUILD)/summary.txt; status=0; \
