@@ -292,17 +292,14 @@ no layer keeps capacity back for the detailed router, and an overflow of
 the global route stops the stage. Setup, hold and the cells' limits are
 repaired again on the global routes at the slow corner.
 
-The lanes' abstract counts only the gates that the lane's wires reach and
-none of its own wire, so a diode (``sg13g2_antennanp``) is placed beside
-every lane input and beside every gate that a lane output drives, 260 in
-all, before the global route. The
-router's own antenna repair then follows with a 10% margin. Fill cells
-without decaps fill the rows ahead of the detailed route, and the trunk's
-nets are routed first. The stage fails on any router marker, antenna
-violation or wiring fault. Neither the router nor the sign-off command
-sees a lane's own wire on these nets, so the own check ``antenna_strict``
-runs a stricter copy of the kit's antenna deck on the merged GDS (Project
-Sign-off Checks, section 3.8).
+The router at the top sees each lane only as its abstract, with a few
+antenna figures at the pins, and not the lane's own wire on the nets that
+cross the lane's edge. A diode (``sg13g2_antennanp``) is therefore placed
+beside every lane input and beside every top gate that a lane output
+drives, 260 in all, before the global route. The router's own antenna
+repair then follows with a 10% margin. Fill cells without decaps fill the
+rows ahead of the detailed route, and the trunk's nets are routed first.
+The stage fails on any router marker, antenna violation or wiring fault.
 
 Timing of the routed design is taken from extraction with the slow and
 fast corners' capacitance, in both modes. The nets of the chip pins join

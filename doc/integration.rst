@@ -147,6 +147,20 @@ Metal1 and TopMetal1 over nearly the whole outline, and Metal2 to Metal5
 only where the lane has its own shapes, so the chip's router can use free
 tracks on Metal2 to Metal5 over a lane.
 
+The abstract also carries antenna figures. Each of the 60 inputs,
+``clk_dsm`` included, gives its gate area and the largest ratios of the
+lane's own wire up to the pin (``ANTENNAGATEAREA``, ``ANTENNAMAXAREACAR``
+and ``ANTENNAMAXSIDEAREACAR`` on Metal4, ``ANTENNAMAXCUTCAR`` on Via4).
+Each of the five outputs gives its driver's diffusion area on Metal4
+(``ANTENNADIFFAREA``), and ``scan_out[0]`` also a gate area and ratios on
+Metal5. Four pins give a partial metal area as well. The chip's router
+uses these figures. Its antenna check adds the lane's ratio to the top
+wire's at each lane input (``u_lane0/cfg_addr[0]`` on Metal4: 83.93 and
+6.53 give 90.46), and counts a lane output's diffusion from Metal4
+upwards. This was read from ``dsm_lane.lef`` of run ``lane-eco``
+9a6e3324c41f and from the chip database of run ``chip-gds`` b1672971544b,
+both the layouts of release 1.3.
+
 3. Supply connection
 ====================
 

@@ -11,15 +11,13 @@ The chip is signed off by the sign-off command at both levels. Several
 targets of the requirements lie outside what that command measures: the
 insertion and skew of ``clk_dsm`` across the lane boundary, timing of the
 flat chip with all four lanes, the idle against full-load power, the
-TopMetal2 spacing rule TM2.bR, the scan shift through every chain, the
-slew on clock paths against the SDCs' own limits, and the antenna ratio of
-nets that cross a lane's edge. The
-project measures these with the short scripts in ``scripts/checks/``, run
-by ``tools/checks.mk``. Each script prints its figures, ends with one
-verdict line and exits non-zero on a miss. A check that cannot run fails:
-a missing file, a tool error, a report line that it cannot read or a
-session over its time limit (30 minutes, 90 for the antenna check) is
-never a pass. A miss is listed in
+TopMetal2 spacing rule TM2.bR, the scan shift through every chain and the
+slew on clock paths against the SDCs' own limits. The project measures
+these with the short scripts in ``scripts/checks/``, run by
+``tools/checks.mk``. Each script prints its figures, ends with one verdict
+line and exits non-zero on a miss. A check that cannot run fails: a
+missing file, a tool error, a report line that it cannot read or a session
+over its time limit of 30 minutes is never a pass. A miss is listed in
 ``signoff/pending`` under the check's name, which has no colon
 (``clock_insertion``), with the verdict line as its figure.
 
@@ -123,9 +121,6 @@ verdict lines in ``build/checks/summary.txt``. The targets are listed below.
      - ``clock_slew.tcl``
      - every corner, ``func`` and ``shift``, on the flat chip and on the
        lane alone
-   * - ``check-antenna-strict``
-     - ``antenna_strict.py``
-     - the chip's merged GDS
 
 ``scripts/checks/judge.py`` runs the sessions of a check. A session prints
 one line for each judged item (``check KEY VALUE RELATION LIMIT UNIT WHERE
@@ -440,38 +435,6 @@ limit in any session. The input pads' outputs (``p2c``) reach 0.204 ns
 (``clk_dsm``) and 0.180 ns (``clk_host``) at the slow corner and count as
 entry pins.
 
-3.8 Antenna ratios across the lanes' edges
-------------------------------------------
-
-The chip is routed against the lanes' abstract, which gives the router no
-antenna figures for a lane's own wires, so a net that crosses a lane's
-edge is judged by the router on its top-level part alone. The flow places
-a diode beside each lane input and beside each gate that a lane output
-drives (Chip Floorplan, section 7). The sign-off command's
-antenna check passes such nets, and so does the kit's antenna deck, which
-credits a net with a diode wherever any metal joins a driver's diffusion to
-it, even one above the layer being judged.
-
-The check writes a copy of the kit's antenna deck at run time into
-``build/checks/antenna`` (it is not committed) with three edits: no net is
-credited with a driver for the whole stack, each layer's ratio is computed
-with the diffusion that the net reaches up to that layer, and a net whose
-diffusion there exceeds 0.16 um2 reads a ratio of 0. Each edit must match
-the kit's deck exactly once, or the check fails. The copy then runs in
-KLayout on the chip's merged GDS, with the lanes' layout inside it, and
-every marker of every rule counts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 50 24
-
-   * - Figure
-     - Meaning
-     - Limit
-   * - ``antenna_markers``
-     - markers of the stricter deck on the merged GDS, all rules
-     - 0
-
 4. Latest results
 =================
 
@@ -572,10 +535,8 @@ workload window ran from 29,016 ns for 34,031 ns and the idle window from
 their RTL signal. The scan chains are 1,326 cells each in the lane and
 1,543 to 1,553 at the chip.
 
-``make check-antenna-strict`` on the layouts of release 1.3 (run
-antenna_1, the layouts of release 1.2) found no marker: 0 on the lane's
-GDS (31 rules, 279 s) and 0 on the chip's merged GDS (39 rules, 2,690 s).
-The README's table gives the other checks' figures for release 1.3.
+The README's table of targets and results gives the checks' figures for
+release 1.3 (run release_5).
 
 An earlier run, on the chip's routed database before its final database
 was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
@@ -653,23 +614,6 @@ checks' build folder.
      - lane parasitics that do not exist (``CHECKS_LANE_SPEF``)
      - ``could not run: slow/func: exit 1``, with every flat and lane
        session stopped on the missing file
-   * - antenna
-     - the chip's merged GDS with its 261 antenna diodes taken out
-       (``CHECKS_CHIP_GDS``, run antenna_1)
-     - ``antenna_markers 8.000 count against <= 0.000 at hawksbill_chip``:
-       one net across a lane's edge at (1562.4, 1656.2) um, a Metal4
-       ratio of 324.8 against 200, flagged on Metal4 to TopMetal2 at its
-       two gates. The kit's own deck passed the same GDS.
-   * - antenna
-     - a deck of one comment line in place of the kit's
-       (``CHECKS_ANTENNA_DECK``)
-     - ``could not run: lane: exit 1``, each session stopped on ``the
-       kit's deck holds 0 of ...`` before running the deck
-   * - antenna
-     - a report path relative to the working folder, which the deck
-       reads from the layout's folder
-     - ``could not run: lane: exit 1`` (``the deck wrote no report``),
-       before the script gave the deck absolute paths
 
 6. Power reports
 ================
