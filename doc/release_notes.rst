@@ -1,0 +1,194 @@
+..
+   ===========================================================================
+   release_notes.rst   Changes and verdicts of each release
+   ===========================================================================
+
+=============================
+Hawksbill-DSM: Release Notes
+=============================
+
+Each release of Hawksbill-DSM is one commit of this repository, built and
+judged from a clean checkout by one ``make signoff``, whose run record in
+``runs/`` gives its verdicts and figures. No release has been signed off
+at the chip. The releases and the verdicts of their runs are listed
+below. The mutation bar is 26 of 30 at both levels in every release.
+
+=======  =======  =========  =======  ===========================  ===========================
+Release  Commit   Run        Time     Lane                         Chip
+=======  =======  =========  =======  ===========================  ===========================
+1.3      e240d51  release_5  144 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
+                                                                   the levels check
+1.2      8df8177  release_4  62 min   OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
+                                                                   the levels check
+1.1      61089ab  release_3  61 min   PASS, ECO lane, 31 checks    OPEN, mutants 24 of 30
+1.0      497e8c0  release_2  64 min   PASS, 30 checks              OPEN, mutants 24 of 30
+=======  =======  =========  =======  ===========================  ===========================
+
+Releases 1.0, 1.1 and 1.2 still build unchanged from their release
+commits with ``make release-1.0``, ``make release-1.1`` and ``make
+release-1.2``, each in a folder of ``build/``. ``make release-compare``
+found their routed databases equal to those of runs release_2, release_3
+and release_4 (12 of 12, runs rebuild_1 and rebuild_2).
+
+1. Release 1.3
+==============
+
+Release 1.3 keeps release 1.2's design and carries out the plan's
+section 14. The RTL and both layouts are those of release 1.2, byte for
+byte. Its figures come from run release_5, a clean-checkout ``make
+signoff`` of commit e240d51 in 144 minutes. Both levels give ``SIGNOFF
+OPEN``, each on its whole-design mutation bar alone, 25 of 30 caught
+against a bar of 26 (the chip's levels check reads the lane's verdict).
+No input that the interface specification allows shows any of the
+survivors at the pins, and the proofs that could replace some of them
+stop at CPU limits that the sign-off command keeps whatever patience the
+configuration sets, so both rows stand in ``signoff/pending`` under the
+command, on version 1.6d of it too. Every other check passed, and all
+nine own scripts of that run passed. The own full-load power target of
+release 1.2 stays missed and listed.
+
+Release 1.3 differs from release 1.2 as follows.
+
+- The lane's shift constraints bound ``rst_n`` to every endpoint at 3.85
+  ns, the chip's 8 ns less the top's falling share of 4.139 ns (Lane
+  Implementation, section 7), and the ``reset_share`` own check reads
+  that share on the final chip (run reset_budget_1).
+- The interface specification states the delivery time of a lane write
+  counted from the packet's last word, the boundary at which INVERT loads,
+  and that the fall of ``rst_dsm_n`` clears the lanes' pins at once.
+- The testbench places each INVERT write clear of a sample boundary and
+  checks the exact bit, and checks every pin at each fall of
+  ``rst_dsm_n``. The lane's control draw rose from 17 to 18 of 20.
+- Both sign-off configurations set ``patience`` for the mutation proofs
+  (run mutation_1).
+- A new own check ran a stricter copy of the kit's antenna deck on the
+  lane's GDS and the chip's merged GDS, since neither the router nor the
+  sign-off command sees a lane's own wire on the nets that cross its edge
+  (run antenna_1). In run release_5 it found no marker on either GDS
+  (0 / 0), in 261 s for the lane and 2,023 s for the chip.
+
+The antenna check was taken out of the own checks after the release,
+because it judged antennas again, with an edited copy of a file of the
+kit, beside the sign-off command. The chip's diodes at the nets that cross
+a lane's edge stay (Chip Floorplan, section 7).
+
+2. Release 1.2
+==============
+
+Release 1.2 is release 1.1's function with the lane's power recovered by
+load-enable clock gating (the plan's section 13). Its figures come from
+run release_4, a clean-checkout ``make signoff`` of commit 8df8177 with an
+empty build folder (62 minutes), which gave layouts and figures equal to
+runs lane_13 and chip_13 of the working build. The lane gave ``SIGNOFF
+OPEN``. 29 checks passed, and the whole-lane mutation bar stands open (25
+of 30 caught, bar 26), with five survivors that change no pin in any
+operation that the specification defines (verification document, section
+6.4). The chip gave ``SIGNOFF OPEN``. 29 checks passed, and two stand
+open, the whole design's mutation bar (25 of 30 caught, bar 26) and the
+levels check, which reads the lane's verdict. Every own script passed.
+
+Sign-off's lane power is 17.303 mW against release 1.1's 23.750 mW (27.1%
+less, goal at most 19.0 mW). The own full-load report gives 35.708 mW for
+a lane against release 1.1's reconciled 41.856 mW (14.7% less). The
+target of 20% below is missed after three recorded attempts (runs
+gating_1 to gating_3) and stands in ``signoff/pending``.
+
+Release 1.2 differs from release 1.1 as follows.
+
+- The trunk holds release 1.1's function. TX_CTRL and INVERT are part of
+  the RTL, and the testbench and cases are release 1.1's, unchanged.
+- 49 load-enable clock gates below the lane's six stage gates clock
+  1,906 of the lane's 2,655 registers only in the cycles in which they
+  load. No SRAM access, latency or output relation changed, and every
+  gate takes ``scan_en`` on its test enable. The gates are in
+  ``lane_regs``, ``hb1``, ``hb2``, ``nco_mix`` and ``cic`` (commits
+  4818117 and 0db05ff), asked for as a change of the architecture after
+  release 1.1 and reviewed as cases P1 to P5 of the design review.
+- The lane layout keeps its outline, pins and pin order. Each new gate
+  stands at the centre of its registers, the tree aims at 0.15 ns of
+  transition, the chains run gate group by gate group, every repair step
+  repairs hold with the scan paths timed, cells with spare setup slack are
+  downsized, and the reset and scan-enable trees are built at placement
+  and kept from repair. The flow stops before the lane's views where a
+  routed clock pin exceeds 0.20 ns at any corner.
+- The chip is rebuilt from its released scripts with the new lane's views
+  and GDS. Its top, constraints, floorplan and trunk are unchanged.
+- The own full-load report gives each lane by unit and class, and the two
+  power methods are reconciled (Power document, section 5).
+
+3. Release 1.1
+==============
+
+Release 1.1 is release 1.0 (commit 497e8c0) with the transmit-polarity
+ECO. Its figures come from run release_3, a clean-checkout ``make
+signoff`` of commit 61089ab with an empty build folder (61 minutes). The
+lane with the ECO gave ``SIGNOFF PASS`` (31 checks), its frozen table
+keeping every released cell in place. The chip with the ECO lane gave
+``SIGNOFF OPEN``. 31 checks passed, DRC, LVS, gatesim, equivalence and
+the frozen top among them, and one item stands open in
+``signoff/pending``, the mutation bar of the whole design's draw (24 of 30
+caught, bar 26), with the same six survivors as release 1.0, which change
+no pin in any operation that the specification defines. Every own script
+passed on the ECO layouts.
+
+Release 1.1 differs from release 1.0 as follows.
+
+- Each lane has the register TX_CTRL at address 0x03, whose bit 0
+  (INVERT) complements every bit that the lane sends, for boards that
+  wire a laser-driver data pair with swapped polarity. The RTL change is
+  in ``lane_regs``, ``tx_pack``, ``dsm_lane`` and the lane's package. At
+  commit 61089ab it is a set of patches in ``eco/invert`` (RTL, testbench,
+  specification, model, verification document) that make applies to a
+  copy of the tree, and a script on each level's released routed database
+  (runs/invert_1.rst). The lane gained 13 cells and no released cell
+  moved. The chip's top is unchanged, and its chains 0, 2, 4 and 6 are two
+  flops longer. The documents of release 1.1 are those of ``doc/`` with
+  the patches applied, which ``make invert-tree`` of that commit writes to
+  ``build/invert/doc``. The patches became part of ``rtl/`` at commit
+  a702012.
+- The hand-off SDCs of both releases stand alone. They are written from
+  the released SDCs on each final layout, one for each mode and corner,
+  and checked equal to them in every port path (Integration Notes,
+  section 7.1).
+
+4. Release 1.0
+==============
+
+Release 1.0 is commit 497e8c0. Its figures come from run release_2, a
+clean-checkout ``make signoff`` of that commit with an empty build folder
+(64 minutes), and equal those of the whole sign-offs lane_9 and chip_9 on
+the working build. The lane partition gave ``SIGNOFF PASS`` (30 checks).
+The chip gave ``SIGNOFF OPEN``. 30 checks passed, DRC, LVS, gatesim,
+equivalence and crossings among them, and one item stands open in
+``signoff/pending``, the mutation bar of the whole design's draw (24 of 30
+caught, bar 26), whose six survivors change no pin in any operation that
+the specification defines. With ``signoff run --release`` the lane passed
+every release bar and the chip failed on that one item, since the release
+bars take no pending row. Every own script passed. Both levels end in a
+post-route repair stage, every SDC limits the clock-path transition, and
+the testbench runs the clocks apart to take the channel buffers' slip
+branch (run record eco_1, verification document).
+
+4.1 RTL changes after the freeze
+--------------------------------
+
+The RTL was frozen at commit 533fa76. Each later change before release
+1.0 and the report that called for it are listed below. The changes of
+releases 1.1 and 1.2 are given in their sections.
+
+==========  ==============================================================
+Commit      Change and the report behind it
+==========  ==============================================================
+27b75c0     Lane clock gates open while ``rst_dsm_n`` is asserted: the
+            chip's gatesim check (run chip_6) found ``tx3_clk`` stuck high
+            from a random start state (design review S1). Test-mode reset
+            selects kept as kit multiplexers (``reset_mux``): the crossings
+            check (chip_6) found the reset pins reaching 869 endpoints
+            past their synchronisers (design review S2).
+b2d5e17     Bond pads held in the pad wrappers: the macros check asked for
+            the bond pad's view and model, and the equivalence checks then
+            found the layout's bond pads missing from the RTL. Lanes' scan
+            inputs tied low: the func-mode timing of the layout with the
+            scan select missed its crossing bound by 1.40 ns on those
+            paths. Both in run record chip_8.
+==========  ==============================================================
