@@ -13,8 +13,8 @@ the floorplan, timing budgets across the partition edge and the corners,
 the clock and power plans and the design's own hazards. A second reading
 of the plan and the requirements added three cases (R1 to R3). The chip's
 first whole sign-off run, after the RTL freeze, added two more (S1, S2).
-The README lists every RTL change after the freeze with the report that
-called for it. Every
+The Release Notes list every RTL change after the freeze with the report
+that called for it. Every
 finding is listed below with its failing case, its severity, the fix now
 in the plan or the specification, and the test or run that covers it.
 
