@@ -9,23 +9,34 @@ HAND_OFF_MODES   := func shift
 
 # Each level's folder holds its GDS (named after its top module), abstract,
 # netlist, Liberty and SPEF of every corner, and the stand-alone SDC of
-# each mode and corner, and the chip's also its power reports. The lane's
+# each mode and corner, its spare map, and the chip's also its power reports
+# and the trunk's arrivals on the routed database. The lane's
 # Liberty views are the files that the chip was built and signed off with.
 hand_off_sdc_files  = $(foreach mode,$(HAND_OFF_MODES),$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_SDC)/$(1)/$(1)_$(mode)_$(corner).sdc))
-hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v \
+hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v build/lane/spare_map.tsv \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/lane/views/dsm_lane_$(corner).lib \
                       build/lane/views/dsm_lane_$(corner).spef) $(call hand_off_sdc_files,lane)
 hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef build/chip/views/hawksbill_chip.v \
+                      build/chip/spare_map.tsv build/chip/reports/eco_slow_trunk.tsv \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/chip/views/hawksbill_chip_$(corner).lib \
                       build/chip/views/hawksbill_chip_$(corner).spef) $(call hand_off_sdc_files,chip) \
                       $(foreach run,idle workload,$(foreach corner,typ slow,build/power/chip_$(run)_$(corner).rpt))
 
-.PHONY: hand-off
+.PHONY: hand-off spare-maps
+
+# Spare maps from each level's final layout: one line a group, with its
+# place, the clock its flip-flop is on, and its cells. They take seconds, so
+# they are written on every call.
+spare-maps:
+	@set -e; for level in lane chip; do \
+	    python3 scripts/spares.py map --def build/$$level/final.def --lef build/lane/views/dsm_lane.lef \
+	        --out build/$$level/spare_map.tsv; \
+	done
 
 # The SDCs are written from the released ones and checked against them
 # first. A missing view stops the target, and the manifest lists each
 # file's SHA-256 with the commit that the views were made from.
-hand-off: hand-off-sdc
+hand-off: hand-off-sdc spare-maps
 	@set -e; for level in lane chip; do \
 	    case $$level in \
 	        lane) top=dsm_lane; files="$(hand_off_lane_files)";; \
@@ -35,6 +46,8 @@ hand-off: hand-off-sdc
 	    for file in $$files; do \
 	        test -s $$file || { echo "hand-off: $$file is missing"; exit 1; }; \
 	        name=$$(basename $$file); [ $$name = final.gds ] && name=$$top.gds; \
+	        [ $$name = spare_map.tsv ] && name=$${top}_spare_map.tsv; \
+	        [ $$name = eco_slow_trunk.tsv ] && name=$${top}_trunk_slow.tsv; \
 	        cp $$file $(HAND_OFF)/$$level/$$name; \
 	    done; \
 	    { echo "# $$level views from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \

@@ -151,9 +151,9 @@ def net_index(design):
     return design["net_of"]
 
 
-def clock_source(design, net, pins, depth=0):
-    """The port or non-buffer output that drives a clock net, through
-    buffers and clock gates."""
+def clock_source(design, net, pins, depth=0, gates=True):
+    """The port or cell output that drives a clock net, through buffers,
+    delay cells and, where asked, clock gates."""
     for inst, pin in design["nets"].get(net, []):
         if inst == "PIN":
             return pin
@@ -162,22 +162,31 @@ def clock_source(design, net, pins, depth=0):
         direction = pins.get(master, {}).get(pin)
         if direction != "OUTPUT":
             continue
-        if depth < 40 and re.match(r"sg13g2_(buf|inv|dlygate\w*|\w*lgcp)_", master):
+        through = r"sg13g2_(buf|inv|dlygate\w*|\w*lgcp)_" if gates else r"sg13g2_(buf|inv|dlygate\w*)_"
+        if depth < 40 and re.match(through, master):
             source_pin = "CLK" if "lgcp" in master else "A"
             source_net = net_index(design).get((inst, source_pin))
             if source_net:
-                return clock_source(design, source_net, pins, depth + 1)
+                return clock_source(design, source_net, pins, depth + 1, gates)
         return f"{inst}/{pin}"
     return None
 
 
 class Checks:
-    def __init__(self):
+    """Prints one line a check, and with a session name also the figure
+    line that the own-check runner reads (the number of faults, held at 0)."""
+
+    def __init__(self, session=None):
         self.passed = 0
         self.failed = 0
+        self.session = session
 
-    def report(self, name, good, detail):
+    def report(self, name, good, detail, faults=None):
         print(f"{'PASS' if good else 'FAIL'}  {name:<30} {detail}")
+        if self.session:
+            count = faults if faults is not None else (0 if good else 1)
+            key = "spare_" + name.replace("spare ", "").replace("spares ", "").replace(" ", "_")
+            print(f"check {key} {count} == 0 faults {self.session} {detail}")
         if good:
             self.passed += 1
         else:
@@ -188,7 +197,7 @@ def check_spares(design, sizes, pins, points, cells, clocks, checks):
     """Holds the spare groups to their grid, mix, placement and ties."""
     groups = groups_of(design)
     checks.report("spare groups", len(groups) == len(points) > 0,
-                  f"{len(groups)} groups, the grid gives {len(points)}")
+                  f"{len(groups)} groups, the grid gives {len(points)}", abs(len(groups) - len(points)) or int(not points))
 
     net_of = net_index(design)
     expected = sorted(cells)
@@ -233,21 +242,23 @@ def check_spares(design, sizes, pins, points, cells, clocks, checks):
                     if net is not None:
                         bad_outputs.append(f"{name}/{pin}")
                 elif pin == "CLK":
-                    if clock_source(design, net, pins) not in clocks:
-                        bad_clocks.append(f"{name}:{clock_source(design, net, pins)}")
+                    source = clock_source(design, net, pins, gates=False)
+                    if source not in clocks:
+                        bad_clocks.append(f"{name}:{source}")
                 else:
                     level = "high" if pin == "RESET_B" else "low"
                     if tie_nets.get(net) != level:
                         bad_ties.append(f"{name}/{pin}")
 
-    checks.report("spare mix", not wrong_mix, f"{len(groups) - len(wrong_mix)} groups of {' '.join(expected)} and ties {wrong_mix[:3]}")
-    checks.report("spares fixed", not not_fixed, f"{len(groups) - len(not_fixed)} groups fixed {not_fixed[:3]}")
-    checks.report("spares abutted", not not_abutted, f"{len(groups) - len(not_abutted)} groups in one row each {not_abutted[:3]}")
+    checks.report("spare mix", not wrong_mix, f"{len(groups) - len(wrong_mix)} groups of {' '.join(expected)} and ties {wrong_mix[:3]}", len(wrong_mix))
+    checks.report("spares fixed", not not_fixed, f"{len(groups) - len(not_fixed)} groups fixed {not_fixed[:3]}", len(not_fixed))
+    checks.report("spares abutted", not not_abutted, f"{len(groups) - len(not_abutted)} groups in one row each {not_abutted[:3]}", len(not_abutted))
     checks.report("spares on grid", not off_grid and not unmatched,
-                  f"{len(groups) - len(off_grid)} groups at a grid point, {len(unmatched)} points without a group {off_grid[:3]}")
-    checks.report("spare inputs tied", not bad_ties, f"{len(bad_ties)} pins or ties wrong {bad_ties[:3]}")
-    checks.report("spare outputs open", not bad_outputs, f"{len(bad_outputs)} outputs on a net {bad_outputs[:3]}")
-    checks.report("spare clocks", not bad_clocks, f"{len(bad_clocks)} flip-flops off {sorted(clocks)} {bad_clocks[:3]}")
+                  f"{len(groups) - len(off_grid)} groups at a grid point, {len(unmatched)} points without a group {off_grid[:3]}", len(off_grid) + len(unmatched))
+    checks.report("spare inputs tied", not bad_ties, f"{len(bad_ties)} pins or ties wrong {bad_ties[:3]}", len(bad_ties))
+    checks.report("spare outputs open", not bad_outputs, f"{len(bad_outputs)} outputs on a net {bad_outputs[:3]}", len(bad_outputs))
+    checks.report("spare clocks", not bad_clocks,
+                  f"{len(bad_clocks)} flip-flops not on an ungated clock of {sorted(clocks)} {bad_clocks[:3]}", len(bad_clocks))
 
 
 # ---------------------------------------------------------------------------
@@ -270,7 +281,8 @@ def write_map(design, path, pins):
 
 def kit_lefs(extra=()):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    paths = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
+    paths = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+             os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef")]
     for name in ("RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"):
         paths.append(os.path.join(kit, "sg13g2_sram", "lef", name + ".lef"))
     return paths + list(extra)
@@ -293,6 +305,29 @@ def chip_points(design, sizes, pins, settings):
     return grid((core_x0, spine_y0, core_x1, spine_y1), float(settings["spare_pitch"]), width, ROW_HEIGHT, keepouts)
 
 
+def register_clocks(design, pins):
+    """Clock sources of the design's own registers, through every gate."""
+    sources = set()
+    for name, entry in design["components"].items():
+        if GROUP_NAME.match(name) or "CLK" not in pins.get(entry["master"], {}):
+            continue
+        if not re.match(r"sg13g2_s?df", entry["master"]):
+            continue
+        net = net_index(design).get((name, "CLK"))
+        if net:
+            sources.add(clock_source(design, net, pins))
+    return sources
+
+
+def lane_points(design, sizes, pins, settings):
+    """The lane's grid over its core, as the lane's placement derives it."""
+    x0, y0, x1, y1 = design["die"]
+    master = settings["lane_macro_master"]
+    keepouts = macro_keepouts(design, sizes, {master}, float(settings["lane_macro_halo"]))
+    width = group_width(sizes, pins, settings["lane_spare_cells"])
+    return grid((x0, y0, x1, y1), float(settings["lane_spare_pitch"]), width, ROW_HEIGHT, keepouts)
+
+
 def group_width(sizes, pins, cells):
     """Width of a group with its ties, as spares.tcl counts them."""
     low = high = 0
@@ -307,15 +342,16 @@ def group_width(sizes, pins, cells):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["check-chip", "map"])
+    parser.add_argument("command", choices=["check-lane", "check-chip", "map"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--settings")
-    parser.add_argument("--clock", nargs="*", default=[])
     parser.add_argument("--out")
+    parser.add_argument("--session", help="prints figure lines for the own-check runner under this name")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file] + arguments.lef + ([arguments.settings] if arguments.settings else []):
+    needed = [arguments.def_file] + arguments.lef + ([arguments.settings] if arguments.settings else [])
+    for path in needed:
         if not os.path.isfile(path):
             print(f"FAIL  inputs                         {path} is missing")
             print("0 passed, 1 failed")
@@ -324,15 +360,25 @@ def main():
     design = read_def(arguments.def_file)
 
     if arguments.command == "map":
+        groups = groups_of(design)
         write_map(design, arguments.out, pins)
-        print(f"{len(groups_of(design))} groups in {arguments.out}")
-        return 0 if groups_of(design) else 1
+        print(f"{len(groups)} groups in {arguments.out}")
+        return 0 if groups else 1
 
     settings = read_settings(arguments.settings)
-    checks = Checks()
-    points = chip_points(design, sizes, pins, settings)
-    check_spares(design, sizes, pins, points, settings["spare_cells"], set(arguments.clock), checks)
+    checks = Checks(arguments.session)
+    if arguments.command == "check-lane":
+        points = lane_points(design, sizes, pins, settings)
+        cells = settings["lane_spare_cells"]
+        clocks = {settings["lane_clock_port"]}
+    else:
+        points = chip_points(design, sizes, pins, settings)
+        cells = settings["spare_cells"]
+        clocks = register_clocks(design, pins)
+    check_spares(design, sizes, pins, points, cells, clocks, checks)
     print(f"{checks.passed} passed, {checks.failed} failed")
+    if arguments.session:
+        print("session complete")
     return 1 if checks.failed else 0
 
 

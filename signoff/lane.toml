@@ -23,6 +23,12 @@ gds   = "build/lane/final.gds"
 figure = "power_mw"
 max    = 19.0
 
+# Release 1.4: the outline that the floorplan derives at 52% with the spare
+# cells counted, 2,280 sites by 193 rows (1,094.40 x 729.54 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 798409
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/lane_func.sdc"]

@@ -9,6 +9,7 @@ source flow/common/rc.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source flow/chip/views.tcl
 source flow/chip/scan.tcl
 
@@ -118,10 +119,80 @@ plan_region host_registers [list $core_x0 [expr {$spine_y0 + $macro_halo}] \
     [lsort -unique $host_registers]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups go in fixed ahead of placement over the spine, clear of the channel
+# buffers and their halo and of the planned regions, and repair and scan
+# leave them alone.
+set spare_masters [spares::group_masters $spare_cells $tie_low_cell $tie_high_cell]
+set spare_width   [spares::group_width $spare_masters]
+set keepouts {}
+foreach inst [instances_of $buffer_master] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lassign [box_microns $box] x0 y0 x1 y1
+        lappend keepouts [list [expr {$x0 - $spare_width}] [expr {$y0 - $row_height}] \
+                               [expr {$x1 + $spare_width}] [expr {$y1 + $row_height}]]
+    }
+}
+set spare_points [spares::grid [list $core_x0 $spine_y0 $core_x1 $spine_y1] $spare_pitch $spare_width \
+                      $row_height $keepouts]
+set index 0
+foreach point $spare_points {
+    spares::insert_group $index {*}$point $spare_masters ""
+    incr index
+}
+connect_supplies
+figure spare_groups [llength $spare_points]
+figure spare_cells  [expr {[llength $spare_points] * [llength $spare_masters]}]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# ---------------------------------------------------------------------------
+# Spare clocks
+# ---------------------------------------------------------------------------
+
+# Each spare flip-flop joins the clock root of most of the registers placed
+# nearest to its group, ahead of any buffer, so that the tree takes it in.
+set registers {}
+foreach inst [$block getInsts] {
+    if {![scan::is_scan_flop $inst]} continue
+    set root [scan::clock_root [[$inst findITerm CLK] getNet]]
+    lappend registers [list {*}[scan::centre $inst] $root]
+}
+set spare_domains [dict create]
+dict for {group insts} [spares::instances] {
+    foreach inst $insts {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} continue
+        lassign [scan::centre $inst] x y
+        set nearest [lsort -real -index 0 [lmap register $registers {
+            lassign $register rx ry root
+            list [expr {hypot($rx - $x, $ry - $y)}] $root
+        }]]
+        set votes [dict create]
+        foreach entry [lrange $nearest 0 [expr {$spare_neighbours - 1}]] { dict incr votes [lindex $entry 1] }
+        set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        set slash [string last / $root]
+        if {$slash < 0} {
+            set root_net [[$block findBTerm $root] getNet]
+        } else {
+            set root_inst [$block findInst [string range $root 0 [expr {$slash - 1}]]]
+            set root_net [[$root_inst findITerm [string range $root [expr {$slash + 1}] end]] getNet]
+        }
+        $clock connect $root_net
+        dict incr spare_domains $root
+    }
+}
+dict for {root count} $spare_domains { figure "spare_flops $root" $count }
 
 # ---------------------------------------------------------------------------
 # Scan chains
