@@ -19,7 +19,7 @@ CHECKS_CORNERS   := slow typ fast
 CHECKS_MODES     := func shift
 
 .PHONY: own-checks check-clock-insertion check-clock-skew check-flat-timing check-power-ratio \
-        check-tm2-spacing check-scan-shift check-clock-slew check-reset-share checks-views
+        check-tm2-spacing check-scan-shift check-clock-slew check-reset-share check-spares checks-views
 
 # -----------------------------------------------------------------------------
 # Views of both levels
@@ -179,12 +179,24 @@ check-scan-shift: $(CHECKS_VIEWS) scripts/checks/scan_shift.py scripts/checks/sc
 	    --synthesis "$(CHECKS_LIBERTY)" --compiler "$(CHECKS_COMPILER) --x-assign unique --x-initial unique"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Each level's final layout against its spare grid, mix, ties and clocks
+CHECKS_LANE_LEF ?= build/lane/views/dsm_lane.lef
+
+check-spares: scripts/spares.py
+	@$(CHECKS_JUDGE) spares --log $(CHECKS_BUILD)/spares.log --timeout $(CHECKS_LIMIT) --session lane --session chip -- \
+	    $(CHECKS_PYTHON) scripts/spares.py check-{session} --session {session} --def build/{session}/final.def \
+	    --settings flow/{session}/settings.tcl --lef $(CHECKS_LANE_LEF)
+
+# -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
 
 # Every check runs, and each ends in one verdict line. A check that stops
 # before its verdict, on a missing input for one, is reported as failed.
-CHECKS_ALL := clock_insertion clock_skew flat_timing reset_share power_ratio tm2_spacing scan_shift clock_slew
+CHECKS_ALL := clock_insertion clock_skew flat_timing reset_share power_ratio tm2_spacing scan_shift clock_slew spares
 
 own-checks:
 	@mkdir -p $(CHECKS_BUILD); rm -f $(CHECKS_BUILD)/summary.txt; status=0; \

@@ -22,7 +22,7 @@ CHIP_BOND_LIB   := views/bondpad_70x70.lib
 CHIP_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 CHIP_FUNC_SDC   := constraints/chip_func.sdc
 CHIP_SHIFT_SDC  := constraints/chip_shift.sdc
-CHIP_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl)
+CHIP_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
 CHIP_FLOW_TCL   := $(addprefix flow/chip/,settings.tcl views.tcl)
 
 # -----------------------------------------------------------------------------
