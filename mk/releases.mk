@@ -5,9 +5,10 @@
 RELEASE_1_0_COMMIT := 497e8c0
 RELEASE_1_1_COMMIT := 61089ab
 RELEASE_1_2_COMMIT := 8df8177
+RELEASE_1_3_COMMIT := e240d51
 RELEASE_SUMS       := runs/release_databases.sha256
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-compare
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-compare
 
 # -----------------------------------------------------------------------------
 # Release checkouts
@@ -45,12 +46,19 @@ release-1.2:
 	$(call release_checkout,1.2,$(RELEASE_1_2_COMMIT))
 	$(MAKE) --no-print-directory -C $(BUILD)/release-1.2 all
 
+# Release 1.3: release 1.2's layouts with the lane's shift-mode reset bound,
+# the testbench's exact INVERT and reset-pin checks, and the mutation
+# patience, hand-off in build/release-1.3/build/hand_off.
+release-1.3:
+	$(call release_checkout,1.3,$(RELEASE_1_3_COMMIT))
+	$(MAKE) --no-print-directory -C $(BUILD)/release-1.3 all
+
 # -----------------------------------------------------------------------------
 # Comparison with the release runs
 # -----------------------------------------------------------------------------
 
 # The routed databases of the releases against the checksums of runs
-# release_2, release_3 and release_4. The chip's merged GDS is left out, since its
-# bytes hold the time it was written.
+# release_2, release_3, release_4 and release_5. The chip's merged GDS is
+# left out, since its bytes hold the time it was written.
 release-compare:
 	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SUMS)
