@@ -67,3 +67,4 @@ chip_d,2026-12-26,chip,mutants,,,,,,,"ebc6ca5 with the final testbench; command 
 antenna_1,2026-12-26,chip,antenna,,,,,,,5178ac5 check-antenna-strict on the layouts of release 1.3: 0 markers on the lane (279 s) and on the chip (2690 s); 8 markers (one net; Metal4 ratio 324.8 against 200) with the chip's 261 diodes taken out while the kit's deck found 0 (record antenna_1)
 release_5_pre,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"b399f46 clean checkout make signoff before the antenna check, 103 min: SIGNOFF OPEN lane (mutants), SIGNOFF OPEN chip (mutants and levels), eight own scripts pass (record release_5)"
 release_5,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"e240d51 (release 1.3) clean checkout make signoff in 144 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), nine own scripts pass; layouts equal to release 1.2's (record release_5)"
+rebuild_3,2026-12-26,chip,signoff,,,,,,,"46be2b9 make release-1.3 from a clean clone of e240d51 in 24.8 min; release-compare 3 of 3 equal for release 1.3, 3 of 15 in all since releases 1.0 to 1.2 were not built in that folder (record rebuild_3)"
