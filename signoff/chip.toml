@@ -16,6 +16,13 @@ synth = "build/chip/synth.v"
 def   = "build/chip/final.def"
 gds   = "build/chip/final.gds"
 
+# Release 1.4: the die that the floorplan derives around the lanes of
+# release 1.4, 2,940 x 2,770 um (width from the lanes and channels, height
+# from the west pads)
+[[goal]]
+figure = "die_area_um2"
+max    = 8143800
+
 # I/O cells by corner
 [[corner]]
 name      = "slow_1p08V_125C"

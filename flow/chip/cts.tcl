@@ -8,6 +8,7 @@ source flow/common/corners.tcl
 source flow/common/rc.tcl
 source flow/common/checks.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source flow/chip/views.tcl
 source flow/chip/latency.tcl
 
@@ -45,6 +46,7 @@ clock_tree_synthesis -clk_nets $trunk::taps \
     -buf_list $tree_cells \
     -sink_clustering_size $tree_cluster_size \
     -max_skew $tree_max_skew
+figure spare_flops_held [spares::hold_flops]
 detailed_placement
 
 # Port budgets and the forwarded clocks follow the tree.
