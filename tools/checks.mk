@@ -182,12 +182,14 @@ check-scan-shift: $(CHECKS_VIEWS) scripts/checks/scan_shift.py scripts/checks/sc
 # Spare cells
 # -----------------------------------------------------------------------------
 
-# Each level's final layout against its spare grid, mix, ties and clocks
-CHECKS_LANE_LEF ?= build/lane/views/dsm_lane.lef
+# Each level's final layout against its spare grid, mix, ties and clocks.
+# {session} stands for lane or chip.
+CHECKS_LANE_LEF  ?= build/lane/views/dsm_lane.lef
+CHECKS_SPARE_DEF ?= build/{session}/final.def
 
 check-spares: scripts/spares.py
 	@$(CHECKS_JUDGE) spares --log $(CHECKS_BUILD)/spares.log --timeout $(CHECKS_LIMIT) --session lane --session chip -- \
-	    $(CHECKS_PYTHON) scripts/spares.py check-{session} --session {session} --def build/{session}/final.def \
+	    $(CHECKS_PYTHON) scripts/spares.py check-{session} --session {session} --def $(CHECKS_SPARE_DEF) \
 	    --settings flow/{session}/settings.tcl --lef $(CHECKS_LANE_LEF)
 
 # -----------------------------------------------------------------------------
