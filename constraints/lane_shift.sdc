@@ -71,11 +71,11 @@ set_output_delay {*}$outside -min $port_hold [all_outputs]
 # ---------------------------------------------------------------------------
 
 # The chip bounds reset assertion at 8 ns from its rst_dsm_n pin to every
-# reset pin in shift mode. The top takes up to 3.40 ns of it on the falling
+# reset pin in shift mode. The top takes up to 3.90 ns of it on the falling
 # edge, through the pad and the test-mode reset selects to this port, so the
 # lane keeps the rest for its reset tree.
 set chip_reset_bound 8.0
-set top_reset_share  3.40
+set top_reset_share  3.90
 set_max_delay [expr {$chip_reset_bound - $top_reset_share}] -ignore_clock_latency -from [get_ports rst_n]
 # The reset pin is held inactive while the chains shift, so no hold check
 # applies.

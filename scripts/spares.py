@@ -76,8 +76,9 @@ def read_def(path):
         design["components"][unescape(name)] = entry
     regions = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.S | re.M)
     if regions:
-        for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", regions.group(1)):
-            design["regions"].append([int(value) / dbu for value in box])
+        for region in re.finditer(r"^\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", regions.group(1), re.M):
+            for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", region.group(2)):
+                design["regions"].append((region.group(1), [int(value) / dbu for value in box]))
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
     if pins:
         for pin in re.finditer(r"^\s*- (\S+) \+ NET (\S+)", pins.group(1), re.M):
@@ -101,8 +102,9 @@ def overlaps(box, other):
 def grid(area, pitch, width, height, keepouts):
     """Points of the spare grid, as the flow places them (spares.tcl)."""
     x0, y0, x1, y1 = area
-    columns = max(1, tcl_round((x1 - x0) / pitch))
-    rows = max(1, tcl_round((y1 - y0) / pitch))
+    pitch_x, pitch_y = (pitch, pitch) if isinstance(pitch, float) else pitch
+    columns = max(1, tcl_round((x1 - x0) / pitch_x))
+    rows = max(1, tcl_round((y1 - y0) / pitch_y))
     step_x = (x1 - x0) / columns
     step_y = (y1 - y0) / rows
     points = []
@@ -300,9 +302,12 @@ def chip_points(design, sizes, pins, settings):
     halo = float(settings["macro_halo"])
     keepouts = macro_keepouts(design, sizes, {"RM_IHPSG13_2P_256x32_c2_bm_bist"}, halo)
     width = group_width(sizes, pins, settings["spare_cells"])
-    for x0, y0, x1, y1 in design["regions"]:
-        keepouts.append((x0 - width, y0 - ROW_HEIGHT, x1 + width, y1 + ROW_HEIGHT))
-    return grid((core_x0, spine_y0, core_x1, spine_y1), float(settings["spare_pitch"]), width, ROW_HEIGHT, keepouts)
+    for name, (x0, y0, x1, y1) in design["regions"]:
+        if name == "root_cells":
+            keepouts.append((x0 - width, y0 - ROW_HEIGHT, x1 + width, y1 + ROW_HEIGHT))
+    pitch = settings["spare_pitch"]
+    pitch = tuple(float(value) for value in pitch) if isinstance(pitch, list) else float(pitch)
+    return grid((core_x0, spine_y0, core_x1, spine_y1), pitch, width, ROW_HEIGHT, keepouts)
 
 
 def register_clocks(design, pins):

@@ -99,6 +99,16 @@ foreach gate [instances_of sg13g2_slgcp_1] {
     }
     lappend root_cells $enable
 }
+
+# The cells that rst_dsm_n reaches straight from its pad, the lanes' reset
+# selects and the top's reset synchroniser, join them. In shift mode the
+# pad drives every lane's reset tree through its select, and the lane keeps
+# only 8 ns less the top's share for its own tree, so the pad's net runs
+# to one place and each select's net leaves the root like a lane branch.
+foreach iterm [[core_net_of_port rst_dsm_n] getITerms] {
+    if {[$iterm isInputSignal]} { lappend root_cells [$iterm getInst] }
+}
+set root_cells [lsort -unique $root_cells]
 set half [expr {$root_cell_spread / 2.0}]
 plan_region root_cells [list [expr {$centre_x - $half}] [expr {$spine_middle - $half}] \
                              [expr {$centre_x + $half}] [expr {$spine_middle + $half}]] $root_cells
@@ -123,8 +133,9 @@ plan_region host_registers [list $core_x0 [expr {$spine_y0 + $macro_halo}] \
 # ---------------------------------------------------------------------------
 
 # Groups go in fixed ahead of placement over the spine, clear of the channel
-# buffers and their halo and of the planned regions, and repair and scan
-# leave them alone.
+# buffers and their halo, and repair and scan leave them alone. They also
+# keep a group's length and a row away from the root region, where the
+# trunk script later places its cells by rule without legalising them.
 set spare_masters [spares::group_masters $spare_cells $tie_low_cell $tie_high_cell]
 set spare_width   [spares::group_width $spare_masters]
 set keepouts {}
@@ -133,6 +144,7 @@ foreach inst [instances_of $buffer_master] {
     lappend keepouts [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
 }
 foreach region [$block getRegions] {
+    if {[$region getName] ne "root_cells"} continue
     foreach box [$region getBoundaries] {
         lassign [box_microns $box] x0 y0 x1 y1
         lappend keepouts [list [expr {$x0 - $spare_width}] [expr {$y0 - $row_height}] \

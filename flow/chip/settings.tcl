@@ -121,10 +121,11 @@ set root_cell_spread      40.0
 # ---------------------------------------------------------------------------
 
 # One group at each point of a grid over the spine, off the channel buffers
-# and the planned regions. Each flip-flop takes the clock of most of the
-# registers placed around it.
+# and the root region. Three rows put one row in the register strip between
+# the buffers and one in each gap beside the lanes. Each flip-flop takes
+# the clock of most of the registers placed around it.
 set spare_cells           {sg13g2_dfrbp_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1}
-set spare_pitch           150.0
+set spare_pitch           {150.0 200.0}
 set spare_neighbours         16
 
 # ---------------------------------------------------------------------------

@@ -69,12 +69,13 @@ proc spares::overlaps {box other} {
 }
 
 # Grid points over an area, one at the middle of each cell of a grid whose
-# pitch is nearest the one asked for. A point goes where its group, one
-# row high, would touch a keep-out.
+# pitch is nearest the one asked for, one figure or x and y. A point goes
+# where its group, one row high, would touch a keep-out.
 proc spares::grid {area pitch width height keepouts} {
     lassign $area x0 y0 x1 y1
-    set columns [expr {max(1, int(round(($x1 - $x0) / $pitch)))}]
-    set rows    [expr {max(1, int(round(($y1 - $y0) / $pitch)))}]
+    lassign [concat $pitch $pitch] pitch_x pitch_y
+    set columns [expr {max(1, int(round(($x1 - $x0) / $pitch_x)))}]
+    set rows    [expr {max(1, int(round(($y1 - $y0) / $pitch_y)))}]
     set step_x  [expr {($x1 - $x0) / $columns}]
     set step_y  [expr {($y1 - $y0) / $rows}]
     set points {}
