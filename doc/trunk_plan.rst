@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 3d391ee1c9d8, the final layout after its
+timed by run ``chip-eco`` 59d2e4dd08db, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -133,131 +133,131 @@ post-route repair.
      - Tree stage (ns)
      - Routed (ns)
    * - ``clk_dsm_trunk_buf``
-     - 1,497.84
+     - 1,470.00
      - 364.77
      - -
      - -
      - 0.14
      - 0.14
    * - ``clk_dsm_root_buf``
-     - 1,497.84
+     - 1,470.00
      - 1,381.59
      - -
      - -
      - 0.48
      - 0.32
    * - lane 0 gate
-     - 1,504.08
+     - 1,476.24
      - 1,389.15
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 1 gate
-     - 1,492.08
+     - 1,464.24
      - 1,389.15
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 2 gate
-     - 1,492.08
+     - 1,464.24
      - 1,374.03
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 3 gate
-     - 1,504.08
+     - 1,476.24
      - 1,374.03
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - ``clk_dsm_branch0_buf``
-     - 1,511.76
+     - 1,483.92
      - 1,389.15
      - -
      - -
      - 0.90
      - 0.63
    * - ``clk_dsm_branch1_buf``
-     - 1,483.92
+     - 1,456.08
      - 1,389.15
      - -
      - -
      - 0.91
      - 0.64
    * - ``clk_dsm_branch2_buf``
-     - 1,483.92
+     - 1,456.08
      - 1,374.03
      - -
      - -
      - 0.91
      - 0.64
    * - ``clk_dsm_branch3_buf``
-     - 1,511.76
+     - 1,483.92
      - 1,374.03
      - -
      - -
      - 0.90
      - 0.63
    * - lane 0 clock port
-     - 2,074.44
-     - 1,656.14
+     - 2,032.20
+     - 1,675.04
      - 2.20
      - 3.40
      - 1.21
      - 0.85
    * - lane 1 clock port
-     - 921.72
-     - 1,656.14
+     - 907.80
+     - 1,675.04
      - 2.20
      - 3.40
-     - 1.22
+     - 1.23
      - 0.86
    * - lane 2 clock port
-     - 921.72
-     - 1,110.82
+     - 907.80
+     - 1,091.92
      - 2.20
      - 3.40
      - 1.22
      - 0.86
    * - lane 3 clock port
-     - 2,074.44
-     - 1,110.82
+     - 2,032.20
+     - 1,091.92
      - 2.20
      - 3.40
-     - 1.20
+     - 1.21
      - 0.85
    * - ``clk_dsm_test_buf``
-     - 1,487.76
+     - 1,459.92
      - 1,381.59
      - -
      - -
      - 0.72
      - 0.46
    * - ``clk_dsm_delay0_buf``
-     - 1,493.04
+     - 1,465.20
      - 1,385.37
      - -
      - -
      - 0.72
      - 0.46
    * - ``clk_dsm_delay1_buf``
-     - 1,492.80
+     - 1,464.96
      - 1,377.81
      - -
      - -
      - 1.32
      - 1.05
    * - ``clk_dsm_top_buf``
-     - 1,507.92
+     - 1,480.08
      - 1,381.59
      - -
      - -
-     - 1.47
-     - 1.20
+     - 1.58
+     - 1.31
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -278,7 +278,7 @@ post-route repair.
      - -
      - -
      - 0.78
-     - 0.76
+     - 0.77
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -318,7 +318,7 @@ The insertion and skew figures of the same run are listed below.
    * - latest lane clock port
      - 2.20
      - 3.40
-     - 1.22
+     - 1.23
      - 0.86
    * - spread of the lane clock ports
      - 0.10
@@ -328,33 +328,33 @@ The insertion and skew figures of the same run are listed below.
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.35 to 2.72
-     - 1.94 to 2.31
+     - 2.42 to 2.77
+     - 2.00 to 2.35
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.53 to 2.59
-     - 2.14 to 2.26
+     - 2.51 to 2.63
+     - 2.19 to 2.32
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.72
-     - 2.31
+     - 2.77
+     - 2.35
    * - skew across ``clk_dsm``
      - -
      - 0.80
-     - 0.37
-     - 0.37
+     - 0.35
+     - 0.34
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.14
-     - 1.09
+     - 1.15
+     - 1.10
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.56
-     - 0.45
+     - 0.43
+     - 0.31
 
 .. trunk summary table end
 
@@ -377,9 +377,11 @@ clock, and the others from their unit's stage gate. Each is placed at the
 centre of the registers that it clocks, and the lane's tree is built below
 it (Lane Implementation, section 15.2).
 
+.. lane gates table begin
+
 All 55 gates are listed below from ``views_gates_slow.rpt`` of run
-lane_12 (commit 12b1093), written by the lane's views stage on the final
-layout of release 1.2. Places are cell centres in the lane's R0 frame.
+``lane-views`` 43dc409f4a3b, written by the lane's views stage on its final
+layout. Places are cell centres in the lane's R0 frame.
 Sinks are the flop and SRAM clock pins that a gate reaches through
 buffers, so a stage gate's count leaves out the registers below the
 load-enable gates that it feeds, and those of ``hb1`` and ``hb2`` include
@@ -391,62 +393,64 @@ chip adds its own arrival at the port (section 4).
 ============================================  =========  ========  ======  ==========  ===============
 Gate                                          x (um)     y (um)    Sinks   Gate (ns)   Sinks (ns)
 ============================================  =========  ========  ======  ==========  ===============
-``u_lane_clocks.u_gate_shaper``               531.12     746.55    347     0.576       1.497 to 1.542
-``u_lane_clocks.u_gate_hb2``                  539.28     746.55    45      0.099       1.223 to 1.425
-``u_lane_clocks.u_gate_cic``                  547.44     746.55    162     0.411       1.445 to 1.534
-``u_lane_clocks.u_gate_hb1``                  575.76     746.55    46      0.271       1.259 to 1.483
-``u_lane_clocks.u_gate_nco``                  583.92     746.55    68      0.302       1.409 to 1.531
-``u_lane_clocks.u_gate_upmix``                592.08     746.55    20      0.898       1.531 to 1.538
-``u_lane_regs.u_gate_active``                 288.24     515.97    174     0.759       1.467 to 1.529
-``u_lane_regs.u_gate_sample``                 276.24     398.79    26      1.043       1.547 to 1.551
-``u_lane_regs.u_gate_shadow``                 317.52     493.29    174     0.742       1.460 to 1.517
-``u_hb1.u_gate_delay``                        327.12     168.21    24      0.992       1.492 to 1.501
-``u_hb1.u_gate_index``                        549.84     266.49    10      0.980       1.453 to 1.461
-``u_hb1.u_gate_info``                         597.84     224.91    11      0.998       1.479 to 1.487
-``u_hb1.u_gate_job``                          328.56     266.49    36      0.980       1.526 to 1.533
-``u_hb1.u_gate_operand``                      317.52     255.15    40      0.980       1.479 to 1.526
-``u_hb1.u_gate_output``                       561.84     171.99    25      0.982       1.476 to 1.481
-``u_hb1.u_gate_product``                      340.56     266.49    56      0.831       1.486 to 1.498
-``u_hb1.u_gate_read``                         297.84     137.97    24      0.992       1.493 to 1.502
-``u_hb1.u_gate_result``                       443.28     183.33    35      0.980       1.477 to 1.510
-``u_hb1.u_gate_sum``                          368.40     247.59    62      0.831       1.486 to 1.506
-``u_hb1.u_gate_write``                        310.32     156.87    32      0.992       1.501 to 1.503
-``u_hb2.u_gate_delay``                        814.80     240.03    24      0.964       1.463 to 1.478
-``u_hb2.u_gate_job``                          636.72     175.77    38      0.925       1.443 to 1.448
-``u_hb2.u_gate_operand``                      913.20     228.69    40      0.936       1.460 to 1.467
-``u_hb2.u_gate_output``                       797.04     308.07    26      0.914       1.424 to 1.461
-``u_hb2.u_gate_product``                      990.00     228.69    56      0.786       1.461 to 1.515
-``u_hb2.u_gate_read``                         780.72     153.09    24      0.916       1.438 to 1.443
-``u_hb2.u_gate_result``                       798.00     281.61    27      0.908       1.420 to 1.433
-``u_hb2.u_gate_sum``                          980.88     277.83    62      0.786       1.456 to 1.467
-``u_hb2.u_gate_write``                        747.12     145.53    32      0.911       1.455 to 1.464
-``u_nco_mix.g_partial[0].u_gate_partial``     1,049.52   565.11    32      0.971       1.481 to 1.488
-``u_nco_mix.g_partial[1].u_gate_partial``     1,045.68   549.99    32      0.971       1.481 to 1.486
-``u_nco_mix.g_partial[2].u_gate_partial``     1,040.88   553.77    32      0.971       1.507 to 1.515
-``u_nco_mix.g_partial[3].u_gate_partial``     1,044.24   557.55    32      0.971       1.500 to 1.506
-``u_nco_mix.g_phase[0].u_gate_phase``         575.28     440.37    16      1.001       1.493 to 1.499
-``u_nco_mix.g_phase[1].u_gate_phase``         590.16     444.15    16      1.001       1.508 to 1.509
-``u_nco_mix.g_phase[2].u_gate_phase``         579.60     436.59    16      1.001       1.494 to 1.499
-``u_nco_mix.g_phase[3].u_gate_phase``         587.76     436.59    16      1.001       1.497 to 1.500
-``u_nco_mix.u_gate_angle``                    569.52     429.03    26      1.001       1.507 to 1.513
-``u_nco_mix.u_gate_composite``                1,002.96   568.89    35      0.977       1.496 to 1.509
-``u_nco_mix.u_gate_cosine``                   754.80     387.45    12      1.002       1.468 to 1.474
-``u_nco_mix.u_gate_mix``                      981.36     455.49    33      0.977       1.457 to 1.501
-``u_nco_mix.u_gate_sine``                     796.08     349.65    36      0.988       1.492 to 1.496
-``u_nco_mix.u_gate_sum_i``                    919.92     432.81    25      0.988       1.492 to 1.502
-``u_nco_mix.u_gate_sum_q``                    935.28     451.71    25      0.977       1.484 to 1.489
-``u_cic.g_slot[0].u_gate_slot``               944.40     621.81    32      1.030       1.562 to 1.569
-``u_cic.g_slot[1].u_gate_slot``               956.40     621.81    32      1.030       1.531 to 1.533
-``u_cic.g_slot[2].u_gate_slot``               957.36     618.03    32      1.025       1.519 to 1.524
-``u_cic.g_slot[3].u_gate_slot``               965.52     614.25    32      1.026       1.519 to 1.569
-``u_cic.u_gate_comb1``                        827.76     636.93    48      1.011       1.516 to 1.523
-``u_cic.u_gate_comb2``                        748.56     636.93    48      1.040       1.545 to 1.547
-``u_cic.u_gate_comb3``                        678.96     625.59    48      1.041       1.542 to 1.545
-``u_cic.u_gate_comb_in``                      886.80     648.27    48      1.011       1.540 to 1.548
-``u_cic.u_gate_delay0``                       884.40     640.71    48      1.011       1.534 to 1.539
-``u_cic.u_gate_delay1``                       788.40     636.93    48      1.040       1.549 to 1.553
-``u_cic.u_gate_delay2``                       719.76     625.59    48      1.040       1.542 to 1.546
+``u_lane_clocks.u_gate_cic``                  533.04     727.65    162     0.372       1.379 to 1.484
+``u_lane_clocks.u_gate_hb1``                  561.36     727.65    46      0.218       1.207 to 1.446
+``u_lane_clocks.u_gate_hb2``                  524.88     727.65    45      0.217       1.165 to 1.391
+``u_lane_clocks.u_gate_nco``                  569.52     727.65    68      0.219       1.386 to 1.435
+``u_lane_clocks.u_gate_shaper``               516.72     727.65    347     0.493       1.430 to 1.481
+``u_lane_clocks.u_gate_upmix``                577.68     727.65    20      0.833       1.440 to 1.448
+``u_lane_regs.u_gate_active``                 291.60     463.05    174     0.663       1.418 to 1.468
+``u_lane_regs.u_gate_sample``                 195.60     323.19    26      0.960       1.449 to 1.469
+``u_lane_regs.u_gate_shadow``                 306.00     504.63    174     0.663       1.398 to 1.448
+``u_hb1.u_gate_delay``                        303.12     156.87    24      0.908       1.440 to 1.456
+``u_hb1.u_gate_index``                        517.68     266.49    10      0.922       1.396 to 1.397
+``u_hb1.u_gate_info``                         561.84     232.47    11      0.922       1.373 to 1.382
+``u_hb1.u_gate_job``                          293.52     270.27    36      0.909       1.440 to 1.446
+``u_hb1.u_gate_operand``                      282.96     243.81    40      0.909       1.403 to 1.452
+``u_hb1.u_gate_output``                       552.72     171.99    25      0.922       1.414 to 1.418
+``u_hb1.u_gate_product``                      305.52     258.93    56      0.767       1.401 to 1.420
+``u_hb1.u_gate_read``                         274.80     145.53    24      0.909       1.446 to 1.448
+``u_hb1.u_gate_result``                       426.00     190.89    35      0.921       1.445 to 1.451
+``u_hb1.u_gate_sum``                          313.20     236.25    62      0.767       1.417 to 1.446
+``u_hb1.u_gate_write``                        294.00     153.09    32      0.908       1.448 to 1.458
+``u_hb2.u_gate_delay``                        801.84     221.13    24      0.915       1.422 to 1.431
+``u_hb2.u_gate_job``                          618.96     183.33    38      0.913       1.413 to 1.423
+``u_hb2.u_gate_operand``                      917.04     213.57    40      0.933       1.434 to 1.441
+``u_hb2.u_gate_output``                       774.48     315.63    26      0.906       1.369 to 1.421
+``u_hb2.u_gate_product``                      983.28     228.69    56      0.767       1.416 to 1.429
+``u_hb2.u_gate_read``                         752.88     153.09    24      0.915       1.416 to 1.422
+``u_hb2.u_gate_result``                       800.88     255.15    27      0.906       1.390 to 1.405
+``u_hb2.u_gate_sum``                          960.24     240.03    62      0.767       1.427 to 1.439
+``u_hb2.u_gate_write``                        753.84     137.97    32      0.915       1.419 to 1.422
+``u_nco_mix.g_partial[0].u_gate_partial``     1,037.52   565.11    32      0.940       1.414 to 1.419
+``u_nco_mix.g_partial[1].u_gate_partial``     1,028.88   561.33    32      0.940       1.433 to 1.437
+``u_nco_mix.g_partial[2].u_gate_partial``     1,032.24   572.67    32      0.939       1.418 to 1.422
+``u_nco_mix.g_partial[3].u_gate_partial``     1,019.76   565.11    32      0.940       1.436 to 1.437
+``u_nco_mix.g_phase[0].u_gate_phase``         596.88     383.67    16      0.947       1.427 to 1.440
+``u_nco_mix.g_phase[1].u_gate_phase``         605.04     387.45    16      0.947       1.419 to 1.421
+``u_nco_mix.g_phase[2].u_gate_phase``         600.72     395.01    16      0.947       1.442 to 1.448
+``u_nco_mix.g_phase[3].u_gate_phase``         589.68     398.79    16      0.947       1.443 to 1.453
+``u_nco_mix.u_gate_angle``                    588.72     383.67    26      0.948       1.466 to 1.476
+``u_nco_mix.u_gate_composite``                965.04     565.11    35      0.949       1.458 to 1.460
+``u_nco_mix.u_gate_cosine``                   771.12     383.67    12      0.949       1.416 to 1.421
+``u_nco_mix.u_gate_mix``                      984.24     466.83    33      0.949       1.432 to 1.438
+``u_nco_mix.u_gate_sine``                     801.36     334.53    36      0.952       1.429 to 1.431
+``u_nco_mix.u_gate_sum_i``                    963.12     417.69    25      0.949       1.442 to 1.451
+``u_nco_mix.u_gate_sum_q``                    1,003.92   410.13    25      0.949       1.434 to 1.439
+``u_cic.g_slot[0].u_gate_slot``               911.76     606.69    32      0.966       1.449 to 1.451
+``u_cic.g_slot[1].u_gate_slot``               919.92     606.69    32      0.966       1.456 to 1.459
+``u_cic.g_slot[2].u_gate_slot``               911.28     602.91    32      0.966       1.450 to 1.454
+``u_cic.g_slot[3].u_gate_slot``               912.72     591.57    32      0.966       1.433 to 1.482
+``u_cic.u_gate_comb1``                        792.72     614.25    48      0.951       1.456 to 1.465
+``u_cic.u_gate_comb2``                        724.56     606.69    48      0.951       1.452 to 1.455
+``u_cic.u_gate_comb3``                        656.88     595.35    48      0.970       1.468 to 1.471
+``u_cic.u_gate_comb_in``                      850.80     629.37    48      0.966       1.467 to 1.469
+``u_cic.u_gate_delay0``                       838.80     618.03    48      0.966       1.471 to 1.472
+``u_cic.u_gate_delay1``                       768.24     602.91    48      0.951       1.453 to 1.457
+``u_cic.u_gate_delay2``                       700.56     599.13    48      0.970       1.477 to 1.480
 ============================================  =========  ========  ======  ==========  ===============
+
+.. lane gates table end
 
 The stage gates' clock pins are reached in 0.10 to 0.90 ns, since the
 tree builder puts delay ahead of some of them to balance their trees. The

@@ -7,6 +7,7 @@ import re
 import sys
 
 tree_report, routed_report, stamp, document = sys.argv[1:5]
+gate_report, gate_stamp = (sys.argv[5:7] + [None, None])[:2]
 
 # Plan and limit at the slow corner, in ns, by kind of point
 PLAN = {"gate": ("0.90", "1.00"), "port": ("2.20", "3.40")}
@@ -129,8 +130,51 @@ summary = table(["Figure", "Plan (ns)", "Limit (ns)", "Tree stage (ns)", "Routed
 # Document
 # ---------------------------------------------------------------------------
 
+# ---------------------------------------------------------------------------
+# Clock gates inside a lane
+# ---------------------------------------------------------------------------
+
+UNITS = ["u_lane_clocks", "u_lane_regs", "u_hb1", "u_hb2", "u_nco_mix", "u_cic"]
+
+
+def gate_rank(name):
+    unit = name.split(".")[0]
+    return (UNITS.index(unit) if unit in UNITS else len(UNITS), name)
+
+
+gates = None
+if gate_report:
+    with open(gate_report) as file:
+        next(file)
+        gate_rows = [line.split() for line in file if line.strip()]
+    with open(gate_stamp) as file:
+        gate_run = hashlib.sha256(file.read().encode()).hexdigest()[:12]
+    lines = [f"All {len(gate_rows)} gates are listed below from ``views_gates_slow.rpt`` of run",
+             f"``lane-views`` {gate_run}, written by the lane's views stage on its final",
+             "layout. Places are cell centres in the lane's R0 frame.",
+             "Sinks are the flop and SRAM clock pins that a gate reaches through",
+             "buffers, so a stage gate's count leaves out the registers below the",
+             "load-enable gates that it feeds, and those of ``hb1`` and ``hb2`` include",
+             "their SRAM. Arrivals are the latest",
+             "rising arrivals at the slow corner with the 5% late derate, from the lane",
+             "clock port with an ideal edge, as the lane's timing views count them. The",
+             "chip adds its own arrival at the port (section 4).", ""]
+    rule = "=" * 44 + "  " + "=" * 9 + "  " + "=" * 8 + "  " + "=" * 6 + "  " + "=" * 10 + "  " + "=" * 15
+    lines += [rule, f"{'Gate':<44}  {'x (um)':<9}  {'y (um)':<8}  {'Sinks':<6}  {'Gate (ns)':<10}  Sinks (ns)", rule]
+    for name, x, y, sinks, gate, low, high in sorted(gate_rows, key=lambda row: gate_rank(row[0])):
+        label = "``" + name.removesuffix(".u_cell") + "``"
+        lines.append(f"{label:<44}  {float(x):<9,.2f}  {float(y):<8,.2f}  {sinks:<6}  {float(gate):<10.3f}  "
+                     f"{float(low):.3f} to {float(high):.3f}")
+    lines.append(rule)
+    gates = "\n".join(lines)
+
 with open(document) as file:
     text = file.read()
+if gates:
+    pattern = re.compile(r"\.\. lane gates table begin\n.*?\.\. lane gates table end", re.S)
+    if not pattern.search(text):
+        sys.exit(f"{document} has no lane gates table markers")
+    text = pattern.sub(lambda _: f".. lane gates table begin\n\n{gates}\n\n.. lane gates table end", text)
 cells = (f"The trunk's cells and the lane clock ports are listed below, as placed and\n"
          f"timed by run ``chip-eco`` {run}, the final layout after its\n"
          f"post-route repair.\n\n{cells}")
