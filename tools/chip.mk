@@ -228,11 +228,11 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.sum
 	    > /dev/null 2>&1 || { tail -20 $(CHIP_LOGS)/final_image.log; exit 1; }
 	@grep -h "^gds:" $(CHIP_LOGS)/gds.log
 
-# The trunk plan's table, from the tree stage's and the routed database's
-# arrivals at the slow corner.
+# The trunk plan's tables, from the tree stage's and the routed database's
+# arrivals at the slow corner, and the lane's gates from its views stage.
 chip-trunk-plan: $(CHIP_BUILD)/eco.def
 	python3 flow/chip/trunk_table.py $(CHIP_REPORTS)/cts_slow_trunk.tsv $(CHIP_REPORTS)/eco_slow_trunk.tsv \
-	    $(CHIP_BUILD)/eco.sum doc/trunk_plan.rst
+	    $(CHIP_BUILD)/eco.sum doc/trunk_plan.rst build/lane/reports/views_gates_slow.rpt build/lane/views.sum
 
 # README picture, committed as doc/images/chip.png
 .PHONY: chip-readme-image
