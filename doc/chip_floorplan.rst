@@ -34,8 +34,9 @@ between and after them. Where a side has an anchor pad in its middle, the
 longer arm of pads on either side of it counts twice. The die takes the
 larger of the core's need and the pad need in each direction.
 
-The derivation, with the lane outline of 1,122.72 by 748.44 um, is given in
-the table below.
+The derivation, with release 1.4's lane outline of 1,094.40 by 729.54 um,
+is given in the table below. Release 1.3's lane of 1,122.72 by 748.44 um
+gave a die of 2,996 by 2,770 um in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +46,19 @@ the table below.
      - Value (um)
      - Derivation
    * - Core width needed
-     - 2,275.44
-     - 2 x 1,122.72 + 30
+     - 2,218.80
+     - 2 x 1,094.40 + 30
    * - Spine height needed
      - 413.94
      - 2 x 136.97 + 60 + 2 x 40
    * - Core height needed
-     - 1,910.82
-     - 2 x 748.44 + 413.94
+     - 1,873.02
+     - 2 x 729.54 + 413.94
    * - Die width from the core
-     - 2,995.68
+     - 2,939.04
      - 2 x 360 + core width on the site grid
    * - Die height from the core
-     - 2,638.44
+     - 2,600.64
      - 2 x 362.88 + core height on the row grid
    * - Die height from the pads
      - 2,770.00
@@ -66,14 +67,15 @@ the table below.
      - 1,580.00
      - south side, 10 pads, arms of 5 and 4 around ``clk_dsm``
    * - Die
-     - 2,996 x 2,770
+     - 2,940 x 2,770
      - width from the core, height from the west pads
    * - Core
-     - 2,275.68 x 2,041.20
+     - 2,220.00 x 2,041.20
      - from (360.00, 362.88), the die less the margins
 
-The height is set by the host pins, so the spine takes the 130 um that the
-pads add over the core's need. The estimate of about 2.8 by 2.4 mm in the
+The height is set by the host pins, so the spine takes the 168 um that the
+pads add over the core's need, and the spine is 582.12 um high. The die
+area of 8,143,800 um2 is a goal of the chip's sign-off configuration. The estimate of about 2.8 by 2.4 mm in the
 implementation plan (section 7) left out the bond pads and seal ring, which
 add 280 um in each direction.
 
@@ -153,22 +155,22 @@ listed below (origin at the lower left corner of the placed lane).
      - Orientation
    * - 0
      - north-east
-     - 1,512.84
-     - 1,655.64
+     - 1,485.00
+     - 1,674.54
      - MX
    * - 1
      - north-west
-     - 360.12
-     - 1,655.64
+     - 360.60
+     - 1,674.54
      - MX
    * - 2
      - south-west
-     - 360.12
+     - 360.60
      - 362.88
      - R0
    * - 3
      - south-east
-     - 1,512.84
+     - 1,485.00
      - 362.88
      - R0
 
@@ -179,25 +181,54 @@ around every macro.
 4. Spine
 ========
 
-From west to east the spine holds the host region (210 um), the SRAM
-column of lanes 1 and 2, the clock root region (450 um, centred on the
+From west to east the spine holds the host region (196 um), the SRAM
+column of lanes 1 and 2, the clock root region (422 um, centred on the
 channels), the SRAM column of lanes 0 and 3, and the output region
-(210 um) in front of the east pads. Each SRAM column is centred under its
+(196 um) in front of the east pads. Each SRAM column is centred under its
 two lanes, so the branches from the root to the lanes' clock ports are of
 equal length.
 
-Across the spine (544.32 um) each column holds, from south to north, a
-105 um gap, the buffer of the southern lane mirrored about the x axis, the
+Across the spine (582.12 um) each column holds, from south to north, a
+124 um gap, the buffer of the southern lane mirrored about the x axis, the
 60 um register strip, and the buffer of the northern lane in R0, followed
-by a second 105 um gap. Both buffers thus have their pins on the strip,
+by a second 124 um gap. Both buffers thus have their pins on the strip,
 where their write and read registers are placed.
 
 Two groups of cells are placed by plan:
 
-- the four lane gates and their four enable registers, in a 40 um square
-  at the centre of the spine, the root of the trunk;
+- the four lane gates and their four enable registers, with the cells
+  that ``rst_dsm_n`` reaches straight from its pad (the four lane reset
+  selects and the top's reset synchroniser, 15 cells in all), in a 40 um
+  square at the centre of the spine, the root of the trunk;
 - the 18 host input registers, within 60 um of the west core edge across
   the height of the spine, the nearest rows to the host pads.
+
+Spare cells stand in 44 groups on a grid over the spine, 15 columns
+148.0 um apart and 3 rows 194.0 um apart. Three rows put the middle one in
+the register strip between the channel buffers and the others in the gaps
+beside the lane rows, where the top's registers are. A group is 42.72 um
+of one row: a ``sg13g2_dfrbp_1``, inverters of drive 1 and 4, a
+``sg13g2_buf_4``, two-input NAND and NOR gates, an ``sg13g2_a21oi_1``, a
+``sg13g2_mux2_1`` and an ``sg13g2_xor2_1``, with one tie-high and two
+tie-low cells. Every input is tied, the flip-flop's reset high and all
+others low, with at most 8 loads a tie, and every output is left open. A
+point is dropped where its group would come within 5 um of a channel
+buffer, or within a group's length and a row of the root region, where
+the trunk script places its cells by rule without legalising them. That
+drops the middle point alone. The groups are placed and fixed before
+global placement and marked dont_touch, with their tie nets. The grid
+follows the spine's area rather than the top's cell count, so the 528
+spare cells are 6.3% of the top's 8,370 synthesized cells, against 2.0%
+of the cells in a lane.
+
+After global placement each spare flip-flop joins the clock root of most
+of the 16 registers placed nearest to its group, ahead of any buffer, so
+that the trunk script and the tree builder take it in as one of their
+sinks. In release 1.4, 28 flip-flops are on ``clk_dsm`` and 16 on the
+``clk_host`` root. The flip-flops are marked dont_touch once the tree is
+built. The ``spares`` own check holds the final layout to the grid, the
+mix, the ties, the open outputs and the clocks, and the hand-off carries
+the spare map (group, place, clock and cells).
 
 The clock structure keeps two kinds of band free of supply straps. The
 trunk band is 10 um wide on TopMetal1, on the channels' centre line from

@@ -31,6 +31,11 @@ The sign-off plan of release 1.3 (the plan's section on sign-off at every
 level) was reviewed against the requirements and the sign-off command's
 description of its mutation check, which gave cases V1 to V5.
 
+The plan of release 1.4 (the plan's section on the lane at its specified
+utilisation, with spare cells) was read against the requirements, the
+lane's and the chip's floorplan scripts, the flow's constraint checks and
+the sign-off command's description, which gave cases W1 to W3.
+
 1. Findings
 ===========
 
@@ -355,3 +360,40 @@ a script, or a sign-off check.
      - The INVERT checks of workload, lane_restart and disabled_lane, each
        seen to fail on a design that loads INVERT one boundary late
        (Verification, section 4).
+   * - W1
+     - A spare flip-flop with its clock pin tied to a constant is an
+       unclocked register to the timer, which stops the flow's constraint
+       checks at placement, and a later sequential fix would need a new
+       clock route from leaves already at their fanout limit of 8.
+     - high
+     - Each spare flip-flop has its data and reset tied and its clock pin
+       on the ungated clock of its domain ahead of the tree (the lane's
+       clock port, and in the top the root of most of the registers
+       around it), so the tree builder counts it in fanout, slew and skew.
+     - The flow's constraint checks at every stage of runs lane_14 and
+       chip_14, the ``spares`` own check (spare clocks), and the clock
+       checks of the sign-off command and the own scripts in run
+       release_6.
+   * - W2
+     - 52% of the cells alone gives 192 rows by 2,268 sites, and a
+       floorplan check that reads only the synthesized netlist reads 51.49%
+       in the outline with spares and fails a 51.5% floor. The chip's
+       height is set by its west pads, not by the lanes, so a die-area goal
+       typed from a guessed figure would fail.
+     - medium
+     - The floorplan derives the outline with the spare groups counted and
+       the floorplan check counts the placed lane's spares. The chip's
+       height is stated as pad-limited, and both die-area goals are taken
+       from the floorplan reports.
+     - The lane floorplan check, seen to fail on release 1.3's outline and
+       on a layout without spares (run lane_14), and the goals check at
+       both levels in run release_6.
+   * - W3
+     - The record check holds a run's main figures within 2% of
+       runs/signoff.csv. The lane's area falls by about 5% and the chip's
+       by about 2%, so a release run against release 1.3's record fails at
+       both levels.
+     - medium
+     - Both levels are run with ``--record`` on the release 1.4 layouts and
+       the record is committed before the release run.
+     - The record check in run release_6.

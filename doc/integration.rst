@@ -7,8 +7,8 @@
 Hawksbill-DSM: Integration Notes
 ================================
 
-The lane partition (module ``dsm_lane``) is a hard macro of 1,122.72 by
-748.44 um that holds two single-port SRAMs. It has one clock port and 64
+The lane partition (module ``dsm_lane``) is a hard macro of 1,094.40 by
+729.54 um that holds two single-port SRAMs. It has one clock port and 64
 other signal pins on Metal4 along one long edge, and its supply pins on
 TopMetal1. The chip (module ``hawksbill_chip``) places it four times as
 ``u_lane0`` to ``u_lane3`` around a spine that holds the top logic, the
@@ -111,10 +111,10 @@ spine and the outputs stay at the east end. The placements are these.
 =========  ==========  ==========  ==========  ===========
 Instance   Quadrant    x (um)      y (um)      Orientation
 =========  ==========  ==========  ==========  ===========
-u_lane0    north-east  1,512.84    1,655.64    MX
-u_lane1    north-west  360.12      1,655.64    MX
-u_lane2    south-west  360.12      362.88      R0
-u_lane3    south-east  1,512.84    362.88      R0
+u_lane0    north-east  1,485.00    1,674.54    MX
+u_lane1    north-west  360.60      1,674.54    MX
+u_lane2    south-west  360.60      362.88      R0
+u_lane3    south-east  1,485.00    362.88      R0
 =========  ==========  ==========  ==========  ===========
 
 The lanes of a row stand 30 um apart. The channel between them carries a
@@ -126,20 +126,20 @@ derivation of these places.
 
 The signal pins are 0.20 by 1.00 um on Metal4, at a pitch of 8.64 um
 where no supply strap is near. Inputs lie west of the clock port and the
-outputs at the east end. The pin groups of the lane's abstract (run
-``lane-eco`` 7516971155e3) are listed below from west to east, with x in
-the lane's R0 frame.
+outputs at the east end. The pin groups of the lane's abstract of
+release 1.4 (run lane_14, ``lane-eco`` 6d69518643d8) are listed below from
+west to east, with x in the lane's R0 frame.
 
 ==================================================================  ==========  ====================  =========
 Pins                                                                Side        x (um)                Layer
 ==================================================================  ==========  ====================  =========
-``scan_in[1:0]``                                                    north       40.32 to 48.96        Metal4
-``in_data[23:0]``, ``in_carrier[1:0]``, ``in_first``, ``in_valid``  north       57.60 to 290.88       Metal4
-``cfg_data[15:0]``, ``cfg_addr[7:0]``, ``cfg_wr``                   north       299.52 to 506.88      Metal4
-``tx_phase``, ``scan_en``, ``test_mode``, ``rst_n``                 north       515.52 to 540.96      Metal4
-``clk_dsm``                                                         north       561.60                Metal4
-``scan_out[1:0]``, ``tx_data[1:0]``, ``tx_clk``                     north       1,068.00 to 1,102.56  Metal4
-``VDD``, ``VSS``                                                    whole area  13.60 to 1,109.80     TopMetal1
+``scan_in[1:0]``                                                    north       25.92 to 34.56        Metal4
+``in_data[23:0]``, ``in_carrier[1:0]``, ``in_first``, ``in_valid``  north       43.20 to 276.48       Metal4
+``cfg_data[15:0]``, ``cfg_addr[7:0]``, ``cfg_wr``                   north       285.12 to 492.48      Metal4
+``tx_phase``, ``scan_en``, ``test_mode``, ``rst_n``                 north       501.12 to 527.04      Metal4
+``clk_dsm``                                                         north       547.20                Metal4
+``scan_out[1:0]``, ``tx_data[1:0]``, ``tx_clk``                     north       1,039.68 to 1,074.24  Metal4
+``VDD``, ``VSS``                                                    whole area  13.60 to 1,072.00     TopMetal1
 ==================================================================  ==========  ====================  =========
 
 The lane routes its signals on Metal1 to Metal5. Its abstract obstructs
@@ -769,3 +769,84 @@ enable. With ``scan_en`` at 0 in test mode a load-enable gate follows its
 enable, which is a register on the chains or a short decode of such
 registers. A capture cycle therefore loads a gated group only when the
 state shifted in opens its gate.
+
+10. Release 1.4
+===============
+
+Release 1.4 is a new base-layer revision of release 1.3. The RTL, the
+registers, the function at the pins, the port budgets and the test-mode
+entry and exit are those of release 1.3. The lane is smaller, both levels
+carry spare cells, and the chip is laid out again around the new lane.
+
+10.1 What changes for the chip
+------------------------------
+
+The lane's outline is derived again at 52% with its spare cells counted
+(Lane Implementation, section 1). The changes that the chip sees are
+listed below.
+
+==================================  ======================  ======================
+Item                                Release 1.3             Release 1.4
+==================================  ======================  ======================
+lane outline                        1,122.72 x 748.44 um    1,094.40 x 729.54 um
+clock port, x in R0                 561.60 um               547.20 um
+input pins, x in R0                 40.32 to 540.96 um      25.92 to 527.04 um
+output pins, x in R0                1,068.00 to 1,102.56 um 1,039.68 to 1,074.24 um
+pin order, sides, layers and sizes  as section 2           unchanged
+chip die                            2,996 x 2,770 um        2,940 x 2,770 um
+spine height                        544.32 um               582.12 um
+top's reset share (shift, slow)     4.139 ns, held at 4.15  3.849 ns, held at 3.90
+lane ``rst_n`` bound (shift)        3.85 ns                 4.10 ns
+==================================  ======================  ======================
+
+The chip's floorplan derives its die from the lane's abstract as before
+(Chip Floorplan, section 1), so the narrower lanes give a narrower die and,
+with the height still set by the west pads, a taller spine. The trunk, the
+lane gates and the branches are placed again by the same queries. The
+lane's shift constraints bound ``rst_n`` at 8 ns less the top's share,
+which was read again on the new chip (Lane Implementation, section 7), and
+the ``reset_share`` check holds the share on every sign-off run.
+
+10.2 Spare cells and metal-only changes
+---------------------------------------
+
+Both levels carry groups of spare cells: 30 in the lane and 44 in the
+top's spine, each of a flip-flop with reset, two inverters, a buffer, two-
+input NAND and NOR gates, an and-or-invert, a two-input multiplexer and
+an exclusive-or, with their tie cells (Lane Implementation, section 16.2,
+and Chip Floorplan, section 4). Every input is tied and every output is
+open. Each spare flip-flop is clocked from the ungated clock of its domain
+through the clock tree, with its data tied low and its reset held high.
+
+The spare map of each level (``dsm_lane_spare_map.tsv`` and
+``hawksbill_chip_spare_map.tsv`` in the hand-off) gives one line a group:
+its name, the lower left corner of its first cell, its orientation, the
+clock root and tree net of its flip-flop, and each cell's instance and
+master. A metal-only fix proceeds as follows.
+
+1. Synthesize the changed RTL and compare it with the released netlist to
+   find the gates and registers that the change adds.
+2. Choose groups from the spare map near the logic that the change
+   touches, within the lane or the spine as the change requires. A new
+   register takes the flip-flop of a group whose clock root is the
+   register's domain, so its clock pin is already on the tree.
+3. In the routed database, disconnect the chosen cells' inputs from their
+   tie nets and connect them, and their outputs, to the nets of the
+   change. Leave every instance in place and keep the base layers.
+4. Route the changed nets again with an incremental global route and a
+   detailed route, and extract, time and sign off the level as before.
+
+The spare cells carry dont_touch, which an ECO script must clear on the
+cells it uses. The flow's placement, repair and scan steps leave them
+unchanged, and the ``spares`` own check holds each final layout to its
+grid. No metal-only fix has been made on release 1.4.
+
+10.3 Hand-off
+-------------
+
+``make hand-off`` adds three files to the lists of section 7: the spare
+map of each level, and the trunk's arrival report at the slow corner on
+the chip's routed database (``hawksbill_chip_trunk_slow.tsv``, the table
+behind the Trunk Plan). The trunk plan, the spare maps and the power
+reports come from the final layouts of release 1.4.
+

@@ -19,36 +19,44 @@ x axis, so the same north edge faces the spine there too.
 1. Outline
 ==========
 
-The outline is derived at the floorplan stage from the synthesized netlist.
-Each flop is counted at the size of ``sg13g2_sdfrbp_1``, since the scan swap
-replaces every flop before placement, and the two SRAMs count at their full
-size. The needed core area is the sum divided by 0.52. The height is the
-square root of that area over 1.5, rounded to whole rows of 3.78 um, and
-the width is 1.5 times the height, rounded to whole sites of 0.48 um. The
-core fills the die, because the chip's channels between lanes hold no lane
-cells. The derivation of the present netlist (synthesis stamp beginning
-``2d51480e2137``, run release_1) is below.
+The outline is derived at the floorplan stage from the synthesized netlist
+and the spare cells. Each flop is counted at the size of
+``sg13g2_sdfrbp_1``, since the scan swap replaces every flop before
+placement, the two SRAMs count at their full size, and the spare groups
+(section 16.2) count at the number that the spare grid gives for the
+outline. The needed core area is the sum divided by 0.52. The height is
+the square root of that area over 1.5, rounded to whole rows of 3.78 um,
+and the width is 1.5 times the height, rounded to whole sites of 0.48 um.
+The spare count follows the outline, so the derivation is repeated until
+the count settles, which takes two rounds. The core fills the die, because
+the chip's channels between lanes hold no lane cells. The derivation of
+release 1.4 (run lane_14) is below.
 
 ==================================  ====================
 Quantity                            Value
 ==================================  ====================
-standard cells                      19,366
-of them flops, at scan size         2,653
-standard cell area                  336,456.9 um2
+standard cells                      16,352
+of them flops, at scan size         2,655
+standard cell area                  312,131.2 um2
 SRAM macros                         2
 macro area                          98,977.0 um2
-core area needed at 52%             837,372.9 um2
-rows of 3.78 um                     198
-sites of 0.48 um                    2,339
-outline                             1,122.72 x 748.44 um
-utilisation reached                 51.82%
+spare groups, 12 cells each         30
+spare cell area                     4,844.4 um2
+core area needed at 52%             799,909.0 um2
+rows of 3.78 um                     193
+sites of 0.48 um                    2,280
+outline                             1,094.40 x 729.54 um
+utilisation reached                 52.10%
+without the spare cells             51.49%
 aspect reached                      1.5001
 ==================================  ====================
 
 The floorplan stage writes the same figures to
-``build/lane/reports/outline.rpt`` at every run. Since release 1.2 it keeps
-the outline derived above for every later netlist, because the chip's
-floorplan and the lane's abstract depend on it (section 15.1).
+``build/lane/reports/outline.rpt`` at every run, with the derived and the
+frozen sites and rows. The settings freeze the outline derived above
+(``lane_frozen_outline``), because the chip's floorplan and the lane's
+abstract depend on it. Release 1.0 derived 2,339 sites by 198 rows from
+its own netlist, and releases 1.1 to 1.3 kept that outline (section 15.1).
 
 2. Macros
 =========
@@ -63,8 +71,8 @@ under the clock port, flush with the south edge, with ``hb1`` to the west of
 ===========  ========================  ===============  ===========
 Role         Instance                  Origin (um)      Orientation
 ===========  ========================  ===============  ===========
-``hb1``      ``u_hb1.u_sram.u_macro``  134.88, 0.00     MX
-``hb2``      ``u_hb2.u_sram.u_macro``  571.52, 0.00     MX
+``hb1``      ``u_hb1.u_sram.u_macro``  120.48, 0.00     MX
+``hb2``      ``u_hb2.u_sram.u_macro``  557.12, 0.00     MX
 ===========  ========================  ===============  ===========
 
 Each macro is 416.64 by 118.78 um. The rows are cut around each macro with
@@ -82,14 +90,14 @@ deep, on the 0.48 um track grid. The order of the pins is given below.
 ==================================  ======================================
 Pins, west to east                  Place (um)
 ==================================  ======================================
-``scan_in``, ``in_data``,           40.32 to 540.96, pitch 8.64
+``scan_in``, ``in_data``,           25.92 to 527.04, pitch 8.64
 ``in_carrier``, ``in_first``,
 ``in_valid``, ``cfg_data``,
 ``cfg_addr``, ``cfg_wr``,
 ``tx_phase``, ``scan_en``,
 ``test_mode``, ``rst_n``
-``clk_dsm``                         561.60, 0.24 east of the middle
-``scan_out``, ``tx_data``,          1,068.00 to 1,102.56, pitch 8.64
+``clk_dsm``                         547.20, the middle
+``scan_out``, ``tx_data``,          1,039.68 to 1,074.24, pitch 8.64
 ``tx_clk``
 ==================================  ======================================
 
@@ -101,16 +109,16 @@ Where a TopMetal1 strap meets the Metal1 rail on the north edge, its via
 stack lands on Metal4 in a pad 2.20 um wide, level with the pins. A pin
 whose edge would come within 0.40 um of such a pad is moved along the edge,
 away from the strap, to the nearest track that clears it. The five pins
-moved off the 8.64 um pitch are listed below.
+moved off the 8.64 um pitch in release 1.4 are listed below.
 
 =================  ===============  ===============
 Pin                Pitch (um)       Placed (um)
 =================  ===============  ===============
-``rst_n``          541.44           540.96
-``cfg_data[0]``    429.12           427.68
-``cfg_data[13]``   316.80           317.76
-``in_data[2]``     239.04           238.56
-``in_data[15]``    126.72           125.28
+``cfg_addr[2]``    466.56           465.60
+``cfg_data[7]``    354.24           355.68
+``in_data[0]``     241.92           242.40
+``in_data[9]``     164.16           163.20
+``in_data[22]``    51.84            53.28
 =================  ===============  ===============
 
 4. Routing
@@ -233,22 +241,31 @@ top's share, with no hold check, in place of a port budget. The share is
 the falling arrival at each lane's ``rst_n`` from the ``rst_dsm_n`` pin,
 through the input pad and the test-mode reset selects of the spine, at the
 slow corner with the 5% late derate and the chip's 1.0 ns input
-transition, read on the flat chip of run chip_13 (check
+transition, read on the flat chip of run chip_14 (check
 ``reset_share``).
 
-========  ====================
-Lane      Falling arrival (ns)
-========  ====================
-u_lane0   3.972
-u_lane1   4.139
-u_lane2   2.523
-u_lane3   2.861
-========  ====================
+========  ====================  ====================
+Lane      Release 1.3 (ns)      Release 1.4 (ns)
+========  ====================  ====================
+u_lane0   3.972                 3.810
+u_lane1   4.139                 3.849
+u_lane2   2.523                 3.623
+u_lane3   2.861                 3.639
+========  ====================  ====================
 
-The lanes' spread follows the spine's reset buffers, which reach lanes 0
-and 1 through the longer branch. The share is rounded up to 4.15 ns, so
-the lane keeps 3.85 ns. The ``reset_share`` check of every sign-off run
-reads the four arrivals again on the final chip and fails above 4.15 ns.
+In release 1.3 the lanes' spread followed the spine's reset buffers, which
+reached lanes 0 and 1 through the longer branch. While release 1.4 was laid
+out, a chip whose lane reset selects were left to the placer read 5.200 ns
+at ``u_lane0``, with the pad's net strung by repair back and forth along
+the channel. The chip's placement now puts the four lane reset selects and
+the top's reset synchroniser, the pad's only loads, in the root region
+with the lane gates (Chip Floorplan, section 4), so the pad's net runs to
+one place and each select's net leaves the root like a lane's clock
+branch. The share is rounded up to a multiple of 0.05 ns with at least
+0.02 ns to spare, 3.90 ns, so the lane keeps 4.10 ns. Release 1.3 rounded
+4.139 ns up to 4.15 ns and kept 3.85 ns. The ``reset_share`` check of every
+sign-off run reads the four arrivals again on the final chip and fails
+above the share that ``lane_shift.sdc`` states.
 
 8. Clock tree
 =============
@@ -512,6 +529,30 @@ outline at 2,340 sites it ended with these lines and exit 1:
 
    FAIL  frozen outline                 1122.72 x 748.44 um, frozen 1123.20 x 748.44 um
    20 passed, 1 failed
+
+Since release 1.4 the check counts the starting utilisation from the
+synthesized cells and SRAMs, flops at scan size, and the spare cells of
+the placed lane, and holds it at 52% within half a point. The buffers,
+ties and latches that placement adds come after the start and are not
+counted. It also holds the spare groups to the grid that the settings
+give (section 16.2): their count, mix, ties, open outputs, fixed and
+abutted placement, and each flip-flop's clock on the clock port without
+a gate between. It makes 29 checks, and all of them passed on the placed
+lane of run lane_14. On release 1.3's placed lane (run release_5) it
+ended with exit 1 and these lines:
+
+.. code-block:: text
+
+   FAIL  frozen outline                 1122.72 x 748.44 um, frozen 1094.40 x 729.54 um
+   FAIL  start utilisation              0.4892 of 1122.72 x 748.44 um with 0.0 um2 of spares, target 0.52 +/- 0.005
+   FAIL  spare groups                   0 groups, the grid gives 30
+   FAIL  spares on grid                 0 groups at a grid point, 30 points without a group []
+   25 passed, 4 failed
+
+On a copy of run lane_14's placed DEF without its spare cells it failed
+the start utilisation (0.5149), the group count and the grid, and on a
+copy with the spares' placement status changed from FIXED to PLACED it
+failed the fixed placement and the grid.
 
 13. Results
 ===========
@@ -829,3 +870,133 @@ worst clock pin, slow / typ / fast   0.169 / 0.111 / 0.074 ns
 sign-off setup / hold                +0.570 / +0.129 ns
 sign-off lane power                  17.303 mW
 ===================================  ====================
+
+16. Release 1.4
+===============
+
+Release 1.4 keeps the RTL, the constraints' budgets and the flow of
+release 1.3. The outline is derived again at 52% with spare cells counted
+(section 1), and the lane carries 30 groups of spare cells. The SRAM
+strip, pin sides, pin order and layers are those of release 1.3 on the
+new edges (sections 2 and 3).
+
+16.1 Outline
+------------
+
+The outline before and after is compared below.
+
+==================================  ====================  ====================
+Figure                              Release 1.3           Release 1.4
+==================================  ====================  ====================
+sites by rows                       2,339 by 198          2,280 by 193
+outline                             1,122.72 x 748.44 um  1,094.40 x 729.54 um
+die area                            840,288.6 um2         798,408.6 um2
+starting utilisation                48.92%                52.10%
+of it, spare cells                  none                  0.61 points
+==================================  ====================  ====================
+
+The die area of 798,408.6 um2 is a goal of the lane's sign-off
+configuration, under the ceiling of the limits file.
+
+16.2 Spare cells
+----------------
+
+A spare group holds one cell of each kind listed below, abutted in one
+row, with one ``sg13g2_tiehi`` and two ``sg13g2_tielo`` for their inputs.
+The mix covers the fixes that this logic would most likely need: an
+inversion or a buffer on a long net, a two-input gate, an and-or term, a
+select, a parity or polarity term, and one register. The group is 42.72 um
+long and 161.5 um2 in area.
+
+=====================  ==================================================
+Cell                   Inputs
+=====================  ==================================================
+``sg13g2_dfrbp_1``     D low, RESET_B high, CLK on the clock tree
+``sg13g2_inv_1``       A low
+``sg13g2_inv_4``       A low
+``sg13g2_buf_4``       A low
+``sg13g2_nand2_1``     A, B low
+``sg13g2_nor2_1``      A, B low
+``sg13g2_a21oi_1``     A1, A2, B1 low
+``sg13g2_mux2_1``      A0, A1, S low
+``sg13g2_xor2_1``      A, B low
+=====================  ==================================================
+
+A tie drives at most 8 inputs, the kit's fanout limit, and every output is
+left open. The groups stand at the points of a grid over the core, 7
+columns 156.3 um apart and 5 rows 145.9 um apart, less the 5 points whose
+group would touch the SRAM strip or its 10 um halo, which leaves 30 groups
+and 360 cells, 2.0% of the placed lane's cells. On the final layout of
+run lane_14 no register is more than 112 um from the middle of a group.
+
+The placement stage inserts the groups before global placement, fixes
+them and marks the combinational cells, the ties and the tie nets
+dont_touch, so that repair and resizing leave them alone. The flip-flops
+are plain ``sg13g2_dfrbp_1``, which the scan swap has already passed, so
+scan stitching leaves them out. Their clock pins join the net of the
+``clk_dsm`` port, so the tree builder takes them in as sinks of the
+ungated clock, counted in fanout, slew and skew, and they are marked
+dont_touch once the tree is built. The equivalence proof of the placed
+netlist against the RTL passes with them (``lane-equiv``). The spare map
+of the final layout is written by ``make spare-maps`` and handed off
+(Integration Notes, section 10).
+
+16.3 Results
+------------
+
+The stages after placement are listed below, from run lane_14, with the
+same conventions as section 15.7.
+
+=========================  ==========  ===========  ===========  ===========
+Stage                      Cells       Area (um2)   WNS (ns)     Hold (ns)
+=========================  ==========  ===========  ===========  ===========
+placement                  18,053      332,829.9    +0.637       -0.570
+clock tree                 18,914      342,018.0    +0.970       +0.100
+global route               18,914      342,018.0    +0.975       +0.059
+route, repaired            19,024      340,811.5    +0.162       +0.100
+route, extracted           19,024      340,811.5    +0.079       +0.058
+post-route repair, final   19,409      343,661.9    +0.134       +0.123
+=========================  ==========  ===========  ===========  ===========
+
+The extracted routed lane had 50 hold endpoints under the 0.10 ns margin
+at the fast corner, and the post-route repair added 385 cells, resized 51
+and routed 102 nets again, with no router marker. The final layout, timed
+by the flow one corner to a session, gave the figures below.
+
+=========  ======  ============  ===========
+Corner     Mode    Setup (ns)    Hold (ns)
+=========  ======  ============  ===========
+slow       func    +0.081        +0.349
+slow       shift   +1.273        +0.349
+typical    func    +2.970        +0.214
+typical    shift   +2.581        +0.214
+fast       func    +3.265        +0.124
+fast       shift   +2.569        +0.124
+=========  ======  ============  ===========
+
+The sign-off figures of release 1.3 (run release_5) and release 1.4 (run
+lane_15, the whole sign-off of the lane with ``--record``) are compared
+below.
+
+===================================  ===============  ===============
+Figure                               Release 1.3      Release 1.4
+===================================  ===============  ===============
+placed cells                         18,941           19,409
+cell area                            337,102.8 um2    343,661.9 um2
+utilisation (placed cells)           51.90%           55.44%
+wire length                          765,350 um       773,910 um
+setup, slow, ``func``                +0.570 ns        +0.544 ns
+setup, slow, ``shift``               +0.325 ns        +0.813 ns
+hold, fast                           +0.129 ns        +0.130 ns
+clock latency, slow                  1.339 ns         1.390 ns
+clock skew                           0.157 ns         0.118 ns
+clock slew, worst                    72.2 ps          71.7 ps
+lane power (goal at most 19.0 mW)    17.302 mW        17.695 mW
+IR drop                              0.051%           0.055%
+===================================  ===============  ===============
+
+The lane's power rose by 0.39 mW (2.3%) and stays within the goal. The
+spare flip-flops add 30 clock pins to the tree, and the placement moved
+with the outline; the share of each was not measured. Shift setup rose
+with the reset bound of section 7 (4.10 ns against 3.85 ns), and the
+lane's die area fell by 5.0%.

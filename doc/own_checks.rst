@@ -11,8 +11,9 @@ The chip is signed off by the sign-off command at both levels. Several
 targets of the requirements lie outside what that command measures: the
 insertion and skew of ``clk_dsm`` across the lane boundary, timing of the
 flat chip with all four lanes, the idle against full-load power, the
-TopMetal2 spacing rule TM2.bR, the scan shift through every chain and the
-slew on clock paths against the SDCs' own limits. The project measures
+TopMetal2 spacing rule TM2.bR, the scan shift through every chain, the
+slew on clock paths against the SDCs' own limits and the spare cells of
+both levels. The project measures
 these with the short scripts in ``scripts/checks/``, run by
 ``tools/checks.mk``. Each script prints its figures, ends with one verdict
 line and exits non-zero on a miss. A check that cannot run fails: a
@@ -121,6 +122,9 @@ verdict lines in ``build/checks/summary.txt``. The targets are listed below.
      - ``clock_slew.tcl``
      - every corner, ``func`` and ``shift``, on the flat chip and on the
        lane alone
+   * - ``check-spares``
+     - ``scripts/spares.py``
+     - the lane's and the chip's final DEF
 
 ``scripts/checks/judge.py`` runs the sessions of a check. A session prints
 one line for each judged item (``check KEY VALUE RELATION LIMIT UNIT WHERE
@@ -435,6 +439,35 @@ limit in any session. The input pads' outputs (``p2c``) reach 0.204 ns
 (``clk_dsm``) and 0.180 ns (``clk_host``) at the slow corner and count as
 entry pins.
 
+3.8 Spare cells
+---------------
+
+Both levels carry groups of spare cells on a grid (Lane Implementation,
+section 16.2, and Chip Floorplan, section 4). The check reads each level's
+final DEF, the kit's LEF and the level's settings, works out the grid
+points as the placement stage does, and counts the faults of each kind
+below, each held at 0.
+
+=====================  ======================================================
+Figure                 Fault counted
+=====================  ======================================================
+``spare_groups``       groups more or fewer than the grid's points
+``spare_mix``          a group whose cells differ from the settings' list,
+                       ties aside, or that has no tie cell
+``spare_fixed``        a group with a cell not fixed
+``spare_abutted``      a group not in one row, or with a gap between cells
+``spare_on_grid``      a group more than 1 um in x or a row in y from its
+                       point, and a point with no group
+``spare_inputs_tied``  an input not on a tie of its own group at its level
+                       (reset high, all others low), or a tie with more than
+                       8 loads
+``spare_outputs_open`` an output on a net
+``spare_clocks``       a flip-flop whose clock pin does not reach, through
+                       buffers and delay cells alone, the clock port of the
+                       lane or, at the chip, a root that the design's own
+                       registers use
+=====================  ======================================================
+
 4. Latest results
 =================
 
@@ -614,6 +647,13 @@ checks' build folder.
      - lane parasitics that do not exist (``CHECKS_LANE_SPEF``)
      - ``could not run: slow/func: exit 1``, with every flat and lane
        session stopped on the missing file
+   * - spares
+     - the lane's final DEF without group ``spare_12`` and the chip's with
+       the clock pin of ``spare_05_3`` taken off its net
+       (``CHECKS_SPARE_DEF``)
+     - ``spare_groups 1.000 faults against == 0.000 at lane 29 groups, the
+       grid gives 30``, and ``spare_clocks`` failed at the chip with 1 of
+       its flip-flops
 
 6. Power reports
 ================

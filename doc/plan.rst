@@ -1403,3 +1403,44 @@ The release is one clean-checkout ``make signoff`` that gives SIGNOFF PASS
 at both levels. A bar still missed after three attempts stands in
 ``signoff/pending`` with its best figure, and the README then says that
 the design is not signed off.
+
+15. Lane at its specified utilisation, with spare cells (release 1.4)
+=====================================================================
+
+Release 1.4 is a new base-layer revision of release 1.3. The RTL, the
+testbench and the constraints stay. Two things change in the layout: the
+lane's outline is derived again at the specified 52% starting
+utilisation, and both levels carry spare cells, so that a later fix can
+be made in metal alone.
+
+The lane's outline was sized at RTL freeze (2,339 sites by 198 rows) and
+kept through release 1.2's clock gating, which left 312,131.2 um2 of
+standard cells and 98,977.0 um2 of SRAM, 48.92% of it. The floorplan now
+derives the outline from the netlist with the spare groups counted, at
+52% and aspect 1.5, rounded to whole rows and sites, and the settings
+freeze that figure. The SRAM strip, pin sides, pin order and layers keep
+release 1.3's plan on the new edges. The floorplan check counts the
+placed lane's spares and holds the start between 51.5% and 52.5%.
+
+The chip's die follows from its own derivation. Its width follows the
+lanes and the 30 um channels, and its height stays at 2,770 um, which the
+west host pads set, so the spine grows by the lanes' loss of height. The
+trunk and the lane gates are placed again by the same queries.
+
+Each level gets one group of spare cells at each point of a grid over its
+standard-cell area, about 150 um apart and clear of the SRAMs and their
+halos. A group holds the cells that a fix in this logic would most likely
+need: two inverters, a buffer, two-input NAND and NOR gates, an and-or-
+invert, a two-input multiplexer, an exclusive-or and a flip-flop with
+reset, with the tie cells for their inputs. Inputs are tied and outputs
+are left open. The flip-flop's data and reset are tied, and its clock pin
+is on the ungated clock of its domain ahead of the tree, so no register
+clock pin is left at a constant and a sequential fix needs no new clock
+route. The groups are placed and fixed before global placement and left
+alone by repair, resizing and scan stitching, so every netlist that the
+flow writes holds them. A spare map of each level is a hand-off view.
+
+Both levels are run with ``--record`` on the release 1.4 layouts before
+the release run, since the main figures move by more than the record
+check's 2%. The die-area figures of the floorplan reports become goals of
+the sign-off configurations, under the locked ceilings.
