@@ -557,3 +557,33 @@ from 143.311 mW (run release_3) to 117.386 mW (run chip_13), by 25.925
 mW, against four times the lane's sign-off saving, 25.788 mW.
 Idle power is unchanged within 0.06 mW, since disabled lanes are gated at
 the root, so the idle ratio rises from 4.9% to 5.7%.
+
+7. Release 1.4 against release 1.3
+==================================
+
+Release 1.4 keeps the RTL and lays both levels out again: the lane in its
+outline at 52% with 30 spare groups, the chip around it with 44 (Lane
+Implementation, section 16). Both methods are run as before, sign-off's
+lane power on the whole workload run (run lane_15) and ``make chip-power``
+on the load window, on the final layouts (record outline_1). The figures
+are listed below in mW at the typical corner.
+
+=================================  ============  ============
+Figure                             Release 1.3   Release 1.4
+=================================  ============  ============
+lane, sign-off                     17.302        17.695
+lane ``u_lane0``, own              35.708        36.038
+chip, sign-off                     117.376       119.252
+chip full load, total              205.667       207.241
+chip full load, standard cells     134.033       135.615
+four lanes, whole                  143.046       144.388
+chip idle, total                   7.732         7.878
+idle against full load             5.74%         5.78%
+(standard cells)
+=================================  ============  ============
+
+The lane's sign-off power rises by 0.393 mW (2.3%) and its own figure by
+0.330 mW (0.9%). The 30 spare flip-flops add clock pins to the tree, and
+the placement in the smaller outline differs, but the share of each was
+not measured. The lane's sign-off figure stays within its goal of
+19.0 mW, and the own figure stays short of its target (section 6.1).

@@ -68,3 +68,10 @@ antenna_1,2026-12-26,chip,antenna,,,,,,,5178ac5 check-antenna-strict on the layo
 release_5_pre,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"b399f46 clean checkout make signoff before the antenna check, 103 min: SIGNOFF OPEN lane (mutants), SIGNOFF OPEN chip (mutants and levels), eight own scripts pass (record release_5)"
 release_5,2026-12-26,chip,signoff,1.977,0.000,0.111,0,0,251140,"e240d51 (release 1.3) clean checkout make signoff in 144 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), nine own scripts pass; layouts equal to release 1.2's (record release_5)"
 rebuild_3,2026-12-26,chip,signoff,,,,,,,"46be2b9 make release-1.3 from a clean clone of e240d51 in 24.8 min; release-compare 3 of 3 equal for release 1.3, 3 of 15 in all since releases 1.0 to 1.2 were not built in that folder (record rebuild_3)"
+lane_14,2026-12-26,lane,eco,0.134,0.000,0.123,0,0,343662,"3ecff4c lane outline derived at 52% with 30 spare groups counted (2,280 x 193 sites and rows, 52.10% at the start); floorplan check 29 of 29, and it fails on release 1.3's outline and without spares; flow's own post-route figures (record outline_1)"
+chip_14a,2026-12-26,chip,eco,,,,,,,"7aa0bd9 chip on the release 1.4 lane (2,940 x 2,770 um), 36 spare groups on a 150 um grid clear of both planned regions: top's reset share 3.362 ns, host input registers 277 um from a spare; replaced (record outline_1)"
+chip_14b,2026-12-26,chip,eco,,,,,,,"b52bac1 spare groups clear of the root region only, 40 groups: the register strip between the channel buffers had no spare; replaced before its own checks (record outline_1)"
+chip_14c,2026-12-26,chip,eco,,,,,,,"spare grid of 148 x 194 um in three rows, 44 groups: top's reset share 5.200 ns with the lane reset selects left to the placer, over the 3.40 ns then held; replaced (record outline_1)"
+chip_14d,2026-12-26,chip,eco,1.980,0.000,0.080,0,0,258773,"516d1c8 rst_dsm_n's direct loads in the root region: share 3.849 ns, held at 3.90 ns (lane bound 4.10 ns); the release 1.4 layout (record outline_1)"
+lane_15,2026-12-26,lane,signoff,0.544,0.000,0.130,0,0,343662,"516d1c8 whole lane sign-off with --record on lane_14, 22.6 min: SIGNOFF OPEN on mutants alone (25 of 30; control 18 of 20); power 17.695 mW; IR 0.055% (record outline_1)"
+chip_15,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"516d1c8 whole chip sign-off with --record on chip_14d, 31.3 min: SIGNOFF OPEN on mutants (25 of 30; control 16 of 20) and levels; power 119.252 mW; IR 0.856%; nine own scripts pass (record outline_1)"

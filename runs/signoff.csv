@@ -4,20 +4,20 @@ chip,bench_idle_start_ns,403
 chip,bench_lane_bits_per_cycle,1
 chip,bench_load_end_ns,62341
 chip,bench_load_start_ns,29016
-chip,cell_area_um2,251144
-chip,core_area_um2,4.64512e+06
-chip,die_area_um2,8.29892e+06
+chip,cell_area_um2,258773
+chip,core_area_um2,4.53146e+06
+chip,die_area_um2,8.1438e+06
 chip,excepted_endpoints,2222
 chip,exceptions,13
-chip,hold_slack_ns,0.110943
+chip,hold_slack_ns,0.113438
 chip,max_delays_ns,16.138
 chip,multicycles,3
 chip,period_ns,8.138
-chip,power_mw,117.376
-chip,setup_slack_ns,1.97718
-chip,synth_cells,8421
+chip,power_mw,119.252
+chip,setup_slack_ns,1.98027
+chip,synth_cells,8406
 chip,timed_endpoints,11858
-chip,wire_length_um,862170
+chip,wire_length_um,867444
 chip_invert,bench_idle_end_ns,35819
 chip_invert,bench_idle_start_ns,403
 chip_invert,bench_lane_bits_per_cycle,1
@@ -42,20 +42,20 @@ lane,bench_idle_start_ns,403
 lane,bench_lane_bits_per_cycle,1
 lane,bench_load_end_ns,62341
 lane,bench_load_start_ns,29016
-lane,cell_area_um2,337103
-lane,core_area_um2,840289
-lane,die_area_um2,840289
+lane,cell_area_um2,343662
+lane,core_area_um2,798409
+lane,die_area_um2,798409
 lane,excepted_endpoints,5318
 lane,exceptions,7
-lane,hold_slack_ns,0.12861
-lane,max_delays_ns,3.85
+lane,hold_slack_ns,0.130186
+lane,max_delays_ns,4.1
 lane,multicycles,3
 lane,period_ns,8.138
-lane,power_mw,17.3019
-lane,setup_slack_ns,0.324859
+lane,power_mw,17.6952
+lane,setup_slack_ns,0.543524
 lane,synth_cells,16352
 lane,timed_endpoints,18888
-lane,wire_length_um,765350
+lane,wire_length_um,773910
 lane_invert,bench_idle_end_ns,35819
 lane_invert,bench_idle_start_ns,403
 lane_invert,bench_lane_bits_per_cycle,1
