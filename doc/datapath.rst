@@ -282,15 +282,15 @@ moved to fs/4 as in section 8. A peak is the largest ``|s0|`` of a
 resonator over the run (the clamp is at 524,288), and the SNR is taken
 over fs/4 +/- 3 MHz with a Hann window, the tones' bins excluded.
 
-=============================================  =================================  ==========  =======
-Input (65,536 cycles)                          Peak ``|s0|``, resonators 1 to 4   Saturation  SNR
-=============================================  =================================  ==========  =======
-4 tones of 2,896 at -2.5, -0.9, 0.8, 2.6 MHz   138,613 134,974 137,013 42,053    0           12.1 dB
-tone of 11,584 (-9.0 dBFS) at 1.0 MHz          167,624 159,879 155,299 44,606    0           18.7 dB
-tone of 2,896 (-21.1 dBFS) at 1.0 MHz          85,533 104,677 113,998 39,259     0           7.9 dB
-tone of 11,584 at -2.9 MHz                     107,406 127,366 128,712 40,825    0           13.3 dB
-tone of 11,584 at 2.9 MHz                      107,405 125,959 126,566 40,527    0           12.8 dB
-=============================================  =================================  ==========  =======
+============================================  ================================  ==========  =======
+Input (65,536 cycles)                         Peak ``|s0|``, resonators 1 to 4  Saturation  SNR
+============================================  ================================  ==========  =======
+4 tones of 2,896 at -2.5, -0.9, 0.8, 2.6 MHz  138,613 134,974 137,013 42,053    0           12.1 dB
+tone of 11,584 (-9.0 dBFS) at 1.0 MHz         167,624 159,879 155,299 44,606    0           18.7 dB
+tone of 2,896 (-21.1 dBFS) at 1.0 MHz         85,533 104,677 113,998 39,259     0           7.9 dB
+tone of 11,584 at -2.9 MHz                    107,406 127,366 128,712 40,825    0           13.3 dB
+tone of 11,584 at 2.9 MHz                     107,405 125,959 126,566 40,527    0           12.8 dB
+============================================  ================================  ==========  =======
 
 The datapath keeps the noise-shaper input within 11,584 (0.35 FS), so the
 loop overloads only when its coefficients are changed. The loop stays

@@ -127,7 +127,7 @@ derivation of these places.
 The signal pins are 0.20 by 1.00 um on Metal4, at a pitch of 8.64 um
 where no supply strap is near. Inputs lie west of the clock port and the
 outputs at the east end. The pin groups of the lane's abstract of
-release 1.4 (run lane_14, ``lane-eco`` 6d69518643d8) are listed below from
+release 1.4 (run lane_14, ``lane-eco`` e291351cd90d) are listed below from
 west to east, with x in the lane's R0 frame.
 
 ==================================================================  ==========  ====================  =========
@@ -406,7 +406,9 @@ be reset fully when it leaves test mode:
 reports (Chip Power document) and the stand-alone SDCs of section 7.1,
 and fails on the first file that is missing. Each folder's ``MANIFEST``
 lists the SHA-256 of every file with the commit that the views were made
-from, marked where the checkout had local changes. The files are listed below. The lane's abstract and
+from, marked where the checkout had local changes. The files of release
+1.4 are listed below, with the stamps of the layouts of record outline_1,
+which the release run rebuilt from the same inputs. The lane's abstract and
 netlist come from the last step of ``lane-eco``, whose stamp is
 ``build/lane/finish.sum``.
 
@@ -425,76 +427,76 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - ``dsm_lane.gds``
      - ``build/lane/final.gds``
      - none
-     - ``lane-gds`` a5cf8ab745ac
+     - ``lane-gds`` 7248b93af132
    * - lane
      - abstract
      - ``dsm_lane.lef``
      - ``build/lane/views/dsm_lane.lef``
      - none
-     - ``lane-eco`` 7516971155e3
+     - ``lane-eco`` e291351cd90d
    * - lane
      - netlist
      - ``dsm_lane.v``
      - ``build/lane/views/dsm_lane.v``
      - none
-     - ``lane-eco`` 7516971155e3
+     - ``lane-eco`` e291351cd90d
    * - lane
      - Liberty
      - ``dsm_lane_slow.lib``, ``dsm_lane_typ.lib``, ``dsm_lane_fast.lib``
      - the same names in ``build/lane/views``
      - slow, typical, fast, ``func``
-     - ``lane-views`` 9720d7b4dac2
+     - ``lane-views`` 43dc409f4a3b
    * - lane
      - SPEF
      - ``dsm_lane_slow.spef``, ``dsm_lane_typ.spef``,
        ``dsm_lane_fast.spef``
      - the same names in ``build/lane/views``
      - slow, typical, fast
-     - ``lane-views`` 9720d7b4dac2
+     - ``lane-views`` 43dc409f4a3b
    * - lane
      - SDC
      - ``lane_MODE_CORNER.sdc``, six files
      - ``build/hand_off_sdc/lane``, from ``constraints/``
      - each mode at each corner
-     - ``hand-off-sdc`` 70bbd807bac5
+     - ``hand-off-sdc`` 695f40072fd9
    * - chip
      - GDS
      - ``hawksbill_chip.gds``
      - ``build/chip/final.gds``
      - none
-     - ``chip-gds`` 6711f6237bc2
+     - ``chip-gds`` f3527eda37ca
    * - chip
      - abstract
      - ``hawksbill_chip.lef``
      - ``build/chip/views/hawksbill_chip.lef``
      - none
-     - ``chip-views`` 6d3bce7e87c5
+     - ``chip-views`` fb285083b737
    * - chip
      - netlist
      - ``hawksbill_chip.v``
      - ``build/chip/views/hawksbill_chip.v``
      - none
-     - ``chip-views`` 6d3bce7e87c5
+     - ``chip-views`` fb285083b737
    * - chip
      - Liberty
      - ``hawksbill_chip_slow.lib``, ``hawksbill_chip_typ.lib``,
        ``hawksbill_chip_fast.lib``
      - the same names in ``build/chip/views``
      - slow, typical, fast, ``func``
-     - ``chip-views`` 6d3bce7e87c5
+     - ``chip-views`` fb285083b737
    * - chip
      - SPEF
      - ``hawksbill_chip_slow.spef``, ``hawksbill_chip_typ.spef``,
        ``hawksbill_chip_fast.spef``
      - the same names in ``build/chip/views``
      - slow, typical, fast
-     - ``chip-views`` 6d3bce7e87c5
+     - ``chip-views`` fb285083b737
    * - chip
      - SDC
      - ``chip_MODE_CORNER.sdc``, six files
      - ``build/hand_off_sdc/chip``, from ``constraints/``
      - each mode at each corner
-     - ``hand-off-sdc`` e170dd9a9cb8
+     - ``hand-off-sdc`` fb83615cd82c
    * - chip
      - power
      - ``chip_idle_typ.rpt``, ``chip_idle_slow.rpt``,
@@ -502,6 +504,24 @@ netlist come from the last step of ``lane-eco``, whose stamp is
      - the same names in ``build/power``
      - typical, slow, ``func``
      - ``make chip-power``
+   * - lane
+     - spare map
+     - ``dsm_lane_spare_map.tsv``
+     - ``build/lane/spare_map.tsv``
+     - none
+     - ``make spare-maps``
+   * - chip
+     - spare map
+     - ``hawksbill_chip_spare_map.tsv``
+     - ``build/chip/spare_map.tsv``
+     - none
+     - ``make spare-maps``
+   * - chip
+     - trunk arrivals
+     - ``hawksbill_chip_trunk_slow.tsv``
+     - ``build/chip/reports/eco_slow_trunk.tsv``
+     - slow, ``func``
+     - ``chip-eco`` 59d2e4dd08db
 
 The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) views, with the extracted capacitance scaled by
@@ -785,19 +805,19 @@ The lane's outline is derived again at 52% with its spare cells counted
 (Lane Implementation, section 1). The changes that the chip sees are
 listed below.
 
-==================================  ======================  ======================
-Item                                Release 1.3             Release 1.4
-==================================  ======================  ======================
-lane outline                        1,122.72 x 748.44 um    1,094.40 x 729.54 um
-clock port, x in R0                 561.60 um               547.20 um
-input pins, x in R0                 40.32 to 540.96 um      25.92 to 527.04 um
-output pins, x in R0                1,068.00 to 1,102.56 um 1,039.68 to 1,074.24 um
-pin order, sides, layers and sizes  as section 2           unchanged
-chip die                            2,996 x 2,770 um        2,940 x 2,770 um
-spine height                        544.32 um               582.12 um
-top's reset share (shift, slow)     4.139 ns, held at 4.15  3.849 ns, held at 3.90
-lane ``rst_n`` bound (shift)        3.85 ns                 4.10 ns
-==================================  ======================  ======================
+==================================  ========================  ========================
+Item                                Release 1.3               Release 1.4
+==================================  ========================  ========================
+lane outline                        1,122.72 x 748.44 um      1,094.40 x 729.54 um
+clock port, x in R0                 561.60 um                 547.20 um
+input pins, x in R0                 40.32 to 540.96 um        25.92 to 527.04 um
+output pins, x in R0                1,068.00 to 1,102.56 um   1,039.68 to 1,074.24 um
+pin order, sides, layers and sizes  as section 2              unchanged
+chip die                            2,996 x 2,770 um          2,940 x 2,770 um
+spine height                        544.32 um                 582.12 um
+top's reset share (shift, slow)     4.139 ns, held at 4.15    3.849 ns, held at 3.90
+lane ``rst_n`` bound (shift)        3.85 ns                   4.10 ns
+==================================  ========================  ========================
 
 The chip's floorplan derives its die from the lane's abstract as before
 (Chip Floorplan, section 1), so the narrower lanes give a narrower die and,

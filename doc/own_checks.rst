@@ -448,25 +448,25 @@ final DEF, the kit's LEF and the level's settings, works out the grid
 points as the placement stage does, and counts the faults of each kind
 below, each held at 0.
 
-=====================  ======================================================
-Figure                 Fault counted
-=====================  ======================================================
-``spare_groups``       groups more or fewer than the grid's points
-``spare_mix``          a group whose cells differ from the settings' list,
-                       ties aside, or that has no tie cell
-``spare_fixed``        a group with a cell not fixed
-``spare_abutted``      a group not in one row, or with a gap between cells
-``spare_on_grid``      a group more than 1 um in x or a row in y from its
-                       point, and a point with no group
-``spare_inputs_tied``  an input not on a tie of its own group at its level
-                       (reset high, all others low), or a tie with more than
-                       8 loads
-``spare_outputs_open`` an output on a net
-``spare_clocks``       a flip-flop whose clock pin does not reach, through
-                       buffers and delay cells alone, the clock port of the
-                       lane or, at the chip, a root that the design's own
-                       registers use
-=====================  ======================================================
+======================  ======================================================
+Figure                  Fault counted
+======================  ======================================================
+``spare_groups``        groups more or fewer than the grid's points
+``spare_mix``           a group whose cells differ from the settings' list,
+                        ties aside, or that has no tie cell
+``spare_fixed``         a group with a cell not fixed
+``spare_abutted``       a group not in one row, or with a gap between cells
+``spare_on_grid``       a group more than 1 um in x or a row in y from its
+                        point, and a point with no group
+``spare_inputs_tied``   an input not on a tie of its own group at its level
+                        (reset high, all others low), or a tie with more than
+                        8 loads
+``spare_outputs_open``  an output on a net
+``spare_clocks``        a flip-flop whose clock pin does not reach, through
+                        buffers and delay cells alone, the clock port of the
+                        lane or, at the chip, a root that the design's own
+                        registers use
+======================  ======================================================
 
 4. Latest results
 =================
