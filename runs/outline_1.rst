@@ -144,6 +144,26 @@ clock latency, slow (ns)            1.339            1.390            2.086     
 port skew (ns)                      0.102            0.070            0.450            0.364
 ==================================  ===============  ===============  ===============  ===============
 
+Setup and hold slack of every mode and corner, in ns, are listed below
+(setup / hold). Total negative slack was 0 in every case.
+
+==================  ================  ================  ================  ================
+Mode, corner        Lane 1.3          Lane 1.4          Chip 1.3          Chip 1.4
+==================  ================  ================  ================  ================
+``func``, slow      +0.570 / +0.347   +0.544 / +0.359   +1.977 / +0.336   +1.980 / +0.344
+``func``, typical   +2.927 / +0.221   +3.004 / +0.220   +4.461 / +0.195   +4.463 / +0.199
+``func``, fast      +3.289 / +0.129   +3.287 / +0.130   +5.729 / +0.111   +5.732 / +0.113
+``shift``, slow     +0.325 / +0.347   +0.813 / +0.359   +3.028 / +0.336   +2.131 / +0.344
+``shift``, typical  +1.716 / +0.221   +2.111 / +0.220   +4.953 / +0.195   +4.418 / +0.199
+``shift``, fast     +2.498 / +0.129   +2.835 / +0.130   +5.959 / +0.111   +5.696 / +0.113
+==================  ================  ================  ================  ================
+
+Placed utilisation, with the flow's buffers and the spare cells, was
+55.44% in the lane (51.90% in release 1.3) and 84.69% of the chip's core
+with the lanes and SRAMs (86.06%). The chip's clock skew figure of the
+sign-off report fell from 1.312 ns to 1.141 ns and the lane's from
+0.157 ns to 0.118 ns.
+
 The own scripts on these layouts all passed (``make own-checks``, 8.6
 minutes): flat setup +0.081 ns and hold +0.084 ns, reset share 3.849 ns of
 3.90 ns, insertion to the lane ports 0.861 ns and to any sink 2.419 ns,

@@ -136,7 +136,7 @@ class Checks:
         self.passed = 0
         self.failed = 0
 
-    def report(self, name, good, detail):
+    def report(self, name, good, detail, faults=None):
         print(f"{'PASS' if good else 'FAIL'}  {name:<30} {detail}")
         if good:
             self.passed += 1
