@@ -577,8 +577,9 @@ it and once under the written file alone, read from its own folder with
 no variable of the flow set. The arrival, required time and slack of the
 worst path from every input and to every output, for each endpoint, and
 every constraint that the timer holds must agree to 1 fs, or the target
-fails. All 24 comparisons agree, over 130 port paths in ``func`` and
-10,748 in ``shift`` for the lane, and 80 and 4,711 for the chip. The
+fails. In run release_6 all 24 comparisons agree, over 130 port paths in
+``func`` and 8,201 in ``shift`` for the lane, and 80 and 4,711 for the
+chip. The
 check was seen to fail on a lane file given the typical corner's pin at
 the slow corner (246 lines differ), on a chip file with a host input
 delay of 7.25 ns and on a chip file without its propagated clocks.

@@ -16,6 +16,8 @@ below. The mutation bar is 26 of 30 at both levels in every release.
 =======  =======  =========  =======  ===========================  ===========================
 Release  Commit   Run        Time     Lane                         Chip
 =======  =======  =========  =======  ===========================  ===========================
+1.4      822d9eb  release_6  115 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
+                                                                   the levels check
 1.3      e240d51  release_5  144 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
                                                                    the levels check
 1.2      8df8177  release_4  62 min   OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
@@ -24,13 +26,56 @@ Release  Commit   Run        Time     Lane                         Chip
 1.0      497e8c0  release_2  64 min   PASS, 30 checks              OPEN, mutants 24 of 30
 =======  =======  =========  =======  ===========================  ===========================
 
-Releases 1.0, 1.1 and 1.2 still build unchanged from their release
-commits with ``make release-1.0``, ``make release-1.1`` and ``make
-release-1.2``, each in a folder of ``build/``. ``make release-compare``
-found their routed databases equal to those of runs release_2, release_3
-and release_4 (12 of 12, runs rebuild_1 and rebuild_2).
+Releases 1.0 to 1.3 still build unchanged from their release commits
+with ``make release-1.0`` to ``make release-1.3``, each in a folder of
+``build/``. ``make release-compare`` found their routed databases equal to
+those of runs release_2 to release_5 (runs rebuild_1 to rebuild_3).
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is a new base-layer revision of release 1.3's RTL and carries
+out the plan's section 15. Its figures come from run release_6, a
+clean-checkout ``make signoff`` of commit 822d9eb in 115 minutes.
+Both levels give ``SIGNOFF OPEN``, as in release 1.3, each on its
+whole-design mutation bar alone, 25 of 30 caught against a bar of 26, with
+the same survivors (the chip's levels check reads the lane's verdict).
+Every other check passed, and all nine own scripts of that run passed.
+The own full-load power target of release 1.2 stays missed and listed, at
+36.038 mW.
+
+Release 1.4 differs from release 1.3 as follows.
+
+- The lane's floorplan derives its outline with the spare cells counted,
+  at 52% and aspect 1.5: 2,280 sites by 193 rows (1,094.40 x 729.54 um)
+  in place of 2,339 by 198, frozen in its settings. The lane starts at
+  52.10% in place of 48.92%, and its die area falls by 5.0%.
+- Both levels carry fixed groups of spare cells, 30 in the lane and 44 in
+  the chip's spine, each of a flip-flop with reset, two inverters, a
+  buffer, NAND, NOR, and-or-invert, multiplexer and exclusive-or cells,
+  with their ties. Inputs are tied, outputs open, and each flip-flop is on
+  the ungated clock of its domain through the clock tree. A spare map of
+  each level is a hand-off view (Integration Notes, section 10).
+- The lane floorplan check holds the start at 52% within half a point,
+  counting the placed lane's spares, and the spares' count, grid, ties and
+  fixed placement. A new own check, ``spares``, holds both final layouts
+  to their spare grids.
+- The chip's die is 2,940 by 2,770 um in place of 2,996 by 2,770, with
+  its height still set by the west pads, so the spine grows to 582 um.
+- The lane reset selects and the top's reset synchroniser are placed at
+  the root with the lane gates. The top's falling reset share in shift
+  mode is 3.849 ns, held at 3.90 ns, so the lane's ``rst_n`` bound is
+  4.10 ns in place of 3.85 ns (Lane Implementation, section 7).
+- Both sign-off configurations carry the release's die areas as goals,
+  798,409 and 8,143,800 um2, under the locked ceilings, and
+  ``runs/signoff.csv`` was recorded on the release's layouts before the
+  release run (runs lane_15 and chip_15).
+- The trunk plan's tables, among them the lane's 55 clock gates, are
+  written by their generator from the final layouts.
+- ``make release-1.3`` builds release 1.3 from commit e240d51, and run
+  rebuild_3 found its databases equal to those of run release_5.
+
+2. Release 1.3
 ==============
 
 Release 1.3 keeps release 1.2's design and carries out the plan's
@@ -72,7 +117,7 @@ because it judged antennas again, with an edited copy of a file of the
 kit, beside the sign-off command. The chip's diodes at the nets that cross
 a lane's edge stay (Chip Floorplan, section 7).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's function with the lane's power recovered by
@@ -116,7 +161,7 @@ Release 1.2 differs from release 1.1 as follows.
 - The own full-load report gives each lane by unit and class, and the two
   power methods are reconciled (Power document, section 5).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 (commit 497e8c0) with the transmit-polarity
@@ -151,7 +196,7 @@ Release 1.1 differs from release 1.0 as follows.
   and checked equal to them in every port path (Integration Notes,
   section 7.1).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 497e8c0. Its figures come from run release_2, a
@@ -169,7 +214,7 @@ post-route repair stage, every SDC limits the clock-path transition, and
 the testbench runs the clocks apart to take the channel buffers' slip
 branch (run record eco_1, verification document).
 
-4.1 RTL changes after the freeze
+5.1 RTL changes after the freeze
 --------------------------------
 
 The RTL was frozen at commit 533fa76. Each later change before release

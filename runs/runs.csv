@@ -75,3 +75,4 @@ chip_14c,2026-12-26,chip,eco,,,,,,,"spare grid of 148 x 194 um in three rows, 44
 chip_14d,2026-12-26,chip,eco,1.980,0.000,0.080,0,0,258773,"516d1c8 rst_dsm_n's direct loads in the root region: share 3.849 ns, held at 3.90 ns (lane bound 4.10 ns); the release 1.4 layout (record outline_1)"
 lane_15,2026-12-26,lane,signoff,0.544,0.000,0.130,0,0,343662,"516d1c8 whole lane sign-off with --record on lane_14, 22.6 min: SIGNOFF OPEN on mutants alone (25 of 30; control 18 of 20); power 17.695 mW; IR 0.055% (record outline_1)"
 chip_15,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"516d1c8 whole chip sign-off with --record on chip_14d, 31.3 min: SIGNOFF OPEN on mutants (25 of 30; control 16 of 20) and levels; power 119.252 mW; IR 0.856%; nine own scripts pass (record outline_1)"
+release_6,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"822d9eb (release 1.4) clean checkout make signoff in 115 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, nine own scripts pass; layouts equal to the record runs' (record release_6)"
