@@ -671,9 +671,9 @@ differs from it in the reset tree alone (section 15.8).
 15.1 Outline
 ------------
 
-The outline is frozen at the size that section 1 derived, 2,339 sites by
-198 rows (``lane_frozen_outline``), because the chip's floorplan and the
-lane's abstract depend on it. The gated netlist is smaller than release
+Releases 1.2 and 1.3 kept release 1.0's outline, 2,339 sites by 198 rows
+(``lane_frozen_outline``), because the chip's floorplan and the lane's
+abstract depend on it. The gated netlist is smaller than release
 1.0's, so it starts below the 52% target in that outline, as derived
 below.
 
@@ -688,8 +688,9 @@ outline                             1,122.72 x 748.44 um
 utilisation in the outline          48.92%
 ==================================  ====================
 
-The floorplan check of section 12 holds the placed lane to this outline
-exactly and to a starting utilisation of at most 53%.
+The floorplan check of section 12 then held the placed lane to this
+outline exactly and to a starting utilisation of at most 53%. Release 1.4
+derives the outline again (section 16).
 
 15.2 Clock gates and tree
 -------------------------

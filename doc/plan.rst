@@ -667,7 +667,10 @@ die                                                                           2,
 
 The spine takes the 130 um that the pads add over the core's need. The
 first estimate of about 2.8 by 2.4 mm left out the bond pads and the seal
-ring, which add 280 um in each direction.
+ring, which add 280 um in each direction. These are the figures of the
+RTL freeze. Release 1.4 derives the lane again with its spare cells
+(section 15), which gives a lane of 1,094.40 by 729.54 um and a die of
+2,940 by 2,770 um.
 
 8. Memories
 ===========
