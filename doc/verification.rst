@@ -1211,3 +1211,8 @@ interface specification allows shows any of their survivors at the pins
 replace some of them are cut short by the command, which does not apply
 the configured patience. Both rows stand in ``signoff/pending``, and
 neither level is signed off.
+
+The testbench and the test cases did not change in release 1.4. The
+mutation checks of its layouts, in runs lane_15 and chip_15 and again in
+the release run release_6, gave the same counts and the same survivors at
+both levels, so the triage of section 7.1 stands for release 1.4.
