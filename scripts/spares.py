@@ -195,8 +195,20 @@ class Checks:
             self.failed += 1
 
 
-def check_spares(design, sizes, pins, points, cells, clocks, checks):
+def read_used(path):
+    """Spare cells that a metal-only change connected, from its change list."""
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == "cell":
+                used[fields[1]] = fields[2]
+    return used
+
+
+def check_spares(design, sizes, pins, points, cells, clocks, checks, used=None):
     """Holds the spare groups to their grid, mix, placement and ties."""
+    used = used or {}
     groups = groups_of(design)
     checks.report("spare groups", len(groups) == len(points) > 0,
                   f"{len(groups)} groups, the grid gives {len(points)}", abs(len(groups) - len(points)) or int(not points))
@@ -205,6 +217,7 @@ def check_spares(design, sizes, pins, points, cells, clocks, checks):
     expected = sorted(cells)
     wrong_mix, not_fixed, not_abutted, off_grid, bad_ties, bad_outputs, bad_clocks = [], [], [], [], [], [], []
     unmatched = list(points)
+    connected, missing, wrong_master = [], [], []
     for group, members in groups.items():
         masters = [entry["master"] for _, entry in members]
         spares = sorted(master for master in masters if master not in TIE_CELLS)
@@ -238,6 +251,22 @@ def check_spares(design, sizes, pins, points, cells, clocks, checks):
         for name, entry in members:
             if entry["master"] in TIE_CELLS:
                 continue
+            if name in used:
+                # A used spare is held to its list entry and its clock only.
+                if used[name] != entry["master"]:
+                    wrong_master.append(name)
+                any_input_tied = any(tie_nets.get(net_of.get((name, pin))) is not None
+                                     for pin, direction in pins[entry["master"]].items()
+                                     if direction != "OUTPUT" and pin != "CLK")
+                outputs_open = all(net_of.get((name, pin)) is None
+                                   for pin, direction in pins[entry["master"]].items() if direction == "OUTPUT")
+                if any_input_tied or outputs_open:
+                    missing.append(name)
+                source = clock_source(design, net_of.get((name, "CLK")), pins, gates=False) if "CLK" in pins[entry["master"]] else None
+                if "CLK" in pins[entry["master"]] and source not in clocks:
+                    bad_clocks.append(f"{name}:{source}")
+                connected.append(name)
+                continue
             for pin, direction in pins[entry["master"]].items():
                 net = net_of.get((name, pin))
                 if direction == "OUTPUT":
@@ -261,15 +290,22 @@ def check_spares(design, sizes, pins, points, cells, clocks, checks):
     checks.report("spare outputs open", not bad_outputs, f"{len(bad_outputs)} outputs on a net {bad_outputs[:3]}", len(bad_outputs))
     checks.report("spare clocks", not bad_clocks,
                   f"{len(bad_clocks)} flip-flops not on an ungated clock of {sorted(clocks)} {bad_clocks[:3]}", len(bad_clocks))
+    if used:
+        unknown = sorted(set(used) - set(connected))
+        checks.report("spares used", not missing and not wrong_master and not unknown,
+                      f"{len(connected) - len(missing)} of {len(used)} listed spares connected, "
+                      f"{len(missing)} with a tied input or no load {missing[:3]}, {len(wrong_master)} of another master {wrong_master[:3]}, "
+                      f"{len(unknown)} not in any group {unknown[:3]}", len(missing) + len(wrong_master) + len(unknown))
 
 
 # ---------------------------------------------------------------------------
 # Spare map
 # ---------------------------------------------------------------------------
 
-def write_map(design, path, pins):
+def write_map(design, path, pins, used=None):
+    used = used or {}
     with open(path, "w") as output:
-        output.write("group\tx_um\ty_um\torient\tclock\tcells\n")
+        output.write("group\tx_um\ty_um\torient\tclock\tcells" + ("\tused" if used else "") + "\n")
         for group, members in groups_of(design).items():
             first = members[0][1]
             clock = "-"
@@ -278,7 +314,10 @@ def write_map(design, path, pins):
                 if net:
                     clock = f"{clock_source(design, net, pins)} ({net})"
             cells = " ".join(f"{name}:{entry['master']}" for name, entry in members)
-            output.write(f"{group}\t{first['x']:.2f}\t{first['y']:.2f}\t{first['orient']}\t{clock}\t{cells}\n")
+            line = f"{group}\t{first['x']:.2f}\t{first['y']:.2f}\t{first['orient']}\t{clock}\t{cells}"
+            if used:
+                line += "\t" + (" ".join(name for name, _ in members if name in used) or "-")
+            output.write(line + "\n")
 
 
 def kit_lefs(extra=()):
@@ -353,9 +392,11 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--out")
     parser.add_argument("--session", help="prints figure lines for the own-check runner under this name")
+    parser.add_argument("--used", help="change list of a metal-only change: its 'cell NAME MASTER' lines")
     arguments = parser.parse_args()
 
     needed = [arguments.def_file] + arguments.lef + ([arguments.settings] if arguments.settings else [])
+    needed += [arguments.used] if arguments.used else []
     for path in needed:
         if not os.path.isfile(path):
             print(f"FAIL  inputs                         {path} is missing")
@@ -363,10 +404,15 @@ def main():
             return 1
     sizes, pins = read_lef(kit_lefs(arguments.lef))
     design = read_def(arguments.def_file)
+    used = read_used(arguments.used) if arguments.used else {}
+    if arguments.used and not used:
+        print(f"FAIL  inputs                         no used cells in {arguments.used}")
+        print("0 passed, 1 failed")
+        return 1
 
     if arguments.command == "map":
         groups = groups_of(design)
-        write_map(design, arguments.out, pins)
+        write_map(design, arguments.out, pins, used)
         print(f"{len(groups)} groups in {arguments.out}")
         return 0 if groups else 1
 
@@ -380,7 +426,7 @@ def main():
         points = chip_points(design, sizes, pins, settings)
         cells = settings["spare_cells"]
         clocks = register_clocks(design, pins)
-    check_spares(design, sizes, pins, points, cells, clocks, checks)
+    check_spares(design, sizes, pins, points, cells, clocks, checks, used)
     print(f"{checks.passed} passed, {checks.failed} failed")
     if arguments.session:
         # The runner judges the figure lines, so a session that ran ends well.
