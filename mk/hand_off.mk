@@ -15,12 +15,20 @@ HAND_OFF_MODES   := func shift
 hand_off_sdc_files  = $(foreach mode,$(HAND_OFF_MODES),$(foreach corner,$(HAND_OFF_CORNERS),$(HAND_OFF_SDC)/$(1)/$(1)_$(mode)_$(corner).sdc))
 hand_off_lane_files = build/lane/final.gds build/lane/views/dsm_lane.lef build/lane/views/dsm_lane.v build/lane/spare_map.tsv \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/lane/views/dsm_lane_$(corner).lib \
-                      build/lane/views/dsm_lane_$(corner).spef) $(call hand_off_sdc_files,lane)
+                      build/lane/views/dsm_lane_$(corner).spef) $(call hand_off_sdc_files,lane) $(HAND_OFF_LANE_EXTRA)
 hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef build/chip/views/hawksbill_chip.v \
                       build/chip/spare_map.tsv build/chip/reports/eco_slow_trunk.tsv \
                       $(foreach corner,$(HAND_OFF_CORNERS),build/chip/views/hawksbill_chip_$(corner).lib \
                       build/chip/views/hawksbill_chip_$(corner).spef) $(call hand_off_sdc_files,chip) \
-                      $(foreach run,idle workload,$(foreach corner,typ slow,build/power/chip_$(run)_$(corner).rpt))
+                      $(foreach run,idle workload,$(foreach corner,typ slow,build/power/chip_$(run)_$(corner).rpt)) \
+                      $(HAND_OFF_CHIP_EXTRA)
+
+# A metal-only change adds its change list and mask list to the folders,
+# and marks its used spares in the maps ({level} stands for lane or chip).
+HAND_OFF_LANE_EXTRA ?=
+HAND_OFF_CHIP_EXTRA ?=
+HAND_OFF_SPARE_USED ?=
+HAND_OFF_RELEASE    ?= views
 
 .PHONY: hand-off spare-maps
 
@@ -29,8 +37,9 @@ hand_off_chip_files = build/chip/final.gds build/chip/views/hawksbill_chip.lef b
 # they are written on every call.
 spare-maps:
 	@set -e; for level in lane chip; do \
+	    used="$(subst {level},$${level},$(HAND_OFF_SPARE_USED))"; \
 	    python3 scripts/spares.py map --def build/$$level/final.def --lef build/lane/views/dsm_lane.lef \
-	        --out build/$$level/spare_map.tsv; \
+	        $${used:+--used $$used} --out build/$$level/spare_map.tsv; \
 	done
 
 # The SDCs are written from the released ones and checked against them
@@ -50,7 +59,7 @@ hand-off: hand-off-sdc spare-maps
 	        [ $$name = eco_slow_trunk.tsv ] && name=$${top}_trunk_slow.tsv; \
 	        cp $$file $(HAND_OFF)/$$level/$$name; \
 	    done; \
-	    { echo "# $$level views from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	    { echo "# $$level $(HAND_OFF_RELEASE) from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
 	      ( cd $(HAND_OFF)/$$level && sha256sum $$(ls | grep -v MANIFEST) ); } > $(HAND_OFF)/$$level/MANIFEST.new; \
 	    mv $(HAND_OFF)/$$level/MANIFEST.new $(HAND_OFF)/$$level/MANIFEST; \
 	    echo "hand-off: $$level, $$(ls $(HAND_OFF)/$$level | wc -l) files in $(HAND_OFF)/$$level"; \

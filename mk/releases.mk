@@ -6,9 +6,11 @@ RELEASE_1_0_COMMIT := 497e8c0
 RELEASE_1_1_COMMIT := 61089ab
 RELEASE_1_2_COMMIT := 8df8177
 RELEASE_1_3_COMMIT := e240d51
+RELEASE_1_4_COMMIT := 822d9eb
 RELEASE_SUMS       := runs/release_databases.sha256
+RELEASE_START_SUMS := runs/release_1.4_start.sha256
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-compare
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-compare release-1.4-start
 
 # -----------------------------------------------------------------------------
 # Release checkouts
@@ -53,12 +55,23 @@ release-1.3:
 	$(call release_checkout,1.3,$(RELEASE_1_3_COMMIT))
 	$(MAKE) --no-print-directory -C $(BUILD)/release-1.3 all
 
+# Release 1.4: the lane at 52% with spare cells and the chip around it,
+# hand-off in build/release-1.4/build/hand_off.
+release-1.4:
+	$(call release_checkout,1.4,$(RELEASE_1_4_COMMIT))
+	$(MAKE) --no-print-directory -C $(BUILD)/release-1.4 all
+
 # -----------------------------------------------------------------------------
 # Comparison with the release runs
 # -----------------------------------------------------------------------------
 
 # The routed databases of the releases against the checksums of runs
-# release_2, release_3, release_4 and release_5. The chip's merged GDS is
-# left out, since its bytes hold the time it was written.
+# release_2, release_3, release_4, release_5 and release_6. The chip's
+# merged GDS is left out, since its bytes hold the time it was written.
 release-compare:
 	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SUMS)
+
+# The ECO's start: release 1.4's lane and chip as this tree builds them,
+# against the checksums of run release_6
+release-1.4-start:
+	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_START_SUMS)

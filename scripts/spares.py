@@ -203,6 +203,8 @@ def read_used(path):
             fields = line.split()
             if len(fields) == 3 and fields[0] == "cell":
                 used[fields[1]] = fields[2]
+            elif fields == ["none"]:
+                used = None
     return used
 
 
@@ -405,10 +407,11 @@ def main():
     sizes, pins = read_lef(kit_lefs(arguments.lef))
     design = read_def(arguments.def_file)
     used = read_used(arguments.used) if arguments.used else {}
-    if arguments.used and not used:
-        print(f"FAIL  inputs                         no used cells in {arguments.used}")
+    if arguments.used and used == {}:
+        print(f"FAIL  inputs                         no used cells, nor 'none', in {arguments.used}")
         print("0 passed, 1 failed")
         return 1
+    used = used or {}
 
     if arguments.command == "map":
         groups = groups_of(design)

@@ -214,10 +214,16 @@ foreach name $changed {
 }
 check_legal_placement $report_dir/idle_check_placement.rpt
 
-set list [open $eco_dir/idle_changes.txt w]
-puts $list "# spare cells used by the idle-pattern ECO"
+# The change list is committed beside the patches, and the build compares
+# each run's list with it.
+set rule [string repeat = 77]
+set list [open $eco_dir/lane_changes.txt w]
+puts $list "# $rule\n# lane_changes.txt   Lane cells and nets of the idle-pattern ECO\n# $rule\n"
+puts $list "# Written by flow/lane/idle.tcl and copied here by make idle-change-list."
+puts $list "# [llength $eco_spares_used] spare cells connected and [llength $changed] nets whose connections changed.\n"
+puts $list "# Spare cells"
 foreach name [lsort $eco_spares_used] { puts $list "cell $name [[[eco_find_inst $name] getMaster] getName]" }
-puts $list "# nets whose connections changed"
+puts $list "\n# Nets"
 foreach name $changed { puts $list "net $name" }
 close $list
 
