@@ -184,13 +184,16 @@ check-scan-shift: $(CHECKS_VIEWS) scripts/checks/scan_shift.py scripts/checks/sc
 
 # Each level's final layout against its spare grid, mix, ties and clocks.
 # {session} stands for lane or chip.
-CHECKS_LANE_LEF  ?= build/lane/views/dsm_lane.lef
-CHECKS_SPARE_DEF ?= build/{session}/final.def
+# After a metal-only change, CHECKS_SPARE_USED names each level's list of
+# the spares that it connected.
+CHECKS_LANE_LEF   ?= build/lane/views/dsm_lane.lef
+CHECKS_SPARE_DEF  ?= build/{session}/final.def
+CHECKS_SPARE_USED ?=
 
 check-spares: scripts/spares.py
 	@$(CHECKS_JUDGE) spares --log $(CHECKS_BUILD)/spares.log --timeout $(CHECKS_LIMIT) --session lane --session chip -- \
 	    $(CHECKS_PYTHON) scripts/spares.py check-{session} --session {session} --def $(CHECKS_SPARE_DEF) \
-	    --settings flow/{session}/settings.tcl --lef $(CHECKS_LANE_LEF)
+	    --settings flow/{session}/settings.tcl --lef $(CHECKS_LANE_LEF) $(if $(CHECKS_SPARE_USED),--used $(CHECKS_SPARE_USED))
 
 # -----------------------------------------------------------------------------
 # All checks

@@ -14,7 +14,7 @@ IDLE_LANE_DEF    := $(ROOT)/build/lane/final.def
 IDLE_CHIP_START  := $(ROOT)/build/chip/final.odb
 
 IDLE_LANE_TCL    := $(addprefix flow/lane/,idle.tcl idle_common.tcl idle_overlay.tcl idle_touch.py finish.tcl settings.tcl) \
-                    flow/common/eco.tcl $(LANE_COMMON_TCL) scripts/spares.py
+                    flow/common/eco.tcl $(LANE_COMMON_TCL) scripts/spares.py eco/idle/lane_changes.txt
 
 # Route threads are pinned, so that the ECO's wiring repeats exactly.
 IDLE_ROUTE_THREADS := 4
@@ -73,6 +73,10 @@ $(IDLE_LANE)/final.def: $(IDLE_LANE)/idle.sum
 	@grep -h "^eco:" $(IDLE_LANE_LOGS)/idle.log
 	cd $(IDLE_ROOT) && python3 flow/lane/idle_touch.py --chip build/lane/eco/chip_overlay.txt \
 	    --new build/lane/eco/idle_new_shapes.txt
+	@cmp -s $(IDLE_LANE)/eco/lane_changes.txt eco/idle/lane_changes.txt || { \
+	    diff eco/idle/lane_changes.txt $(IDLE_LANE)/eco/lane_changes.txt | head -20; \
+	    echo "lane idle: the ECO's change list differs from eco/idle/lane_changes.txt (make idle-change-list)"; exit 1; }
+	cp $(ROOT)/build/lane/scan_chains.txt $(IDLE_LANE)/scan_chains.txt
 	cd $(IDLE_ROOT) && $(IDLE_LAYPNR) -log build/lane/logs/finish.log flow/lane/finish.tcl > /dev/null 2>&1 \
 	    || { rm -f $@; tail -20 $(IDLE_LANE_LOGS)/finish.log; exit 1; }
 
