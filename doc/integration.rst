@@ -860,7 +860,7 @@ master. A metal-only fix proceeds as follows.
 The spare cells carry dont_touch, which an ECO script must clear on the
 cells it uses. The flow's placement, repair and scan steps leave them
 unchanged, and the ``spares`` own check holds each final layout to its
-grid. No metal-only fix has been made on release 1.4.
+grid. Release 1.5 is the first metal-only fix made this way (section 11).
 
 10.3 Hand-off
 -------------
@@ -871,3 +871,61 @@ the chip's routed database (``hawksbill_chip_trunk_slow.tsv``, the table
 behind the Trunk Plan). The trunk plan, the spare maps and the power
 reports come from the final layouts of release 1.4.
 
+
+11. Release 1.5
+===============
+
+Release 1.5 is a metal revision of release 1.4. It adds the lane register
+``TX_IDLE`` at address 0x04, whose bit ``IDLE`` turns the forced zeros of
+the output stream into the idle pattern (Interface Specification,
+registers and output stream). The lane's base layers, cells, pins, pin
+order, outline, clock tree and power grid are those of release 1.4, and
+the chip's top is release 1.4's, with the new lane abstract and GDS.
+
+11.1 What changes for the chip
+------------------------------
+
+The lane's LEF keeps release 1.4's outline, pins and pin shapes, and the
+chip's ECO stage fails if any line of them differs. The lane's Liberty
+views change in their timing arcs only: the ``tx_phase`` input now also
+reaches the later data register through the chosen-bit multiplexer and
+the polarity gate, within the port's budget of half the ``clk_dsm``
+period. The port budgets of section 5 and the test-mode entry and exit of
+section 6.2 are unchanged. With ``IDLE`` at 0, its reset value, the lane's
+function at the pins is release 1.4's, bit for bit.
+
+11.2 Scan
+---------
+
+The three new registers are spare flip-flops without scan, so they are
+off the chains, and the chains, their lengths and the shift check are
+those of release 1.4. They are listed below. They keep their clocks in
+both test modes and load from the address, data, boundary and shaper
+registers while those shift, so after a shift they hold values that no
+pattern controls. A test pattern must take them as unknown. While the
+pattern select is unknown, the bit at the polarity gate is unknown too,
+which hides the shaper's output bit from the data registers in a capture
+cycle. No test pattern set is generated in this project, so the loss of
+coverage has not been counted.
+
+================  ==================  =========================================
+Instance          Cell                Holds
+================  ==================  =========================================
+``spare_25_3``    ``sg13g2_dfrbp_1``  shadow ``IDLE``
+``spare_18_3``    ``sg13g2_dfrbp_1``  active ``IDLE``
+``spare_19_3``    ``sg13g2_dfrbp_1``  forced-zero flag (1 for a loop decision)
+================  ==================  =========================================
+
+11.3 Hand-off
+-------------
+
+``make idle-hand-off`` gathers release 1.5's views in
+``build/idle/build/hand_off``, with the lists of section 7 taken from the
+ECO's lane and chip. It adds the ECO's change list (the spare cells used
+and the nets changed, ``lane_changes.txt``), spare maps whose last column
+marks the used cells, and a mask list of each level
+(``lane_mask_list.rst`` and ``chip_mask_list.rst``, with a TSV beside
+each). The mask list gives, layer by layer, whether the ECO's GDS differs
+from release 1.4's, from an exclusive-or in KLayout. The sign-off
+command's ``[frozen]`` check, not the mask list, judges that the change is
+metal-only.

@@ -1001,3 +1001,96 @@ spare flip-flops add 30 clock pins to the tree, and the placement moved
 with the outline; the share of each was not measured. Shift setup rose
 with the reset bound of section 7 (4.10 ns against 3.85 ns), and the
 lane's die area fell by 5.0%.
+
+17. Release 1.5
+===============
+
+Release 1.5 adds the idle pattern (the plan's section 16) as a change in
+metal and via layers only, made on release 1.4's routed lane with the
+spare cells that release 1.4 placed. No cell is added, removed, moved or
+resized, fill cells included, and the pins, pin order, outline, clock tree
+and power grid are those of release 1.4. The ECO is a scripted stage
+(``make lane-idle``) on the routed database that make builds from
+release 1.4's frozen scripts, and ``make release-1.4-start`` holds that
+database to the checksums of run release_6.
+
+17.1 Logic
+----------
+
+Three spare flip-flops hold the shadow and active ``IDLE`` and the
+forced-zero flag. Their clock pins were joined to the ``clk_dsm`` port's
+tree when release 1.4 was built, so they load on the ungated lane clock.
+The functions below are built from spare gates. The script finds every
+released net by query (the registers' pins, the net of the ``tx_phase``
+port buffer and the polarity gate's inputs) and takes for each function
+the nearest free spare of a suitable kind in the start layout's spare
+map. A NOR function may take a spare ``sg13g2_nor2_1`` or an
+``sg13g2_a21oi_1`` with its two AND inputs joined.
+
+===========================  ==========================================  =======================
+Function                     Inputs                                      Spares
+===========================  ==========================================  =======================
+address 0x04                 ``address[7:0]`` (Q), ``address[2]`` (QN)   4 NOR, 2 NAND, 1 NOR
+write of 0x04, inverted      address hit, ``write``                      1 NAND
+shadow ``IDLE`` next state   write, ``data[0]``, shadow                  1 multiplexer
+boundary, inverted           ``valid``, ``carrier[1:0]``                 1 NOR, 1 NAND
+active ``IDLE`` next state   boundary, shadow, active                    1 multiplexer
+forced-zero flag next state  ``running`` (QN), ``clear``                 1 NOR
+pattern select               active ``IDLE`` (QN), flag                  1 NOR
+chosen bit and its inverse   select, shaper bit, ``tx_phase``            1 multiplexer, 1 inverter
+===========================  ==========================================  =======================
+
+The polarity gate of ``tx_pack`` (an and-or-invert cell that forms the
+exclusive-or from both outputs of the shaper's bit register) takes the
+chosen bit and its inverse in place of those two outputs. The scan data
+pin that hangs on the bit register stays where it is. The three
+flip-flops leave their ties for the lane registers' reset tree, each on
+the nearest leaf that has room for one more load, and no leaf goes over
+the kit's fanout limit of 8. The ECO writes its change list
+(``eco/idle/lane_changes.txt``): 19 spare cells from five groups and 53
+nets whose connections changed. The list is committed, and each run of
+the stage is compared with it.
+
+The ECO netlist is proved equal to the patched RTL, synthesised by
+release 1.4's script (``make lane-idle-equiv``: EQUIVALENT). The RTL
+patch writes the three registers on the ungated clock with the enables
+that the ECO builds, so the proof pairs them register by register.
+
+17.2 Routing
+------------
+
+Only the changed nets lose their wires, 33 of the 53 (the other 20 are
+new). The chip's own wires over the four lane instances, two of them
+mirrored, are read from release 1.4's chip database, mapped into the
+lane's frame and made routing obstructions. The global router runs
+incrementally and the detailed router routes the changed nets with 4
+threads, pinned so that the wiring repeats. The stage fails on a router
+marker, an antenna violation, a cell that moved or changed, a pin net
+whose wiring changed, a net over 8 loads, or a new shape within spacing
+of a chip wire (``idle_touch``). The first run gave no marker, 1,342 new
+shapes clear of the 2,281 chip shapes over the lanes, and 53 nets
+rerouted, which is the sign-off command's figure too.
+
+17.3 Results
+------------
+
+The flow's timing of the final layout, one corner to a session, is
+compared below with release 1.4's.
+
+=========  ======  ==============  ==============  ==============  ==============
+Corner     Mode    Setup, 1.4      Setup, 1.5      Hold, 1.4       Hold, 1.5
+=========  ======  ==============  ==============  ==============  ==============
+slow       func    +0.081 ns       +0.081 ns       +0.349 ns       +0.349 ns
+slow       shift   +0.773 ns       +0.768 ns       +0.349 ns       +0.349 ns
+typical    func    +2.970 ns       +2.132 ns       +0.214 ns       +0.214 ns
+typical    shift   +2.081 ns       +2.079 ns       +0.214 ns       +0.214 ns
+fast       func    +3.265 ns       +2.789 ns       +0.124 ns       +0.124 ns
+fast       shift   +2.819 ns       +2.818 ns       +0.124 ns       +0.124 ns
+=========  ======  ==============  ==============  ==============  ==============
+
+The new worst path at the typical and fast corners runs from the
+``tx_phase`` port through the chosen-bit multiplexer and the polarity gate
+to the later data register, about 520 um away, inside the port's budget
+of half the period. The new registers' own paths have more slack than
+the worst of each corner. The ECO's check of the limits finds no slew,
+capacitance or fanout violation at any corner and mode.

@@ -466,7 +466,20 @@ Figure                  Fault counted
                         buffers and delay cells alone, the clock port of the
                         lane or, at the chip, a root that the design's own
                         registers use
+``spare_used``          after a metal-only change, a listed spare that still
+                        has an input on a tie or drives nothing, of another
+                        master, or in no group
 ======================  ======================================================
+
+After a metal-only change, the check reads each level's list of the
+spares that the change connected (``CHECKS_SPARE_USED``, in release 1.5
+``eco/idle/lane_changes.txt`` and ``eco/idle/chip_changes.txt``). A listed
+spare is held to its list entry and its clock alone, and every other
+spare to the rules above, so a spare used but not listed fails
+``spare_inputs_tied`` and ``spare_outputs_open``. ``make
+idle-spares-test`` shows this on the ECO lane with its inverter left off
+the list. A list that holds neither a cell nor the word ``none`` fails
+the check.
 
 4. Latest results
 =================

@@ -1447,3 +1447,62 @@ Both levels are run with ``--record`` on the release 1.4 layouts before
 the release run, since the main figures move by more than the record
 check's 2%. The die-area figures of the floorplan reports become goals of
 the sign-off configurations, under the locked ceilings.
+
+16. Idle pattern as a metal-only change (release 1.5)
+=====================================================
+
+Release 1.5 lets a board with AC-coupled laser drivers, or with a bias
+loop that follows the mean optical power, choose an idle pattern with the
+mean of a running stream. It is made in metal and via layers only, as if
+release 1.4's wafers were held before metal, with the spare cells that
+release 1.4 placed.
+
+Each lane gains a register ``TX_IDLE`` at the free address 0x04, with bit
+0 ``IDLE``, reset 0. It is a register of its own, because the lane
+registers are write-only and unlisted fields are ignored on write, so a
+release 1.4 host that writes other bits of ``TX_CTRL`` sees no change.
+Like every lane register it has a shadow and an active copy, the active
+copy loads at a sample boundary, and both return to 0 while the lane is
+disabled. While the active ``IDLE`` is 1, every bit that the noise shaper
+forces to zero is sent as ``tx_phase``, which puts 0 on ``txN_data[0]``
+and 1 on ``txN_data[1]``, complemented while ``INVERT`` is 1. The forced
+zeros are the shaper's output while it is cleared or not running: RUN at
+0, the bits before b[0] of every stream and the gap after a playout
+start. No stream bit changes, and with ``IDLE`` at 0 the lane is release
+1.4 exactly. The interface specification gives the register and the
+first and last pattern bits.
+
+Release 1.4's RTL, constraints and flow scripts stay as they are, and
+make still builds its databases. The change is a patch set in
+``eco/idle/`` applied to a copy of the tree (RTL, model, testbench and
+specification), and a script on release 1.4's routed lane. The lane needs
+three spare flip-flops on the ungated clock: the shadow ``IDLE``, loaded
+from the bus's data bit 0 when the write strobe and the decode of address
+0x04 are both 1, the active ``IDLE``, loaded at the boundary, and a flag
+registered beside the shaper's output bit from its ``running`` and
+``clear`` terms, so that it marks exactly the bits that the shaper forces
+to zero. Since release 1.2 the write strobe reaches the shadow registers
+only as a clock-gate enable, so the decode is built from spare gates on
+the address register's bits. Where the shaper's bit enters ``tx_pack``,
+ahead of the polarity gate and both data registers, a spare multiplexer
+selects ``tx_phase`` while the active ``IDLE`` is 1 and the flag marks a
+forced zero, so the data pins stay on registers. The RTL patch writes the
+new registers on the ungated clock with these enables, so the equivalence
+proof pairs them with the ECO's flip-flops.
+
+The script finds every net and spare by query, takes the nearest free
+spares, disconnects their ties, connects their pins and routes only the
+changed nets, around the chip's own wires over the four lane instances.
+No cell is added, removed, moved or resized, and the lane's pins, pin
+order, outline, clock tree and power grid stay. The new flip-flops are
+not scan flops and stay off the chains. The chip's top is not changed:
+its database reads the lane's new views and merges the new lane GDS, with
+metal fill made again where the lane's shapes require it.
+
+Each level's ECO has its own sign-off configuration (``lane_idle``,
+``chip_idle``) with a ``[frozen]`` table against release 1.4's routed
+database, goals of no cell added, removed, moved or resized, and a bound
+on the nets rerouted. A mask list, the GDS layers in which the ECO's lane
+GDS and the chip's merged GDS differ from release 1.4's, is a hand-off
+report for the metal revision. The ``[frozen]`` check, not the report,
+judges that the change is metal-only.
