@@ -924,8 +924,8 @@ Instance          Cell                Holds
 ECO's lane and chip. It adds the ECO's change list (the spare cells used
 and the nets changed, ``lane_changes.txt``), spare maps whose last column
 marks the used cells, and a mask list of each level
-(``lane_mask_list.rst`` and ``chip_mask_list.rst``, with a TSV beside
-each). The mask list gives, layer by layer, whether the ECO's GDS differs
-from release 1.4's, from an exclusive-or in KLayout. The sign-off
-command's ``[frozen]`` check, not the mask list, judges that the change is
-metal-only.
+(``dsm_lane_mask_list.rst`` and ``hawksbill_chip_mask_list.rst``, with a
+TSV beside each). The mask list gives, layer by layer, whether the ECO's
+GDS differs from release 1.4's, from an exclusive-or in KLayout. The
+sign-off command's ``[frozen]`` check, not the mask list, judges that the
+change is metal-only.
