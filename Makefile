@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) --no-print-directory chip-gds || status=1; \
 	$(MAKE) --no-print-directory release-1.4-start || status=1; \
 	$(MAKE) --no-print-directory lane-idle lane-idle-gds lane-idle-views lane-idle-synth || status=1; \
-	$(MAKE) --no-print-directory lane-idle-equiv idle-spares-test || status=1; \
+	$(MAKE) --no-print-directory lane-idle-equiv idle-spares-test idle-bench-faults || status=1; \
 	$(MAKE) --no-print-directory lane-idle-signoff || status=1; \
 	$(MAKE) --no-print-directory chip-idle chip-idle-views || status=1; \
 	$(MAKE) --no-print-directory chip-idle-signoff || status=1; \

@@ -36,6 +36,11 @@ utilisation, with spare cells) was read against the requirements, the
 lane's and the chip's floorplan scripts, the flow's constraint checks and
 the sign-off command's description, which gave cases W1 to W3.
 
+The plan of release 1.5 (the plan's section on the idle pattern as a
+metal-only change) was read against the lane's register, shaper and
+output RTL, the spare cell script, release 1.1's ECO and the sign-off
+command's description of its frozen check, which gave cases X1 to X4.
+
 1. Findings
 ===========
 
@@ -397,3 +402,62 @@ a script, or a sign-off check.
      - Both levels are run with ``--record`` on the release 1.4 layouts and
        the record is committed before the release run.
      - The record check in run release_6.
+   * - X1
+     - Since release 1.2 the bus's write strobe reaches the shadow
+       registers only as the enable of their shared clock gate, with the
+       field picked by address inside the gated block, so no net holds the
+       strobe and a field decode together. The bus's address and data
+       lines are shared by the four lanes and held after every write, so a
+       spare flip-flop loaded on the decode alone takes another lane's
+       write, and one loaded on the strobe alone takes a CTRL write.
+     - high
+     - The shadow ``IDLE`` loads through a spare multiplexer selected by
+       the write strobe and the register's own decode, both built from
+       spare gates on the write and address registers, and the RTL patch
+       writes the register with the same enable on the ungated clock.
+     - The ECO netlist's equivalence with the patched RTL (``make
+       lane-idle-equiv`` and the sign-off ``equiv`` and ``rtl`` checks of
+       ``lane_idle``), and the disabled_lane checks that writes of
+       another lane, of TX_CTRL with 0xFFFF and of every other register
+       leave ``IDLE`` as it is, seen to fail on a decode alone, a strobe
+       alone and a decode without address bit 7 (``make
+       idle-bench-faults``).
+   * - X2
+     - ``bit_out`` takes ``running && decision && !clear``, and ``clear``
+       follows ``run_next``, so the bit that enters ``tx_pack`` one cycle
+       after RUN falls is still a live decision, b[64k - 105]. A select on
+       ``IDLE`` and ``clear`` or RUN replaces it with the pattern in about
+       half of all stops.
+     - medium
+     - The pattern is selected on a forced-zero flag registered beside
+       ``bit_out`` from the same ``running`` and ``clear`` terms.
+     - The disabled_lane check of the last stream bit and the first
+       pattern bit at a RUN stop, seen to fail on a select one cycle early
+       and on the pattern on the wrong pins.
+   * - X3
+     - A pattern that replaces only the zeros of RUN 0 ends at the
+       boundary where RUN rises, and the shaper then forces zeros until
+       b[0], 105 bits for four carriers, and again after every playout
+       start that cuts a stream. That constant level comes just before the
+       stream.
+     - medium
+     - The pattern fills every forced zero of the shaper, from the same
+       flag as X2, and the interface specification gives the first and
+       last pattern bits at a RUN start, a stop and a playout start.
+     - The disabled_lane checks of the pattern up to b[-1] at a RUN start
+       and at a playout start, with ``INVERT`` at 0 and 1, seen to fail on
+       a select one cycle late and early and on a pattern that ``INVERT``
+       does not complement.
+   * - X4
+     - A release 1.4 host that writes 0x0003 or 0xFFFF to ``TX_CTRL`` to
+       set ``INVERT`` is correct, since unlisted fields are ignored on
+       write. With ``IDLE`` in bit 1 of ``TX_CTRL`` the same write makes a
+       dark lane at RUN 0 send light at a mean of one half.
+     - medium
+     - ``IDLE`` has a register of its own, ``TX_IDLE`` at the free address
+       0x04.
+     - The disabled_lane check that a write of 0xFFFF to ``TX_CTRL`` and
+       writes of every other register leave ``IDLE`` at its value, seen to
+       fail on a strobe alone, and every release 1.4 case run unchanged on
+       the ECO (the sign-off ``bench`` and ``gatesim`` checks of
+       ``lane_idle`` and ``chip_idle`` in run release_7).

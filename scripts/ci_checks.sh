@@ -34,6 +34,7 @@ step idle-tree  make --no-print-directory idle-tree
 step signoff-lane-function  signoff run signoff/lane_idle.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-lane
 step signoff-chip-function  signoff run signoff/chip_idle.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-chip
 step idle-model-test  make --no-print-directory -C build/idle model-test
+step idle-bench-faults  make --no-print-directory idle-bench-faults
 step idle-synth       make --no-print-directory lane-idle-synth
 
 # Output relation proofs and four-state reset check
