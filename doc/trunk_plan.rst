@@ -118,7 +118,7 @@ the routed figures come from extraction at the slow corner's capacitance.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 59d2e4dd08db, the final layout after its
+timed by run ``chip-eco`` 05164fd1d317, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -380,7 +380,7 @@ it (Lane Implementation, section 15.2).
 .. lane gates table begin
 
 All 55 gates are listed below from ``views_gates_slow.rpt`` of run
-``lane-views`` 43dc409f4a3b, written by the lane's views stage on its final
+``lane-views`` 52289dde3972, written by the lane's views stage on its final
 layout. Places are cell centres in the lane's R0 frame.
 Sinks are the flop and SRAM clock pins that a gate reaches through
 buffers, so a stage gate's count leaves out the registers below the
@@ -394,25 +394,25 @@ chip adds its own arrival at the port (section 4).
 Gate                                          x (um)     y (um)    Sinks   Gate (ns)   Sinks (ns)
 ============================================  =========  ========  ======  ==========  ===============
 ``u_lane_clocks.u_gate_cic``                  533.04     727.65    162     0.372       1.379 to 1.484
-``u_lane_clocks.u_gate_hb1``                  561.36     727.65    46      0.218       1.207 to 1.446
-``u_lane_clocks.u_gate_hb2``                  524.88     727.65    45      0.217       1.165 to 1.391
+``u_lane_clocks.u_gate_hb1``                  561.36     727.65    46      0.219       1.208 to 1.446
+``u_lane_clocks.u_gate_hb2``                  524.88     727.65    45      0.217       1.165 to 1.390
 ``u_lane_clocks.u_gate_nco``                  569.52     727.65    68      0.219       1.386 to 1.435
-``u_lane_clocks.u_gate_shaper``               516.72     727.65    347     0.493       1.430 to 1.481
-``u_lane_clocks.u_gate_upmix``                577.68     727.65    20      0.833       1.440 to 1.448
-``u_lane_regs.u_gate_active``                 291.60     463.05    174     0.663       1.418 to 1.468
+``u_lane_clocks.u_gate_shaper``               516.72     727.65    347     0.493       1.431 to 1.481
+``u_lane_clocks.u_gate_upmix``                577.68     727.65    20      0.834       1.443 to 1.450
+``u_lane_regs.u_gate_active``                 291.60     463.05    174     0.663       1.419 to 1.470
 ``u_lane_regs.u_gate_sample``                 195.60     323.19    26      0.960       1.449 to 1.469
-``u_lane_regs.u_gate_shadow``                 306.00     504.63    174     0.663       1.398 to 1.448
+``u_lane_regs.u_gate_shadow``                 306.00     504.63    174     0.663       1.399 to 1.448
 ``u_hb1.u_gate_delay``                        303.12     156.87    24      0.908       1.440 to 1.456
-``u_hb1.u_gate_index``                        517.68     266.49    10      0.922       1.396 to 1.397
+``u_hb1.u_gate_index``                        517.68     266.49    10      0.923       1.396 to 1.397
 ``u_hb1.u_gate_info``                         561.84     232.47    11      0.922       1.373 to 1.382
 ``u_hb1.u_gate_job``                          293.52     270.27    36      0.909       1.440 to 1.446
 ``u_hb1.u_gate_operand``                      282.96     243.81    40      0.909       1.403 to 1.452
 ``u_hb1.u_gate_output``                       552.72     171.99    25      0.922       1.414 to 1.418
-``u_hb1.u_gate_product``                      305.52     258.93    56      0.767       1.401 to 1.420
+``u_hb1.u_gate_product``                      305.52     258.93    56      0.767       1.401 to 1.421
 ``u_hb1.u_gate_read``                         274.80     145.53    24      0.909       1.446 to 1.448
 ``u_hb1.u_gate_result``                       426.00     190.89    35      0.921       1.445 to 1.451
 ``u_hb1.u_gate_sum``                          313.20     236.25    62      0.767       1.417 to 1.446
-``u_hb1.u_gate_write``                        294.00     153.09    32      0.908       1.448 to 1.458
+``u_hb1.u_gate_write``                        294.00     153.09    32      0.909       1.448 to 1.458
 ``u_hb2.u_gate_delay``                        801.84     221.13    24      0.915       1.422 to 1.431
 ``u_hb2.u_gate_job``                          618.96     183.33    38      0.913       1.413 to 1.423
 ``u_hb2.u_gate_operand``                      917.04     213.57    40      0.933       1.434 to 1.441
@@ -425,11 +425,11 @@ Gate                                          x (um)     y (um)    Sinks   Gate 
 ``u_nco_mix.g_partial[0].u_gate_partial``     1,037.52   565.11    32      0.940       1.414 to 1.419
 ``u_nco_mix.g_partial[1].u_gate_partial``     1,028.88   561.33    32      0.940       1.433 to 1.437
 ``u_nco_mix.g_partial[2].u_gate_partial``     1,032.24   572.67    32      0.939       1.418 to 1.422
-``u_nco_mix.g_partial[3].u_gate_partial``     1,019.76   565.11    32      0.940       1.436 to 1.437
+``u_nco_mix.g_partial[3].u_gate_partial``     1,019.76   565.11    32      0.940       1.436 to 1.438
 ``u_nco_mix.g_phase[0].u_gate_phase``         596.88     383.67    16      0.947       1.427 to 1.440
 ``u_nco_mix.g_phase[1].u_gate_phase``         605.04     387.45    16      0.947       1.419 to 1.421
 ``u_nco_mix.g_phase[2].u_gate_phase``         600.72     395.01    16      0.947       1.442 to 1.448
-``u_nco_mix.g_phase[3].u_gate_phase``         589.68     398.79    16      0.947       1.443 to 1.453
+``u_nco_mix.g_phase[3].u_gate_phase``         589.68     398.79    16      0.947       1.443 to 1.452
 ``u_nco_mix.u_gate_angle``                    588.72     383.67    26      0.948       1.466 to 1.476
 ``u_nco_mix.u_gate_composite``                965.04     565.11    35      0.949       1.458 to 1.460
 ``u_nco_mix.u_gate_cosine``                   771.12     383.67    12      0.949       1.416 to 1.421
@@ -438,14 +438,14 @@ Gate                                          x (um)     y (um)    Sinks   Gate 
 ``u_nco_mix.u_gate_sum_i``                    963.12     417.69    25      0.949       1.442 to 1.451
 ``u_nco_mix.u_gate_sum_q``                    1,003.92   410.13    25      0.949       1.434 to 1.439
 ``u_cic.g_slot[0].u_gate_slot``               911.76     606.69    32      0.966       1.449 to 1.451
-``u_cic.g_slot[1].u_gate_slot``               919.92     606.69    32      0.966       1.456 to 1.459
+``u_cic.g_slot[1].u_gate_slot``               919.92     606.69    32      0.966       1.457 to 1.460
 ``u_cic.g_slot[2].u_gate_slot``               911.28     602.91    32      0.966       1.450 to 1.454
 ``u_cic.g_slot[3].u_gate_slot``               912.72     591.57    32      0.966       1.433 to 1.482
-``u_cic.u_gate_comb1``                        792.72     614.25    48      0.951       1.456 to 1.465
-``u_cic.u_gate_comb2``                        724.56     606.69    48      0.951       1.452 to 1.455
+``u_cic.u_gate_comb1``                        792.72     614.25    48      0.952       1.456 to 1.465
+``u_cic.u_gate_comb2``                        724.56     606.69    48      0.952       1.453 to 1.455
 ``u_cic.u_gate_comb3``                        656.88     595.35    48      0.970       1.468 to 1.471
-``u_cic.u_gate_comb_in``                      850.80     629.37    48      0.966       1.467 to 1.469
-``u_cic.u_gate_delay0``                       838.80     618.03    48      0.966       1.471 to 1.472
+``u_cic.u_gate_comb_in``                      850.80     629.37    48      0.966       1.467 to 1.470
+``u_cic.u_gate_delay0``                       838.80     618.03    48      0.966       1.471 to 1.473
 ``u_cic.u_gate_delay1``                       768.24     602.91    48      0.951       1.453 to 1.457
 ``u_cic.u_gate_delay2``                       700.56     599.13    48      0.970       1.477 to 1.480
 ============================================  =========  ========  ======  ==========  ===============

@@ -60,3 +60,16 @@ idle-hand-off: idle-power mask-list
 	    HAND_OFF_SPARE_USED=eco/idle/{level}_changes.txt \
 	    HAND_OFF_LANE_EXTRA="$(IDLE_CHANGES) $(IDLE_MASK_LIST)/dsm_lane_mask_list.rst $(IDLE_MASK_LIST)/dsm_lane_mask_list.tsv" \
 	    HAND_OFF_CHIP_EXTRA="$(IDLE_MASK_LIST)/hawksbill_chip_mask_list.rst $(IDLE_MASK_LIST)/hawksbill_chip_mask_list.tsv"
+
+# -----------------------------------------------------------------------------
+# Trunk plan
+# -----------------------------------------------------------------------------
+
+# The trunk plan's tables from the ECO chip's routed arrivals and the ECO
+# lane's gates. The tree stage's table stays release 1.4's, since the ECO
+# builds no tree.
+.PHONY: idle-trunk-plan
+idle-trunk-plan: $(IDLE_BUILT_CHIP)/final.gds $(IDLE_BUILT_LANE)/views/dsm_lane_fast.lib
+	python3 flow/chip/trunk_table.py build/chip/reports/cts_slow_trunk.tsv $(IDLE_BUILT_CHIP)/reports/eco_slow_trunk.tsv \
+	    $(IDLE_BUILT_CHIP)/eco.sum doc/trunk_plan.rst $(IDLE_BUILT_LANE)/reports/views_gates_slow.rpt \
+	    $(IDLE_BUILT_LANE)/idle_views.sum

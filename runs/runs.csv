@@ -77,3 +77,4 @@ lane_15,2026-12-26,lane,signoff,0.544,0.000,0.130,0,0,343662,"516d1c8 whole lane
 chip_15,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"516d1c8 whole chip sign-off with --record on chip_14d, 31.3 min: SIGNOFF OPEN on mutants (25 of 30; control 16 of 20) and levels; power 119.252 mW; IR 0.856%; nine own scripts pass (record outline_1)"
 release_6,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"822d9eb (release 1.4) clean checkout make signoff in 115 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, nine own scripts pass; layouts equal to the record runs' (record release_6)"
 rebuild_4,2026-12-26,chip,signoff,,,,,,,"3f829c2 make release-1.4 from a clone of 822d9eb in 21.3 min; lane DEF, lane GDS and chip DEF equal to run release_6's (record rebuild_4)"
+idle_1,2026-12-26,lane,eco,0.081,0.000,0.124,0,0,343662,"c1176f2..3f829c2 idle-pattern ECO on release 1.4's routed lane: 19 spares, 53 nets changed and rerouted, 0 cells added, removed, moved or resized, 0 router markers, EQUIVALENT to the patched RTL; chip top with the new lane: 0 DEF lines changed, timing as release 1.4, nine own scripts pass (record idle_1)"
