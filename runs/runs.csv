@@ -78,3 +78,4 @@ chip_15,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"516d1c8 whole chip
 release_6,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"822d9eb (release 1.4) clean checkout make signoff in 115 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, nine own scripts pass; layouts equal to the record runs' (record release_6)"
 rebuild_4,2026-12-26,chip,signoff,,,,,,,"3f829c2 make release-1.4 from a clone of 822d9eb in 21.3 min; lane DEF, lane GDS and chip DEF equal to run release_6's (record rebuild_4)"
 idle_1,2026-12-26,lane,eco,0.081,0.000,0.124,0,0,343662,"c1176f2..3f829c2 idle-pattern ECO on release 1.4's routed lane: 19 spares, 53 nets changed and rerouted, 0 cells added, removed, moved or resized, 0 router markers, EQUIVALENT to the patched RTL; chip top with the new lane: 0 DEF lines changed, timing as release 1.4, nine own scripts pass (record idle_1)"
+rebuild_5,2026-12-26,chip,signoff,,,,,,,"3f829c2 make release-1.0 to release-1.3 in one clone after rebuild_4 (13.8, 21.9, 27.6 and 27.4 min); release-compare 18 of 18 lines equal for releases 1.0 to 1.4 (record rebuild_5)"
