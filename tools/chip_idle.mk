@@ -124,6 +124,6 @@ $(IDLE_CHIP)/views/hawksbill_chip_fast.lib: $(IDLE_CHIP)/views.sum
 
 # After the ECO lane's own run, which the levels check reads
 chip-idle-signoff: $(IDLE_CHIP)/final.gds $(IDLE_CHIP)/views/hawksbill_chip_fast.lib
-	signoff run signoff/chip_idle.toml -j $(CHIP_THREADS) --out build/signoff/chip_idle \
+	signoff run signoff/chip_idle.toml -j $(IDLE_SIGNOFF_THREADS) --out build/signoff/chip_idle \
 	    > $(IDLE_CHIP_LOGS)/signoff.log 2>&1 || { grep -v "^ *note" $(IDLE_CHIP_LOGS)/signoff.log | tail -40; exit 1; }
 	@grep -v "^PASS\|^N/A\|^ *note" $(IDLE_CHIP_LOGS)/signoff.log

@@ -16,8 +16,11 @@ IDLE_CHIP_START  := $(ROOT)/build/chip/final.odb
 IDLE_LANE_TCL    := $(addprefix flow/lane/,idle.tcl idle_common.tcl idle_overlay.tcl idle_touch.py finish.tcl settings.tcl) \
                     flow/common/eco.tcl $(LANE_COMMON_TCL) scripts/spares.py eco/idle/lane_changes.txt
 
-# Route threads are pinned, so that the ECO's wiring repeats exactly.
-IDLE_ROUTE_THREADS := 4
+# Route threads are pinned, so that the ECO's wiring repeats exactly. The
+# sign-off runs one level at a time with the machine to itself, so its
+# mutation and simulation jobs take eight cores.
+IDLE_ROUTE_THREADS   := 4
+IDLE_SIGNOFF_THREADS := 8
 
 .PHONY: lane-idle-synth lane-idle lane-idle-gds lane-idle-views lane-idle-signoff lane-idle-equiv
 
@@ -141,6 +144,6 @@ lane-idle-equiv: $(IDLE_LANE)/final.def $(IDLE_LANE)/synth.v
 # -----------------------------------------------------------------------------
 
 lane-idle-signoff: $(IDLE_LANE)/final.gds $(IDLE_LANE)/views/$(LANE_TOP)_fast.lib $(IDLE_LANE)/synth.v
-	signoff run signoff/lane_idle.toml -j $(LANE_THREADS) --out build/signoff/lane_idle \
+	signoff run signoff/lane_idle.toml -j $(IDLE_SIGNOFF_THREADS) --out build/signoff/lane_idle \
 	    > $(IDLE_LANE_LOGS)/signoff.log 2>&1 || { tail -40 $(IDLE_LANE_LOGS)/signoff.log; exit 1; }
 	@grep -v "^PASS\|^N/A" $(IDLE_LANE_LOGS)/signoff.log
