@@ -18,6 +18,25 @@ chip,setup_slack_ns,1.98027
 chip,synth_cells,8406
 chip,timed_endpoints,11858
 chip,wire_length_um,867444
+chip_idle,bench_idle_end_ns,35819
+chip_idle,bench_idle_start_ns,403
+chip_idle,bench_lane_bits_per_cycle,1
+chip_idle,bench_load_end_ns,62341
+chip_idle,bench_load_start_ns,29016
+chip_idle,cell_area_um2,258773
+chip_idle,core_area_um2,4.53146e+06
+chip_idle,die_area_um2,8.1438e+06
+chip_idle,excepted_endpoints,2222
+chip_idle,exceptions,13
+chip_idle,hold_slack_ns,0.113438
+chip_idle,max_delays_ns,16.138
+chip_idle,multicycles,3
+chip_idle,period_ns,8.138
+chip_idle,power_mw,119.271
+chip_idle,setup_slack_ns,1.98027
+chip_idle,synth_cells,8406
+chip_idle,timed_endpoints,11858
+chip_idle,wire_length_um,867444
 chip_invert,bench_idle_end_ns,35819
 chip_invert,bench_idle_start_ns,403
 chip_invert,bench_lane_bits_per_cycle,1
@@ -56,6 +75,25 @@ lane,setup_slack_ns,0.543524
 lane,synth_cells,16352
 lane,timed_endpoints,18888
 lane,wire_length_um,773910
+lane_idle,bench_idle_end_ns,35819
+lane_idle,bench_idle_start_ns,403
+lane_idle,bench_lane_bits_per_cycle,1
+lane_idle,bench_load_end_ns,62341
+lane_idle,bench_load_start_ns,29016
+lane_idle,cell_area_um2,343662
+lane_idle,core_area_um2,798409
+lane_idle,die_area_um2,798409
+lane_idle,excepted_endpoints,5324
+lane_idle,exceptions,7
+lane_idle,hold_slack_ns,0.130186
+lane_idle,max_delays_ns,4.1
+lane_idle,multicycles,3
+lane_idle,period_ns,8.138
+lane_idle,power_mw,17.6998
+lane_idle,setup_slack_ns,0.543741
+lane_idle,synth_cells,16305
+lane_idle,timed_endpoints,18900
+lane_idle,wire_length_um,777510
 lane_invert,bench_idle_end_ns,35819
 lane_invert,bench_idle_start_ns,403
 lane_invert,bench_lane_bits_per_cycle,1

@@ -253,3 +253,36 @@
  4. Seen to fail
  ===============
  
+@@ -1216,3 +1455,32 @@
+ mutation checks of its layouts, in runs lane_15 and chip_15 and again in
+ the release run release_6, gave the same counts and the same survivors at
+ both levels, so the triage of section 7.1 stands for release 1.4.
++
++8. Release 1.5
++==============
++
++The mutation checks of the idle-pattern ECO's configurations ran on the
++patched RTL and bench (section 3.2), in runs lane_16 and chip_16, the
++whole sign-offs of the ECO levels with ``--record``. Their figures are
++below, against release 1.4's run release_6.
++
++=====================  ==============  ==============  =====
++Draw                   release_6       release 1.5     Bar
++=====================  ==============  ==============  =====
++lane, all              25 of 30        25 of 30        26
++lane, control          18 of 20        18 of 20        14
++chip, all              25 of 30        25 of 30        26
++chip, control          16 of 20        16 of 20        14
++=====================  ==============  ==============  =====
++
++The survivors are release 1.4's: 0, 5, 8, 23 and 34 in the lane's draw
++(91 and 106 in its control draw), and 1, 6, 14, 16 and 25 in the chip's,
++where 16 is release 1.4's clock multiplexer mutant 15 drawn under the
++next number (92, 95, 97 and 100 in its control draw). The spread proofs of
++lane survivors 0, 5 and 8 again stop at the command's 12 s CPU limit, and
++those of chip survivors 1, 6 and 14 at its 27 s limit, so the triage of
++section 7.1 stands for release 1.5. Each draw holds one mutant in the new
++logic, and both are caught: the lane's 7 (the forced-zero flag's clear
++term inverted) by disabled_lane, and the chip's 15 (the chosen bit stuck
++at 1) by workload. Both rows stand in ``signoff/pending`` under the ECO
++configurations' names.
