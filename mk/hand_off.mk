@@ -29,6 +29,7 @@ HAND_OFF_LANE_EXTRA ?=
 HAND_OFF_CHIP_EXTRA ?=
 HAND_OFF_SPARE_USED ?=
 HAND_OFF_RELEASE    ?= views
+HAND_OFF_COMMIT     ?= $(or $(shell git rev-parse --short HEAD 2>/dev/null),unknown)$(shell git diff --quiet HEAD 2>/dev/null || echo ' with local changes')
 
 .PHONY: hand-off spare-maps
 
@@ -59,7 +60,7 @@ hand-off: hand-off-sdc spare-maps
 	        [ $$name = eco_slow_trunk.tsv ] && name=$${top}_trunk_slow.tsv; \
 	        cp $$file $(HAND_OFF)/$$level/$$name; \
 	    done; \
-	    { echo "# $$level $(HAND_OFF_RELEASE) from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD 2>/dev/null || echo ' with local changes')"; \
+	    { echo "# $$level $(HAND_OFF_RELEASE) from commit $(HAND_OFF_COMMIT)"; \
 	      ( cd $(HAND_OFF)/$$level && sha256sum $$(ls | grep -v MANIFEST) ); } > $(HAND_OFF)/$$level/MANIFEST.new; \
 	    mv $(HAND_OFF)/$$level/MANIFEST.new $(HAND_OFF)/$$level/MANIFEST; \
 	    echo "hand-off: $$level, $$(ls $(HAND_OFF)/$$level | wc -l) files in $(HAND_OFF)/$$level"; \

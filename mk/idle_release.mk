@@ -57,6 +57,7 @@ idle-power: $(IDLE_BUILT_CHIP)/final.gds $(IDLE_BUILT_CHIP)/views/hawksbill_chip
 # both.
 idle-hand-off: idle-power mask-list
 	$(MAKE) --no-print-directory -C $(IDLE_ROOT) hand-off HAND_OFF_RELEASE="release 1.5 views" \
+	    HAND_OFF_COMMIT="$(HAND_OFF_COMMIT) with $(notdir $(IDLE_PATCHES))" \
 	    HAND_OFF_SPARE_USED=eco/idle/{level}_changes.txt \
 	    HAND_OFF_LANE_EXTRA="$(IDLE_CHANGES) $(IDLE_MASK_LIST)/dsm_lane_mask_list.rst $(IDLE_MASK_LIST)/dsm_lane_mask_list.tsv" \
 	    HAND_OFF_CHIP_EXTRA="$(IDLE_MASK_LIST)/hawksbill_chip_mask_list.rst $(IDLE_MASK_LIST)/hawksbill_chip_mask_list.tsv"
