@@ -582,7 +582,8 @@ their RTL signal. The scan chains are 1,326 cells each in the lane and
 1,543 to 1,553 at the chip.
 
 The README's table of targets and results gives the checks' figures for
-release 1.4 (run release_6). Release 1.3's figures are in run record
+release 1.5, on the ECO layouts (``make idle-checks``, run release_7).
+Release 1.4's figures are in run record release_6 and release 1.3's in
 release_5.
 
 An earlier run, on the chip's routed database before its final database
