@@ -16,6 +16,8 @@ below. The mutation bar is 26 of 30 at both levels in every release.
 =======  =======  =========  =======  ===========================  ===========================
 Release  Commit   Run        Time     Lane                         Chip
 =======  =======  =========  =======  ===========================  ===========================
+1.5      2dcf6ed  release_7  137 min  OPEN, ECO lane, mutants 25   OPEN, mutants 25 of 30 and
+                                      of 30                        the levels check
 1.4      822d9eb  release_6  115 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
                                                                    the levels check
 1.3      e240d51  release_5  144 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
@@ -26,12 +28,64 @@ Release  Commit   Run        Time     Lane                         Chip
 1.0      497e8c0  release_2  64 min   PASS, 30 checks              OPEN, mutants 24 of 30
 =======  =======  =========  =======  ===========================  ===========================
 
-Releases 1.0 to 1.3 still build unchanged from their release commits
-with ``make release-1.0`` to ``make release-1.3``, each in a folder of
+Releases 1.0 to 1.4 still build unchanged from their release commits
+with ``make release-1.0`` to ``make release-1.4``, each in a folder of
 ``build/``. ``make release-compare`` found their routed databases equal to
-those of runs release_2 to release_5 (runs rebuild_1 to rebuild_3).
+those of runs release_2 to release_6 (runs rebuild_4 and rebuild_5).
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is a metal revision of release 1.4 and carries out the plan's
+section 16. Its figures come from run release_7, a clean-checkout ``make
+signoff`` of commit 2dcf6ed in 137 minutes, which builds release 1.4,
+holds its databases to run release_6's checksums, and then makes and
+signs off the ECO. Both ECO levels give ``SIGNOFF OPEN``, as release 1.4's
+levels did, each on its whole-design mutation bar alone, 25 of 30 caught
+against a bar of 26, with release 1.4's survivors (the chip's levels check
+reads the lane's verdict). Every other check passed, ``[frozen]`` among
+them, and all nine own scripts passed. The own full-load power target of
+release 1.2 stays missed and listed, at 36.044 mW.
+
+Release 1.5 differs from release 1.4 as follows.
+
+- Each lane has a register ``TX_IDLE`` at address 0x04 with bit ``IDLE``,
+  reset 0, with a shadow and an active copy. While the active ``IDLE`` is
+  1, every bit that the noise shaper forces to zero is sent as the idle
+  pattern, 0 on ``txN_data[0]`` and 1 on ``txN_data[1]``, complemented
+  while ``INVERT`` is 1. No stream bit changes, and with ``IDLE`` at 0 the
+  lane is release 1.4 exactly (Interface Specification, section 6.2 of
+  the release 1.5 patch).
+- The change is a patch set in ``eco/idle`` (RTL, model, testbench,
+  interface specification and verification document) applied by make to
+  a copy of release 1.4's tree, whose ``rtl/``, ``tb/`` and
+  ``tests/cases/`` stay as release 1.4 locked them.
+- The lane is changed in metal and via layers only, on release 1.4's
+  routed database: 19 spare cells from five groups (three flip-flops,
+  three multiplexers, eight NOR and AOI cells, four NAND cells and an
+  inverter) and 53 nets, routed around the chip's wires over the four
+  lanes. No cell is added, removed, moved or resized, and the sign-off
+  command's ``[frozen]`` check holds the pins, pin order, outline,
+  placement, base layers, clock tree and grid's top layers (Lane
+  Implementation, section 17).
+- The ECO netlist is proved equal to the patched RTL, synthesised by
+  release 1.4's script. The three new flip-flops are off the scan chains
+  (Integration Notes, section 11.2).
+- The chip's top is release 1.4's: its netlist, tree, placement, wiring,
+  pins and outline are held by ``[frozen]``, and only the lane's views and
+  GDS, with the metal fill made again, are new.
+- The testbench's disabled_lane run gains the idle checks, bit-exact at
+  the pins on all four lanes, each seen to fail on one of nine deliberate
+  test bugs (``make idle-bench-faults``).
+- The spare check holds the used spares to the ECO's change list, and
+  the spare maps of release 1.5 mark them. A mask list of each level gives
+  the layers in which the ECO's GDS differs from release 1.4's: Metal2 to
+  Metal5 and Via1 to Via4 in the lane, and those with their metal fill in
+  the chip, with no front-end layer changed.
+- ``make release-1.4`` builds release 1.4 from commit 822d9eb, and runs
+  rebuild_4 and rebuild_5 found releases 1.0 to 1.4 equal to their runs.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is a new base-layer revision of release 1.3's RTL and carries
@@ -75,7 +129,7 @@ Release 1.4 differs from release 1.3 as follows.
 - ``make release-1.3`` builds release 1.3 from commit e240d51, and run
   rebuild_3 found its databases equal to those of run release_5.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 keeps release 1.2's design and carries out the plan's
@@ -117,7 +171,7 @@ because it judged antennas again, with an edited copy of a file of the
 kit, beside the sign-off command. The chip's diodes at the nets that cross
 a lane's edge stay (Chip Floorplan, section 7).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's function with the lane's power recovered by
@@ -161,7 +215,7 @@ Release 1.2 differs from release 1.1 as follows.
 - The own full-load report gives each lane by unit and class, and the two
   power methods are reconciled (Power document, section 5).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 (commit 497e8c0) with the transmit-polarity
@@ -196,7 +250,7 @@ Release 1.1 differs from release 1.0 as follows.
   and checked equal to them in every port path (Integration Notes,
   section 7.1).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 497e8c0. Its figures come from run release_2, a
@@ -214,7 +268,7 @@ post-route repair stage, every SDC limits the clock-path transition, and
 the testbench runs the clocks apart to take the channel buffers' slip
 branch (run record eco_1, verification document).
 
-5.1 RTL changes after the freeze
+6.1 RTL changes after the freeze
 --------------------------------
 
 The RTL was frozen at commit 533fa76. Each later change before release

@@ -81,3 +81,4 @@ idle_1,2026-12-26,lane,eco,0.081,0.000,0.124,0,0,343662,"c1176f2..3f829c2 idle-p
 rebuild_5,2026-12-26,chip,signoff,,,,,,,"3f829c2 make release-1.0 to release-1.3 in one clone after rebuild_4 (13.8, 21.9, 27.6 and 27.4 min); release-compare 18 of 18 lines equal for releases 1.0 to 1.4 (record rebuild_5)"
 lane_16,2026-12-26,lane,signoff,0.544,0.000,0.130,0,0,343662,"2dcf6ed whole lane_idle sign-off with --record on the ECO lane, 51.8 min: FAIL on the mutation draw alone (25 of 30, release 1.4's survivors), pending row added; frozen 11 of 11, 0 cells changed, 53 nets rerouted; power 17.700 mW; IR 0.056% (record idle_2)"
 chip_16,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"2dcf6ed whole chip_idle sign-off with --record, 66.4 min: FAIL on the mutation draw (25 of 30, release 1.4's survivors) and levels, pending row added; frozen 21 of 21, 0 nets rerouted; power 119.271 mW; IR 0.856% (record idle_2)"
+release_7,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"2dcf6ed (release 1.5) clean checkout make signoff in 137 min: release 1.4 equal to release_6, ECO EQUIVALENT, SIGNOFF OPEN lane_idle (30 passed; mutants 25 of 30), SIGNOFF OPEN chip_idle (30 passed; mutants 25 of 30 and levels), frozen and record pass at both levels, nine own scripts pass; ECO layouts equal to the record runs' (record release_7)"
