@@ -7,10 +7,10 @@ RELEASE_1_1_COMMIT := 61089ab
 RELEASE_1_2_COMMIT := 8df8177
 RELEASE_1_3_COMMIT := e240d51
 RELEASE_1_4_COMMIT := 822d9eb
+RELEASE_1_5_COMMIT := 2dcf6ed
 RELEASE_SUMS       := runs/release_databases.sha256
-RELEASE_START_SUMS := runs/release_1.4_start.sha256
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-compare release-1.4-start
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 release-compare
 
 # -----------------------------------------------------------------------------
 # Release checkouts
@@ -61,17 +61,18 @@ release-1.4:
 	$(call release_checkout,1.4,$(RELEASE_1_4_COMMIT))
 	$(MAKE) --no-print-directory -C $(BUILD)/release-1.4 all
 
+# Release 1.5: release 1.4's layouts and the idle-pattern ECO on them,
+# hand-off in build/release-1.5/build/idle/build/hand_off.
+release-1.5:
+	$(call release_checkout,1.5,$(RELEASE_1_5_COMMIT))
+	$(MAKE) --no-print-directory -C $(BUILD)/release-1.5 all
+
 # -----------------------------------------------------------------------------
 # Comparison with the release runs
 # -----------------------------------------------------------------------------
 
 # The routed databases of the releases against the checksums of runs
-# release_2, release_3, release_4, release_5 and release_6. The chip's
+# release_2 to release_7. The chip's
 # merged GDS is left out, since its bytes hold the time it was written.
 release-compare:
 	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_SUMS)
-
-# The ECO's start: release 1.4's lane and chip as this tree builds them,
-# against the checksums of run release_6
-release-1.4-start:
-	@cd $(BUILD) && sha256sum --check --strict $(ROOT)/$(RELEASE_START_SUMS)

@@ -17,6 +17,7 @@ CTRL = 0x00
 CARRIER_EN = 0x01
 OVL_LIMIT = 0x02
 TX_CTRL = 0x03
+TX_IDLE = 0x04
 NCO_FREQ = 0x08
 NS_B = 0x10
 NS_A1 = 0x11
@@ -28,14 +29,20 @@ NOISE_SHAPER_ADDRESSES = {
     "NS_C1": NS_C1, "NS_C2": NS_C1 + 1, "NS_C3": NS_C1 + 2,
 }
 
-FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF, TX_CTRL: 0x1}
+FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF, TX_CTRL: 0x1, TX_IDLE: 0x1}
 
 # INVERT loaded at boundary k reaches bits from 64k - INVERT_OFFSET on
 INVERT_OFFSET = 105 - 16 * (4 - LANE_CARRIERS)
 
+# Release 1.5: IDLE loaded at boundary k reaches bits from 64k - INVERT_OFFSET
+# on, as INVERT does. A RUN stop loaded at boundary k keeps b[64k -
+# INVERT_OFFSET] as the last stream bit, and a playout start that cuts a
+# running stream forces b[-PLAYOUT_GAP] to b[-1] to zero.
+PLAYOUT_GAP = INVERT_OFFSET - 2
+
 
 def reset_registers():
-    registers = {CTRL: 0, CARRIER_EN: 0xF, OVL_LIMIT: 0x20, TX_CTRL: 0}
+    registers = {CTRL: 0, CARRIER_EN: 0xF, OVL_LIMIT: 0x20, TX_CTRL: 0, TX_IDLE: 0}
     for c in range(LANE_CARRIERS):
         registers[NCO_FREQ + c] = 0
     for name, address in NOISE_SHAPER_ADDRESSES.items():
@@ -95,3 +102,43 @@ def invert_bits(bits, changes, invert=0):
         sent.append(bit ^ invert)
     return sent
 
+
+def last_stream_bit(boundary):
+    # last decided bit of a stream whose RUN stop is loaded at boundary k
+    return SAMPLE_CYCLES * boundary - INVERT_OFFSET
+
+
+def pattern_bit(n, first_pin=0):
+    # the idle pattern puts 0 on txN_data[0] and 1 on txN_data[1];
+    # first_pin is the pin that carries b[0]
+    return (n + first_pin) & 1
+
+
+def sent_bits(bits, forced, first=0, first_pin=0, idle_changes=(), invert_changes=(), idle=0, invert=0):
+    # Pin bits for b[first] onward. bits[i] is b[first + i] and forced[i] is
+    # true where the noise shaper forces that bit to zero. changes:
+    # (boundary, value) in boundary order, applied as INVERT's are.
+    sent = []
+    idle_pending = list(idle_changes)
+    invert_pending = list(invert_changes)
+    for i, bit in enumerate(bits):
+        n = first + i
+        while idle_pending and first_inverted_bit(idle_pending[0][0]) <= n:
+            idle = idle_pending.pop(0)[1] & 1
+        while invert_pending and first_inverted_bit(invert_pending[0][0]) <= n:
+            invert = invert_pending.pop(0)[1] & 1
+        if forced[i]:
+            bit = pattern_bit(n, first_pin) if idle else 0
+        sent.append(bit ^ invert)
+    return sent
+
+
+def stream_forced(bits, before, stop=None, after=0):
+    # before forced zeros ahead of b[0], the stream up to the last bit of a
+    # RUN stop loaded at boundary stop (or whole), then after forced zeros;
+    # returns the bits and the forced flags from b[-before] on
+    if stop is not None:
+        bits = bits[:last_stream_bit(stop) + 1]
+    padded = [0] * before + list(bits) + [0] * after
+    forced = [True] * before + [False] * len(bits) + [True] * after
+    return padded, forced

@@ -27,15 +27,11 @@ step() {
     fi
 }
 
-# Sign-off of sources and bench, on release 1.4's tree with the release
-# 1.5 patches applied. CI has the machine to itself, so the mutant runs
-# take twelve cores.
-step idle-tree  make --no-print-directory idle-tree
-step signoff-lane-function  signoff run signoff/lane_idle.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-lane
-step signoff-chip-function  signoff run signoff/chip_idle.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-chip
-step idle-model-test  make --no-print-directory -C build/idle model-test
+# Sign-off of sources and bench. CI has the machine to itself, so the
+# mutant runs take twelve cores.
+step signoff-lane-function  signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-lane
+step signoff-chip-function  signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants -j 12 --out build/ci/signoff-chip
 step idle-bench-faults  make --no-print-directory idle-bench-faults
-step idle-synth       make --no-print-directory lane-idle-synth
 
 # Output relation proofs and four-state reset check
 step proof-tx    make --no-print-directory proof-tx
