@@ -4,7 +4,9 @@
 
 source scripts/checks/flat_chip.tcl
 
-set setup_relation 16.276
+# Two clk_dsm periods of the speed grade that the constraints were read at
+set grade          [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "153.6"}]
+set setup_relation [dict get {153.6 13.020 122.88 16.276} $grade]
 set hold_relation  0.0
 
 # -----------------------------------------------------------------------------

@@ -10,8 +10,8 @@ module xcheck_tb;
   // Settings
   // ===========================================================================
 
-  localparam real DSM_PERIOD_NS  = 8.138;
-  localparam real HOST_PERIOD_NS = 16.276;
+  localparam real DSM_PERIOD_NS  = 6.510;
+  localparam real HOST_PERIOD_NS = 13.020;
   localparam real RESET_NS       = 200.0;
   localparam real TIME_LIMIT_NS  = 200_000.0;
 
