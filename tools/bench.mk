@@ -6,7 +6,8 @@ BENCH_BUILD   ?= build/bench
 BENCH_LOGS    := $(BENCH_BUILD)/logs
 BENCH_THREADS := 4
 BENCH_SEED    ?= 1
-BENCH_PERIOD  := 8.138
+# clk_dsm of the 153.6 MHz grade; the 122.88 MHz grade's runs pass 8.138
+BENCH_PERIOD  ?= 6.510
 BENCH_RUNS    := workload idle reset_host reset_dsm reset_sweep pointer_sweep slip drift \
                  link_loss disabled_lane lane_restart overload disabled_lane@2 link_loss@2
 
