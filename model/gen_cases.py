@@ -13,13 +13,14 @@ import carrier_gain
 import deframer
 import host_stream
 import lane
+import nco_mix
 import noise_shaper
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES_DIR = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
+DSM_CLOCK = 122.88
 CARRIER_RATE = 1.92e6
-NCO_RATE = 7.68e6
 CANDIDATES = 4
 BITS = 4096
 PLAYOUT_DISTANCE = 32
@@ -38,10 +39,6 @@ def workload_gain(carrier):
             round(16384 * magnitude * math.sin(angle)) & 0xFFFF)
 
 
-def frequency_word(offset):
-    return round(offset / NCO_RATE * 65536) & 0xFFFF
-
-
 def workload_offsets(lane_index):
     base = [-2.25e6, -0.75e6, 0.75e6, 2.25e6]
     shift = (lane_index - 1.5) * 0.08e6
@@ -55,7 +52,7 @@ CASES = {
         "gains": {c: workload_gain(c) for c in range(16)},
         "lane_registers": {
             n: [(lane.CARRIER_EN, 0xF)]
-               + [(lane.NCO_FREQ + c, frequency_word(f)) for c, f in enumerate(workload_offsets(n))]
+               + [(lane.NCO_FREQ + c, nco_mix.frequency_word(f / 1e6, DSM_CLOCK)) for c, f in enumerate(workload_offsets(n))]
             for n in range(4)
         },
         "tone_amplitude": 150,

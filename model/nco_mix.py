@@ -4,8 +4,9 @@
 
 import math
 
-from fixed import round_shift
+from fixed import round_shift, wrap
 
+PHASE_BITS = 16
 TABLE_SIZE = 1024
 TABLE_AMPLITUDE = 2047
 SINE = [math.floor(TABLE_AMPLITUDE * math.sin(2 * math.pi * n / TABLE_SIZE) + 0.5)
@@ -24,6 +25,29 @@ def mix(samples, frequency_word):
         outputs.append((m_i, m_q))
         phase = (phase + frequency_word) & 0xFFFF
     return outputs
+
+
+# Each carrier's phase steps once per hb2 output, which is every 16 clk_dsm
+# cycles, so a word's offset follows the clk_dsm frequency of the grade.
+CYCLES_PER_STEP = 16
+
+
+def step_rate(clock):
+    return clock / CYCLES_PER_STEP
+
+
+def frequency_word(offset, clock):
+    # NCO_FREQ for a carrier offset in MHz with clk_dsm at clock MHz
+    steps = offset * CYCLES_PER_STEP * (1 << PHASE_BITS) / clock
+    word = math.floor(steps + 0.5)
+    if not -(1 << (PHASE_BITS - 1)) <= word < (1 << (PHASE_BITS - 1)):
+        raise ValueError(f"{offset} MHz does not fit a frequency word at {clock} MHz")
+    return word & ((1 << PHASE_BITS) - 1)
+
+
+def carrier_offset(word, clock):
+    # offset in MHz that NCO_FREQ word places a carrier at
+    return wrap(word, PHASE_BITS) * step_rate(clock) / (1 << PHASE_BITS)
 
 
 def composite(mixed_carriers):
