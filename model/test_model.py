@@ -9,6 +9,7 @@ import random
 import re
 import sys
 import traceback
+from fractions import Fraction
 
 import numpy as np
 
@@ -17,6 +18,7 @@ import cic
 import coefficients
 import crc16
 import deframer
+import fixed
 import gen_cases
 import halfband
 import host_stream
@@ -97,6 +99,79 @@ def test_lane_frequency_plan():
     peak = low + int(np.argmax(spectrum[low:high]))
     expected = (30.72e6 + 1.0e6) / 122.88e6 * len(spectrum)
     assert abs(peak - expected) < 2, (peak, expected)
+
+
+GRADES = (122.88, 153.6)
+EXAMPLE_OFFSETS = (-2.1, -0.7, 0.7, 2.1)
+COMPOSITE_EDGE = 3.0
+LTE_OCCUPIED = 1.08
+
+# words of the interface specification, section 1.2
+SPECIFIED_WORDS = {
+    122.88: {-3.0: 0x9C00, -2.1: 0xBA00, -0.7: 0xE8AB, 0.7: 0x1755, 2.1: 0x4600, 3.0: 0x6400},
+    153.6: {-3.0: 0xB000, -2.1: 0xC800, -0.7: 0xED55, 0.7: 0x12AB, 2.1: 0x3800, 3.0: 0x5000},
+}
+SPECIFIED_LTE_LIMIT = {122.88: 20992, 153.6: 16793}
+
+
+def measured_offset(word, clock):
+    # one carrier of constant samples through the halfbands and the mixer,
+    # its frequency in MHz from the mean phase step of the settled phasors
+    registers = lane.reset_registers()
+    registers[lane.CARRIER_EN] = 0x1
+    lane.write_register(registers, lane.NCO_FREQ, word)
+    silent = [(0, 0)] * 1024
+    mixed = lane.carrier_composite([[(1500, 0)] * 1024, silent, silent, silent], registers)
+    phasors = np.array([complex(i, q) for i, q in mixed[64:]])
+    angles = np.unwrap(np.angle(phasors))
+    step = (angles[-1] - angles[0]) / (len(angles) - 1)
+    return step / (2 * math.pi) * nco_mix.step_rate(clock), len(angles)
+
+
+def offset_tolerance(clock, count):
+    # half a word step for rounding, and two table steps over the run for
+    # the phase that the 10-bit table address drops at each end
+    resolution = nco_mix.step_rate(clock) / (1 << nco_mix.PHASE_BITS)
+    return resolution / 2 + 2 * nco_mix.step_rate(clock) / (nco_mix.TABLE_SIZE * (count - 1))
+
+
+def test_nco_word_places_carrier():
+    for clock in GRADES:
+        for offset in EXAMPLE_OFFSETS + (-COMPOSITE_EDGE, COMPOSITE_EDGE):
+            word = nco_mix.frequency_word(offset, clock)
+            measured, count = measured_offset(word, clock)
+            assert abs(measured - offset) <= offset_tolerance(clock, count), (clock, offset, hex(word), measured)
+        for offset in EXAMPLE_OFFSETS:
+            measured, _ = measured_offset(nco_mix.frequency_word(offset, clock), clock)
+            assert abs(measured) + LTE_OCCUPIED / 2 <= COMPOSITE_EDGE, (clock, offset, measured)
+
+
+def test_nco_word_of_other_grade():
+    # a word of the 122.88 MHz grade lands 1.25 times as far out at 153.6 MHz
+    placed = {}
+    for offset in EXAMPLE_OFFSETS + (2.6,):
+        word = nco_mix.frequency_word(offset, 122.88)
+        measured, count = measured_offset(word, 153.6)
+        assert abs(measured - 1.25 * offset) <= 1.25 * offset_tolerance(122.88, count), (offset, measured)
+        placed[offset] = measured
+    assert placed[2.6] > COMPOSITE_EDGE
+    assert placed[2.1] + LTE_OCCUPIED / 2 > COMPOSITE_EDGE
+
+
+def test_nco_word_table():
+    for clock, words in SPECIFIED_WORDS.items():
+        for offset, word in words.items():
+            assert nco_mix.frequency_word(offset, clock) == word, (clock, offset)
+    for offset in EXAMPLE_OFFSETS:
+        slow = fixed.wrap(nco_mix.frequency_word(offset, 122.88), 16)
+        fast = fixed.wrap(nco_mix.frequency_word(offset, 153.6), 16)
+        assert abs(fast - 0.8 * slow) <= 1, (offset, slow, fast)
+
+    # largest word that keeps a whole LTE 1.4 MHz carrier inside the composite
+    limit = Fraction(str(COMPOSITE_EDGE)) - Fraction(str(LTE_OCCUPIED)) / 2
+    for clock, word in SPECIFIED_LTE_LIMIT.items():
+        steps = limit * nco_mix.CYCLES_PER_STEP * (1 << nco_mix.PHASE_BITS) / Fraction(str(clock))
+        assert math.floor(steps) == word, (clock, steps)
 
 
 def test_halfband_taps():
