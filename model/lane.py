@@ -34,10 +34,10 @@ FIELD_MASKS = {CTRL: 0x1, CARRIER_EN: 0xF, OVL_LIMIT: 0xFF, TX_CTRL: 0x1, TX_IDL
 # INVERT loaded at boundary k reaches bits from 64k - INVERT_OFFSET on
 INVERT_OFFSET = 105 - 16 * (4 - LANE_CARRIERS)
 
-# Release 1.5: IDLE loaded at boundary k reaches bits from 64k - INVERT_OFFSET
-# on, as INVERT does. A RUN stop loaded at boundary k keeps b[64k -
-# INVERT_OFFSET] as the last stream bit, and a playout start that cuts a
-# running stream forces b[-PLAYOUT_GAP] to b[-1] to zero.
+# IDLE loaded at boundary k reaches bits from 64k - INVERT_OFFSET on, as
+# INVERT does. A RUN stop loaded at boundary k keeps b[64k - INVERT_OFFSET]
+# as the last stream bit, and a playout start that cuts a running stream
+# forces b[-PLAYOUT_GAP] to b[-1] to zero.
 PLAYOUT_GAP = INVERT_OFFSET - 2
 
 

@@ -323,7 +323,7 @@ def test_idle_pattern():
     assert [lane.pattern_bit(n, 1) for n in range(0, 4)] == [1, 0, 1, 0]
     bits = [int(n % 3 == 0) for n in range(600)]
 
-    # IDLE 0 is release 1.4: forced bits are 0, or 1 with INVERT
+    # IDLE 0: forced bits are 0, or 1 with INVERT
     padded, forced = lane.stream_forced(bits, lane.INVERT_OFFSET, stop=5, after=40)
     assert lane.sent_bits(padded, forced, -lane.INVERT_OFFSET) == padded
     assert lane.sent_bits(padded, forced, -lane.INVERT_OFFSET, invert=1) == [1 - bit for bit in padded]
