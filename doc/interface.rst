@@ -247,7 +247,6 @@ Address    Name           Bits    Reset     Function
 0x02       OVL_LIMIT      [7:0]   0x20      noise-shaper overload count; 0 disables
 0x03       TX_CTRL        [0]     0         INVERT: 1 complements the output bits
 0x04       TX_IDLE        [0]     0         IDLE: 1 sends forced zeros as the idle pattern
-                                            (release 1.5 only)
 0x08 + c   NCO_FREQ       [15:0]  0x0000    carrier c frequency word, two's complement
 0x10       NS_B           [11:0]  datapath  noise-shaper input coefficient
 0x11..14   NS_A1..NS_A4   [11:0]  datapath  noise-shaper feedback coefficients
@@ -255,8 +254,6 @@ Address    Name           Bits    Reset     Function
 =========  =============  ======  ========  ======================================
 
 Writes to addresses of carriers at or above ``LANE_CARRIERS`` are ignored.
-TX_IDLE exists from release 1.5 on; in earlier releases address 0x04 is
-not listed, and a write to it is ignored.
 The coefficient code and its reset values are given in the datapath
 specification.
 
@@ -275,8 +272,8 @@ never inside one.
 While RUN is 1, lane N produces one bit per ``clk_dsm`` cycle. Each pair
 of bits, the earlier on ``txN_data[0]`` and the later on
 ``txN_data[1]``, is sent in one ``clk_tx`` cycle. While RUN is 0 the lane
-sends 0 on both data pins, or 1 while INVERT is set (section 6.1), or, in
-release 1.5, the idle pattern while IDLE is set (section 6.2).
+sends 0 on both data pins, or 1 while INVERT is set (section 6.1), or the
+idle pattern while IDLE is set (section 6.2).
 ``txN_clk`` runs whenever lane N is enabled, and is 0 while it is
 disabled. The data pins change only on the rising edge of ``txN_clk``.
 
@@ -341,10 +338,8 @@ change takes effect at the same point after the boundary, and a pair that
 straddles it carries the old level on ``txN_data[0]`` and the new level on
 ``txN_data[1]``.
 
-6.2 Idle pattern (release 1.5)
-------------------------------
-
-This section and register TX_IDLE belong to release 1.5 only.
+6.2 Idle pattern
+----------------
 
 IDLE (register TX_IDLE) serves boards whose laser drivers are AC-coupled,
 or whose bias loop follows the mean optical power. A lane that is enabled
@@ -369,11 +364,11 @@ sent as the idle pattern, which puts 0 on ``txN_data[0]`` and 1 on
 bit is fixed by the pin that carries it, not by its place in a stream.
 While INVERT is also 1 the pattern is complemented, as every bit is
 (section 6.1), and the lane sends 1 on ``txN_data[0]`` and 0 on
-``txN_data[1]``. No stream bit depends on IDLE. With IDLE at 0 the lane
-behaves as in release 1.4: forced zeros are sent as 0, or as 1 while
-INVERT is 1. A disabled lane sends 0 on both data pins, whatever IDLE and
-INVERT held. ``txN_clk``, the throughput, the latency and the output timing
-of section 2 are the same with IDLE at 0 and at 1.
+``txN_data[1]``. No stream bit depends on IDLE. With IDLE at 0 forced
+zeros are sent as 0, or as 1 while INVERT is 1. A disabled lane sends 0
+on both data pins, whatever IDLE and INVERT held. ``txN_clk``, the
+throughput, the latency and the output timing of section 2 are the same
+with IDLE at 0 and at 1.
 
 TX_IDLE is a register of its own, for the reason that TX_CTRL is one: the
 registers are write-only and unlisted fields are ignored on write, so a
