@@ -9,7 +9,8 @@ Hawksbill-DSM: Interfaces
 
 Hawksbill-DSM takes 16 LTE carriers of 1.4 MHz from a host link and sends
 them on four fibers, four carriers to a fiber, as 1-bit bandpass
-delta-sigma streams centred at 30.72 MHz. This document gives what is
+delta-sigma streams centred at a quarter of the ``clk_dsm`` frequency, at
+either of two speed grades (section 1.1). This document gives what is
 visible at the chip's pins, at the lane partition's ports and in the
 registers, fully enough to verify the design from. The arithmetic of the
 lane datapath is given in the datapath specification, and the floorplan and
@@ -19,15 +20,15 @@ clocking in the implementation plan.
 =========
 
 The design has the clocks below. Every SDC, script and limits file uses
-these names.
+these names. Their frequencies are set by the speed grade (section 1.1).
 
-=============  ===========================  ===========  ==============================
-Clock          Source                       Period (ns)  Relation
-=============  ===========================  ===========  ==============================
-``clk_dsm``    pin ``clk_dsm``              8.138        main clock, root of the trunk
-``clk_host``   pin ``clk_host``             16.276       asynchronous to ``clk_dsm``
-``clk_txN``    pin ``txN_clk`` (N = 0..3)   16.276       ``clk_dsm`` divided by 2
-=============  ===========================  ===========  ==============================
+=============  ===========================  ==============================
+Clock          Source                       Relation
+=============  ===========================  ==============================
+``clk_dsm``    pin ``clk_dsm``              main clock, root of the trunk
+``clk_host``   pin ``clk_host``             asynchronous to ``clk_dsm``
+``clk_txN``    pin ``txN_clk`` (N = 0..3)   ``clk_dsm`` divided by 2
+=============  ===========================  ==============================
 
 No register uses the falling edge of any clock. The lane has no divided
 clock of its own: every lane register runs on ``clk_dsm``, and the lane is
@@ -40,6 +41,99 @@ reset is taken straight from its domain's reset pin. The sequencer then
 holds no lane in reset, so with ``scan_en`` at 1 and both reset pins high
 every ``txN_clk`` toggles at half the ``clk_dsm`` rate whatever LANE_EN
 holds, and each ``txN_data`` pin carries its scan chain's output.
+
+1.1 Speed grades
+----------------
+
+One die serves two speed grades, named by the ``clk_dsm`` frequency. Every
+cycle does the same work at both, so every figure of this document that is
+counted in cycles, bits, samples or frames holds at both grades, and every
+rate of the 153.6 MHz grade is 1.25 times that of the 122.88 MHz grade.
+The host sends its carriers at the sample rate of the grade. The modes,
+the scan shift clock and the pin timing of section 2 are the same at both
+grades. The clocks and rates of each grade are listed below.
+
+===============================================  ======================  ======================
+Clock or rate                                    122.88 MHz grade        153.6 MHz grade
+===============================================  ======================  ======================
+``clk_dsm``                                      122.88 MHz (8.138 ns)   153.6 MHz (6.510 ns)
+``clk_host``                                     61.44 MHz (16.276 ns)   76.8 MHz (13.020 ns)
+``clk_txN``                                      61.44 MHz (16.276 ns)   76.8 MHz (13.020 ns)
+sample rate of each carrier on the host link     1.92 Msps               2.4 Msps
+host frame rate (32 ``clk_host`` cycles each)    1.92 MHz                2.4 MHz
+oscillator and mixer rate of each carrier        7.68 Msps               9.6 Msps
+stream centre (fs/4) and centre of composite     30.72 MHz               38.4 MHz
+composite band (the centre +/-3 MHz)             27.72 to 33.72 MHz      35.4 to 41.4 MHz
+line rate of each fiber (one bit per cycle)      122.88 Mb/s             153.6 Mb/s
+bit rate of each ``txN_data`` pin                61.44 Mb/s              76.8 Mb/s
+===============================================  ======================  ======================
+
+The remote unit's filter and fixed LO must be at the stream centre of the
+grade, so a remote unit serves one grade only.
+
+1.2 Carrier frequency words
+---------------------------
+
+Each carrier's oscillator keeps a 16-bit phase. The carrier's NCO_FREQ
+word is added to it once for each of the carrier's samples at the mixer,
+four times in each sample period of 64 ``clk_dsm`` cycles, so the phase
+advances at the oscillator and mixer rate of section 1.1, ``clk_dsm`` / 16.
+The datapath specification, section 6, gives its arithmetic. The word
+sets the carrier's offset from the stream centre as a fraction of that
+rate. With ``f_dsm`` the ``clk_dsm`` frequency, a word F, read as a 16-bit
+two's complement value, places its carrier at the offset
+
+    ``f = F * f_dsm / 2^20``
+
+and the word for an offset f is the nearest integer to
+``f * 2^20 / f_dsm``, a half rounded up, written in 16-bit two's
+complement. The formula and the resolution, one step of F, are these at
+each grade, with f in MHz:
+
+===========  ======================================  ================
+Grade        Word for an offset of f MHz             Resolution
+===========  ======================================  ================
+122.88 MHz   nearest integer to ``25600 * f / 3``    0.1171875 kHz
+153.6 MHz    nearest integer to ``20480 * f / 3``    0.146484375 kHz
+===========  ======================================  ================
+
+For the same offset the word of the 153.6 MHz grade is 0.8 times that of
+the 122.88 MHz grade, within one step. The host writes the words of the
+grade that the chip runs at.
+
+Every carrier must lie inside the composite band of section 1.1. The
+words at the band's edges are listed below, with the offsets that keep
+the whole band of an LTE 1.4 MHz carrier (1.08 MHz occupied) inside it.
+A word outside a range is taken as written, and the carrier's band then
+reaches beyond the composite.
+
+==================================  ====================  ====================
+Range                               122.88 MHz grade      153.6 MHz grade
+==================================  ====================  ====================
+composite edges                     -25600 to 25600       -20480 to 20480
+                                    (0x9C00 to 0x6400)    (0xB000 to 0x5000)
+LTE carrier, -2.46 to +2.46 MHz     -20992 to 20992       -16793 to 16793
+                                    (0xAE00 to 0x5200)    (0xBE67 to 0x4199)
+==================================  ====================  ====================
+
+The words for four carriers spaced 1.4 MHz apart are listed below. The
+offsets of +/-0.7 MHz fall between two words at both grades, and the
+nearest word places the carrier 0.04 kHz nearer the centre at 122.88 MHz
+and 0.05 kHz farther out at 153.6 MHz.
+
+==========  ====================  ====================
+Offset      122.88 MHz grade      153.6 MHz grade
+==========  ====================  ====================
+-2.1 MHz    -17920 (0xBA00)       -14336 (0xC800)
+-0.7 MHz    -5973 (0xE8AB)        -4779 (0xED55)
++0.7 MHz    5973 (0x1755)         4779 (0x12AB)
++2.1 MHz    17920 (0x4600)        14336 (0x3800)
+==========  ====================  ====================
+
+A word is not carried over from one grade to the other. The 122.88 MHz
+word for +2.1 MHz, written at 153.6 MHz, places its carrier 1.25 times as
+far out, at +2.625 MHz, where the band of an LTE carrier reaches
++3.165 MHz, outside the composite.
 
 2. Chip pins
 ============
@@ -55,14 +149,14 @@ Pin                   Dir  Side   Function
                                   ``scan_in[7:0]`` in test mode
 ``host_sof``          in   west   first word of a frame
 ``host_valid``        in   west   word valid
-``clk_host``          in   west   host clock, 61.44 MHz
+``clk_host``          in   west   host clock
 ``rst_host_n``        in   west   host domain reset, active low
-``clk_dsm``           in   south  main clock, 122.88 MHz
+``clk_dsm``           in   south  main clock
 ``rst_dsm_n``         in   south  ``clk_dsm`` domain and lane reset, active low
 ``test_mode``         in   south  1 selects test mode; static in ``func``
 ``scan_en``           in   south  scan shift enable; static in ``func``
 ``txN_data[1:0]``     out  east   lane N bit pair; scan outputs in test mode
-``txN_clk``           out  east   lane N forwarded clock, 61.44 MHz
+``txN_clk``           out  east   lane N forwarded clock
 ====================  ===  =====  ==============================================
 
 The host pins are sampled on the rising edge of ``clk_host`` with 7.2 ns
@@ -77,12 +171,12 @@ The receiver needs 6.5 ns of setup and 1.0 ns of hold at the pin, with
 3.1 Frames
 ----------
 
-The host sends one frame every 32 ``clk_host`` cycles (1.92 MHz). A frame
-occupies 32 consecutive word slots. Slot 0 holds the header word, marked
-by ``host_sof`` = 1. Slots 1 to 24 hold the samples of all 16 carriers.
-Slots 25 to 31 are the gap, which may carry configuration packets.
-A word is taken only in a cycle with ``host_valid`` = 1. ``host_sof`` is
-read only when ``host_valid`` is 1.
+The host sends one frame every 32 ``clk_host`` cycles, at the frame rate of
+section 1.1. A frame occupies 32 consecutive word slots. Slot 0 holds the
+header word, marked by ``host_sof`` = 1. Slots 1 to 24 hold the samples of
+all 16 carriers. Slots 25 to 31 are the gap, which may carry configuration
+packets. A word is taken only in a cycle with ``host_valid`` = 1.
+``host_sof`` is read only when ``host_valid`` is 1.
 
 The header word is not interpreted. Each sample is complex, with a 12-bit
 two's complement I and Q. Three consecutive words carry carriers 2k and
@@ -248,6 +342,7 @@ Address    Name           Bits    Reset     Function
 0x03       TX_CTRL        [0]     0         INVERT: 1 complements the output bits
 0x04       TX_IDLE        [0]     0         IDLE: 1 sends forced zeros as the idle pattern
 0x08 + c   NCO_FREQ       [15:0]  0x0000    carrier c frequency word, two's complement
+                                            (section 1.2)
 0x10       NS_B           [11:0]  datapath  noise-shaper input coefficient
 0x11..14   NS_A1..NS_A4   [11:0]  datapath  noise-shaper feedback coefficients
 0x15..17   NS_C1..NS_C3   [11:0]  datapath  noise-shaper inter-stage coefficients
@@ -360,15 +455,15 @@ running. These forced zeros are:
 Every other bit is a decision of the loop: a stream bit, b[0] onward,
 overload resets included. While the active IDLE is 1, every forced zero is
 sent as the idle pattern, which puts 0 on ``txN_data[0]`` and 1 on
-``txN_data[1]``, so the fiber carries 0, 1, 0, 1 at 122.88 Mb/s. A pattern
-bit is fixed by the pin that carries it, not by its place in a stream.
-While INVERT is also 1 the pattern is complemented, as every bit is
+``txN_data[1]``, so the fiber carries 0, 1, 0, 1 at the line rate. A
+pattern bit is fixed by the pin that carries it, not by its place in a
+stream. While INVERT is also 1 the pattern is complemented, as every bit is
 (section 6.1), and the lane sends 1 on ``txN_data[0]`` and 0 on
-``txN_data[1]``. No stream bit depends on IDLE. With IDLE at 0 forced
-zeros are sent as 0, or as 1 while INVERT is 1. A disabled lane sends 0
-on both data pins, whatever IDLE and INVERT held. ``txN_clk``, the
-throughput, the latency and the output timing of section 2 are the same
-with IDLE at 0 and at 1.
+``txN_data[1]``. No stream bit depends on IDLE. With IDLE at 0 forced zeros
+are sent as 0, or as 1 while INVERT is 1. A disabled lane sends 0 on both
+data pins, whatever IDLE and INVERT held. ``txN_clk``, the throughput, the
+latency and the output timing of section 2 are the same with IDLE at 0 and
+at 1.
 
 TX_IDLE is a register of its own, for the reason that TX_CTRL is one: the
 registers are write-only and unlisted fields are ignored on write, so a
@@ -400,10 +495,11 @@ The offsets are 16 bits smaller for each carrier less, as in section 6.1.
 The last stream bit of a stop is the first bit that a change of INVERT
 loaded at the same boundary reaches. The edge that loads RUN = 0 into the
 active copy also clears the noise shaper, whose output register takes its
-last decision at that edge, and the output registers take that decision
-one edge later as b[64k - 105]. A playout start reaches the shaper one
-cycle later, through its registered restart, so the old stream keeps one
-bit more, b[-104], and the gap is 103 bits long (0.84 us).
+last decision at that edge, and the output registers take that decision one
+edge later as b[64k - 105]. A playout start reaches the shaper one cycle
+later, through its registered restart, so the old stream keeps one bit
+more, b[-104], and the gap is 103 bits long (0.84 us at 122.88 MHz, 0.67 us
+at 153.6 MHz).
 
 Because 64k - 105 is odd, the last stream bit of a stop is on the other
 pin than b[0], and the first pattern bit on the same pin as b[0]. With
@@ -476,8 +572,9 @@ playout starts on the next frame to be committed:
   after its frame.
 
 Every playout start therefore plays the samples written after it began to
-wait, at a distance of 32 frames (16.7 us), and never a sample from before
-a disable or a slip. No sample is played twice.
+wait, at a distance of 32 frames (16.7 us at 122.88 MHz, 13.3 us at
+153.6 MHz), and never a sample from before a disable or a slip. No sample
+is played twice.
 
 7.2 Lane enable and disable
 ---------------------------
@@ -516,11 +613,12 @@ gain write and the same carrier's sample            the sample uses either the o
 
 Both reset pins assert asynchronously and release synchronously to their
 own domain through a two-stage synchroniser. Each must be held low for at
-least 200 ns, which covers 12 ``clk_host`` and 24 ``clk_dsm`` cycles. The
-longest chain that must complete while a reset is held is the bridge's
-round trip after a host reset (130.2 ns, derived in the plan's section on
-resets). The lane sequencer is cleared at once and runs its enable
-sequence after the release.
+least 200 ns at either speed grade, which covers 12 ``clk_host`` and 24
+``clk_dsm`` cycles at 122.88 MHz and more at 153.6 MHz. The longest chain
+that must complete while a reset is held is the bridge's round trip after a
+host reset, counted in cycles (130.2 ns at 122.88 MHz, derived in the
+plan's section on resets, and 104.2 ns at 153.6 MHz). The lane sequencer is
+cleared at once and runs its enable sequence after the release.
 No port accepts a transfer while the logic behind it is in reset.
 
 =================  ==============================================================
