@@ -13,7 +13,9 @@ stream at 122.88 Mb/s. Each carrier is interpolated by 64 in three steps
 composite by its own oscillator, and the composite is moved to fs/4
 (30.72 MHz) and shaped by an eighth-order bandpass noise shaper. This
 document defines the arithmetic exactly. The reference model in model/
-follows it bit for bit.
+follows it bit for bit. Rates are given for the 122.88 MHz speed grade.
+The arithmetic is the same at both grades, whose rates are given in the
+interface specification, section 1.1.
 
 1. Notation
 ===========
@@ -110,9 +112,10 @@ each of its 7.68 Msps samples ``z[j]``:
 
     ``P[c][j+1] = (P[c][j] + F[c]) mod 2^16``
 
-The frequency offset is ``F * 7.68 MHz / 2^16``, so +/-3 MHz is +/-25600.
-The table holds ``T[n] = floor(2047 * sin(2 pi n / 1024) + 0.5)`` for n =
-0 to 1023. With ``a = P[c][j] >> 6``:
+The offset that a word gives at each speed grade, and the words that keep
+a carrier inside the composite, are given in the interface specification,
+section 1.2. The table holds
+``T[n] = floor(2047 * sin(2 pi n / 1024) + 0.5)`` for n = 0 to 1023. With ``a = P[c][j] >> 6``:
 
     ``s = T[a]``, ``co = T[(a + 256) mod 1024]``
 
