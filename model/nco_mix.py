@@ -27,8 +27,8 @@ def mix(samples, frequency_word):
     return outputs
 
 
-# Each carrier's phase steps once per hb2 output, which is every 16 clk_dsm
-# cycles, so a word's offset follows the clk_dsm frequency of the grade.
+# Each carrier's phase steps once per hb2 output, four times in each
+# 64-cycle sample period, so a word's offset follows the grade's clk_dsm.
 CYCLES_PER_STEP = 16
 
 
