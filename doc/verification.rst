@@ -183,7 +183,7 @@ link_loss          106 us     0.46 s    250 us     15 packets with a bad CRC, he
                                                    ``host_sof`` early. Each time playout
                                                    restarts at the same latency and never on a
                                                    frame that lost a sample.
-disabled_lane      358 us     1.46 s    400 us     Writes to disabled lanes are discarded. The
+disabled_lane      460 us     2.7 s     600 us     Writes to disabled lanes are discarded. The
                                                    run covers an enable behind a queued write,
                                                    RUN in the enable's gap, two lane writes in
                                                    one gap, OVL_LIMIT 0 on every lane, random
@@ -191,10 +191,11 @@ disabled_lane      358 us     1.46 s    400 us     Writes to disabled lanes are 
                                                    testbench's own loop, OVL_LIMIT 255 on every
                                                    lane with codes that take the count to its
                                                    ceiling, and LANE_EN off and on, or on and
-                                                   off, in one gap. Last, for each
+                                                   off, in one gap. Then, for each
                                                    lane, ``rst_dsm_n`` falls while every lane
                                                    is ready, and LANE_EN and a write to that
-                                                   lane follow in one gap.
+                                                   lane follow in one gap. The idle checks of
+                                                   section 3.2 end the run.
 lane_restart       76 us      0.33 s    250 us     Lane 2 is disabled while it plays and enabled
                                                    again. It sends 0 until RUN, the zero-input
                                                    stream until playout, and then new frames
@@ -217,15 +218,16 @@ drift              118 us     0.51 s    400 us     ``clk_host`` runs 2% fast, an
                                                    4,096 bits bit for bit without a slip, while
                                                    the commits meet every two-cycle phase of the
                                                    sample period.
-disabled_lane      358 us     1.51 s    400 us     As above, with another lane order, other
+disabled_lane      466 us     2.8 s     600 us     As above, with another lane order, other
 ``+seed=2``                                        codes and another ``clk_host`` phase.
 link_loss          106 us     0.48 s    250 us     As above, with another outage length and
 ``+seed=2``                                        another ``clk_host`` phase.
 =================  =========  ========  =========  ============================================
 
-In release 1.5 both disabled_lane runs also carry the idle-pattern
-checks of section 3.2 after all of their earlier checks, which takes them
-to 460 us and 466 us of simulated time, so their watchdog is 600 us.
+The times of the two disabled_lane runs are from the ``make bench``
+measurement of section 3.2, with the idle checks, on a shared machine.
+The idle checks left every other run as it was, so their times are still
+those of release 1.3's testbench.
 
 ``make bench`` runs all fourteen in both simulators and fails if any run
 fails. The sign-off command takes at most twelve runs of a bench, so the
@@ -396,16 +398,16 @@ of the testbench is. The checks fix the boundary, not the delivery edge.
 With the boundary at d + 12, a delivery up to six edges later than d + 5
 loads the same boundary and passes.
 
-3.2 Idle pattern (release 1.5)
-------------------------------
+3.2 Idle pattern
+----------------
 
 IDLE of register TX_IDLE (Interface specification, section 6.2) is
 checked at the pins at the end of the disabled_lane run, at seeds 1 and 2,
-after every earlier check of that run, which stay as they were. No run is
-added, so the sign-off bench keeps its twelve runs.
+after every other check of that run. They need no run of their own, so
+the sign-off bench keeps its twelve runs.
 
 The checks follow every bit of all four lanes, from the first bit after
-the last release 1.4 check to the end of the run, against a schedule of
+the run's other checks to the end of the run, against a schedule of
 levels: 0, the idle pattern, or a zero-input stream from a known b[0],
 each complemented where INVERT is set. A captured bit with an even index
 was sent on ``txN_data[0]``, so the pattern's bit is the index's lowest
@@ -491,9 +493,9 @@ would, and fails if any count is 0. At seed 1 the counts are 6, 12 and 6,
 at seed 2 they are 2, 6 and 6.
 
 The checks add about 100 us of simulated time to each disabled_lane run.
-The wall times below are from ``make bench`` on the patched tree, next to
-a run of the same command on the patched RTL with release 1.4's testbench
-earlier the same day. The machine was shared with other work (load
+The wall times below are from ``make bench`` with the idle checks
+(after) and, earlier the same day, with the testbench as it was before
+them (before), both on the RTL with TX_IDLE. The machine was shared with other work (load
 average near 8), so the times vary by some tenths of a second between
 runs.
 
@@ -512,18 +514,20 @@ runs together
 The twelve sign-off runs stay under the 40 s that the sign-off command
 allows for them together.
 
-On the release 1.4 RTL the patched testbench fails disabled_lane in the
-idle checks alone, first with ``IDLE at a playout start: lane 0 sends 0 at
-bit 38933, b[-103], where the idle pattern is due from b[-103]``; every
-earlier check of the run passes.
+On an RTL without TX_IDLE (that of release 1.4) the testbench fails
+disabled_lane in the idle checks alone, first with ``IDLE at a playout
+start: lane 0 sends 0 at bit 38933, b[-103], where the idle pattern is
+due from b[-103]``. Every other check of the run passes there.
 
-Each check was seen to fail on a deliberate test bug on the patched RTL.
-Each bug is a patch in ``eco/idle/faults``, whose first line says that it
-is a test bug and whose ``# check:`` lines name the checks that must fail.
-``make idle-bench-faults`` applies each to its own copy of the patched
+Each check was seen to fail on a deliberate test bug in the RTL. Each bug
+is a patch in ``tests/faults/idle``, whose first line says that it is a
+test bug and whose ``# check:`` lines name the checks that must fail.
+``make idle-bench-faults`` applies each to its own copy of the source
 tree, makes the disabled_lane run at seed 1 in the four-state simulator,
-and fails unless every named check reports an error. Its run gave the
-first failing line of each named check below.
+and fails unless every named check reports an error. A patch that does
+not apply, or names no check, also fails it. Its run on the sources gave
+the first failing line of each named check below, in 12.8 s for all nine,
+the same lines as in release 1.5's runs.
 
 .. list-table::
    :header-rows: 1
@@ -598,13 +602,13 @@ first failing line of each named check below.
      - ``IDLE after a disable and enable``: lane 0 sends 124 ones in 256
        bits at RUN 0, so IDLE was kept
 
-The strobe-alone design fails release 1.4's own checks of the run first
+The strobe-alone design fails one of the run's other checks first
 (``disabled_lane round 0: RUN written with the enable: lane 1 differs from
 the zero-input stream in 260 of 512 bits``), since a CTRL write of 1 also
 sets IDLE, and the IDLE that earlier writes left on each lane differs from
 the testbench's from then on, so its failures in the idle checks come after
 that and are not the first sign of it. Each other design passes every
-release 1.4 check of the run and fails only idle checks.
+other check of the run and fails only idle checks.
 
 The checks leave these untested:
 
@@ -627,9 +631,9 @@ The checks leave these untested:
   away from 0x04, of which 0x00 (CTRL) is written only on the two lanes
   with IDLE at 1. A decode that also takes an address two or more bits
   away would pass.
-- The bad designs were run in the four-state simulator at seed 1 only. The
-  mutation draw of the sign-off command and gate-level simulation were not
-  run on the patched design here.
+- The bad designs were run in the four-state simulator at seed 1 only.
+  The sign-off command's mutation draws with these checks are those of
+  release 1.5, recorded in section 8.
 
 4. Seen to fail
 ===============
@@ -1456,13 +1460,16 @@ mutation checks of its layouts, in runs lane_15 and chip_15 and again in
 the release run release_6, gave the same counts and the same survivors at
 both levels, so the triage of section 7.1 stands for release 1.4.
 
-8. Release 1.5
-==============
+8. Release 1.5 mutation results (record)
+========================================
 
-The mutation checks of the idle-pattern ECO's configurations ran on the
-patched RTL and bench (section 3.2), in runs lane_16 and chip_16, the
-whole sign-offs of the ECO levels with ``--record``. Their figures are
-below, against release 1.4's run release_6.
+This section records the mutation checks of release 1.5's runs. Release
+1.5 was built as a metal-only ECO on release 1.4, and its sign-off
+configurations for that ECO have since left the tree. The checks ran on
+release 1.5's RTL and bench (with the idle checks of section 3.2), in
+runs lane_16 and chip_16, the whole sign-offs of the ECO levels with
+``--record``. Their figures are below, against release 1.4's run
+release_6.
 
 =====================  ==============  ==============  =====
 Draw                   release_6       release 1.5     Bar
@@ -1473,14 +1480,14 @@ chip, all              25 of 30        25 of 30        26
 chip, control          16 of 20        16 of 20        14
 =====================  ==============  ==============  =====
 
-The survivors are release 1.4's: 0, 5, 8, 23 and 34 in the lane's draw
-(91 and 106 in its control draw), and 1, 6, 14, 16 and 25 in the chip's,
-where 16 is release 1.4's clock multiplexer mutant 15 drawn under the
-next number (92, 95, 97 and 100 in its control draw). The spread proofs of
-lane survivors 0, 5 and 8 again stop at the command's 12 s CPU limit, and
-those of chip survivors 1, 6 and 14 at its 27 s limit, so the triage of
-section 7.1 stands for release 1.5. Each draw holds one mutant in the new
-logic, and both are caught: the lane's 7 (the forced-zero flag's clear
-term inverted) by disabled_lane, and the chip's 15 (the chosen bit stuck
-at 1) by workload. Both rows stand in ``signoff/pending`` under the ECO
-configurations' names.
+The survivors are release 1.4's: 0, 5, 8, 23 and 34 in the lane's draw (91
+and 106 in its control draw), and 1, 6, 14, 16 and 25 in the chip's, where
+16 is release 1.4's clock multiplexer mutant 15 drawn under the next number
+(92, 95, 97 and 100 in its control draw). The spread proofs of lane
+survivors 0, 5 and 8 again stop at the command's 12 s CPU limit, and those
+of chip survivors 1, 6 and 14 at its 27 s limit, so the triage of section
+7.1 stands for release 1.5. Each draw holds one mutant in the idle-pattern
+logic, and both are caught: the lane's 7 (the forced-zero flag's clear term
+inverted) by disabled_lane, and the chip's 15 (the chosen bit stuck at 1)
+by workload. Both rows stood in ``signoff/pending`` under the ECO
+configurations' names for that release.
