@@ -774,6 +774,21 @@ three tests in ``model/test_model.py``. One of them failed on each copy of
 the model with the upper bound at 57, the lower bound at 9, the playout
 distance at 33, or the sample of the slip cycle dropped.
 
+The bench compares bits, which are the same at both speed grades, so the
+frequency words of the grades (Interface specification, section 1.2) are
+checked in the model, by three tests that ``make model-test`` runs. For
+each grade, the word for each example offset and for each edge of the
+composite drives one carrier of constant samples through the model's
+halfbands and mixer (``lane.carrier_composite``). The mean phase step of
+the mixer's output, at that grade's oscillator rate, must give the offset
+within half a word step, plus two table steps over the run. The 122.88 MHz
+words, written at 153.6 MHz, must place their carriers 1.25 times as far
+out (+2.6 MHz at +3.25 MHz, and +2.1 MHz with its LTE band past 3 MHz). The
+words and the LTE range in the specification's tables must follow from the
+formula. The placement test was seen to fail on a word computed for the
+wrong grade (the 122.88 MHz word for -2.1 MHz, measured at -2.625 MHz at
+153.6 MHz).
+
 The exact checks of INVERT (section 3.1) were seen to fail on a copy of
 the RTL in ``build/`` in which ``lane_regs`` passes the shadow INVERT
 through a second register, loaded at each boundary, so that the active
