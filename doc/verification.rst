@@ -493,11 +493,11 @@ would, and fails if any count is 0. At seed 1 the counts are 6, 12 and 6,
 at seed 2 they are 2, 6 and 6.
 
 The checks add about 100 us of simulated time to each disabled_lane run.
-The wall times below are from ``make bench`` with the idle checks
-(after) and, earlier the same day, with the testbench as it was before
-them (before), both on the RTL with TX_IDLE. The machine was shared with other work (load
-average near 8), so the times vary by some tenths of a second between
-runs.
+The wall times below are from ``make bench`` with the idle checks (after)
+and, earlier the same day, with the testbench as it was before them
+(before), both on the RTL with TX_IDLE. The machine was shared with other
+work (load average near 8), so the times vary by some tenths of a second
+between runs.
 
 ===================  ===================  ===================  ==============
 Run                  Verilator, before    Verilator, after     four-state,
