@@ -343,6 +343,9 @@ Clock              Source                    Period (ns)  Relation
 ``clk_tx`` (lane)  lane port ``tx_clk``      16.276       ``clk_dsm`` divided by 2
 =================  ========================  ===========  ===============================
 
+These are the periods of the 122.88 MHz grade. The 153.6 MHz grade runs
+``clk_dsm`` at 6.510 ns and the other clocks at 13.020 ns (section 17).
+
 Setup uncertainty is 0.25 ns on ``clk_dsm`` and 0.50 ns on the 61.44 MHz
 clocks. Hold uncertainty is 0.05 ns. Cells and nets are derated by 5% early
 and late. No register uses a falling edge. Inside the lane every register
@@ -406,7 +409,8 @@ margin                                                            4.6
 The lane keeps 10.5 ns (6.5 + 3.5 + 0.5) of the relation for the chip as
 its output delay on ``tx_data`` against ``clk_tx``, with a minimum of 0 ns.
 Its data may therefore trail its forwarded clock by up to 16.276 - 10.5 -
-0.5 = 5.3 ns, and must not come before it.
+0.5 = 5.3 ns, and must not come before it. Section 17.3 derives the
+output delay of the 153.6 MHz grade.
 
 6. Clock plan
 =============
@@ -885,8 +889,9 @@ inside the configuration bound of section 1.4, and not inside the reset.
 --------------
 
 Every path between ``clk_host`` and ``clk_dsm`` is bounded to one
-``clk_dsm`` period (8.138 ns) without clock latency, and hold is not
-checked between the two clocks. The crossings and their schemes are these.
+``clk_dsm`` period (8.138 ns, or 6.510 ns at 153.6 MHz) without clock
+latency, and hold is not checked between the two clocks. The crossings and
+their schemes are these.
 
 .. list-table::
    :header-rows: 1
@@ -1506,3 +1511,219 @@ on the nets rerouted. A mask list, the GDS layers in which the ECO's lane
 GDS and the chip's merged GDS differ from release 1.4's, is a hand-off
 report for the metal revision. The ``[frozen]`` check, not the report,
 judges that the change is metal-only.
+
+17. Speed grades (release 1.6)
+==============================
+
+One die runs at either of two ``clk_dsm`` frequencies. Every cycle does
+the same work at both, every rate scales by 1.25, and the board's figures
+stay as they are. The periods of the two grades are listed below.
+
+=====================  ===============  ================
+Clock                  153.6 MHz (ns)   122.88 MHz (ns)
+=====================  ===============  ================
+``clk_dsm``            6.510            8.138
+``clk_host``           13.020           16.276
+``clk_tx0`` to 3       13.020           16.276
+``clk_tx`` (lane)      13.020           16.276
+``clk_dsm``, shift     40.0             40.0
+=====================  ===============  ================
+
+The modes, uncertainties (0.25 ns setup on ``clk_dsm``, 0.50 ns on
+``clk_host`` and the forwarded clocks, 0.05 ns hold) and the 5% derates do
+not change. Hold, insertion, skew and transition do not depend on the
+period, and every period, multicycle relation and window of the 153.6 MHz
+grade is the shorter one. The layouts are therefore closed at 153.6 MHz,
+and the 122.88 MHz constraints are timed on the same layouts.
+
+17.1 Grade selection
+--------------------
+
+The functional SDC of each level opens with a table of the values that
+differ between the grades, one row for each clock and interface and one
+column for each grade. The environment variable ``SPEED_GRADE`` selects the
+column. It is ``153.6`` or ``122.88``, and ``153.6`` when it is not set. Any
+other value stops the read with an error, because a session must never
+time a grade that was not asked for. The shift SDCs do not depend on the
+functional period and have no table. The rows are listed below.
+
+=========================  ==================  =====  =========  ==========  ============
+Quantity                   SDC variable        Level  153.6 MHz  122.88 MHz  Derivation
+=========================  ==================  =====  =========  ==========  ============
+``clk_dsm`` period         ``dsm_period``      both   6.510 ns   8.138 ns    table above
+``clk_host`` period        ``host_period``     chip   13.020 ns  16.276 ns   table above
+port budget, ``clk_dsm``   ``port_delay``      lane   3.710 ns   4.069 ns    section 17.2
+``tx_data`` output delay   ``tx_setup_delay``  lane   11.160 ns  10.500 ns   section 17.3
+reset assertion bound      ``reset_bound``     chip   6.500 ns   8.000 ns    section 17.4
+crossing bound             ``crossing_bound``  chip   6.510 ns   8.138 ns    section 17.4
+=========================  ==================  =====  =========  ==========  ============
+
+The 122.88 MHz column holds the constraints of release 1.5 unchanged. The
+design descriptions give 6.51 ns for ``clk_dsm`` and 13.02 ns for
+``clk_host``. The testbench takes its periods from them, and the
+gate-level runs and the power workload run at the 153.6 MHz grade.
+
+17.2 Lane port budgets
+----------------------
+
+Every lane input is launched by a chip register and every ``clk_dsm``
+output of the lane is captured by a chip register or an output multiplexer.
+Each path across the lane boundary therefore has an internal part on each
+side. Half the period on each side no longer fits the flat path at
+153.6 MHz, and the split is derived from that path instead. It runs from a register under one
+branch of the trunk to a register under another, and the two branches share
+about 0.9 ns from the pin to the root. The figures below are at the slow
+corner, with the plan's mean insertion of 4.4 ns at the registers (section
+6.2) and the skew between the two registers at the specification's limit.
+
+==================================================================  =========
+Flat path across the lane boundary, slow corner                     ns
+==================================================================  =========
+period                                                              6.510
+setup uncertainty, counted once                                     -0.250
+skew across ``clk_dsm``, at its limit                               -0.800
+OCV, 5% on both branches below the root (2 x 3.5 ns)                -0.350
+left for the two internal parts                                     5.110
+each part, half of it rounded down                                  2.550
+external delay at each level's ports (6.510 - 0.250 - 2.550)        3.710
+==================================================================  =========
+
+Clock-to-output, wires and setup of both parts must fit in the 5.110 ns.
+The lane's SDC gives every ``clk_dsm`` port 3.710 ns of external delay,
+counted from the port registers' mean clock arrival (``at_mean_arrival``),
+and the lane's part keeps 2.550 ns. The minimum delays stay at 0 ns. The
+lane's sign-off also derates its share of the branch below the clock port,
+which makes it slightly stricter than the flat path. Registers at the 5.9 ns
+insertion limit would add 0.11 ns of OCV, but the trunk as built reaches the
+lanes' registers at 1.75 to 2.03 ns (Integration Notes, section 4), which
+leaves that and more unused.
+
+Half the period on each side is checked against the same path below, both
+at the plan's arrivals (launch at 4.6 ns, capture at 4.2 ns) and with the
+skew at its limit.
+
+==========================================  ==================  ==================
+Flat path, slow corner                      Plan's arrivals     Skew at 0.8 ns
+==========================================  ==================  ==================
+left for the two internal parts             5.510 ns            5.110 ns
+two parts at half the period (2 x 3.005)    6.010, -0.500 ns    6.010, -0.900 ns
+two parts at the derived split (2 x 2.550)  5.100, +0.410 ns    5.100, +0.010 ns
+==========================================  ==================  ==================
+
+Two parts that each meet a half-period budget would therefore fail flat by
+0.5 ns or more. The chip's constraints carry no lane budget. The chip reads
+each lane as a hardened block through its Liberty views, which hold the
+lane's internal part. The chip's part takes what the lane leaves, and the
+flat chip check judges the sum.
+
+17.3 Output interface
+---------------------
+
+The receiver's window between its setup and hold at the pad is 13.020 -
+6.5 - 1.0 = 5.52 ns, and the delay of the data behind its clock must sit
+inside it at every corner. The chip's hold delay on each data route is
+sized at the fast corner (1.6 ns, section 5) and no more, because every
+0.1 ns added there grows to 0.22 ns at the slow corner, where the setup
+side of the window is tightest. The output delay that the lane must keep
+for the chip is derived below at each corner. The delay cells
+(``sg13g2_dlygate4sd3_1``) are 1.44 times slower at the typical corner and
+2.19 times slower at the slow corner than at the fast corner, and the
+30 mA pad takes 3.9, 2.4 and 1.7 ns into 8 pF at the slow, typical and fast
+corners.
+
+=====================================================  =======  ========  =======
+Lane ``tx_data`` against ``clk_tx``, 153.6 MHz         slow     typical   fast
+=====================================================  =======  ========  =======
+receiver setup (output delay at the pad)               6.50     6.50      6.50
+hold delay on each data route                          3.50     2.30      1.60
+route and pad mismatch, scaled with the pad's delay    0.50     0.31      0.25
+unshared data route (register, wires, delay, pad)      8.5      5.4       3.8
+unshared clock route (register, wires, pad)            4.7      2.9       2.1
+OCV, 5% late on the data and 5% early on the clock     0.66     0.42      0.30
+output delay the lane must keep for the chip           11.16    9.53      8.65
+lag of ``tx_data`` behind ``tx_clk`` left to the lane  1.36     2.99      3.87
+=====================================================  =======  ========  =======
+
+The last row is 13.020 ns less the output delay and the 0.50 ns setup
+uncertainty. One SDC serves every corner, and the lane takes the slow
+corner's 11.16 ns as its maximum output delay on ``tx_data``. Its data may
+therefore trail its forwarded clock by at most 1.36 ns. The minimum stays at
+0 ns: the lane must not change ``tx_data`` before ``tx_clk``, and the
+chip's hold delay gives the receiver its 1.0 ns of hold.
+
+At 122.88 MHz section 5 keeps 10.5 ns, without the chip's OCV, which its
+4.6 ns of setup margin absorbs. At 153.6 MHz that margin is the 1.36 ns of
+the slow column, and the OCV of the chip's routes is counted in the lane's
+share instead.
+
+17.4 Crossings, resets and multicycle paths
+-------------------------------------------
+
+Every path between ``clk_host`` and ``clk_dsm`` is bounded to one
+``clk_dsm`` period, 6.510 ns, without clock latency. A Gray pointer then
+still moves by one code within a capture cycle. Reset assertion
+from each reset pin to every synchroniser and reset pin is bounded to
+6.5 ns, within the 6.510 ns period, as 8.0 ns lies within 8.138 ns at the
+122.88 MHz grade. The ``tx`` data pins keep a multicycle of 2 for setup and
+1 for hold from ``clk_dsm`` to their forwarded clocks, both counted from
+the start, which gives relations of 13.020 ns and 0 ns. Shift mode keeps its
+40 ns period, its 8 ns reset bound and the lane's share of that bound.
+
+17.5 Sign-off
+-------------
+
+The sign-off configurations hold the 153.6 MHz grade and still include the
+locked limits, which state the 122.88 MHz grade. The lane's port entries
+require at least 3.71 ns on its ``clk_dsm`` ports and 11.16 ns on
+``tx_data``. Goals hold the ``clk_dsm`` period to 6.51 ns at both levels,
+the ``clk_host`` period to 13.02 ns, and the lane's power on the workload
+run at the typical corner to 23.75 mW. That figure is release 1.2's energy
+per cycle (19.0 mW at 122.88 MHz, about 154.6 pJ a cycle). The forwarded
+clocks are ``clk_dsm`` divided by 2 in the SDCs and have no figure of their
+own. The sign-off command passes ``SPEED_GRADE`` on to its timing
+sessions. A run with ``SPEED_GRADE`` at ``122.88`` fails its ``sdc`` check
+on ``tx_data`` and on the design's target period. The 122.88 MHz timing
+on the release layouts is read from the slack of such a run, not from its
+verdict.
+
+17.6 Checks run
+---------------
+
+The selection and the derived values were checked on copies of the lane
+and chip layouts of a trial build at 6.510 ns, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result
+   * - each functional SDC read at ``122.88`` on the routed layout and
+       written back by ``write_sdc``
+     - equal to release 1.5's SDC, apart from the order of
+       ``set_max_capacitance`` lines, which changes between two reads of
+       one file
+   * - the same, unset and at ``153.6``
+     - equal to each other
+   * - ``150``, ``122.880`` and an empty value
+     - the read stops with an error, and with ``150`` the sign-off ``sdc``
+       check fails
+   * - lane sign-off ``sdc`` at ``122.88``, constraints as read
+     - equal to release 1.5's in all six sessions
+   * - ``design`` and ``sdc`` at 153.6 MHz, both levels
+     - pass
+   * - lane ``slack`` at 153.6 MHz
+     - pass, worst setup +0.355 ns (slow corner), worst hold +0.126 ns
+       (fast corner)
+   * - lane ``tx_data`` at the slow corner
+     - +0.532 ns against 11.16 ns
+   * - lane ports against ``clk_dsm`` at the slow corner
+     - inputs +0.58 ns, outputs +1.19 ns
+   * - ``exceptions``, both levels
+     - pass
+
+A whole sign-off, the flat chip check and the project's own scripts were
+not run at 153.6 MHz, and the power goal has not been measured. The
+hand-off step that writes stand-alone SDCs rejects any read of the
+environment, so it must resolve the grade before it can write the files
+of either grade.
