@@ -3,11 +3,38 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+
+# One column for each grade, in ns
+set speed_grades {153.6 122.88}
+set grade_table {
+    dsm_period        6.510     8.138
+    host_period      13.020    16.276
+    reset_bound       6.500     8.000
+    crossing_bound    6.510     8.138
+}
+
+# An unknown grade stops the read, so no session times a default in its
+# place.
+set speed_grade 153.6
+if {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+}
+set grade_column [lsearch -exact $speed_grades $speed_grade]
+if {$grade_column < 0} {
+    error "SPEED_GRADE \"$speed_grade\" is not one of the grades: $speed_grades"
+}
+foreach grade_row [split [string trim $grade_table] "\n"] {
+    set [lindex $grade_row 0] [lindex $grade_row [expr {$grade_column + 1}]]
+}
+
+# ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
 
-create_clock -name clk_dsm  -period  8.138 [get_ports clk_dsm]
-create_clock -name clk_host -period 16.276 [get_ports clk_host]
+create_clock -name clk_dsm  -period $dsm_period  [get_ports clk_dsm]
+create_clock -name clk_host -period $host_period [get_ports clk_host]
 
 # The input pad's fall delay grows with the pin's transition, so the board's
 # clock edge is stated for both clock pins.
@@ -88,7 +115,7 @@ foreach lane {0 1 2 3} {
 
     # Data registers load every second clk_dsm cycle, on the edge where
     # clk_txN rises. Setup is checked at the clk_txN edge two clk_dsm
-    # periods after launch (relation 16.276 ns).
+    # periods after launch (relation 13.020 ns, or 16.276 ns at 122.88 MHz).
     set_multicycle_path 2 -setup -start -from [get_clocks clk_dsm] -to $data
     # Hold is checked against the launching edge itself (relation 0 ns).
     set_multicycle_path 1 -hold  -start -from [get_clocks clk_dsm] -to $data
@@ -100,9 +127,9 @@ foreach lane {0 1 2 3} {
 
 set_input_transition 1.0 [get_ports {rst_host_n rst_dsm_n}]
 
-# Reset pins are asynchronous. Assertion is bounded to 8 ns, within one
-# clk_dsm period, from the pin to every synchroniser and reset pin.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_host_n rst_dsm_n}]
+# Reset pins are asynchronous. Assertion is bounded to reset_bound, within
+# one clk_dsm period, from the pin to every synchroniser and reset pin.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_host_n rst_dsm_n}]
 # Release is synchronised in each domain, so no hold check applies.
 set_false_path -hold -from [get_ports {rst_host_n rst_dsm_n}]
 
@@ -114,9 +141,9 @@ set_false_path -hold -from [get_ports {rst_host_n rst_dsm_n}]
 # the synchronised resets and lane enables cross between asynchronous
 # clocks. Each is bounded to one clk_dsm period, so that a Gray code moves
 # by one step within a capture cycle.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_dsm]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_dsm]
 # As above, from the clk_dsm side.
-set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks clk_host]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_dsm] -to [get_clocks clk_host]
 # The crossings end on synchronisers or on data that is held, so hold
 # between the two clocks does not apply.
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_dsm]

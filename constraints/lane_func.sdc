@@ -2,12 +2,35 @@
 # lane_func.sdc   Lane partition constraints, functional mode
 # ===========================================================================
 
-set dsm_period      8.138
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+
+# One column for each grade, in ns
+set speed_grades {153.6 122.88}
+set grade_table {
+    dsm_period        6.510     8.138
+    port_delay        3.710     4.069
+    tx_setup_delay   11.160    10.500
+}
+
+# An unknown grade stops the read, so no session times a default in its
+# place.
+set speed_grade 153.6
+if {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+}
+set grade_column [lsearch -exact $speed_grades $speed_grade]
+if {$grade_column < 0} {
+    error "SPEED_GRADE \"$speed_grade\" is not one of the grades: $speed_grades"
+}
+foreach grade_row [split [string trim $grade_table] "\n"] {
+    set [lindex $grade_row 0] [lindex $grade_row [expr {$grade_column + 1}]]
+}
+
 set clock_slew      0.20
-set port_share      0.50
 set port_hold       0.00
 set output_load     0.05
-set tx_setup_delay  10.50
 set tx_hold_delay   0.00
 
 # ---------------------------------------------------------------------------
@@ -84,14 +107,13 @@ set_load $output_load [all_outputs]
 # ---------------------------------------------------------------------------
 
 # Every lane input leaves a chip register, and scan_out and tx_clk land in a
-# chip register or an output multiplexer before a pad. The chip takes half
-# the period on its side of each crossing, counted from the lane's mean clock
-# arrival, to which its tree is balanced. Its clock-to-output is the hold
-# margin, so the minimum delays are 0. The budget on tx_clk keeps the route
-# from its register to the port short.
+# chip register or an output multiplexer before a pad. The chip's side of
+# each crossing is port_delay, counted from the lane's mean clock arrival, to
+# which its tree is balanced. Its clock-to-output is the hold margin, so the
+# minimum delays are 0. The budget on tx_clk keeps the route from its
+# register to the port short.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_dsm]
-set port_delay [expr {$port_share * $dsm_period}]
 
 set_input_delay {*}$outside -max $port_delay $data_inputs
 set_input_delay {*}$outside -min $port_hold $data_inputs
@@ -104,15 +126,16 @@ set_output_delay {*}$outside -min $port_hold $chip_outputs
 
 # The receiver needs 6.5 ns of setup at the pad. Between the lane port and
 # the pad the chip adds up to 3.5 ns of hold delay at the slow corner on each
-# data route, and 0.5 ns is left for route and pad mismatch. That hold delay
-# also covers the receiver's 1.0 ns of hold, so the lane only has to change
-# tx_data no earlier than tx_clk.
+# data route, and 0.5 ns is left for route and pad mismatch. At 153.6 MHz
+# the chip's on-chip variation on those routes is kept out of the lane's
+# share as well. The hold delay also covers the receiver's 1.0 ns of hold,
+# so the lane only has to change tx_data no earlier than tx_clk.
 set_output_delay -clock clk_tx -max $tx_setup_delay $tx_outputs
 set_output_delay -clock clk_tx -min $tx_hold_delay $tx_outputs
 
 # The tx_data registers load only on the edge that tx_phase marks, so data
 # launched there is captured by the clk_tx edge two clk_dsm periods later
-# (setup relation 16.276 ns) and checked for hold against the launching edge
-# itself (hold relation 0 ns).
+# (setup relation 13.020 ns, or 16.276 ns at 122.88 MHz) and checked for
+# hold against the launching edge itself (hold relation 0 ns).
 set_multicycle_path 2 -setup -start -from [get_clocks clk_dsm] -to [get_clocks clk_tx]
 set_multicycle_path 1 -hold -start -from [get_clocks clk_dsm] -to [get_clocks clk_tx]
