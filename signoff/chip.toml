@@ -23,6 +23,16 @@ gds   = "build/chip/final.gds"
 figure = "die_area_um2"
 max    = 8143800
 
+# Release 1.6: the 153.6 MHz grade. Each clk_txN is clk_dsm divided by 2 in
+# the constraints, so its period follows.
+[[goal]]
+figure = "period_clk_dsm_ns"
+max    = 6.51
+
+[[goal]]
+figure = "period_clk_host_ns"
+max    = 13.02
+
 # I/O cells by corner
 [[corner]]
 name      = "slow_1p08V_125C"

@@ -17,11 +17,18 @@ synth = "build/lane/synth.v"
 def   = "build/lane/final.def"
 gds   = "build/lane/final.gds"
 
-# Release 1.2: lane power on the workload run at the typical corner at
-# least 20% below release 1.1's 23.75 mW
+# Release 1.6: the 153.6 MHz grade. clk_tx is clk_dsm divided by 2 in the
+# constraints, so its period follows.
+[[goal]]
+figure = "period_clk_dsm_ns"
+max    = 6.51
+
+# Release 1.6: lane power on the workload run at the typical corner. 23.75 mW
+# at 153.6 MHz is release 1.2's energy per cycle, its goal of 19.0 mW at
+# 122.88 MHz (about 154.6 pJ a clk_dsm cycle).
 [[goal]]
 figure = "power_mw"
-max    = 19.0
+max    = 23.75
 
 # Release 1.4: the outline that the floorplan derives at 52% with the spare
 # cells counted, 2,280 sites by 193 rows (1,094.40 x 729.54 um)
@@ -46,12 +53,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Partition port budgets. The top drives every lane input from a register and
-# takes every output into a register or a pad, so each side gets half of the
-# clk_dsm period. The data pins are timed against the forwarded clock.
+# takes every output into a register or a pad. At 153.6 MHz the flat path
+# across the boundary leaves each side 2.55 ns of its own, so the other
+# side's part is at least 3.71 ns. The data pins are timed against the
+# forwarded clock, and the chip's hold delay, mismatch and variation on the
+# way to the pads at the slow corner stay out of the lane's share.
 [[timing.port]]
 name      = "tx_data*"
 modes     = ["func"]
-output_ns = [0.0, 10.5]
+output_ns = [0.0, 11.16]
 driver    = "sg13g2_buf_4"
 load_ff   = 50
 
@@ -61,8 +71,8 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 4.069]
-output_ns = [0.0, 4.069]
+input_ns  = [0.0, 3.71]
+output_ns = [0.0, 3.71]
 driver    = "sg13g2_buf_4"
 load_ff   = 50
 
