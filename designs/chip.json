@@ -40,13 +40,13 @@
   "clocks": [
     {
       "port": "clk_dsm",
-      "period_ns": 8.138,
-      "target_ns": 8.138
+      "period_ns": 6.51,
+      "target_ns": 6.51
     },
     {
       "port": "clk_host",
-      "period_ns": 16.276,
-      "target_ns": 16.276
+      "period_ns": 13.02,
+      "target_ns": 13.02
     }
   ],
   "reset": {

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk_dsm",
-      "period_ns": 8.138,
-      "target_ns": 8.138
+      "period_ns": 6.51,
+      "target_ns": 6.51
     }
   ],
   "reset": {
