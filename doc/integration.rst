@@ -250,57 +250,69 @@ The lane forwards ``clk_tx`` on ``tx_clk``, a register that toggles on the
 
 The lane's budgets, from its SDC for each mode, are listed below.
 Budgets against ``clk_dsm`` count from the lane's mean clock arrival, and
-the chip keeps the remainder of the period on its side.
+the chip keeps the remainder of the period on its side. The functional
+budgets depend on the speed grade (Implementation Plan, section 17).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 12 12 32
+   :widths: 30 8 12 12 9 29
 
    * - Ports
      - Mode
-     - Max (ns)
+     - Max, 153.6 MHz (ns)
+     - Max, 122.88 MHz (ns)
      - Min (ns)
      - Environment
    * - ``rst_n``, ``tx_phase``, ``in_*``, ``cfg_*``, ``scan_in``
      - func
+     - 3.710
      - 4.069
      - 0.0
      - driven by ``sg13g2_buf_4``
    * - ``scan_out``, ``tx_clk``
      - func
+     - 3.710
      - 4.069
      - 0.0
      - 50 fF load
    * - ``tx_data`` against ``clk_tx``
      - func
+     - 11.16
      - 10.50
      - 0.0
      - 50 fF, multicycle 2 setup and 1 hold from the start
    * - every input but the clock and ``rst_n``
      - shift
      - 20.0
+     - 20.0
      - 0.0
      - driven by ``sg13g2_buf_4``
    * - ``rst_n`` to every endpoint
      - shift
+     - 3.85
      - 3.85
      - none
      - driven by ``sg13g2_buf_4``; maximum delay, no hold check
    * - every output
      - shift
      - 20.0
+     - 20.0
      - 0.0
      - 50 fF load
 
 Every lane input leaves a chip register and every lane output lands in a
-chip register or an output multiplexer, so the chip has 4.069 ns in
-``func`` from its register to the lane pin, or from the lane pin to its
-register. The ``tx_data`` budget of 10.5 ns is the receiver's 6.5 ns setup,
-up to 3.5 ns of hold delay that the chip adds on each data route at the
-slow corner, and 0.5 ns of route and pad mismatch. In ``func``,
-``test_mode`` and ``scan_en`` are held at 0. In ``shift``, ``test_mode``
-is held at 1 and ``scan_en`` is timed as an input. Cells and nets are
-derated by 5% early and late in both modes.
+chip register or an output multiplexer. At 122.88 MHz each side takes half
+the period, 4.069 ns, from its register to the lane pin or from the lane
+pin to its register. At 153.6 MHz half the period does not fit the flat
+path across the boundary, and each side's own part is 2.55 ns, so the
+lane's budget for the chip's part is 3.710 ns. The ``tx_data`` budget is
+the receiver's 6.5 ns setup, up to 3.5 ns of hold delay that the chip adds
+on each data route at the slow corner, and 0.5 ns of route and pad
+mismatch, which give 10.5 ns. At 153.6 MHz the OCV of those routes
+(0.66 ns) is added, for 11.16 ns. In ``func``, ``test_mode`` and
+``scan_en`` are held at 0. In ``shift``, ``test_mode`` is held at 1 and
+``scan_en`` is timed as an input. Cells and nets are derated by 5% early
+and late in both modes.
 
 In ``shift`` the chip bounds reset assertion at 8 ns from its reset pins
 to every reset pin, and the lane keeps 3.85 ns of it for its own tree, so
