@@ -26,6 +26,17 @@ set_dont_use [get_lib_cells -quiet $dont_use_cells]
 # Global route
 # ---------------------------------------------------------------------------
 
+# The pins are reached from below on their own layer. A Metal3 wire along
+# the edge would land its via in the outer end of a pin, where the lane's
+# abstract then covers the pin and leaves the chip's router too little of
+# it, so Metal3 is kept out of the band that the pins cover.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band_depth [expr {round(([lindex $lane_pin_size 1] + $lane_pin_band_margin) * $dbu)}]
+odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer Metal3] \
+    [$die xMin] [expr {[$die yMax] - $band_depth}] [$die xMax] [$die yMax]
+
 # Metal1 carries the rails and the cells' pins, so routes start on Metal2.
 # The lower layers lose more capacity, since the pin access crowds them most.
 set_routing_layers -signal $lane_route_bottom-$lane_signal_top -clock $lane_route_bottom-$lane_signal_top

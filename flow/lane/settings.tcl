@@ -17,10 +17,10 @@ set lane_shift_unclocked      {rst_n}
 set lane_utilisation          0.52
 set lane_aspect               1.5
 
-# Sites and rows that the floorplan derived for release 1.4 with the spare
-# cells counted (1,094.40 x 729.54 um). Chip integration depends on it, so
-# it stays while the netlist does.
-set lane_frozen_outline       {2280 193}
+# Sites and rows that the floorplan derived at 52% from the 153.6 MHz
+# netlist with the spare cells counted (1,100.16 x 733.32 um). Chip
+# integration depends on it, so it stays while the netlist does.
+set lane_frozen_outline       {2292 194}
 
 # ---------------------------------------------------------------------------
 # Spare cells
@@ -52,6 +52,7 @@ set lane_clock_gap            20.0
 set lane_pin_pitch            8.64
 set lane_corner_margin        20.0
 set lane_pin_strap_clearance  0.40
+set lane_pin_band_margin      0.50
 set lane_west_ports           {rst_n test_mode scan_en tx_phase cfg_wr cfg_addr cfg_data in_valid in_first in_carrier in_data scan_in}
 set lane_east_ports           {scan_out tx_data tx_clk}
 
