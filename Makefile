@@ -5,6 +5,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# A stage that fails loses its output, so the next call redoes it and no
+# later stage reads a layout that its own stage refused.
+.DELETE_ON_ERROR:
+
 ROOT  := $(abspath .)
 BUILD := $(ROOT)/build
 
