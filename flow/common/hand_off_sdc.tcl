@@ -38,12 +38,13 @@ foreach line [split [string trimright $text "\n"] "\n"] {
 }
 if {$pending ne ""} { stage_fault "$released ends inside a command" }
 
-# The sign-off command's sdc.tcl and the flow's clock_tree_built flag are
-# the only outside references that are resolved. Anything else that reaches
-# past the file stops the stage.
+# The sign-off command's sdc.tcl, the flow's clock_tree_built flag and the
+# speed grade are the only outside references that are resolved. Anything
+# else that reaches past the file stops the stage.
 set outside_words {source exec open file glob package load info interp namespace uplevel upvar global proc cd}
 set outside_pattern "(^|\[\[;{\\s\])([join $outside_words |])\\M|\\\$::|::env|\\\$env\\(|clock_tree_built|clock_arrival"
 
+set grade_pattern {^\s*if\s+\{\[info exists ::env\(SPEED_GRADE\)\]\}\s+\{\s*set\s+speed_grade\s+\$::env\(SPEED_GRADE\)\s*\}\s*$}
 set tree_pattern {^\s*if\s+\{\[info exists ::clock_tree_built\] && \$::clock_tree_built\}\s+\{(.*)\}\s*$}
 set arrival_pattern {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$}
 
@@ -66,6 +67,8 @@ foreach entry $entries {
         lappend plan $entry
     } elseif {[regexp {^\s*source\s+(\S+)\s*$} $body -> path] && [string match */signoff/sdc.tcl $path]} {
         lappend plan [list arrival_procs $body]
+    } elseif {[regexp $grade_pattern $body]} {
+        lappend plan [list grade]
     } elseif {[regexp $arrival_pattern $body -> variable clock]} {
         lappend plan [list arrival $variable $clock]
     } elseif {[regexp $tree_pattern $body -> inner] && ![regexp $outside_pattern [code $inner]]} {
@@ -167,6 +170,9 @@ foreach step $plan {
         }
         arrival_procs {
             # nothing left to source
+        }
+        grade {
+            lappend lines "# Speed grade that this file was written for" "set speed_grade $::speed_grade"
         }
         tree {
             lappend lines "# Clocks propagated, since the layout has its trees"
