@@ -40,6 +40,13 @@ The plan of release 1.5 (the plan's section on the idle pattern as a
 metal-only change) was read against the lane's register, shaper and
 output RTL, the spare cell script, release 1.1's ECO and the sign-off
 command's description of its frozen check, which gave cases X1 to X4.
+Release 1.6 folds that change into the sources, and the checks named for
+X1 to X4 run there on the lane and chip configurations.
+
+The plan of release 1.6 (the plan's section on the speed grades) was read
+against the requirements and sections 1 to 16 of the plan, in ordinary
+operation, at limits, resets and mode changes and against the budgets,
+which gave cases Y1 to Y4.
 
 1. Findings
 ===========
@@ -461,3 +468,54 @@ a script, or a sign-off check.
        fail on a strobe alone, and every release 1.4 case run unchanged on
        the ECO (the sign-off ``bench`` and ``gatesim`` checks of
        ``lane_idle`` and ``chip_idle`` in run release_7).
+   * - Y1
+     - A top register launches ``tx_phase`` or a register-bus write at
+       4.6 ns of insertion and a lane register captures it at 4.2 ns, with
+       about 0.9 ns shared to the root. At 153.6 MHz with 5% OCV the flat
+       path leaves 5.51 ns for clock-to-output, wires and setup. Budgets
+       of half the period on each side let the two internal parts take
+       6.01 ns together, so parts that each meet their own level fail flat
+       by 0.5 ns.
+     - medium
+     - The split is derived from the flat path in the plan's section on
+       the speed grades: 5.110 ns for both internal parts, 2.550 ns each,
+       and 3.710 ns of external delay on every lane port, counted from the
+       port registers' mean clock arrival.
+     - The flat timing script at 153.6 MHz in both modes at the slow and
+       fast corners, and the lane's sign-off ``timing`` and ``sdc`` checks
+       with the derived budgets (runs lane_17, chip_17 and release_8).
+   * - Y2
+     - 23.75 mW is release 1.2's goal scaled by 1.25, not a measured
+       figure. Pipeline ranks, a second loop adder and larger cells all add
+       energy per cycle, and nothing in the plan counts them.
+     - medium
+     - The plan states release 1.5's measured lane power (17.700 mW at
+       122.88 MHz, 22.13 mW at the same energy per cycle at 153.6 MHz), so
+       the grade's additions share about 1.6 mW, and the plan's section on
+       the speed grades counts each addition against it.
+     - The lane's sign-off power goal of 23.75 mW at 153.6 MHz (runs
+       lane_17 and release_8).
+   * - Y3
+     - The requirements centre every stream at 30.72 MHz. A cycle-exact
+       fs/4 upmix at 153.6 MHz puts it at 38.4 MHz, and the same NCO
+       words place a carrier set to +2.6 MHz at +3.25 MHz, outside the
+       +/-3 MHz composite.
+     - medium
+     - The 153.6 MHz grade's stream is centred at 38.4 MHz for remote
+       units at that frequency, and the host writes the grade's own words
+       (0.8 times those of the 122.88 MHz grade for the same offset). The
+       interface specification gives the rates and the words of both
+       grades.
+     - The interface specification's sections on the speed grades and the
+       carrier frequency words, and the model test that a word computed
+       for each grade places its carrier at the stated offset, seen to
+       fail on a word computed for the wrong grade (``make model-test``).
+   * - Y4
+     - If the bench's periods were fixed, the gate-level runs would never
+       see 6.51 ns and the power's workload would take the activity of a
+       slower clock.
+     - low
+     - None in the bench, which takes ``+period_ns`` from the sign-off
+       command. The design descriptions give 6.51 and 13.02 ns.
+     - The first line of each sign-off bench log, which prints the clock
+       periods of its run, quoted in the record of run release_8.
