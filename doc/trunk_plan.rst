@@ -114,11 +114,13 @@ host pin.
 Latency is the latest rising arrival from the pad, with the 5% derates, at
 the slow corner. The tree stage estimates wires from the placement, and
 the routed figures come from extraction at the slow corner's capacitance.
+Latency does not depend on the clock period, so the figures of the layout
+closed at 153.6 MHz hold at both speed grades.
 
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 05164fd1d317, the final layout after its
+timed by run ``chip-eco`` 241b8b53f205, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -133,131 +135,131 @@ post-route repair.
      - Tree stage (ns)
      - Routed (ns)
    * - ``clk_dsm_trunk_buf``
-     - 1,470.00
+     - 1,475.28
      - 364.77
      - -
      - -
      - 0.14
      - 0.14
    * - ``clk_dsm_root_buf``
-     - 1,470.00
+     - 1,475.28
      - 1,381.59
      - -
      - -
      - 0.48
      - 0.32
    * - lane 0 gate
-     - 1,476.24
+     - 1,481.52
      - 1,389.15
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 1 gate
-     - 1,464.24
+     - 1,469.52
      - 1,389.15
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 2 gate
-     - 1,464.24
+     - 1,469.52
      - 1,374.03
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - lane 3 gate
-     - 1,476.24
+     - 1,481.52
      - 1,374.03
      - 0.90
      - 1.00
      - 0.72
      - 0.46
    * - ``clk_dsm_branch0_buf``
-     - 1,483.92
+     - 1,489.20
      - 1,389.15
      - -
      - -
      - 0.90
      - 0.63
    * - ``clk_dsm_branch1_buf``
-     - 1,456.08
+     - 1,461.36
      - 1,389.15
      - -
      - -
      - 0.91
      - 0.64
    * - ``clk_dsm_branch2_buf``
-     - 1,456.08
+     - 1,461.36
      - 1,374.03
      - -
      - -
      - 0.91
      - 0.64
    * - ``clk_dsm_branch3_buf``
-     - 1,483.92
+     - 1,489.20
      - 1,374.03
      - -
      - -
      - 0.90
      - 0.63
    * - lane 0 clock port
-     - 2,032.20
-     - 1,675.04
+     - 2,040.36
+     - 1,671.26
      - 2.20
      - 3.40
      - 1.21
-     - 0.85
+     - 0.84
    * - lane 1 clock port
-     - 907.80
-     - 1,675.04
+     - 910.20
+     - 1,671.26
      - 2.20
      - 3.40
      - 1.23
      - 0.86
    * - lane 2 clock port
-     - 907.80
-     - 1,091.92
+     - 910.20
+     - 1,095.70
      - 2.20
      - 3.40
-     - 1.22
-     - 0.86
+     - 1.23
+     - 0.85
    * - lane 3 clock port
-     - 2,032.20
-     - 1,091.92
+     - 2,040.36
+     - 1,095.70
      - 2.20
      - 3.40
      - 1.21
-     - 0.85
+     - 0.84
    * - ``clk_dsm_test_buf``
-     - 1,459.92
+     - 1,465.20
      - 1,381.59
      - -
      - -
      - 0.72
      - 0.46
    * - ``clk_dsm_delay0_buf``
-     - 1,465.20
+     - 1,470.48
      - 1,385.37
      - -
      - -
      - 0.72
      - 0.46
    * - ``clk_dsm_delay1_buf``
-     - 1,464.96
+     - 1,470.24
      - 1,377.81
      - -
      - -
      - 1.32
      - 1.05
    * - ``clk_dsm_top_buf``
-     - 1,480.08
+     - 1,485.36
      - 1,381.59
      - -
      - -
-     - 1.58
-     - 1.31
+     - 1.47
+     - 1.20
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -265,20 +267,13 @@ post-route repair.
      - -
      - 0.33
      - 0.32
-   * - ``clk_host_delay1_buf``
-     - 374.88
-     - 1,385.37
-     - -
-     - -
-     - 0.64
-     - 0.63
    * - ``clk_host_input_buf``
      - 364.08
      - 1,389.15
      - -
      - -
-     - 0.78
-     - 0.77
+     - 0.68
+     - 0.66
    * - ``clk_host_tree_buf``
      - 364.08
      - 1,381.59
@@ -324,37 +319,37 @@ The insertion and skew figures of the same run are listed below.
      - 0.10
      - 0.20
      - 0.02
-     - 0.01
+     - 0.02
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.42 to 2.77
-     - 2.00 to 2.35
+     - 2.35 to 2.73
+     - 1.93 to 2.31
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.51 to 2.63
-     - 2.19 to 2.32
+     - 2.48 to 2.55
+     - 2.14 to 2.25
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.77
-     - 2.35
+     - 2.73
+     - 2.31
    * - skew across ``clk_dsm``
      - -
      - 0.80
-     - 0.35
-     - 0.34
+     - 0.38
+     - 0.38
    * - latest host input register from ``clk_host``
      - -
      - 1.20
-     - 1.15
-     - 1.10
+     - 1.06
+     - 1.01
    * - host input registers from the host domain's mean
      - -
      - 0.50
-     - 0.43
-     - 0.31
+     - 0.62
+     - 0.46
 
 .. trunk summary table end
 
@@ -380,7 +375,7 @@ it (Lane Implementation, section 15.2).
 .. lane gates table begin
 
 All 55 gates are listed below from ``views_gates_slow.rpt`` of run
-``lane-views`` 52289dde3972, written by the lane's views stage on its final
+``lane-views`` 1ff311e30eea, written by the lane's views stage on its final
 layout. Places are cell centres in the lane's R0 frame.
 Sinks are the flop and SRAM clock pins that a gate reaches through
 buffers, so a stage gate's count leaves out the registers below the
@@ -393,61 +388,61 @@ chip adds its own arrival at the port (section 4).
 ============================================  =========  ========  ======  ==========  ===============
 Gate                                          x (um)     y (um)    Sinks   Gate (ns)   Sinks (ns)
 ============================================  =========  ========  ======  ==========  ===============
-``u_lane_clocks.u_gate_cic``                  533.04     727.65    162     0.372       1.379 to 1.484
-``u_lane_clocks.u_gate_hb1``                  561.36     727.65    46      0.219       1.208 to 1.446
-``u_lane_clocks.u_gate_hb2``                  524.88     727.65    45      0.217       1.165 to 1.390
-``u_lane_clocks.u_gate_nco``                  569.52     727.65    68      0.219       1.386 to 1.435
-``u_lane_clocks.u_gate_shaper``               516.72     727.65    347     0.493       1.431 to 1.481
-``u_lane_clocks.u_gate_upmix``                577.68     727.65    20      0.834       1.443 to 1.450
-``u_lane_regs.u_gate_active``                 291.60     463.05    174     0.663       1.419 to 1.470
-``u_lane_regs.u_gate_sample``                 195.60     323.19    26      0.960       1.449 to 1.469
-``u_lane_regs.u_gate_shadow``                 306.00     504.63    174     0.663       1.399 to 1.448
-``u_hb1.u_gate_delay``                        303.12     156.87    24      0.908       1.440 to 1.456
-``u_hb1.u_gate_index``                        517.68     266.49    10      0.923       1.396 to 1.397
-``u_hb1.u_gate_info``                         561.84     232.47    11      0.922       1.373 to 1.382
-``u_hb1.u_gate_job``                          293.52     270.27    36      0.909       1.440 to 1.446
-``u_hb1.u_gate_operand``                      282.96     243.81    40      0.909       1.403 to 1.452
-``u_hb1.u_gate_output``                       552.72     171.99    25      0.922       1.414 to 1.418
-``u_hb1.u_gate_product``                      305.52     258.93    56      0.767       1.401 to 1.421
-``u_hb1.u_gate_read``                         274.80     145.53    24      0.909       1.446 to 1.448
-``u_hb1.u_gate_result``                       426.00     190.89    35      0.921       1.445 to 1.451
-``u_hb1.u_gate_sum``                          313.20     236.25    62      0.767       1.417 to 1.446
-``u_hb1.u_gate_write``                        294.00     153.09    32      0.909       1.448 to 1.458
-``u_hb2.u_gate_delay``                        801.84     221.13    24      0.915       1.422 to 1.431
-``u_hb2.u_gate_job``                          618.96     183.33    38      0.913       1.413 to 1.423
-``u_hb2.u_gate_operand``                      917.04     213.57    40      0.933       1.434 to 1.441
-``u_hb2.u_gate_output``                       774.48     315.63    26      0.906       1.369 to 1.421
-``u_hb2.u_gate_product``                      983.28     228.69    56      0.767       1.416 to 1.429
-``u_hb2.u_gate_read``                         752.88     153.09    24      0.915       1.416 to 1.422
-``u_hb2.u_gate_result``                       800.88     255.15    27      0.906       1.390 to 1.405
-``u_hb2.u_gate_sum``                          960.24     240.03    62      0.767       1.427 to 1.439
-``u_hb2.u_gate_write``                        753.84     137.97    32      0.915       1.419 to 1.422
-``u_nco_mix.g_partial[0].u_gate_partial``     1,037.52   565.11    32      0.940       1.414 to 1.419
-``u_nco_mix.g_partial[1].u_gate_partial``     1,028.88   561.33    32      0.940       1.433 to 1.437
-``u_nco_mix.g_partial[2].u_gate_partial``     1,032.24   572.67    32      0.939       1.418 to 1.422
-``u_nco_mix.g_partial[3].u_gate_partial``     1,019.76   565.11    32      0.940       1.436 to 1.438
-``u_nco_mix.g_phase[0].u_gate_phase``         596.88     383.67    16      0.947       1.427 to 1.440
-``u_nco_mix.g_phase[1].u_gate_phase``         605.04     387.45    16      0.947       1.419 to 1.421
-``u_nco_mix.g_phase[2].u_gate_phase``         600.72     395.01    16      0.947       1.442 to 1.448
-``u_nco_mix.g_phase[3].u_gate_phase``         589.68     398.79    16      0.947       1.443 to 1.452
-``u_nco_mix.u_gate_angle``                    588.72     383.67    26      0.948       1.466 to 1.476
-``u_nco_mix.u_gate_composite``                965.04     565.11    35      0.949       1.458 to 1.460
-``u_nco_mix.u_gate_cosine``                   771.12     383.67    12      0.949       1.416 to 1.421
-``u_nco_mix.u_gate_mix``                      984.24     466.83    33      0.949       1.432 to 1.438
-``u_nco_mix.u_gate_sine``                     801.36     334.53    36      0.952       1.429 to 1.431
-``u_nco_mix.u_gate_sum_i``                    963.12     417.69    25      0.949       1.442 to 1.451
-``u_nco_mix.u_gate_sum_q``                    1,003.92   410.13    25      0.949       1.434 to 1.439
-``u_cic.g_slot[0].u_gate_slot``               911.76     606.69    32      0.966       1.449 to 1.451
-``u_cic.g_slot[1].u_gate_slot``               919.92     606.69    32      0.966       1.457 to 1.460
-``u_cic.g_slot[2].u_gate_slot``               911.28     602.91    32      0.966       1.450 to 1.454
-``u_cic.g_slot[3].u_gate_slot``               912.72     591.57    32      0.966       1.433 to 1.482
-``u_cic.u_gate_comb1``                        792.72     614.25    48      0.952       1.456 to 1.465
-``u_cic.u_gate_comb2``                        724.56     606.69    48      0.952       1.453 to 1.455
-``u_cic.u_gate_comb3``                        656.88     595.35    48      0.970       1.468 to 1.471
-``u_cic.u_gate_comb_in``                      850.80     629.37    48      0.966       1.467 to 1.470
-``u_cic.u_gate_delay0``                       838.80     618.03    48      0.966       1.471 to 1.473
-``u_cic.u_gate_delay1``                       768.24     602.91    48      0.951       1.453 to 1.457
-``u_cic.u_gate_delay2``                       700.56     599.13    48      0.970       1.477 to 1.480
+``u_lane_clocks.u_gate_cic``                  535.92     731.43    162     0.225       1.330 to 1.385
+``u_lane_clocks.u_gate_hb1``                  564.24     731.43    46      0.103       1.166 to 1.397
+``u_lane_clocks.u_gate_hb2``                  527.76     731.43    45      0.103       1.096 to 1.317
+``u_lane_clocks.u_gate_nco``                  572.40     731.43    68      0.226       1.332 to 1.377
+``u_lane_clocks.u_gate_shaper``               519.60     731.43    347     0.363       1.335 to 1.361
+``u_lane_clocks.u_gate_upmix``                580.56     731.43    20      0.770       1.367 to 1.372
+``u_lane_regs.u_gate_active``                 319.92     485.73    174     0.588       1.344 to 1.405
+``u_lane_regs.u_gate_sample``                 225.84     599.13    26      0.893       1.359 to 1.397
+``u_lane_regs.u_gate_shadow``                 307.44     489.51    174     0.588       1.334 to 1.398
+``u_hb1.u_gate_delay``                        344.40     198.45    24      0.890       1.396 to 1.402
+``u_hb1.u_gate_index``                        498.48     277.83    10      0.856       1.344 to 1.346
+``u_hb1.u_gate_info``                         537.36     224.91    11      1.034       1.398 to 1.401
+``u_hb1.u_gate_job``                          325.20     304.29    36      0.832       1.363 to 1.376
+``u_hb1.u_gate_operand``                      230.16     224.91    40      0.838       1.377 to 1.386
+``u_hb1.u_gate_output``                       503.28     190.89    25      0.856       1.349 to 1.363
+``u_hb1.u_gate_product``                      226.32     240.03    56      0.689       1.383 to 1.395
+``u_hb1.u_gate_read``                         282.00     145.53    24      0.839       1.369 to 1.373
+``u_hb1.u_gate_result``                       452.88     206.01    35      0.856       1.374 to 1.380
+``u_hb1.u_gate_sum``                          258.96     247.59    62      0.688       1.370 to 1.389
+``u_hb1.u_gate_write``                        313.20     141.75    32      0.839       1.386 to 1.398
+``u_hb2.u_gate_delay``                        796.08     202.23    24      0.820       1.311 to 1.321
+``u_hb2.u_gate_job``                          582.00     190.89    38      0.824       1.319 to 1.329
+``u_hb2.u_gate_operand``                      909.36     198.45    40      0.821       1.335 to 1.338
+``u_hb2.u_gate_output``                       784.56     277.83    26      0.821       1.278 to 1.322
+``u_hb2.u_gate_product``                      985.20     255.15    56      0.802       1.321 to 1.336
+``u_hb2.u_gate_read``                         724.08     141.75    24      0.824       1.346 to 1.348
+``u_hb2.u_gate_result``                       779.28     236.25    27      0.820       1.295 to 1.337
+``u_hb2.u_gate_sum``                          990.00     247.59    62      0.672       1.330 to 1.352
+``u_hb2.u_gate_write``                        728.88     145.53    32      0.821       1.340 to 1.346
+``u_nco_mix.g_partial[0].u_gate_partial``     1,023.60   455.49    32      0.864       1.354 to 1.359
+``u_nco_mix.g_partial[1].u_gate_partial``     1,015.44   455.49    32      0.864       1.378 to 1.382
+``u_nco_mix.g_partial[2].u_gate_partial``     1,014.48   444.15    32      0.864       1.356 to 1.358
+``u_nco_mix.g_partial[3].u_gate_partial``     1,019.76   436.59    32      0.864       1.354 to 1.360
+``u_nco_mix.g_phase[0].u_gate_phase``         582.96     391.23    16      0.869       1.375 to 1.380
+``u_nco_mix.g_phase[1].u_gate_phase``         583.92     395.01    16      0.870       1.371 to 1.377
+``u_nco_mix.g_phase[2].u_gate_phase``         584.88     376.11    16      0.870       1.367 to 1.372
+``u_nco_mix.g_phase[3].u_gate_phase``         581.04     368.55    16      0.870       1.357 to 1.367
+``u_nco_mix.u_gate_angle``                    581.04     406.35    26      0.870       1.344 to 1.389
+``u_nco_mix.u_gate_composite``                1,006.32   500.85    35      0.865       1.354 to 1.357
+``u_nco_mix.u_gate_cosine``                   721.20     357.21    12      0.869       1.341 to 1.343
+``u_nco_mix.u_gate_mix``                      930.96     417.69    33      0.864       1.365 to 1.369
+``u_nco_mix.u_gate_sine``                     765.84     319.41    36      0.863       1.328 to 1.379
+``u_nco_mix.u_gate_sum_i``                    888.24     413.91    25      0.863       1.372 to 1.378
+``u_nco_mix.u_gate_sum_q``                    880.08     444.15    25      0.863       1.361 to 1.372
+``u_cic.g_slot[0].u_gate_slot``               1,018.80   602.91    32      0.897       1.410 to 1.420
+``u_cic.g_slot[1].u_gate_slot``               1,024.08   595.35    32      0.897       1.394 to 1.398
+``u_cic.g_slot[2].u_gate_slot``               1,024.56   587.79    32      0.897       1.386 to 1.442
+``u_cic.g_slot[3].u_gate_slot``               1,022.64   584.01    32      0.897       1.382 to 1.439
+``u_cic.u_gate_comb1``                        873.36     618.03    48      0.902       1.396 to 1.400
+``u_cic.u_gate_comb2``                        791.28     621.81    48      0.902       1.409 to 1.413
+``u_cic.u_gate_comb3``                        716.88     621.81    48      0.913       1.414 to 1.416
+``u_cic.u_gate_comb_in``                      945.84     606.69    48      0.897       1.409 to 1.414
+``u_cic.u_gate_delay0``                       914.16     610.47    48      0.897       1.398 to 1.404
+``u_cic.u_gate_delay1``                       833.52     614.25    48      0.902       1.416 to 1.418
+``u_cic.u_gate_delay2``                       761.52     621.81    48      0.913       1.420 to 1.422
 ============================================  =========  ========  ======  ==========  ===============
 
 .. lane gates table end

@@ -246,3 +246,12 @@ chip-signoff: $(CHIP_BUILD)/final.gds
 	signoff run signoff/chip.toml -j $(CHIP_THREADS) --out build/signoff/chip > $(CHIP_LOGS)/signoff.log 2>&1 \
 	    || { grep -v "^ *note" $(CHIP_LOGS)/signoff.log | tail -40; exit 1; }
 	@grep -v "^PASS\|^N/A\|^ *note" $(CHIP_LOGS)/signoff.log
+
+# The sign-off timing groups under the 122.88 MHz constraints, listed as
+# for the lane.
+.PHONY: chip-timing-122m88
+chip-timing-122m88: $(CHIP_BUILD)/final.gds
+	SPEED_GRADE=122.88 signoff run signoff/chip.toml --only timing -j $(CHIP_THREADS) --out build/signoff/chip_122m88 \
+	    > $(CHIP_LOGS)/signoff_122m88.log 2>&1 || true
+	@test -s build/signoff/chip_122m88/report.json || { tail -20 $(CHIP_LOGS)/signoff_122m88.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|N/A) |^figures:" $(CHIP_LOGS)/signoff_122m88.log

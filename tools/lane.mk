@@ -239,3 +239,20 @@ lane-equiv: $(LANE_BUILD)/synth.v $(LANE_BUILD)/place.def
 	    ( cd $$proof && $(EQCHECK) --config job.yaml > run.log 2>&1 ) || { tail -3 $$proof/run.log; exit 1; }; \
 	    echo "lane-equiv $$netlist: `grep -o 'Verdict: [A-Z]* (exit [0-9]*)' $$proof/run.log`"; \
 	done
+
+# -----------------------------------------------------------------------------
+# The 122.88 MHz grade on the same layout
+# -----------------------------------------------------------------------------
+
+# The sign-off timing groups under the 122.88 MHz constraints, in a folder
+# of their own, with their verdict lines and figures listed. The
+# configuration's port entries and targets are the 153.6 MHz grade's, which
+# the 122.88 MHz constraints cannot meet (tx_data and the target period in
+# the sdc check), so the verdict is listed and not judged. A run that
+# leaves no report fails.
+.PHONY: lane-timing-122m88
+lane-timing-122m88: $(LANE_BUILD)/final.gds
+	SPEED_GRADE=122.88 signoff run signoff/lane.toml --only timing -j $(LANE_THREADS) --out build/signoff/lane_122m88 \
+	    > $(LANE_LOGS)/signoff_122m88.log 2>&1 || true
+	@test -s build/signoff/lane_122m88/report.json || { tail -20 $(LANE_LOGS)/signoff_122m88.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|N/A) |^figures:" $(LANE_LOGS)/signoff_122m88.log
