@@ -33,15 +33,17 @@ all:
 	$(MAKE) --no-print-directory hand-off
 
 # Every level from its sources to GDS, then the sign-off command at both
-# levels, the project's own scripts, the idle-pattern checks against their
-# deliberate test bugs, and the hand-off views with the power reports. The
-# lane's views are written before the chip's run starts, for the same
-# reason. The first failure does not stop the rest, and the target fails if
-# any part did.
+# levels at 153.6 MHz, the 122.88 MHz grade's timing on the same layouts,
+# the project's own scripts, the idle-pattern checks against their
+# deliberate test bugs, and the hand-off views with the power reports of
+# both grades. The lane's views are written before the chip's run starts,
+# for the same reason. The first failure does not stop the rest, and the
+# target fails if any part did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-gds lane-views lane-signoff || status=1; \
 	$(MAKE) --no-print-directory chip-signoff || status=1; \
+	$(MAKE) --no-print-directory lane-timing-122m88 chip-timing-122m88 || status=1; \
 	$(MAKE) --no-print-directory own-checks idle-bench-faults || status=1; \
 	$(MAKE) --no-print-directory chip-views chip-power hand-off || status=1; \
 	exit $$status
