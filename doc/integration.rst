@@ -941,3 +941,67 @@ TSV beside each). The mask list gives, layer by layer, whether the ECO's
 GDS differs from release 1.4's, from an exclusive-or in KLayout. The
 sign-off command's ``[frozen]`` check, not the mask list, judges that the
 change is metal-only.
+
+12. Release 1.6
+===============
+
+Release 1.6 is a new base-layer revision that runs at 153.6 MHz or at
+122.88 MHz (Interface Specification, speed grades). Every pin does exactly
+what it does in release 1.5, ``TX_IDLE`` included, at either grade. Both
+levels are laid out again from the sources and closed at 153.6 MHz, the
+stricter grade. The plan's section on the speed grades derives the
+constraints of both grades, and ``SPEED_GRADE`` selects them in the
+functional SDCs (``153.6`` when it is not set).
+
+12.1 What changes for the chip
+------------------------------
+
+The lane's outline is derived again at 52% from the 153.6 MHz netlist and
+its spare cells, 1,100.16 x 733.32 um, and the chip's die follows from it
+(2,951 x 2,770 um). The pins keep their edge, order and layer, and their
+places are found by the same queries on the new outline. Metal3 is kept
+out of the 1.5 um band under the pins, so the chip's router always finds
+the outer end of every pin clear.
+
+The lane's port budgets at 153.6 MHz are those of section 5: 3.710 ns of
+external delay on every ``clk_dsm`` port and 11.16 ns on ``tx_data``. The
+lane's Liberty views are written from the 153.6 MHz constraints. The chip
+is timed with them at either grade, because a view's arcs do not depend on
+the period.
+
+12.2 Scan
+---------
+
+``TX_IDLE``'s shadow and active registers and the forced-zero flag are
+ordinary registers and scan flops in release 1.6, stitched by place like
+every other flop. Each lane now has chains of 1,328 and 1,329 flops, and
+the chip's chains are listed below. No register is left off the chains.
+
+=====  ==================  =================  ===========================  ===================  ======
+Chain  Scan in             Top flops,         Lane chain, flops            Scan out             Length
+                           lockup latches
+=====  ==================  =================  ===========================  ===================  ======
+0      ``host_data[0]``    217, 1             ``u_lane0`` chain 0, 1,328   ``tx0_data[0]``      1,545
+1      ``host_data[1]``    226, 1             ``u_lane0`` chain 1, 1,329   ``tx0_data[1]``      1,555
+2      ``host_data[2]``    226, 1             ``u_lane1`` chain 0, 1,328   ``tx1_data[0]``      1,554
+3      ``host_data[3]``    226, 1             ``u_lane1`` chain 1, 1,329   ``tx1_data[1]``      1,555
+4      ``host_data[4]``    226, 1             ``u_lane2`` chain 0, 1,328   ``tx2_data[0]``      1,554
+5      ``host_data[5]``    226, 1             ``u_lane2`` chain 1, 1,329   ``tx2_data[1]``      1,555
+6      ``host_data[6]``    226, 1             ``u_lane3`` chain 0, 1,328   ``tx3_data[0]``      1,554
+7      ``host_data[7]``    227, 1             ``u_lane3`` chain 1, 1,329   ``tx3_data[1]``      1,556
+=====  ==================  =================  ===========================  ===================  ======
+
+The shift check reads the lengths from each level's ``scan_chains.txt``,
+so it follows the new chains without a change.
+
+12.3 Hand-off
+-------------
+
+``make all`` gathers release 1.6's views in ``build/hand_off`` with the
+lists of section 7. The stand-alone SDCs of both modes are written at both
+grades, the 122.88 MHz grade's with the suffix ``_122m88``, from the same
+released files with ``SPEED_GRADE`` set, and each is checked against the
+released SDC on the final layout as in section 7.1. The chip's idle and
+full-load power reports are given at both grades, those of the 122.88 MHz
+grade with the same suffix. The spare maps and the trunk's arrivals are
+those of the new layouts.

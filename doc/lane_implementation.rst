@@ -1094,3 +1094,63 @@ to the later data register, about 520 um away, inside the port's budget
 of half the period. The new registers' own paths have more slack than
 the worst of each corner. The ECO's check of the limits finds no slew,
 capacitance or fanout violation at any corner and mode.
+
+18. Release 1.6
+===============
+
+Release 1.6 lays the lane out again from its sources for the 153.6 MHz
+grade (the plan's section on the speed grades). The RTL is release 1.5's
+with its idle-pattern change folded in, so ``TX_IDLE``'s two registers and
+the forced-zero flag are ordinary scan flops. Synthesis, placement, the
+clock tree, routing and the post-route repair run under the 153.6 MHz
+constraints, with the derived port budgets of 3.710 ns and 11.16 ns on
+``tx_data``.
+
+18.1 Outline and pins
+---------------------
+
+The floorplan derived the outline again at 52% and aspect 1.5 from the
+153.6 MHz netlist and the 30 spare groups, and the settings freeze it.
+
+.. code-block:: text
+
+   standard cell area (um2)         317197.0
+   spare area (um2)                 4844.4
+   core area needed (um2)           809650.9
+   derived sites and rows           2292 194
+   outline (um)                     1100.16 x 733.32
+   die area (um2)                   806769.3
+   utilisation reached              0.5219
+
+The pins, the SRAM strip, the spare grid and the power grid are placed by
+the same queries as in release 1.4. Metal3 is kept out of the 1.5 um band
+under the north-edge pins in the routing stage. Without it a Metal3 route
+along the edge dropped its via into the outer end of ``tx_phase``, the
+abstract covered that end, and the chip's router could not reach the pin
+cleanly (run record grade_1).
+
+18.2 Results
+------------
+
+Every path class of the plan met the 6.510 ns period after routing with
+the RTL unchanged, so no pipeline rank, loop adder or register was added
+(run record grade_1). The flow's timing of the final layout, one corner
+to a session, is listed below.
+
+=========  ======  ==============  ==============
+Corner     Mode    Setup           Hold
+=========  ======  ==============  ==============
+slow       func    +0.047 ns       +0.342 ns
+slow       shift   +0.410 ns       +0.342 ns
+typical    func    +0.793 ns       +0.211 ns
+typical    shift   +1.875 ns       +0.211 ns
+fast       func    +0.993 ns       +0.127 ns
+fast       shift   +2.702 ns       +0.127 ns
+=========  ======  ==============  ==============
+
+The worst setup path at the slow corner runs from the shaper's
+coefficient register ``active[13]`` into the loop's partial sum. At the
+typical and fast corners the worst path is the ``tx_data`` output, whose
+11.16 ns output delay is the slow corner's and applies at every corner.
+The clock tree reaches its 2,690 sinks from 1.129 to 1.475 ns at the slow
+corner, a skew of 0.477 ns against the 0.6 ns limit.

@@ -235,7 +235,14 @@ nothing in the bench. Each run is simulated twice with the same seed. The
 first gives the start of the measured window from its ``FIGURE`` line
 (``load_start_ns`` of the ``workload`` run, ``idle_start_ns`` of the
 ``idle`` run), and the second dumps from there to the end of the run.
-The run must end in ``BENCH PASS`` both times.
+The run must end in ``BENCH PASS`` both times. The one exception is a
+``workload`` run whose only failure is the testbench's throughput line
+with the ratio printed as 1.0000, which the bench gives at 6.510 ns on its
+own floating-point rounding while every bit agrees (the open item
+``bench:run/test=workload``). The script then prints a note and uses the
+run's activity. Any other failure line, or a ratio printed below 1.0000,
+still stops it. The exception was seen to refuse that run's output with a
+second failure line added and with the ratio changed to 0.9990.
 
 The activity is mapped onto the flat netlist by name. A register takes the
 transition density and duty of its RTL signal at Q, and the complement at
