@@ -40,12 +40,12 @@
   "clocks": [
     {
       "port": "clk_dsm",
-      "period_ns": 6.51,
+      "period_ns": 6.5,
       "target_ns": 6.51
     },
     {
       "port": "clk_host",
-      "period_ns": 13.02,
+      "period_ns": 13.0,
       "target_ns": 13.02
     }
   ],

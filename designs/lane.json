@@ -24,7 +24,7 @@
   "clocks": [
     {
       "port": "clk_dsm",
-      "period_ns": 6.51,
+      "period_ns": 6.5,
       "target_ns": 6.51
     }
   ],

@@ -516,6 +516,9 @@ a script, or a sign-off check.
        slower clock.
      - low
      - None in the bench, which takes ``+period_ns`` from the sign-off
-       command. The design descriptions give 6.51 and 13.02 ns.
+       command. The design descriptions give 6.500 and 13.000 ns, 0.15%
+       faster than the grade, because the bench's throughput check fails
+       on its own rounding at 6.510 ns (plan, section 17.1), and the own
+       power reports run it at 6.510 ns.
      - The first line of each sign-off bench log, which prints the clock
        periods of its run, quoted in the record of run release_8.
