@@ -931,8 +931,8 @@ Instance          Cell                Holds
 11.3 Hand-off
 -------------
 
-``make idle-hand-off`` gathers release 1.5's views in
-``build/idle/build/hand_off``, with the lists of section 7 taken from the
+In release 1.5's commit (``make release-1.5``), ``make idle-hand-off``
+gathers release 1.5's views in ``build/idle/build/hand_off``, with the lists of section 7 taken from the
 ECO's lane and chip. It adds the ECO's change list (the spare cells used
 and the nets changed, ``lane_changes.txt``), spare maps whose last column
 marks the used cells, and a mask list of each level

@@ -483,10 +483,10 @@ spares that the change connected (``CHECKS_SPARE_USED``, in release 1.5
 ``eco/idle/lane_changes.txt`` and ``eco/idle/chip_changes.txt``). A listed
 spare is held to its list entry and its clock alone, and every other
 spare to the rules above, so a spare used but not listed fails
-``spare_inputs_tied`` and ``spare_outputs_open``. ``make
-idle-spares-test`` shows this on the ECO lane with its inverter left off
+``spare_inputs_tied`` and ``spare_outputs_open``. Release 1.5's ``make
+idle-spares-test`` showed this on its ECO lane with its inverter left off
 the list. A list that holds neither a cell nor the word ``none`` fails
-the check.
+the check. Release 1.6 uses no spare, so the list is not given.
 
 4. Latest results
 =================
@@ -589,9 +589,9 @@ their RTL signal. The scan chains are 1,326 cells each in the lane and
 1,543 to 1,553 at the chip.
 
 The README's table of targets and results gives the checks' figures for
-release 1.5, on the ECO layouts (``make idle-checks``, run release_7).
-Release 1.4's figures are in run record release_6 and release 1.3's in
-release_5.
+release 1.6 at 153.6 MHz (``make own-checks``, run release_8). Release
+1.5's figures on its ECO layouts are in run record release_7, release
+1.4's in release_6 and release 1.3's in release_5.
 
 An earlier run, on the chip's routed database before its final database
 was written, gave ``hold_wns_ns`` of -0.022 ns in ``shift`` at the fast
