@@ -56,25 +56,25 @@ chip_invert,setup_slack_ns,1.39883
 chip_invert,synth_cells,8406
 chip_invert,timed_endpoints,11858
 chip_invert,wire_length_um,906253
-lane,bench_idle_end_ns,35819
-lane,bench_idle_start_ns,403
+lane,bench_idle_end_ns,28687
+lane,bench_idle_start_ns,400
 lane,bench_lane_bits_per_cycle,1
-lane,bench_load_end_ns,62341
-lane,bench_load_start_ns,29016
-lane,cell_area_um2,343662
-lane,core_area_um2,798409
-lane,die_area_um2,798409
-lane,excepted_endpoints,5318
+lane,bench_load_end_ns,49858
+lane,bench_load_start_ns,23241
+lane,cell_area_um2,348329
+lane,core_area_um2,806769
+lane,die_area_um2,806769
+lane,excepted_endpoints,5324
 lane,exceptions,7
-lane,hold_slack_ns,0.130186
+lane,hold_slack_ns,0.130968
 lane,max_delays_ns,4.1
 lane,multicycles,3
-lane,period_ns,8.138
-lane,power_mw,17.6952
-lane,setup_slack_ns,0.543524
-lane,synth_cells,16352
-lane,timed_endpoints,18888
-lane,wire_length_um,773910
+lane,period_ns,6.51
+lane,power_mw,22.1136
+lane,setup_slack_ns,0.346299
+lane,synth_cells,16776
+lane,timed_endpoints,18909
+lane,wire_length_um,786880
 lane_idle,bench_idle_end_ns,35819
 lane_idle,bench_idle_start_ns,403
 lane_idle,bench_lane_bits_per_cycle,1

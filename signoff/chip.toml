@@ -16,12 +16,12 @@ synth = "build/chip/synth.v"
 def   = "build/chip/final.def"
 gds   = "build/chip/final.gds"
 
-# Release 1.4: the die that the floorplan derives around the lanes of
-# release 1.4, 2,940 x 2,770 um (width from the lanes and channels, height
+# Release 1.6: the die that the floorplan derives around the lanes of
+# release 1.6, 2,951 x 2,770 um (width from the lanes and channels, height
 # from the west pads)
 [[goal]]
 figure = "die_area_um2"
-max    = 8143800
+max    = 8174270
 
 # Release 1.6: the 153.6 MHz grade. Each clk_txN is clk_dsm divided by 2 in
 # the constraints, so its period follows.

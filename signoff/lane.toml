@@ -30,11 +30,12 @@ max    = 6.51
 figure = "power_mw"
 max    = 23.75
 
-# Release 1.4: the outline that the floorplan derives at 52% with the spare
-# cells counted, 2,280 sites by 193 rows (1,094.40 x 729.54 um)
+# Release 1.6: the outline that the floorplan derives at 52% from the
+# 153.6 MHz netlist with the spare cells counted, 2,292 sites by 194 rows
+# (1,100.16 x 733.32 um)
 [[goal]]
 figure = "die_area_um2"
-max    = 798409
+max    = 806770
 
 [[mode]]
 name = "func"
