@@ -1739,3 +1739,51 @@ at 153.6 MHz are reported in section 17.7 and in the run records. The
 hand-off step that writes stand-alone SDCs resolves the grade selection to
 the grade that it was read at, and writes the files of each grade in a
 run of its own.
+
+17.7 Closure and the grade's additions
+--------------------------------------
+
+The sources were synthesised at 6.510 ns and laid out at both levels on
+the release 1.4 floorplan derived again by its queries (run record
+grade_1). Every path class of section 17's plan met the period after
+routing at the slow corner, so the RTL is release 1.5's and no
+multiplier was split, no loop adder or select was added, and no register
+was added or moved. The classes are listed below with their worst slack
+on the routed lane.
+
+==========================  ===============  ===============================
+Class                       Worst slack      Where
+==========================  ===============  ===============================
+SRAM reads                  +0.625 ns        ``hb1``'s read data register
+multipliers                 +0.061 ns        ``hb2``'s product register
+quantizer loop              +0.371 ns        ``decision`` to the state
+shaper coefficients         +0.047 ns        ``active`` to a partial sum
+gate enables                +1.797 ns        ``nco_mix`` partial-sum gate
+lane boundary               +0.412 ns        ``tx_data``
+==========================  ===============  ===============================
+
+The lane placed at +0.030 ns with ideal clocks, inside the bar of
+-0.33 ns. The chip's register paths placed at +0.38 ns. Its ``tx`` data
+pins placed at -0.42 ns, judged against forwarded clocks that have no
+source path before the tree. The budget of about 1.6 mW for the grade's
+additions is counted below against release 1.5's energy per cycle
+(17.700 mW at 122.88 MHz, 22.13 mW at 153.6 MHz).
+
+====================================================  ==============  =============
+Addition                                              Area            Lane power
+====================================================  ==============  =============
+pipeline ranks, loop adders, moved registers          none            none
+``TX_IDLE``'s two registers and the flag as scan      3 flops         in the total
+flops (release 1.5's spare flip-flops before)
+faster arithmetic from synthesis at 6.510 ns          +5,013 um2      in the total
+                                                      (+1.4%)
+lane at sign-off, workload run, typical corner        348,329 um2     22.114 mW
+                                                      of cells
+====================================================  ==============  =============
+
+The lane's 22.114 mW lies below 22.13 mW, so the additions together cost
+no energy per cycle over release 1.5, and the lane keeps 1.64 mW of its
+23.75 mW goal. The sign-off command measured it with the bench at
+6.500 ns (section 17.1), which reads 0.15% high. The lane's outline holds
+the faster netlist at 52% in 806,769 um2, within the specification's
+840,300 um2.

@@ -33,7 +33,48 @@ with ``make release-1.0`` to ``make release-1.4``, each in a folder of
 ``build/``. ``make release-compare`` found their routed databases equal to
 those of runs release_2 to release_6 (runs rebuild_4 and rebuild_5).
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is a new base-layer revision that runs at 153.6 MHz or at
+122.88 MHz and carries out the plan's section on the speed grades. Every
+pin does exactly what it does in release 1.5 at either grade. Its figures
+come from run release_8, a clean-checkout ``make signoff`` of the release
+commit, whose record gives its verdicts.
+
+Release 1.6 differs from release 1.5 as follows.
+
+- Release 1.5's RTL, model, specification and verification patches are in
+  the sources, and the testbench is release 1.5's, as locked. ``TX_IDLE``'s
+  shadow and active registers and the forced-zero flag are ordinary scan
+  flops on the lane chains (1,328 and 1,329 flops). The nine idle-pattern
+  test bugs are in ``tests/faults/idle`` and each still fails its named
+  check on the sources.
+- The functional SDCs of both levels serve both grades, selected by
+  ``SPEED_GRADE``. At 153.6 MHz the lane's port budgets are derived from the
+  flat path across the boundary (3.710 ns of external delay, not half the
+  period), and its ``tx_data`` output delay from the receiver's 5.52 ns
+  window at every corner (11.16 ns). The 122.88 MHz constraints are
+  release 1.5's exactly.
+- The interface specification gives every clock and rate at both grades,
+  the stream centred at 38.4 MHz at 153.6 MHz, and the carrier frequency
+  words of both grades, with a model test of the words.
+- The RTL is otherwise unchanged: at 6.510 ns every path class of the plan
+  met the period after routing (run record grade_1), so no pipeline rank,
+  loop adder or register was added.
+- The lane's outline is derived again at 52%, 1,100.16 x 733.32 um
+  (806,769 um2), and the chip's die follows, 2,951 x 2,770 um
+  (8,174,270 um2), both within the specification's ceilings. Metal3 is
+  kept out of the band under the lane's pins.
+- The design descriptions run the testbench at 6.500 ns, 0.15% faster
+  than the grade, because the locked testbench's throughput check fails
+  at 6.510 ns on its own rounding (an open item).
+- The hand-off holds the SDCs of both modes at both grades and the power
+  reports at both clocks.
+- ``make release-1.5`` builds release 1.5 from commit 2dcf6ed, equal to run
+  release_7 (run rebuild_6).
+
+2. Release 1.5
 ==============
 
 Release 1.5 is a metal revision of release 1.4 and carries out the plan's
@@ -85,7 +126,7 @@ Release 1.5 differs from release 1.4 as follows.
 - ``make release-1.4`` builds release 1.4 from commit 822d9eb, and runs
   rebuild_4 and rebuild_5 found releases 1.0 to 1.4 equal to their runs.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is a new base-layer revision of release 1.3's RTL and carries
@@ -129,7 +170,7 @@ Release 1.4 differs from release 1.3 as follows.
 - ``make release-1.3`` builds release 1.3 from commit e240d51, and run
   rebuild_3 found its databases equal to those of run release_5.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 keeps release 1.2's design and carries out the plan's
@@ -171,7 +212,7 @@ because it judged antennas again, with an edited copy of a file of the
 kit, beside the sign-off command. The chip's diodes at the nets that cross
 a lane's edge stay (Chip Floorplan, section 7).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's function with the lane's power recovered by
@@ -215,7 +256,7 @@ Release 1.2 differs from release 1.1 as follows.
 - The own full-load report gives each lane by unit and class, and the two
   power methods are reconciled (Power document, section 5).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 (commit 497e8c0) with the transmit-polarity
@@ -250,7 +291,7 @@ Release 1.1 differs from release 1.0 as follows.
   and checked equal to them in every port path (Integration Notes,
   section 7.1).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 497e8c0. Its figures come from run release_2, a

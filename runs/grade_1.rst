@@ -61,12 +61,13 @@ the clocks are propagated). The chip's register paths placed at +0.38 ns
 
 The worst path of each class on the routed lane of the second pass, read
 from its slow-corner parasitics with the derived budgets, is listed below.
-The gate enables have more than 1 ns of slack and are not listed.
+The 55 load-enable gates' enables are listed too, read at their gates' ``GATE`` pins.
 
 ==========================  ==============  ===================================================
 Class                       Worst slack     Path
 ==========================  ==============  ===================================================
 SRAM reads                  +0.625 ns       ``u_hb1.u_sram`` to ``u_hb1.read_data[13]``
+gate enables                +1.797 ns       ``u_nco_mix.g_partial[3].u_gate_partial``
 multipliers                 +0.061 ns       ``u_hb2.operand_q[1]`` to ``u_hb2.product_q[26]``
 quantizer loop              +0.371 ns       ``decision`` to ``state[0][14]``
 shaper coefficients         +0.047 ns       ``active[13]`` to ``partial[2][21]``
@@ -117,7 +118,7 @@ placed setup slack                     +0.030 ns     -0.42 ns
 setup slack after the tree             +0.433 ns     -0.85 ns
 setup slack after routing repair       +0.130 ns     +0.33 ns
 final setup slack, slow corner         +0.047 ns     +0.09 ns
-final hold slack, fast corner          +0.119 ns     +0.11 ns
+final hold slack, fast corner          +0.127 ns     +0.11 ns
 router markers                         0             0
 =====================================  ============  ============
 

@@ -82,3 +82,8 @@ rebuild_5,2026-12-26,chip,signoff,,,,,,,"3f829c2 make release-1.0 to release-1.3
 lane_16,2026-12-26,lane,signoff,0.544,0.000,0.130,0,0,343662,"2dcf6ed whole lane_idle sign-off with --record on the ECO lane, 51.8 min: FAIL on the mutation draw alone (25 of 30, release 1.4's survivors), pending row added; frozen 11 of 11, 0 cells changed, 53 nets rerouted; power 17.700 mW; IR 0.056% (record idle_2)"
 chip_16,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"2dcf6ed whole chip_idle sign-off with --record, 66.4 min: FAIL on the mutation draw (25 of 30, release 1.4's survivors) and levels, pending row added; frozen 21 of 21, 0 nets rerouted; power 119.271 mW; IR 0.856% (record idle_2)"
 release_7,2026-12-26,chip,signoff,1.980,0.000,0.113,0,0,258773,"2dcf6ed (release 1.5) clean checkout make signoff in 137 min: release 1.4 equal to release_6, ECO EQUIVALENT, SIGNOFF OPEN lane_idle (30 passed; mutants 25 of 30), SIGNOFF OPEN chip_idle (30 passed; mutants 25 of 30 and levels), frozen and record pass at both levels, nine own scripts pass; ECO layouts equal to the record runs' (record release_7)"
+grade_1,2026-12-27,lane,eco,0.047,0.000,0.127,0,0,348329,"aacf2a2..24dae5d release 1.5 folded into the sources, synthesised at 6.510 ns with the derived budgets; outline derived again (2,292 x 194 sites, 806,769 um2); placed +0.030 ns, every path class met after routing, so no RTL change; flow's own final figures (record grade_1)"
+grade_1,2026-12-27,chip,eco,0.09,0.000,0.11,0,0,261903,"24dae5d chip on the release 1.6 lane (2,951 x 2,770 um): first routing left 2 markers at lane pin tx_phase and 22 antennas, cured by the lane's Metal3 band under its pins; placed -0.42 ns on tx pins against ideal forwarded clocks, +0.38 ns on registers; flow's own final figures (record grade_1)"
+lane_17,2026-12-27,lane,signoff,0.346,0.000,0.131,0,0,348329,"1e88db9 whole lane sign-off at 153.6 MHz with --record, 29.7 min: FAIL on release 1.4's die-area goal alone, OPEN on mutants (25 of 30, release 1.5's survivors); power 22.114 mW; IR 0.077%; a first attempt with the bench at 6.510 ns failed its workload run on the bench's rounding and could not run coverage (record grade_2)"
+chip_17,2026-12-27,chip,signoff,0.168,0.000,0.113,0,0,261903,"e223004 whole chip sign-off at 153.6 MHz with --record, 37.8 min: 28 passed, OPEN on mutants (25 of 30), levels FAIL reading lane_17; power 149.154 mW; IR 1.072%; 122.88 MHz timing groups on the same layouts: setup +1.975 ns (lane +0.458 ns), hold +0.113 ns (lane +0.131 ns) (record grade_2)"
+rebuild_6,2026-12-27,chip,signoff,,,,,,,"make release-1.5 from 2c3dd99's tree, building commit 2dcf6ed in 45.7 min; its lane and chip DEFs and the ECO lane's DEF and GDS and ECO chip's DEF equal to run release_7's, 5 of 5 (record rebuild_6)"
