@@ -1506,3 +1506,26 @@ logic, and both are caught: the lane's 7 (the forced-zero flag's clear term
 inverted) by disabled_lane, and the chip's 15 (the chosen bit stuck at 1)
 by workload. Both rows stood in ``signoff/pending`` under the ECO
 configurations' names for that release.
+
+9. Release 1.6
+==============
+
+Release 1.6 runs the locked testbench of release 1.5 on the sources, in
+which the idle pattern is ordinary RTL. The testbench takes its
+``clk_dsm`` period from ``+period_ns`` and runs ``clk_host`` at twice it.
+At the 153.6 MHz grade's 6.510 ns its workload run fails its throughput
+line on its own floating-point rounding: it counts a window's cycles as a
+time span divided by the period, plus one, which at 6.510 ns comes out one
+unit in the last place above the whole count, so 4096 agreeing bits in
+4096 cycles give a ratio just below 1.0. Every bit of every lane agrees
+in that run, in both simulators. The sign-off command therefore runs the
+bench, the gate-level runs, coverage and mutants at 6.500 ns, 0.15% faster
+than the grade, where every run passes in both simulators. ``make bench``
+runs at 6.510 ns and keeps the workload run's failure in view, and the
+open item ``bench_workload_6510`` lists it.
+
+The idle-pattern checks of section 3.2 and their nine test bugs run
+unchanged on the sources. Coverage reached 99.6% of the lane's lines and
+99.3% of its branches, and 98.9% and 98.8% at the chip. The mutation draws
+of both levels caught 25 of 30, with release 1.5's survivors, so the
+triage of section 7.1 stands (run record grade_2).
