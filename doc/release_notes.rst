@@ -28,10 +28,10 @@ Release  Commit   Run        Time     Lane                         Chip
 1.0      497e8c0  release_2  64 min   PASS, 30 checks              OPEN, mutants 24 of 30
 =======  =======  =========  =======  ===========================  ===========================
 
-Releases 1.0 to 1.4 still build unchanged from their release commits
-with ``make release-1.0`` to ``make release-1.4``, each in a folder of
+Releases 1.0 to 1.5 still build unchanged from their release commits
+with ``make release-1.0`` to ``make release-1.5``, each in a folder of
 ``build/``. ``make release-compare`` found their routed databases equal to
-those of runs release_2 to release_6 (runs rebuild_4 and rebuild_5).
+those of runs release_2 to release_7 (runs rebuild_6 and rebuild_7).
 
 1. Release 1.6
 ==============
