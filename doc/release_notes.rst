@@ -16,6 +16,8 @@ below. The mutation bar is 26 of 30 at both levels in every release.
 =======  =======  =========  =======  ===========================  ===========================
 Release  Commit   Run        Time     Lane                         Chip
 =======  =======  =========  =======  ===========================  ===========================
+1.6      b84b36b  release_8  159 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
+                                                                   the levels check
 1.5      2dcf6ed  release_7  137 min  OPEN, ECO lane, mutants 25   OPEN, mutants 25 of 30 and
                                       of 30                        the levels check
 1.4      822d9eb  release_6  115 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
@@ -39,8 +41,17 @@ those of runs release_2 to release_7 (runs rebuild_6 and rebuild_7).
 Release 1.6 is a new base-layer revision that runs at 153.6 MHz or at
 122.88 MHz and carries out the plan's section on the speed grades. Every
 pin does exactly what it does in release 1.5 at either grade. Its figures
-come from run release_8, a clean-checkout ``make signoff`` of the release
-commit, whose record gives its verdicts.
+come from run release_8, a clean-checkout ``make signoff`` of commit
+b84b36b in 159 minutes. Both levels give ``SIGNOFF OPEN``, each on its
+whole-design mutation bar alone, 25 of 30 caught against a bar of 26,
+with release 1.5's survivors (the chip's levels check reads the lane's
+verdict). Every other check passed at 153.6 MHz, the goals on the periods,
+the lane's power (22.114 mW against 23.75 mW) and the new die areas among
+them, and all nine own scripts passed. The 122.88 MHz constraints, timed
+on the same layouts, leave +0.458 ns of setup in the lane and +1.975 ns in
+the chip's top. The own full-load power target of release 1.2 stays
+missed and listed, and so does the locked testbench's rounding at
+6.510 ns.
 
 Release 1.6 differs from release 1.5 as follows.
 

@@ -88,3 +88,4 @@ lane_17,2026-12-27,lane,signoff,0.346,0.000,0.131,0,0,348329,"1e88db9 whole lane
 chip_17,2026-12-27,chip,signoff,0.168,0.000,0.113,0,0,261903,"e223004 whole chip sign-off at 153.6 MHz with --record, 37.8 min: 28 passed, OPEN on mutants (25 of 30), levels FAIL reading lane_17; power 149.154 mW; IR 1.072%; 122.88 MHz timing groups on the same layouts: setup +1.975 ns (lane +0.458 ns), hold +0.113 ns (lane +0.131 ns) (record grade_2)"
 rebuild_6,2026-12-27,chip,signoff,,,,,,,"make release-1.5 from 2c3dd99's tree, building commit 2dcf6ed in 45.7 min; its lane and chip DEFs and the ECO lane's DEF and GDS and ECO chip's DEF equal to run release_7's, 5 of 5 (record rebuild_6)"
 rebuild_7,2026-12-27,chip,signoff,,,,,,,"2c3dd99 make release-1.0 to release-1.4 in one folder after rebuild_6 (15.1, 16.5, 24.8, 28.3 and 18.8 min); release-compare 23 of 23 lines equal for releases 1.0 to 1.5 (record rebuild_7)"
+release_8,2026-12-27,chip,signoff,0.168,0.000,0.113,0,0,261903,"b84b36b (release 1.6) clean checkout make signoff in 158.5 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, 122.88 MHz timing groups on the same layouts pass their slack, nine own scripts pass, 15 of 15 idle test-bug checks fail as named, hand-off of both grades; layouts equal to the record runs (record release_8)"
