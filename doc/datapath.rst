@@ -112,6 +112,9 @@ each of its 7.68 Msps samples ``z[j]``:
 
     ``P[c][j+1] = (P[c][j] + F[c]) mod 2^16``
 
+with ``F[c]`` the word of sample ``z[j]``, which the interface
+specification gives in section 5.3.
+
 The offset that a word gives at each speed grade, and the words that keep
 a carrier inside the composite, are given in the interface specification,
 section 1.2. The table holds

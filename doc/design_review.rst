@@ -99,17 +99,21 @@ a script, or a sign-off check.
        write again into a freshly reset domain.
      - high
      - Both halves of the bridge are cleared by either domain's reset,
-       each synchronised into the other domain. A write in flight at a
-       reset is lost.
+       each synchronised into the other domain. A write in flight at
+       ``rst_dsm_n`` is lost. At ``rst_host_n`` the write at the head of
+       the queue is applied whole, the spine passing it on within 4
+       ``clk_dsm`` cycles of the fall, or lost, and the writes behind it
+       are lost.
      - ``+test=reset_sweep`` and ``+test=reset_host``, ``+test=reset_dsm``.
    * - D5
      - A link loss of L frames leaves the playout distance at 32 - L. A
        host reset alone moves the Gray pointer by several codes in one
        step.
      - medium
-     - A stream-valid bit travels with the Gray pointer. Its fall is a
-       slip and playout restarts at the playout point. Both pointers are
-       cleared by either domain's reset.
+     - A stream-valid bit crosses beside the Gray pointer and reaches the
+       read side before the pointer step of the frame that set it. Its
+       fall is a slip and playout restarts at the playout point. Both
+       pointers are cleared by either domain's reset.
      - ``+test=link_loss``, ``+test=reset_host`` and
        ``+test=pointer_sweep``.
    * - D6

@@ -201,15 +201,24 @@ frame is found by ``host_sof``. After that, ``host_sof`` is expected in
 exactly every 32nd cycle. A ``host_sof`` in any other cycle, or a cycle
 at the expected slot 0 without ``host_sof`` and ``host_valid``, is a
 framing error. A ``host_sof`` that arrives in any cycle starts a new frame
-at slot 0.
+at slot 0. After an expected slot 0 without a header, the deframer waits
+for the next ``host_sof`` and takes no word before it, and so no packet. A
+frame that is not whole because a sample word lacks ``host_valid`` keeps
+its slot count, and the packets in its gap are applied.
 
 3.2 Stream state
 ----------------
 
 The host side keeps one stream-valid bit, which travels to each lane's
-read side with its write pointer. The bit is cleared by ``rst_host_n``
-and by any framing error or frame that is not whole. It is set again when
-a whole frame has been written.
+read side beside its write pointer. The bit is cleared by ``rst_host_n``
+and by any framing error or frame that is not whole. It is set again by
+the commit of a whole frame (section 3.3) and reaches the read side before
+that frame's pointer step, so the playout that follows starts with that
+frame (section 7.1). A framing error before the commit of a whole frame
+cancels the rise that the frame would give. The frame is still committed,
+and the next whole frame sets the bit. After a framing error or a host
+reset, the next playout therefore starts with the first whole frame after
+it that is committed.
 
 3.3 Sample path
 ---------------
@@ -222,8 +231,20 @@ every enabled lane advances by one. The samples of a frame that is not
 whole are not committed: the pointers do not move, and the next whole
 frame overwrites them. A frame whose ``host_sof`` comes early, while the
 gain multipliers are still busy with the frame before it, can lose
-samples in the gain queue. Such a frame is not committed either. A disabled lane's buffer receives no writes, its
-gains are not applied and its write pointer holds.
+samples in the gain queue. Such a frame is not committed either. A
+disabled lane's buffer receives no writes, its gains are not applied and
+its write pointer holds.
+
+With all four lanes enabled, a whole frame is committed and the write
+pointers step 15 ``clk_host`` cycles after the rising edge that samples
+its slot 24 word. A frame cut short by an early ``host_sof`` leaves
+samples in the gain queue. While frames then follow back to back, the
+multipliers are busy in every cycle and the backlog stays, so the step
+comes up to 21 cycles after that edge, until a late ``host_sof``, a frame
+that is not whole or a disabled lane lets the queue drain. With any lane
+disabled the step comes 6 to 13 cycles after that edge, and no backlog
+stays. The read side's synchronised write pointer follows the step within
+4 ``clk_dsm`` cycles.
 
 The gain is applied as
 
@@ -241,11 +262,11 @@ sat12 a clamp to -2048 to 2047.
 4.1 Format
 ----------
 
-Configuration packets travel in the gap, slots 25 to 31. A packet is three
-valid words: header, data and CRC. Words with ``host_valid`` = 0 between
-them are skipped. A packet that is not complete at the end of slot 31 is
-dropped. A valid gap word whose bits [15:12] are not ``0xA`` where a header
-is expected is skipped.
+Configuration packets travel in the gap of a frame, slots 25 to 31
+(section 3.1). A packet is three valid words: header, data and CRC. Words
+with ``host_valid`` = 0 between them are skipped. A packet that is not
+complete at the end of slot 31 is dropped. A valid gap word whose bits
+[15:12] are not ``0xA`` where a header is expected is skipped.
 
 ============  ==========  ===================================================
 Word          Bits        Field
@@ -358,8 +379,42 @@ active copy at each sample boundary, the cycle in which the lane receives
 the sample of local carrier 0. A write in the cycle of a boundary goes to
 the shadow and reaches the active copy at the next boundary, 64 cycles
 later. Two writes to one register before a boundary leave the later
-value. A carrier's frequency word therefore changes between its samples,
-never inside one.
+value.
+
+Each stage of the datapath reads the active copy when it works on a
+sample, so a copy loaded at boundary k first acts at the points listed
+below, for four carriers per lane. Samples and bits are counted from the
+start of the stream as in section 6.1. Sample m of local carrier c is the
+one that the lane receives 16c cycles after boundary m, and the
+oscillator and mixer work on the four outputs z[4m] to z[4m + 3] that the
+halfbands make from it (datapath specification, sections 3 to 6).
+
+=====================================  =========================================
+Register                               First use of the copy loaded at boundary k
+=====================================  =========================================
+CTRL (RUN)                             a rise starts a new stream at the
+                                       boundary's sample (datapath
+                                       specification, section 3), and a fall
+                                       ends the stream after b[64k - 105]
+                                       (section 6.2)
+CARRIER_EN                             carrier 0 from the mixer output of z[4k],
+                                       carrier 1 from that of z[4k - 3], carriers
+                                       2 and 3 from that of z[4k - 4]
+OVL_LIMIT                              the loop cycle of b[64k - 104]
+TX_CTRL (INVERT) and TX_IDLE           b[64k - 105] (sections 6.1 and 6.2)
+NCO_FREQ                               carriers 0 and 1 from sample k, carriers 2
+                                       and 3 from sample k - 1
+NS_B, NS_A1 to NS_A4, NS_C1 to NS_C3   the loop cycle that decides b[64k - 103]
+=====================================  =========================================
+
+Each phase step of an oscillator uses the word of the sample z[j] that it
+follows, so the step into the first output of the first new sample still
+uses the old word. A carrier's frequency word therefore changes between
+two of its samples, never inside one. Carrier 1 takes a new CARRIER_EN bit
+from the second output of its sample k - 1, so a change of that bit cuts
+one of its samples. With fewer carriers per lane the points of CARRIER_EN
+and NCO_FREQ stay as listed for the carriers that remain, and the bit
+numbers are 16 smaller for each carrier less, as in section 6.1.
 
 6. Output stream
 ================
@@ -368,9 +423,20 @@ While RUN is 1, lane N produces one bit per ``clk_dsm`` cycle. Each pair
 of bits, the earlier on ``txN_data[0]`` and the later on
 ``txN_data[1]``, is sent in one ``clk_tx`` cycle. While RUN is 0 the lane
 sends 0 on both data pins, or 1 while INVERT is set (section 6.1), or the
-idle pattern while IDLE is set (section 6.2).
-``txN_clk`` runs whenever lane N is enabled, and is 0 while it is
-disabled. The data pins change only on the rising edge of ``txN_clk``.
+idle pattern while IDLE is set (section 6.2). The data pins change only
+on the rising edge of ``txN_clk``.
+
+``txN_clk`` runs while lane N is enabled and is 0 while it is disabled. It
+is 0 through the reset cycles of a lane start (section 7.2) and first
+rises at the 12th ``clk_dsm`` edge after the edge that takes the LANE_EN
+write that sets bit N, or at the 13th, as the divider's phase decides, so
+that it rises together with the ``txN_clk`` of every other running lane.
+A LANE_EN write that finds the queue empty and no write in flight is taken
+at edge d + 2, or at d + 3, with d as in section 4.2. From the first edge
+after the edge that takes a write that clears the bit, ``txN_clk`` is 0.
+The lane's reset clears it there without waiting for the clock, so where
+that edge would raise ``txN_clk`` a pulse shorter than one ``clk_dsm``
+cycle can come first.
 
 The bit stream of a lane starts afresh at every playout start (section
 7.1): the lane clears its datapath state, and the bits from that point are
@@ -530,9 +596,9 @@ alone.
 Each lane has a channel buffer of 64 samples per carrier. The write side
 (``clk_host``) owns a 7-bit write pointer, which counts committed frames,
 and the read side (``clk_dsm``) a 7-bit read pointer. The write pointer
-crosses to the read side in Gray code, together with the stream-valid
-bit. The distance is the synchronised write pointer minus the read
-pointer, modulo 128.
+crosses to the read side in Gray code, beside the stream-valid bit. The
+distance is the synchronised write pointer minus the read pointer, modulo
+128.
 
 The read side of an enabled lane reads one sample of each carrier every 64
 ``clk_dsm`` cycles, and sends one to the lane every 16 cycles in carrier
@@ -583,10 +649,11 @@ Setting a LANE_EN bit starts that lane: its clock gate opens, its reset is
 held for 8 ``clk_dsm`` cycles with the clock running, then released, and
 the lane is reported ready 4 cycles later. Clearing the bit takes ready
 away at once, asserts the lane's reset, and closes the gate 4 cycles
-later. Other lanes are not affected by either sequence. A write to the
-lane's registers issued between the enable and ready waits for ready. The
-host side sees the lane enables through a synchroniser and stops gain work
-and buffer writes for a disabled lane from the next frame.
+later. Other lanes are not affected by either sequence. A write that
+leaves a bit as it was, at 1 or at 0, changes nothing for that lane. A
+write to the lane's registers issued between the enable and ready waits
+for ready. The host side sees the lane enables through a synchroniser and
+stops gain work and buffer writes for a disabled lane from the next frame.
 
 7.3 Requests on one resource
 ----------------------------
@@ -596,14 +663,19 @@ The outcomes where requests meet on one register or resource are these.
 ==================================================  =============================================
 Case                                                Outcome
 ==================================================  =============================================
-register write and the datapath's read of it        shadow written; datapath uses the active copy,
-                                                    updated at the next sample boundary
+register write and the datapath's read of it        shadow written; the active copy loads at the
+                                                    next sample boundary and acts from the points
+                                                    of section 5.3
 write in the cycle of a sample boundary             applied at the following boundary
 two packets in one gap                              both applied, in order
 write to a lane that is enabled, not yet ready      held in the spine until ready, then applied
 write to a disabled lane                            completed and discarded
 LANE_EN write while other writes are queued         applied in queue order
-write in flight at ``rst_host_n`` or ``rst_dsm_n``  lost; no register changes; next write lands
+write in flight at ``rst_host_n``                   the write at the head of the queue is applied
+                                                    whole, the spine passing it on within 4
+                                                    ``clk_dsm`` cycles of the fall, or lost; the
+                                                    writes behind it are lost; next write lands
+write in flight at ``rst_dsm_n``                    lost; no register changes; next write lands
 gain write and the same carrier's sample            the sample uses either the old or the new
                                                     gain, whole; order free
 ==================================================  =============================================
@@ -640,6 +712,21 @@ Reset              Effect
                    gain registers are kept.
 both               everything, as at power-up
 =================  ==============================================================
+
+The ports take transfers again at the rising edges of ``clk_host`` below,
+counted from the first edge after the release at the pin. After
+``rst_host_n`` the first host word taken is the one sampled at the third
+edge, or at the fourth when the release reaches the synchroniser so close
+to the first edge, or after it, that it is taken one edge later. The words
+at the first two edges are never taken. After ``rst_dsm_n``, a packet to
+targets 0 to 3 or 5 is applied when its CRC word is sampled at the third
+edge or later, and one sampled earlier may be dropped, because the host
+domain clears its write queue until the release of the ``clk_dsm`` domain
+has passed two synchronisers. Packets to target 4 are taken through a
+reset of the ``clk_dsm`` domain alone. In simulation, where no
+synchroniser takes its input late, the first host word after
+``rst_host_n`` is the one at the third edge, and after ``rst_dsm_n`` every
+packet whose CRC word is sampled at the first edge or later is applied.
 
 The fall of ``rst_dsm_n`` clears every lane's data pins and ``txN_clk``
 to 0 at once, through the lane's reset, without waiting for an edge of

@@ -911,7 +911,11 @@ their schemes are these.
    * - stream-valid of each buffer
      - into ``clk_dsm``
      - 1
-     - level through ``u_chan_bufN.u_stream_valid_sync``
+     - level through ``u_chan_bufN.u_stream_valid_sync``. It rises on the
+       ``clk_host`` edge of a frame's commit, one edge before that frame's
+       pointer step, and passes one register fewer, so the playout state
+       takes it before the step even with the bound's whole period
+       between their delays.
    * - buffer samples
      - into ``clk_dsm``
      - 24

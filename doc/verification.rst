@@ -34,7 +34,8 @@ Each lane's bit pair is read at the falling ``clk_dsm`` edge inside the
 high phase of its ``txN_clk``. A playout start is found where the
 captured bits agree with one of four expected streams, which start on the
 first to the fourth whole frame after the lane was enabled, since the
-commit and synchroniser delays are not specified. From that point a
+testbench does not use the commit and synchroniser delays that the
+interface specification gives (sections 3.3 and 7.1). From that point a
 window of bits must agree exactly and span exactly as many ``clk_dsm``
 cycles. The numbers that the checks use are listed below.
 
@@ -47,7 +48,7 @@ playout latency after the frame's commit    2,091 to 2,219 ``clk_dsm``
                                             cycles (31 frames and 107
                                             cycles, plus two frames for
                                             the sample boundary and the
-                                            unspecified delays)
+                                            delays that it does not use)
 later starts against the run's first start  within one frame (64 cycles)
 zero-input stream compared                  512 to 2,048 bits from the
                                             first 1 after RUN is set
@@ -106,21 +107,21 @@ samples in the frames that the buffer holds unplayed at a slip. Zero
 samples in FILL then continue their zero-input stream, and a sample read
 from the buffer breaks it.
 
-The testbench predicts each slip from the commits that it has sent, by
-the rules of the interface specification (section 7.1), and places the
-case's first candidate frame one frame before the predicted restart, so
-that the four candidates cover a restart from one frame early to two
-late. The delay from a frame's last sample to its commit at the read side
-and the delay from a sample boundary to the pins are not specified, so
-the checks use their sum D, which every start and slip bounds. A start
-must come at the first sample boundary after the commit of its 32nd
-frame. A slip above 56 must come at the commit of the frame before the
-restart frame, in the sample period of the frame 57 before it. A slip
-below 8 must come in the cycle after the boundary at which the read
-pointer reaches the frame 7 before the restart frame. At each
-``clk_host`` setting all these bounds must overlap. At seed 1 they leave
-D between 1,067.0 and 1,200.5 ns with ``clk_host`` fast and between
-1,403.3 and 1,611.7 ns with it slow.
+The testbench predicts each slip from the commits that it has sent, by the
+rules of the interface specification (section 7.1), and places the case's
+first candidate frame one frame before the predicted restart, so that the
+four candidates cover a restart from one frame early to two late. The
+testbench does not use the delay from a frame's last sample to its commit
+at the read side, which the interface specification bounds in section 3.3,
+and the delay from a sample boundary to the pins is not specified, so the
+checks use their sum D, which every start and slip bounds. A start must
+come at the first sample boundary after the commit of its 32nd frame. A
+slip above 56 must come at the commit of the frame before the restart
+frame, in the sample period of the frame 57 before it. A slip below 8 must
+come in the cycle after the boundary at which the read pointer reaches the
+frame 7 before the restart frame. At each ``clk_host`` setting all these
+bounds must overlap. At seed 1 they leave D between 1,067.0 and 1,200.5 ns
+with ``clk_host`` fast and between 1,403.3 and 1,611.7 ns with it slow.
 
 In the drift run ``clk_host`` runs 2% fast, so the commits move 1.3
 cycles a frame against the sample boundaries and meet every cycle of the
@@ -1084,9 +1085,8 @@ at the next lane clock edge instead of at once. The lane is clocked
 whenever its reset is asserted, since its gate is open during the chip's
 reset and for 4 cycles after a disable, so its registers clear one cycle
 later. A disable reaches the lane through the host-to-``clk_dsm``
-synchroniser, and the specification gives no cycle for the pins' clear
-after it, so no test at the pins within the specification tells the two
-apart.
+synchroniser, and the testbench of that release did not time the pins'
+clear after it, so none of its tests told the two apart.
 
 5.4 Transmit-polarity ECO
 -------------------------
