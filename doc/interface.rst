@@ -244,7 +244,8 @@ comes up to 21 cycles after that edge, until a late ``host_sof``, a frame
 that is not whole or a disabled lane lets the queue drain. With any lane
 disabled the step comes 6 to 13 cycles after that edge, and no backlog
 stays. The read side's synchronised write pointer follows the step within
-4 ``clk_dsm`` cycles.
+4 ``clk_dsm`` cycles, and section 7.1 gives the lane's sample boundary at
+which a commit counts.
 
 The gain is applied as
 
@@ -431,12 +432,16 @@ is 0 through the reset cycles of a lane start (section 7.2) and first
 rises at the 12th ``clk_dsm`` edge after the edge that takes the LANE_EN
 write that sets bit N, or at the 13th, as the divider's phase decides, so
 that it rises together with the ``txN_clk`` of every other running lane.
-A LANE_EN write that finds the queue empty and no write in flight is taken
-at edge d + 2, or at d + 3, with d as in section 4.2. From the first edge
-after the edge that takes a write that clears the bit, ``txN_clk`` is 0.
-The lane's reset clears it there without waiting for the clock, so where
-that edge would raise ``txN_clk`` a pulse shorter than one ``clk_dsm``
-cycle can come first.
+A LANE_EN write that finds the queue empty and no write in flight, and
+whose CRC word is sampled at the third ``clk_host`` edge after a release of
+``rst_dsm_n`` or later (section 8), is taken at edge d + 2, or at d + 3,
+with d as in section 4.2. One whose CRC word is sampled earlier and that is
+applied can be taken later, while the sending half of the crossing still
+holds the clear of that reset. From the first edge after the edge that
+takes a write that clears the bit, ``txN_clk`` is 0. The lane's reset
+clears it there without waiting for the clock, so where that edge would
+raise ``txN_clk`` a pulse shorter than one ``clk_dsm`` cycle can come
+first.
 
 The bit stream of a lane starts afresh at every playout start (section
 7.1): the lane clears its datapath state, and the bits from that point are
@@ -612,6 +617,20 @@ FILL      read pointer loaded once from the synchronised write        zero sampl
           pointer on entry; waits for a distance of 32
 PLAY      reads at the read pointer, which advances every 64 cycles   buffer samples
 ========  ==========================================================  ===============
+
+The read side works 5 ``clk_dsm`` cycles ahead of the lane. The sample
+boundaries of this section are its own: the read side's boundary is the
+edge 5 cycles before the lane's sample boundary (section 5.3), edge B - 5
+for a lane boundary at edge B, the edge at which the lane takes the sample
+of local carrier 0. At its boundary the read side moves from FILL to PLAY,
+or advances the read pointer in PLAY, on the distance in the cycle that
+ends at that edge. It requests each sample 4 cycles before the lane
+receives it: the lane takes a sample requested in a cycle at the fourth
+edge after the end of that cycle. A commit therefore counts at a lane
+boundary B when the synchronised pointer has followed its step (section
+3.3) by edge B - 6, and one that follows at a later edge counts at the
+next lane boundary, B + 64. The cycles of the slip rules below are the
+read side's.
 
 A lane's read side is in WAIT after either reset and while the lane is
 disabled. WAIT moves to FILL when stream-valid is seen. FILL moves to PLAY

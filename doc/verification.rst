@@ -112,9 +112,9 @@ rules of the interface specification (section 7.1), and places the case's
 first candidate frame one frame before the predicted restart, so that the
 four candidates cover a restart from one frame early to two late. The
 testbench does not use the delay from a frame's last sample to its commit
-at the read side, which the interface specification bounds in section 3.3,
-and the delay from a sample boundary to the pins is not specified, so the
-checks use their sum D, which every start and slip bounds. A start must
+at the read side, which the interface specification bounds in sections 3.3
+and 7.1, and the delay from a sample boundary to the pins is not specified,
+so the checks use their sum D, which every start and slip bounds. A start must
 come at the first sample boundary after the commit of its 32nd frame. A
 slip above 56 must come at the commit of the frame before the restart
 frame, in the sample period of the frame 57 before it. A slip below 8 must
