@@ -22,6 +22,7 @@ CHIP_BOND_LIB   := views/bondpad_70x70.lib
 CHIP_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 CHIP_FUNC_SDC   := constraints/chip_func.sdc
 CHIP_SHIFT_SDC  := constraints/chip_shift.sdc
+CHIP_LANE_SHIFT_SDC := constraints/lane_shift.sdc
 CHIP_COMMON_TCL := $(addprefix flow/common/,platform.tcl corners.tcl rc.tcl checks.tcl scan_swap.tcl scan_stitch.tcl spares.tcl)
 CHIP_FLOW_TCL   := $(addprefix flow/chip/,settings.tcl views.tcl)
 
@@ -83,12 +84,12 @@ CHIP_PLACE_INPUTS     := $(CHIP_BUILD)/floorplan.odb flow/chip/place.tcl flow/ch
 
 CHIP_CTS_INPUTS       := $(CHIP_BUILD)/place.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) \
                          flow/chip/cts.tcl flow/chip/trunk.tcl flow/chip/latency.tcl flow/chip/timing.tcl \
-                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC)
+                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC)
 CHIP_ROUTE_INPUTS     := $(CHIP_BUILD)/cts.def flow/chip/route.tcl flow/chip/latency.tcl flow/chip/timing.tcl \
-                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
+                         $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC)
 CHIP_ECO_INPUTS       := $(CHIP_BUILD)/route.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) \
                          flow/chip/eco_extract.tcl flow/chip/eco.tcl flow/common/eco.tcl flow/chip/latency.tcl \
-                         flow/chip/timing.tcl $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC)
+                         flow/chip/timing.tcl $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC)
 CHIP_GDS_INPUTS       := $(CHIP_BUILD)/eco.def $(CHIP_LANE_GDS) flow/chip/finish.tcl flow/chip/gds.py \
                          flow/chip/image.tcl flow/chip/trunk_table.py $(CHIP_FLOW_TCL)
 
@@ -182,12 +183,13 @@ $(CHIP_BUILD)/route.def: $(CHIP_BUILD)/route.sum
 	@grep -H -E "setup_slack|hold_slack" $(CHIP_REPORTS)/route_slow*_figures.rpt $(CHIP_REPORTS)/route_fast*_figures.rpt
 
 # Post-route repair: setup and the cells' limits with the slow corner
-# loaded, then hold with the fast one in each mode, and the limits again at
-# the slow corner, each on parasitics extracted from its input database in
-# a session before it. Extracted timing at each corner and mode follows.
-CHIP_ECO_STEPS := slow:func:route.odb:eco_setup.odb fast:shift:eco_setup.odb:eco_shift.odb \
-                  fast:func:eco_shift.odb:eco_hold.odb slow:func:eco_hold.odb:eco_limits.odb \
-                  fast:func:eco_limits.odb:eco.odb
+# loaded, the lanes' reset arrival in shift mode at the slow corner, then
+# hold with the fast one in each mode, and the limits again at the slow
+# corner, each on parasitics extracted from its input database in a
+# session before it. Extracted timing at each corner and mode follows.
+CHIP_ECO_STEPS := slow:func:route.odb:eco_setup.odb slow:shift:eco_setup.odb:eco_reset.odb \
+                  fast:shift:eco_reset.odb:eco_shift.odb fast:func:eco_shift.odb:eco_hold.odb \
+                  slow:func:eco_hold.odb:eco_limits.odb fast:func:eco_limits.odb:eco.odb
 
 $(CHIP_BUILD)/eco.def: $(CHIP_BUILD)/eco.sum
 	@rm -f $@
