@@ -56,8 +56,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # The trees' edges are held to 0.20 ns, because an SRAM's hold time grows by
 # 0.9 ns for each ns of clock transition, so edge rates that differ between
-# sinks act as skew. The clock pins, their bond pads and input pads carry the
-# board's 0.5 ns edge ahead of the tree, and the timer lists them over this.
+# sinks act as skew. The clock pins, their bond pads and the input pads' pad
+# pins carry the board's 0.5 ns edge ahead of the tree, and the timer lists
+# them over this. The input pads' core-side outputs (p2c) are held to it.
 set_max_transition 0.20 -clock_path [get_clocks {clk_dsm clk_host}]
 # A forwarded clock's path is its pin alone, held like the data pins to the
 # output pad's tables.

@@ -27,6 +27,7 @@ read_chip_rc
 read_spef $eco_dir/[file rootname $source_db]_$corner.spef
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $chip_func_sdc : $chip_shift_sdc}]
+if {$mode eq "shift"} { bound_reset_share }
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_dont_touch [lmap inst [trunk_instances] { get_cells [inst_name $inst] }]
 set_dont_touch [get_nets [lmap net [trunk_nets] { $net getName }]]
@@ -56,9 +57,12 @@ if {$corner eq "slow"} {
     # Hold buffers are kept as they are, since resizing one for its slew
     # at the slow corner takes back the delay that the fast corner needs.
     # A slow edge behind one is mended by a buffer after it.
+    # In shift mode the step repairs setup alone, which is the lanes'
+    # reset share: the cells' limits are repaired in func mode, and the
+    # stage's timing checks them in both modes.
     set hold_cells [get_cells -quiet hold*]
     if {[llength $hold_cells]} { set_dont_touch $hold_cells }
-    repair_design
+    if {$mode eq "func"} { repair_design }
     repair_timing -setup -setup_margin $eco_setup_margin
     if {[llength $hold_cells]} { unset_dont_touch $hold_cells }
 } else {

@@ -1,5 +1,6 @@
 # ===========================================================================
-# latency.tcl   Clock arrivals at the trunk's points
+# latency.tcl   Clock arrivals at the trunk's points, and the lanes' reset
+#               arrival bound
 # ===========================================================================
 
 proc inst_name {inst} { $inst getName }
@@ -182,4 +183,30 @@ proc count_cells {} {
     }
     figure placed_cells $cells
     figure placed_area  $area um2
+}
+
+# ---------------------------------------------------------------------------
+# Reset share
+# ---------------------------------------------------------------------------
+
+# In shift mode the chip bounds reset assertion at 8 ns from its rst_dsm_n
+# pin to every reset pin, and the lane keeps that bound less the top's
+# share, which the lane's shift constraints state (top_reset_share). The
+# layout holds the arrival at each lane's rst_n to the share less
+# reset_share_margin, so that repair sees the budget that the final chip is
+# held to. The bound lies inside the SDC's own 8 ns on the same paths and
+# is the layout's alone: sign-off reads the SDC as written.
+proc bound_reset_share {} {
+    set file [open $::lane_shift_sdc]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set top_reset_share\s+([0-9.]+)\s*$} $text -> share]} {
+        error "no top_reset_share in $::lane_shift_sdc"
+    }
+    set pins {}
+    foreach inst [instances_of $::lane_master] { lappend pins [iterm_pin [$inst findITerm rst_n]] }
+    if {[llength $pins] != 4} { error "4 lane reset pins expected, [llength $pins] found" }
+    set bound [expr {$share - $::reset_share_margin}]
+    set_max_delay $bound -ignore_clock_latency -from [get_ports rst_dsm_n] -to $pins
+    puts "reset share: rst_dsm_n to the lanes' rst_n held to $bound ns (top_reset_share $share ns)"
 }

@@ -152,6 +152,12 @@ set scan_fanout           8
 # Clock trunk and trees
 # ---------------------------------------------------------------------------
 
+# The input pad's falling edge at p2c grows by about 1.7 ns per pF of load
+# at the slow corner, from 0.208 ns at 24 fF, its least tabulated load, and
+# the clock-path limit is 0.20 ns. Its wire to the first row of the channel
+# is about 45 um, so the first cell has a light input: sg13g2_buf_4 takes
+# 3.5 fF, where the trunk's sg13g2_buf_16 takes 15.9 fF.
+set pad_buffer_cell       sg13g2_buf_4
 set trunk_cell            sg13g2_buf_16
 set branch_cell           sg13g2_buf_8
 set lane_gate_cell        sg13g2_slgcp_1
@@ -195,6 +201,12 @@ set limit_skew            0.8
 set limit_host_input      1.2
 set host_input_margin     0.05
 
+# The top's share of the shift-mode reset bound is read from the lane's
+# shift constraints, and the layout keeps this much under it for the
+# difference between its extraction and sign-off's.
+set lane_shift_sdc        constraints/lane_shift.sdc
+set reset_share_margin    0.05
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -215,7 +227,7 @@ set eco_setup_margin      0.05
 
 # Pins that face the board are left out of the repair's slew and load
 # check. The tx pads drive the board's 8 pF, above their own limits, and
-# are held to the SDC's load instead. The clock pins and their pads carry
-# the board's edge ahead of the trees, and the input pad's own output edge
-# is 0.21 ns at its least load, over the trees' 0.20 ns.
-set board_pins            {u_pad_tx*.u_cell/pad u_pad_clk_*.u_cell/* u_pad_clk_*.u_bond/pad clk_dsm clk_host}
+# are held to the SDC's load instead. The clock pins, their bond pads and
+# the input pads' pad pins carry the board's edge ahead of the trees. The
+# input pads' core-side outputs (p2c) are held to the clock-path limit.
+set board_pins            {u_pad_tx*.u_cell/pad u_pad_clk_*.u_cell/pad u_pad_clk_*.u_bond/pad clk_dsm clk_host}

@@ -24,6 +24,7 @@ read_chip_corner $corner
 read_chip_rc
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $chip_func_sdc : $chip_shift_sdc}]
+if {$mode eq "shift"} { bound_reset_share }
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 
 # Routed layouts are extracted, earlier ones estimated from the placement.

@@ -105,10 +105,15 @@ proc trunk::row {count} { expr {$::root_y + $count * $::row_height} }
 set dsm_pad_net [core_net_of_port clk_dsm]
 set dsm_sinks   [trunk::loads $dsm_pad_net]
 
-# The trunk buffer sits at the foot of the channel above the clk_dsm pad and
-# drives the TopMetal1 run to the root buffer at the spine's centre.
-set trunk_buffer [trunk::buffer $trunk_cell clk_dsm_trunk $dsm_pad_net $dsm_sinks \
-                      $root_x [expr {$core_y0 + $row_height}]]
+# The pad buffer sits in the first row of the channel above the clk_dsm pad,
+# so that the pad drives no more than its own wire and a light input (see
+# pad_buffer_cell in the settings). The trunk buffer in the next row drives
+# the TopMetal1 run to the root buffer at the spine's centre.
+set pad_buffer   [trunk::buffer $pad_buffer_cell clk_dsm_pad $dsm_pad_net $dsm_sinks \
+                      $root_x [expr {$core_y0 + 0.5 * $row_height}]]
+set pad_net      [[$pad_buffer findITerm X] getNet]
+set trunk_buffer [trunk::buffer $trunk_cell clk_dsm_trunk $pad_net $dsm_sinks \
+                      $root_x [expr {$core_y0 + 1.5 * $row_height}]]
 set trunk_net    [[$trunk_buffer findITerm X] getNet]
 set root_buffer  [trunk::buffer $trunk_cell clk_dsm_root $trunk_net $dsm_sinks $root_x $root_y]
 set root_net     [[$root_buffer findITerm X] getNet]

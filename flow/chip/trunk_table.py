@@ -52,9 +52,9 @@ def table(header, widths, rows):
 # Cells and ports
 # ---------------------------------------------------------------------------
 
-# Along the clock's way: trunk, root, gates, branches, ports, then the
-# test, delayed and clk_host branches
-ORDER = ["clk_dsm_trunk_buf", "clk_dsm_root_buf", "gate", "clk_dsm_branch", "port",
+# Along the clock's way: pad buffer, trunk, root, gates, branches, ports,
+# then the test, delayed and clk_host branches
+ORDER = ["clk_dsm_pad_buf", "clk_dsm_trunk_buf", "clk_dsm_root_buf", "gate", "clk_dsm_branch", "port",
          "clk_dsm_test_buf", "clk_dsm_delay", "clk_dsm_top_buf", "clk_host"]
 
 

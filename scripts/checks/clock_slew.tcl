@@ -123,15 +123,20 @@ foreach port [get_ports *] {
 foreach pin [get_pins -hierarchical *] {
     if {![llength [get_property $pin clocks]] || [get_property $pin is_hierarchical]} continue
     set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
-    lappend objects [list $pin [expr {![llength $cell] || [string match sg13g2_IOPad* [get_name $cell]]}]]
+    set entering 1
+    if {[llength $cell]} {
+        set entering [expr {[string match sg13g2_IOPad* [get_name $cell]] && [get_property $pin direction] ne "output"}]
+    }
+    lappend objects [list $pin $entering]
 }
 
-# A clock enters through its input port and, on the chip, a bond pad and an
-# input pad. Their edge is the source's (the board's, or the driver that the
-# lane's SDC names), so it is reported and not judged. The tree is every pin
-# after them: buffers, gates, muxes, the sinks' clock pins and the output
-# port of a forwarded clock. A pin on several clocks is held to the tightest
-# of their limits and counted under each.
+# A clock enters through its input port and, on the chip, a bond pad and the
+# pad pin of an input pad. Their edge is the source's (the board's, or the
+# driver that the lane's SDC names), so it is reported and not judged. The
+# tree is every pin after them: the input pad's core-side output, buffers,
+# gates, muxes, the sinks' clock pins and the output port of a forwarded
+# clock. A pin on several clocks is held to the tightest of their limits and
+# counted under each.
 set over      [dict create]
 set counts    [dict create]
 set worst     [dict create]
