@@ -89,7 +89,8 @@ CHIP_ROUTE_INPUTS     := $(CHIP_BUILD)/cts.def flow/chip/route.tcl flow/chip/lat
                          $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC)
 CHIP_ECO_INPUTS       := $(CHIP_BUILD)/route.def $(CHIP_LANE_SLOW_LIB) $(CHIP_LANE_FAST_LIB) \
                          flow/chip/eco_extract.tcl flow/chip/eco.tcl flow/common/eco.tcl flow/chip/latency.tcl \
-                         flow/chip/timing.tcl $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC)
+                         flow/chip/timing.tcl $(CHIP_FLOW_TCL) $(CHIP_COMMON_TCL) $(CHIP_FUNC_SDC) $(CHIP_SHIFT_SDC) $(CHIP_LANE_SHIFT_SDC) \
+                         tools/chip.mk
 CHIP_GDS_INPUTS       := $(CHIP_BUILD)/eco.def $(CHIP_LANE_GDS) flow/chip/finish.tcl flow/chip/gds.py \
                          flow/chip/image.tcl flow/chip/trunk_table.py $(CHIP_FLOW_TCL)
 
