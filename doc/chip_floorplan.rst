@@ -286,9 +286,12 @@ each connected, and that every supply pin of every instance is on its net.
 
 The ``clk_dsm`` trunk, the lane gates and the ``clk_host`` root are built
 by script at the clock tree stage, and their cells and latencies are given
-in the trunk plan. The trunk buffer sits in the first row of the channel
-above the ``clk_dsm`` pad and drives the TopMetal1 run in the trunk band
-to the root buffer at the centre of the spine. The four gates, their
+in the trunk plan. The pad buffer (``sg13g2_buf_4``) sits in the first
+row of the channel above the ``clk_dsm`` pad, so that the pad drives its
+own wire and a 3.5 fF input alone and its falling edge stays under the
+0.20 ns clock-path limit (Implementation Plan, section 6.5). The trunk
+buffer in the next row drives the TopMetal1 run in the trunk band to the
+root buffer at the centre of the spine. The four gates, their
 enable registers and a branch buffer beside each gate sit within 20 um of
 the root. Each branch runs back along the trunk band on TopMetal1 to its
 branch band and along that on Metal5 to its lane's clock port.
@@ -338,7 +341,7 @@ the pad, the bond pad and the pin by overlap alone, which extraction
 reports as opens, so their faults are passed over there. The route stage
 checks the wiring itself.
 
-The routed chip is then repaired on its own extracted parasitics, in five
+The routed chip is then repaired on its own extracted parasitics, in six
 steps. Each step extracts the database of the step before in a session of
 its own and loads one corner and one mode for the repair, since the
 forwarded clocks' latency mixes the corners when several are loaded. The
@@ -350,11 +353,21 @@ run in this order:
 
 - slow corner, ``func``: setup to a 0.05 ns margin, and the cells' slew,
   load and fanout limits;
+- slow corner, ``shift``: setup alone, which holds the falling arrival at
+  each lane's ``rst_n`` from the ``rst_dsm_n`` pin to the top's share of
+  the reset bound less 0.05 ns;
 - fast corner, ``shift``: hold to the 0.1 ns margin;
 - fast corner, ``func``: hold;
 - slow corner, ``func``: the limits again, with the hold buffers kept as
   they are;
 - fast corner, ``func``: hold again.
+
+The top's share is the one that the lane's shift constraints state
+(``top_reset_share``, 3.90 ns; Lane Implementation, section 7). The
+layout adds the bound to the shift constraints in its timing sessions
+from the clock tree stage on, so the post-route repair's timing check
+fails where the share is not met. Sign-off reads the SDC as written, and
+the ``reset_share`` check holds the share on the final chip.
 
 A first version of the stage ended with the fast hold repair, which left
 a transition of 0.715 ns at the slow corner on the read enables
@@ -703,9 +716,13 @@ copies: the wire of one branch removed (1 wiring fault), the test buffer
 moved by 2.4 um on its routed wires (128 markers), and the merge without
 the standard cells' layout. The post-route repair fails on the route
 stage's faults and its timing on a violation or a pin over a limit. The
-limit check stopped the first rebuilds under the new clock-path limit, on
-the clock pins and their pads and on the ``clk_dsm`` pad's own output at
-0.20 ns, before the board-facing pins were set apart, and the stop on a violation was seen
-on a copy of the functional SDC with a 6.0 ns ``clk_dsm`` period (setup
-slack -2.109 ns at the slow corner). The routing checks are those of the
+limit check sets apart the board-facing pins alone: the clock pins, their
+bond pads, the input pads' ``pad`` pins and the ``tx`` pads' pins. It was
+seen to stop the stage on the input pads' outputs, on a layout whose
+``clk_dsm`` pad drove the trunk buffer with no pad buffer
+(``u_pad_clk_dsm.u_cell/p2c``). The stop on a violation was seen on a
+copy of the functional SDC with a 6.0 ns ``clk_dsm`` period (setup slack
+-2.109 ns at the slow corner), and on the reset share bound on the same
+layout, whose share of 3.875 ns lies over the 3.85 ns bound (setup slack
+-0.025 ns at the slow corner in ``shift``). The routing checks are those of the
 route stage and were not damaged again.

@@ -315,10 +315,11 @@ mismatch, which give 10.5 ns. At 153.6 MHz the OCV of those routes
 and late in both modes.
 
 In ``shift`` the chip bounds reset assertion at 8 ns from its reset pins
-to every reset pin, and the lane keeps 3.85 ns of it for its own tree, so
+to every reset pin, and the lane keeps 4.10 ns of it for its own tree, so
 a chip that holds the lane must bring the fall of its reset pin to each
-lane's ``rst_n`` within 4.15 ns at the slow corner with OCV. This chip
-takes 4.139 ns at ``u_lane1`` (check ``reset_share``).
+lane's ``rst_n`` within 3.90 ns at the slow corner with OCV. This chip's
+layout holds that arrival to 3.85 ns, and it takes 3.760 ns at
+``u_lane0`` (check ``reset_share``, run chip_18).
 
 6. Scan hookup and test mode
 ============================

@@ -263,9 +263,13 @@ with the lane gates (Chip Floorplan, section 4), so the pad's net runs to
 one place and each select's net leaves the root like a lane's clock
 branch. The share is rounded up to a multiple of 0.05 ns with at least
 0.02 ns to spare, 3.90 ns, so the lane keeps 4.10 ns. Release 1.3 rounded
-4.139 ns up to 4.15 ns and kept 3.85 ns. The ``reset_share`` check of every
-sign-off run reads the four arrivals again on the final chip and fails
-above the share that ``lane_shift.sdc`` states.
+4.139 ns up to 4.15 ns and kept 3.85 ns. The chip's layout reads the
+share from ``lane_shift.sdc`` and holds the four arrivals to it less
+0.05 ns in shift mode, with a setup repair step of its own in the
+post-route repair (Chip Floorplan, section 7). The
+``reset_share`` check of every sign-off run reads the four arrivals again
+on the final chip and fails above the share that ``lane_shift.sdc``
+states.
 
 8. Clock tree
 =============

@@ -355,11 +355,12 @@ several clocks is held to the tightest of their limits. Hierarchical pins
 are left out.
 
 A clock enters a level through its input port and, at the chip, a bond pad
-and an input pad. Their edge is that of the source outside, the board's
-0.5 ns at the chip and the branch buffer that the lane's SDC names, so the
-worst of them is reported (``entry_slew_CLOCK_ns``) and not judged. Every
-pin after them is judged: buffers, clock gates, muxes, the sinks' clock
-pins and the output port of a forwarded clock. Each session's log lists
+and the ``pad`` pin of an input pad. Their edge is that of the source
+outside, the board's 0.5 ns at the chip and the branch buffer that the
+lane's SDC names, so the worst of them is reported
+(``entry_slew_CLOCK_ns``) and not judged. Every pin after them is judged:
+the input pad's core-side output (``p2c``), buffers, clock gates, muxes,
+the sinks' clock pins and the output port of a forwarded clock. Each session's log lists
 the five worst judged pins of each clock, and the judged line gives the
 number of pins over the limit.
 
@@ -394,10 +395,10 @@ address pin with 0.414 ns of slack as the worst slew at the slow corner,
 while this check finds a tree pin 0.042 ns under its limit, and at the chip
 it did not list the clock pads. This check alone holds the limits.
 
-The results below were taken by ``make check-clock-slew`` on the layouts
-that the flow with the post-route repair stage built: the lane's hand-off
-views, written from its DEF with digest 548d967c50ca, and the chip's final
-database, whose DEF has digest 98ce882e3ab5. The lane's figures are the
+The results below were taken by ``make check-clock-slew`` in run chip_18
+on the layouts that the flow with the post-route repair stage built: the lane's hand-off
+views, written from its DEF with digest 5ccede6989b3, and the chip's final
+database, whose DEF has digest dacf21088728. The lane's figures are the
 same alone and inside the flat chip.
 
 .. list-table::
@@ -410,16 +411,17 @@ same alone and inside the flat chip.
      - fast
      - Worst pin at the slow corner
    * - ``slew_clk_dsm_ns``
-     - 0.161
-     - 0.107
-     - 0.076
-     - test clock mux input ``A1`` (``u_clock_ctrl.u_host_clock_mux``);
-       worst lane pin 0.158
+     - 0.181
+     - 0.114
+     - 0.073
+     - ``clk_dsm`` input pad's output (``u_pad_clk_dsm.u_cell/p2c``),
+       falling; worst lane pin 0.158
    * - ``slew_clk_host_ns``
-     - 0.138
-     - 0.090
-     - 0.062
-     - ``u_chan_buf2.write_pointer[1]`` clock pin
+     - 0.180
+     - 0.114
+     - 0.072
+     - ``clk_host`` input pad's output (``u_pad_clk_host.u_cell/p2c``),
+       falling; worst tree buffer 0.142
    * - ``slew_clk_tx0_ns`` to 3
      - 1.892
      - 1.239
@@ -427,14 +429,14 @@ same alone and inside the flat chip.
      - ``tx0_clk`` to ``tx3_clk``, falling
    * - ``lane_slew_clk_dsm_ns``
      - 0.158
-     - 0.103
-     - 0.069
-     - first buffer behind the ``nco`` stage gate (``clkbuf_0__00065_``)
+     - 0.102
+     - 0.065
+     - a leaf buffer of the lane's tree (``clkbuf_leaf_23__00100_``)
    * - ``lane_slew_clk_tx_ns``
-     - 0.325
-     - 0.210
-     - 0.134
-     - ``tx_clk``, driven by a delay cell (``sg13g2_dlygate4sd1_1``)
+     - 0.338
+     - 0.217
+     - 0.139
+     - ``tx_clk``, rising
    * - ``entry_slew_clk_dsm_ns``, ``clk_host``
      - 0.670
      - 0.670
@@ -442,9 +444,10 @@ same alone and inside the flat chip.
      - input pad's ``pad`` pin, not judged
 
 The figures are the same in ``func`` and ``shift``, and no pin is over its
-limit in any session. The input pads' outputs (``p2c``) reach 0.204 ns
-(``clk_dsm``) and 0.180 ns (``clk_host``) at the slow corner and count as
-entry pins.
+limit in any session. The input pads' outputs are the worst pins of both
+host-side clocks at every corner; the ``clk_dsm`` pad drives a pad buffer
+(``sg13g2_buf_4``) in the first row of the channel (Chip Floorplan,
+section 6), and the ``clk_host`` pad the test clock multiplexer.
 
 3.8 Spare cells
 ---------------
@@ -588,8 +591,9 @@ workload window ran from 29,016 ns for 34,031 ns and the idle window from
 their RTL signal. The scan chains are 1,326 cells each in the lane and
 1,543 to 1,553 at the chip.
 
-The README's table of targets and results gives the checks' figures for
-release 1.6 at 153.6 MHz (``make own-checks``, run release_8). Release
+The README's table of targets and results gives the checks' figures on
+the layouts of commit 0f39d12 at 153.6 MHz (``make own-checks``, run
+record chip_18), and release 1.6's are in run record release_8. Release
 1.5's figures on its ECO layouts are in run record release_7, release
 1.4's in release_6 and release 1.3's in release_5.
 
@@ -657,6 +661,12 @@ checks' build folder.
      - ``slew_clk_dsm_ns 0.161 ns against <= 0.150 at slow/func
        u_clock_ctrl.u_host_clock_mux.u_cell/A1 rise, 10 of 15355 pins
        over``, and ``lane_slew_clk_dsm_ns`` failed with 2 of 3645 pins over
+   * - clock slew
+     - the chip laid out from the flow of release 1.6, whose ``clk_dsm``
+       pad drives the trunk's ``sg13g2_buf_16`` with no pad buffer (the
+       chip views written from that final database)
+     - ``slew_clk_dsm_ns 0.204 ns against <= 0.200 at slow/func
+       u_pad_clk_dsm.u_cell/p2c fall, 1 of 16039 pins over``
    * - clock slew
      - ``lane_func.sdc`` without its ``clk_tx`` limit
      - ``could not run: slow/func/lane: exit 1``, on "clock clk_tx has no

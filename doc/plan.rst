@@ -419,7 +419,8 @@ output delay of the 153.6 MHz grade.
 -------------------
 
 The ``clk_dsm`` pad is centred at the south edge under the 30 um channel
-between lanes 2 and 3. The trunk runs from it up the channel on
+between lanes 2 and 3. Its pad buffer and the trunk buffer sit in the
+channel's first two rows, and the trunk runs from them up the channel on
 TopMetal1, which is vertical, to the root at the centre of the spine,
 about 1,060 um in all. It uses a 10 um band on the channel's centre line
 that holds no supply strap, and the pair of spine straps at the core's
@@ -610,13 +611,18 @@ forwarded clock's path is its pin alone, which the output pad drives into
 8 pF, so it takes the 2.5 ns that the SDC already sets on the ``tx`` pins.
 
 A clock path starts at its pin. At the chip the clock pins, their bond
-pads and their input pads carry the board's edge, which the SDC states as
-0.5 ns at the pin, and the input pad's own falling output edge is 0.21 ns
-at its least tabulated load at the slow corner (``sg13g2_IOPadIn``,
-``p2c``). These pins are the clock's entry ahead of the tree and may exceed
-0.20 ns. The project's clock-slew check reports them apart and judges the
-tree from the first cell after the pad (Project Sign-off Checks, section
-3.7).
+pads and the input pads' ``pad`` pins carry the board's edge, which the
+SDC states as 0.5 ns at the pin. These pins are the clock's entry ahead of
+the tree and may exceed 0.20 ns. The input pad's core-side output
+(``sg13g2_IOPadIn``, ``p2c``) is the first pin of the tree and is held to
+0.20 ns. Its falling edge is 0.208 ns at the least tabulated load, 24 fF,
+at the slow corner, and the timer extends the table below it by about
+1.7 ns per pF, so each clock pad drives its own wire and one light input
+alone: the ``clk_dsm`` pad a pad buffer (``sg13g2_buf_4``, 3.5 fF) in the
+first row of the channel ahead of the trunk buffer (section 6.1), and the
+``clk_host`` pad the test clock multiplexer beside it. The project's
+clock-slew check reports the entry pins apart and judges every pin from
+``p2c`` on (Project Sign-off Checks, section 3.7).
 The lane's port is its entry in the same way, driven by the chip's branch
 buffer.
 

@@ -35,6 +35,25 @@ with ``make release-1.0`` to ``make release-1.5``, each in a folder of
 ``build/``. ``make release-compare`` found their routed databases equal to
 those of runs release_2 to release_7 (runs rebuild_6 and rebuild_7).
 
+After release 1.6 the chip's top was laid out again from its scripts, with
+the lane, the RTL and the function unchanged (commit 0f39d12, runs lane_18
+and chip_18, not yet a release):
+
+- The ``clk_dsm`` pad drives a pad buffer (``sg13g2_buf_4``) in the
+  channel's first row, ahead of the trunk buffer. In release 1.6 the pad
+  drove the trunk buffer directly and its output edge was 0.204 ns at the
+  slow corner against the 0.20 ns clock-path limit; it is 0.181 ns now.
+  Insertion grows by about 0.14 ns at every ``clk_dsm`` sink (0.591 ns at
+  the lane gates, 1.006 ns at the lane ports).
+- The layout bounds the lanes' reset arrival in shift mode at the top's
+  share less 0.05 ns, with a post-route repair step of its own; the share
+  reads 3.760 ns against 3.90 ns.
+- The clock-slew script and the post-route repair's limit check judge the
+  input pads' outputs, where they took them for entry pins.
+- The chip's sign-off gives ``SIGNOFF OPEN`` as in release 1.6, with setup
+  +0.148 ns, hold +0.114 ns, 149.155 mW and 1.072% IR drop, and every own
+  script passes.
+
 1. Release 1.6
 ==============
 

@@ -32,10 +32,15 @@ alone.
    * - Stage
      - Cell
      - Place and load
+   * - pad buffer
+     - ``sg13g2_buf_4``
+     - first row of the channel above the pad, the pad's only load, so
+       that the pad's falling edge keeps under the 0.20 ns clock-path
+       limit; drives the trunk buffer in the next row
    * - trunk buffer
      - ``sg13g2_buf_16``
-     - first row of the channel above the pad, drives about 1,020 um of
-       TopMetal1 up the channel's trunk band to the root buffer
+     - second row of the channel, drives about 1,020 um of TopMetal1 up the
+       channel's trunk band to the root buffer
    * - root buffer
      - ``sg13g2_buf_16``
      - centre of the spine, drives the four gates, the test buffer and the
@@ -120,7 +125,7 @@ closed at 153.6 MHz hold at both speed grades.
 .. trunk cells table begin
 
 The trunk's cells and the lane clock ports are listed below, as placed and
-timed by run ``chip-eco`` 241b8b53f205, the final layout after its
+timed by run ``chip-eco`` f65a15a6da5b, the final layout after its
 post-route repair.
 
 .. list-table::
@@ -134,132 +139,139 @@ post-route repair.
      - Limit (ns)
      - Tree stage (ns)
      - Routed (ns)
-   * - ``clk_dsm_trunk_buf``
-     - 1,475.28
+   * - ``clk_dsm_pad_buf``
+     - 1,475.52
      - 364.77
      - -
      - -
-     - 0.14
-     - 0.14
+     - 0.12
+     - 0.12
+   * - ``clk_dsm_trunk_buf``
+     - 1,475.28
+     - 368.55
+     - -
+     - -
+     - 0.29
+     - 0.28
    * - ``clk_dsm_root_buf``
      - 1,475.28
      - 1,381.59
      - -
      - -
-     - 0.48
-     - 0.32
+     - 0.61
+     - 0.45
    * - lane 0 gate
      - 1,481.52
      - 1,389.15
      - 0.90
      - 1.00
-     - 0.72
-     - 0.46
+     - 0.85
+     - 0.59
    * - lane 1 gate
      - 1,469.52
      - 1,389.15
      - 0.90
      - 1.00
-     - 0.72
-     - 0.46
+     - 0.85
+     - 0.59
    * - lane 2 gate
      - 1,469.52
      - 1,374.03
      - 0.90
      - 1.00
-     - 0.72
-     - 0.46
+     - 0.84
+     - 0.59
    * - lane 3 gate
      - 1,481.52
      - 1,374.03
      - 0.90
      - 1.00
-     - 0.72
-     - 0.46
+     - 0.84
+     - 0.59
    * - ``clk_dsm_branch0_buf``
      - 1,489.20
      - 1,389.15
      - -
      - -
-     - 0.90
-     - 0.63
+     - 1.02
+     - 0.76
    * - ``clk_dsm_branch1_buf``
      - 1,461.36
      - 1,389.15
      - -
      - -
-     - 0.91
-     - 0.64
+     - 1.03
+     - 0.77
    * - ``clk_dsm_branch2_buf``
      - 1,461.36
      - 1,374.03
      - -
      - -
-     - 0.91
-     - 0.64
+     - 1.03
+     - 0.77
    * - ``clk_dsm_branch3_buf``
      - 1,489.20
      - 1,374.03
      - -
      - -
-     - 0.90
-     - 0.63
+     - 1.02
+     - 0.76
    * - lane 0 clock port
      - 2,040.36
      - 1,671.26
      - 2.20
      - 3.40
-     - 1.21
-     - 0.84
+     - 1.33
+     - 0.98
    * - lane 1 clock port
      - 910.20
      - 1,671.26
      - 2.20
      - 3.40
-     - 1.23
-     - 0.86
+     - 1.35
+     - 1.01
    * - lane 2 clock port
      - 910.20
      - 1,095.70
      - 2.20
      - 3.40
-     - 1.23
-     - 0.85
+     - 1.35
+     - 0.99
    * - lane 3 clock port
      - 2,040.36
      - 1,095.70
      - 2.20
      - 3.40
-     - 1.21
-     - 0.84
+     - 1.33
+     - 0.97
    * - ``clk_dsm_test_buf``
      - 1,465.20
      - 1,381.59
      - -
      - -
-     - 0.72
-     - 0.46
+     - 0.85
+     - 0.59
    * - ``clk_dsm_delay0_buf``
      - 1,470.48
      - 1,385.37
      - -
      - -
-     - 0.72
-     - 0.46
+     - 0.85
+     - 0.59
    * - ``clk_dsm_delay1_buf``
      - 1,470.24
      - 1,377.81
      - -
      - -
-     - 1.32
-     - 1.05
+     - 1.45
+     - 1.19
    * - ``clk_dsm_top_buf``
      - 1,485.36
      - 1,381.59
      - -
      - -
-     - 1.47
-     - 1.20
+     - 1.60
+     - 1.33
    * - ``clk_host_delay0_buf``
      - 374.88
      - 1,392.93
@@ -308,38 +320,38 @@ The insertion and skew figures of the same run are listed below.
    * - latest lane gate clock pin
      - 0.90
      - 1.00
-     - 0.72
-     - 0.46
+     - 0.85
+     - 0.59
    * - latest lane clock port
      - 2.20
      - 3.40
-     - 1.23
-     - 0.86
+     - 1.35
+     - 1.01
    * - spread of the lane clock ports
      - 0.10
      - 0.20
      - 0.02
-     - 0.02
+     - 0.03
    * - lane registers, from the lane's view
      - 4.20 to 4.60
      - -
-     - 2.35 to 2.73
-     - 1.93 to 2.31
+     - 2.48 to 2.85
+     - 2.06 to 2.46
    * - top ``clk_dsm`` registers and channel buffers
      - in the lanes' window
      - -
-     - 2.48 to 2.55
-     - 2.14 to 2.25
+     - 2.60 to 2.68
+     - 2.26 to 2.38
    * - latest ``clk_dsm`` register or SRAM
      - 4.60
      - 5.90
-     - 2.73
-     - 2.31
+     - 2.85
+     - 2.46
    * - skew across ``clk_dsm``
      - -
      - 0.80
      - 0.38
-     - 0.38
+     - 0.40
    * - latest host input register from ``clk_host``
      - -
      - 1.20

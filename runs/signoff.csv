@@ -4,20 +4,20 @@ chip,bench_idle_start_ns,400
 chip,bench_lane_bits_per_cycle,1
 chip,bench_load_end_ns,49858
 chip,bench_load_start_ns,23241
-chip,cell_area_um2,261903
+chip,cell_area_um2,261695
 chip,core_area_um2,4.55302e+06
 chip,die_area_um2,8.17427e+06
 chip,excepted_endpoints,2222
 chip,exceptions,13
-chip,hold_slack_ns,0.113324
+chip,hold_slack_ns,0.113558
 chip,max_delays_ns,21.01
 chip,multicycles,3
 chip,period_ns,6.51
-chip,power_mw,149.154
-chip,setup_slack_ns,0.168088
+chip,power_mw,149.155
+chip,setup_slack_ns,0.147665
 chip,synth_cells,8433
 chip,timed_endpoints,11858
-chip,wire_length_um,894441
+chip,wire_length_um,894907
 chip_idle,bench_idle_end_ns,35819
 chip_idle,bench_idle_start_ns,403
 chip_idle,bench_lane_bits_per_cycle,1
