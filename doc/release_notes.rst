@@ -16,6 +16,8 @@ below. The mutation bar is 26 of 30 at both levels in every release.
 =======  =======  =========  =======  ===========================  ===========================
 Release  Commit   Run        Time     Lane                         Chip
 =======  =======  =========  =======  ===========================  ===========================
+1.6.1    8bd8173  release_9  113 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
+                                                                   the levels check
 1.6      b84b36b  release_8  159 min  OPEN, mutants 25 of 30       OPEN, mutants 25 of 30 and
                                                                    the levels check
 1.5      2dcf6ed  release_7  137 min  OPEN, ECO lane, mutants 25   OPEN, mutants 25 of 30 and
@@ -35,9 +37,18 @@ with ``make release-1.0`` to ``make release-1.5``, each in a folder of
 ``build/``. ``make release-compare`` found their routed databases equal to
 those of runs release_2 to release_7 (runs rebuild_6 and rebuild_7).
 
-After release 1.6 the chip's top was laid out again from its scripts, with
-the lane, the RTL and the function unchanged (commit 0f39d12, runs lane_18
-and chip_18, not yet a release):
+1. Release 1.6.1
+================
+
+Release 1.6.1 is release 1.6 with the chip's top laid out again from its
+scripts; the lane, the RTL, the constraints (but for one comment) and
+every pin's function are unchanged. Its figures come from run release_9, a
+clean-checkout ``make signoff`` of commit 8bd8173 in 113 minutes, whose
+layouts are those of runs lane_18 and chip_18. Both levels give
+``SIGNOFF OPEN`` as in release 1.6, each on its mutation row alone with
+release 1.6's survivors, and all nine own scripts pass.
+
+Release 1.6.1 differs from release 1.6 as follows.
 
 - The ``clk_dsm`` pad drives a pad buffer (``sg13g2_buf_4``) in the
   channel's first row, ahead of the trunk buffer. In release 1.6 the pad
@@ -50,11 +61,11 @@ and chip_18, not yet a release):
   reads 3.760 ns against 3.90 ns.
 - The clock-slew script and the post-route repair's limit check judge the
   input pads' outputs, where they took them for entry pins.
-- The chip's sign-off gives ``SIGNOFF OPEN`` as in release 1.6, with setup
-  +0.148 ns, hold +0.114 ns, 149.155 mW and 1.072% IR drop, and every own
-  script passes.
+- The chip's sign-off gives setup +0.148 ns (+0.168 ns in release 1.6),
+  hold +0.114 ns, 149.155 mW and 1.072% IR drop, and 122.88 MHz setup
+  +1.973 ns.
 
-1. Release 1.6
+2. Release 1.6
 ==============
 
 Release 1.6 is a new base-layer revision that runs at 153.6 MHz or at
@@ -104,7 +115,7 @@ Release 1.6 differs from release 1.5 as follows.
 - ``make release-1.5`` builds release 1.5 from commit 2dcf6ed, equal to run
   release_7 (run rebuild_6).
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is a metal revision of release 1.4 and carries out the plan's
@@ -156,7 +167,7 @@ Release 1.5 differs from release 1.4 as follows.
 - ``make release-1.4`` builds release 1.4 from commit 822d9eb, and runs
   rebuild_4 and rebuild_5 found releases 1.0 to 1.4 equal to their runs.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is a new base-layer revision of release 1.3's RTL and carries
@@ -200,7 +211,7 @@ Release 1.4 differs from release 1.3 as follows.
 - ``make release-1.3`` builds release 1.3 from commit e240d51, and run
   rebuild_3 found its databases equal to those of run release_5.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 keeps release 1.2's design and carries out the plan's
@@ -242,7 +253,7 @@ because it judged antennas again, with an edited copy of a file of the
 kit, beside the sign-off command. The chip's diodes at the nets that cross
 a lane's edge stay (Chip Floorplan, section 7).
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is release 1.1's function with the lane's power recovered by
@@ -286,7 +297,7 @@ Release 1.2 differs from release 1.1 as follows.
 - The own full-load report gives each lane by unit and class, and the two
   power methods are reconciled (Power document, section 5).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is release 1.0 (commit 497e8c0) with the transmit-polarity
@@ -321,7 +332,7 @@ Release 1.1 differs from release 1.0 as follows.
   and checked equal to them in every port path (Integration Notes,
   section 7.1).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit 497e8c0. Its figures come from run release_2, a

@@ -91,3 +91,4 @@ rebuild_7,2026-12-27,chip,signoff,,,,,,,"2c3dd99 make release-1.0 to release-1.4
 release_8,2026-12-27,chip,signoff,0.168,0.000,0.113,0,0,261903,"b84b36b (release 1.6) clean checkout make signoff in 158.5 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, 122.88 MHz timing groups on the same layouts pass their slack, nine own scripts pass, 15 of 15 idle test-bug checks fail as named, hand-off of both grades; layouts equal to the record runs (record release_8)"
 lane_18,2026-12-28,lane,signoff,0.346,0.000,0.131,0,0,348329,"lane of 71257d2's sources (unchanged since), whole lane sign-off at 153.6 MHz in 46 min: SIGNOFF OPEN on mutants alone (25 of 30, release 1.6's survivors); figures equal to lane_17 (record chip_18)"
 chip_18,2026-12-28,chip,signoff,0.148,0.000,0.114,0,0,261695,"0f39d12 clk_dsm pad buffer and reset share bound, whole chip sign-off at 153.6 MHz with --record in 44 min: 28 passed, OPEN on mutants (25 of 30) and levels reading lane_18; power 149.155 mW; IR 1.072%; own scripts 9 of 9 pass (p2c 0.181 ns, share 3.760 ns); 122.88 MHz timing groups: setup +1.973 ns, hold +0.114 ns (record chip_18)"
+release_9,2026-12-28,chip,signoff,0.148,0.000,0.114,0,0,261695,"8bd8173 (release 1.6.1) clean checkout make signoff in 112.9 min: SIGNOFF OPEN lane (29 passed; mutants 25 of 30), SIGNOFF OPEN chip (29 passed; mutants 25 of 30 and levels), record checks pass at both levels, 122.88 MHz timing groups on the same layouts pass their slack, nine own scripts pass, 15 of 15 idle test-bug checks fail as named, hand-off of both grades; layouts equal to runs lane_18 and chip_18 (record release_9)"
